@@ -1,0 +1,204 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Findings DR-1 to DR-14 came from that review and
+DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
+stood, and each is fixed in the specification without easing a requirement.
+
+Top testbench runs are named by their plusarg (``test=workload``), and
+partition testbench runs by ``port test=``. Flow checks that do not exist yet
+are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - With fewer than four ready ports the write rate collapses. The grant
+       was limited to slots in the group owned when the words arrive, so one
+       bursting port got 1, 0, 1, 0 words per cycle (0.5 against 0.94
+       offered) and ``src_ready`` fell after about 50 events.
+     - serious
+     - Grant up to four words at any alignment, limited only by free space.
+       A bank input register holds its word for at most one cycle.
+     - ``test=workload`` with one, two and three ports bursting, words
+       written against words offered
+   * - DR-2
+     - The arbiter popped empty FIFOs. It granted from an occupancy about
+       three cycles old, and a port with one word left at the end of a burst
+       got two or three pops. Stale words were written with valid tags.
+     - serious
+     - The partition reports the words written on trc_clk, and the top grants
+       only while that count minus its granted pops is above zero.
+     - assertion in all top runs that a granted pop returns a word unless
+       the port was reset, end of burst in ``test=workload``
+   * - DR-3
+     - Lost words made a stream undecodable. Packets span words and refer
+       back to the history. After an overwrite or a port reset no packet
+       boundary or address could be found.
+     - serious
+     - The packer closes its word before every sync, and a sync starts a word
+       marked by bit 119. History and previous address clear at each sync.
+       The decoder skips to the next marked word after a gap.
+     - ``test=wrap`` and ``test=resets``, decoding every port after the gap
+   * - DR-4
+     - Flush and disable stranded data. The tail of a 139-bit event stayed in
+       the packer, and the top padded the open line before words in the
+       FIFOs and the write pipeline had landed.
+     - serious
+     - Flush is a sequence (request, close, acknowledge, wait for the
+       outstanding words and an empty pipeline, then pad). Disable and a
+       32-cycle idle timeout also close the word.
+     - ``test=flush`` after one long event and with words in flight,
+       ``port test=packer`` for the idle close
+   * - DR-5
+     - One fixed AHB wait state was shorter than the handshake round trip
+       (about 6 to 9 ns), so back-to-back configuration writes (256 to load
+       all match registers) lost held data.
+     - serious
+     - ``hreadyout`` stays low until the final destination acknowledges the
+       access.
+     - ``test=ahb`` with back-to-back writes of every match and mask
+       register, checked through the filtering, and ``test=cases``
+   * - DR-6
+     - In wrap mode at the full write rate the drain was locked out. After
+       the pointer push the drain's next line was an even number of lines
+       from the writer's, in the writer's group, and ``drain_valid`` stayed
+       low.
+     - serious
+     - The push keeps one line of guard, which makes the distance 511 lines
+       (odd).
+       The rule is asserted in the RTL.
+     - ``test=wrap``, saturated, measuring the drain rate after the buffer
+       is full
+   * - DR-7
+     - A reset of one domain corrupted crossings. Granted pops returned
+       nothing and left stale words in reserved slots. A synchronous reset of
+       a Gray pointer changed three bits at once and could show 12 phantom
+       words. ``hresetn`` cleared held data under a pending request.
+     - serious
+     - A reset alone freezes the crossing's pointers, toggles and held data,
+       which clear only when both sides are in reset. The far side realigns
+       on a synchronized flag. An empty pop writes a padding word and the
+       sequence does not advance.
+     - ``test=resets`` (each reset alone in mid-traffic and in every cycle of
+       a pop and a handshake), ``test=reset_min``
+   * - DR-8
+     - ``ts_rst_n`` sent a multi-bit jump down the Gray bus. A partition that
+       sampled inside the bit skew decoded a time up to 44 minutes ahead.
+     - serious
+     - A new timestamp is taken only when two consecutive synchronized
+       samples agree, and a decrease is a restart that forces a sync.
+     - ``test=resets`` with ``ts_rst_n`` at every phase against src_clk and
+       the bit skew modelled
+   * - DR-9
+     - A port accepted one more event as ``src_rst_n`` asserted, because
+       ``src_ready`` came from a flop with synchronous reset.
+     - serious
+     - ``src_ready`` is the ready flop ANDed with the asynchronous reset
+       synchronizer output, bounded at 300 ps pin to pin.
+     - ``port test=resets`` with the reset at every src_clk phase and
+       ``src_valid`` high
+   * - DR-10
+     - The trc_clk insertion sum left out both clock muxes and the clock
+       gate. Recomputed it was 559 ps (587 ps with derate) against 595 ps,
+       before the 40 ps between an early abstract and the routed block.
+     - serious
+     - No trc_clk mux in the partition, a BUFx16f trunk on double-width M6
+       and M7, and a bottom-up sum of 428 ps with derate in the
+       specification. The same sum for src_clk.
+     - insertion and skew script on the flat routed design at SS and FF
+       (planned)
+   * - DR-11
+     - The skew window did not budget gate and hierarchy depth. Ungated
+       sinks, gated top registers and the partition read register sat 45,
+       110 and 175 ps below the tap, a 130 ps spread against 100 ps.
+     - serious
+     - The 100 ps window is split. Every sink gets the same depth. The SRAM
+       lead is dropped and the SRAM input hold is bought with buffers.
+     - flat skew script and hold-buffer share per level (planned)
+   * - DR-12
+     - Registering ``word_pop`` at the partition pin moved the SRAM write to
+       E6, the cycle in which the drain owns that group.
+     - serious
+     - Resolved by the fix of DR-1. Words wait for their group at the bank
+       register, and the grant-to-write latency is one package parameter.
+     - write-latency assertion in all top runs, at most five cycles from the
+       FIFO read register
+   * - DR-13
+     - The spine cut west of the arbiter needed about 1,260 wires (1,515 with
+       the read select at the drain) against about 1,480 usable tracks.
+     - moderate
+     - Read select at each bank pair, read buses over the macros on M6, word
+       buses and lanes in the bands, spine power on M6 only as via stacks.
+     - global-route congestion map of the top at the floorplan stage
+       (planned)
+   * - DR-14
+     - At ``FIFO_DEPTH`` 8 the count loop (about 7 ns) let four bursting
+       ports supply only 0.91 words per cycle each, so the top wrote 3.6
+       words per cycle instead of 4.
+     - moderate
+     - ``FIFO_DEPTH`` stays at 12 or more unless a four-port workload at the
+       smaller depth still writes four words per cycle.
+     - ``test=workload`` with four ports at the chosen depth
+   * - DR-15
+     - The asynchronous reset output drove the synchronous resets and the
+       crossing freezes. A write pointer stepping from 0111 to 1000 as
+       ``src_rst_n`` falls can freeze partly stepped (1111), and its Gray
+       copy can disagree. After release the pointer jumps and the top pops
+       stale entries. RTL simulation and STA cannot show it.
+     - serious
+     - Two plain flops retime the synchronizer output, and that copy drives
+       all synchronous resets and freezes. The asynchronous output only gates
+       ``src_ready``. The minimum reset lengths include the extra cycles.
+     - ``port test=resets`` and ``test=reset_min`` at every src_clk phase, a
+       netlist check that only ``src_ready`` uses the asynchronous output
+       (planned)
+   * - DR-16
+     - Only port 0 is active in wrap mode with the buffer full and
+       ``drain_ready`` low. It writes 32 more words, which overwrite eight
+       lines, and the next drained word has sequence s + 33, which is s + 1
+       in five bits. The decoder joins two packets and reports false
+       events.
+     - serious
+     - The top counts the lines skipped since the last line read. At eight or
+       more the drain first sends a line of gap words, on which each source
+       skips to its next marked word.
+     - ``test=wrap`` with one active port and 8 and 16 lost lines
+   * - DR-17
+     - Port 0's word with sequence 5 ends with the first 60 bits of a 139-bit
+       event. A port reset drops the next word, the pop still granted
+       returns nothing, and the padding word gets sequence 6. The decoder
+       takes 79 bits from it. Flush padding has the same fault.
+     - serious
+     - Whole-word padding has bit 119 set and kind 0, and the decoder drops
+       it before the sequence check. A marked word discards any unfinished
+       packet.
+     - ``test=resets`` with a split packet in flight, ``test=flush``
+   * - DR-18
+     - A flush never finished when one port was in reset (its request is
+       dropped and no acknowledge comes) or when all eight ports stayed busy
+       (written minus granted never reached zero everywhere).
+     - serious
+     - A port in reset counts as acknowledged. The top records each port's
+       written count at its acknowledge and waits only until its grants reach
+       that count.
+     - ``test=flush`` with a port held in reset, a port reset between request
+       and acknowledge, and all eight ports busy
+   * - DR-19
+     - A sync, a full event, a hit, a 32-bit delta and three full events are
+       832 bits, six words of 119 bits and 118 bits more. Closing that word
+       leaves one padding bit, so the decoder builds a kind code from it and
+       the next word's first two bits, and misreads up to the next marked
+       word.
+     - serious
+     - A kind code is never split. With fewer than three bits left after a
+       packet the packer closes the word, and the decoder skips those bits.
+     - ``port test=packer`` with this sequence, ``test=cases``

@@ -1,0 +1,1078 @@
+=========================
+Cocoa-TRB specification
+=========================
+
+Cocoa-TRB is the trace buffer of the GPU debug unit. Eight port partitions
+(``trb_port``, instances ``u_port0`` to ``u_port7``) take 128-bit trace events
+from the eight graphics processing clusters, filter and compress them, and
+pack them into 120-bit words. The top (``cocoa_trb``) tags the words, writes
+up to four of them per trc_clk cycle into a 32 KB buffer of 16
+``fakeram_256x64`` macros, and drains the buffer in order onto a 256-bit
+valid/ready port. Software controls the unit over AHB-Lite.
+
+The kit is ASAP7 and the main clock, trc_clk, runs at 1.125 GHz (889 ps). The
+ports, registers and handshakes are specified in the interface document. This
+document gives the formats, the pipelines, the clocking and the floorplan, and
+derives the sizes and budgets that the flow and the testbenches use.
+
+Throughput
+==========
+
+Each port accepts one event per src_clk cycle in bursts. The top sustains four
+words written and two words drained per trc_clk cycle. The workload run of the
+top testbench (``test=workload``) prints three figures, with two decimals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured as
+     - goal
+   * - ``port_events_per_cycle``
+     - events accepted per src_clk cycle, one port bursting hit events alone
+     - 1.00
+   * - ``write_words_per_cycle``
+     - words written per trc_clk cycle, all eight ports backlogged
+     - 4.00
+   * - ``drain_words_per_cycle``
+     - words per trc_clk cycle with ``drain_ready`` high and the buffer not empty
+     - 2.00
+
+Data formats
+============
+
+Source event
+------------
+
+An event on ``src_data[127:0]`` holds the event code in bits [127:112], the
+48-bit address in bits [111:64] and the data in bits [63:0].
+
+Filter
+------
+
+The partition has four match and mask pairs of 128 bits. Pair k matches an
+event when ``((src_data ^ match_k) & mask_k) == 0``. A mask bit of 1 means
+the bit is compared. An event is kept when any enabled pair matches. When no
+pair is enabled, all events are kept.
+
+Packets
+-------
+
+A packet is a bit string sent most significant bit first. It starts with a
+3-bit kind code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - layout after the kind
+     - bits
+   * - 0
+     - padding
+     - none (ends the word)
+     - 3
+   * - 1
+     - sync
+     - ``ts[55:0]``
+     - 59
+   * - 2
+     - hit
+     - ``ts_delta[7:0]``, ``code[15:0]``, history index [2:0], ``data[63:0]``
+     - 94
+   * - 3
+     - delta16
+     - ``ts_delta[7:0]``, ``code[15:0]``, signed address delta [15:0], ``data[63:0]``
+     - 107
+   * - 4
+     - delta32
+     - ``ts_delta[7:0]``, ``code[15:0]``, signed address delta [31:0], ``data[63:0]``
+     - 123
+   * - 5
+     - full
+     - ``ts_delta[7:0]``, ``code[15:0]``, ``addr[47:0]``, ``data[63:0]``
+     - 139
+   * - 6
+     - reserved
+     - never sent
+     -
+   * - 7
+     - gap
+     - only in the gap word that the top writes
+     -
+
+Address compression
+-------------------
+
+The partition keeps a history of eight addresses with valid bits, written
+circularly (the write index advances by one on each insert). The compare and
+the update sit in the same pipeline stage, which lets back-to-back events see
+each other without a bypass.
+
+* A hit sends the index of the matching valid entry and leaves the history
+  unchanged.
+* A miss sends the address minus the previous kept address (the address of
+  the previous kept event, hit or miss) as a signed 16-bit value when it fits,
+  else as a signed 32-bit value, else the full address. The address is then
+  inserted.
+* The previous address is invalid after reset, after enable and after each
+  sync, and the history is cleared at each sync. The first event after a
+  sync is therefore always a full packet.
+
+Timestamp and sync
+------------------
+
+The 56-bit Gray timestamp from the ts_clk domain passes a two-flop
+synchronizer, is converted to binary and registered in each src_clk cycle. A
+new value is accepted only when two consecutive synchronized samples are
+equal. Because the bit-to-bit skew of the bus is at most 700 ps, under one
+src_clk period, a mixed sample never lasts two cycles. A decrease of the
+accepted value is a timestamp restart.
+
+The ``ts_delta`` of a packet is the accepted time minus the time of the
+previous packet, in 8 bits. A sync packet carrying the accepted time is sent
+immediately before an event packet when any of these holds:
+
+* it is the first kept event after reset or enable,
+* 255 event packets have been sent since the last sync (every 256th packet
+  is a sync),
+* the delta would not fit in 8 bits,
+* the timestamp has restarted.
+
+The event that follows a sync has ``ts_delta`` 0.
+
+Words and packing
+-----------------
+
+A word has 120 bits. Bit 119 marks a word that starts with a sync packet.
+Bits [118:0] carry the packet stream, with the first bit at 118, and a packet
+may continue at bit 118 of the next, unmarked, word. The packer follows these
+rules:
+
+* The open word is closed, the rest padded with zeros, before each sync
+  packet, and a sync therefore always starts a marked word.
+* A kind code is never split. When fewer than three bits remain after a
+  packet, the word is closed and emitted.
+* The open word is also closed on disable, on a flush request, and after 32
+  src_clk cycles (``IDLE_CLOSE_CYCLES``) without a kept event.
+* Zero, one or two words are emitted per cycle. The largest input of one
+  cycle is a sync and a full packet (198 bits), and the residue is at most
+  118 bits.
+
+The top writes two whole-word markers, which a partition never sends.
+Both have bit 119 set and zeros in bits [115:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - bits [118:116]
+     - written for
+   * - padding word
+     - 0
+     - a granted pop that returned no word, and the flush padding
+   * - gap word
+     - 7
+     - the gap line in wrap mode (section Wrap mode)
+
+Decoding
+--------
+
+The decoder of the reference model and of the testbenches works per source.
+
+* Padding words are dropped before the sequence check.
+* A gap word puts all sources into the skipping state, in which words are
+  discarded up to the next marked word.
+* A sequence break (a tag sequence other than the previous plus one, modulo
+  32) puts that source into the skipping state.
+* A marked word discards any unfinished packet and restarts decoding at its
+  sync.
+* Fewer than three bits left in a word are skipped, and kind 0 ends the word.
+
+All sources start in the skipping state after a trc_clk reset.
+
+Port partition
+==============
+
+The source side runs on src_clk at 1.2 GHz. We pipeline it in about seven
+stages: an input skid register pair, the filter, the compression stage, the
+timestamp and sync decision, packet assembly into a left-aligned packet with
+its length, the packer, and the FIFO write. ``src_ready`` comes from a flop of
+the skid pair, ANDed with the asynchronously asserting output of the src_clk
+reset synchronizer. The latency from an event to its word is not specified,
+and no test may depend on it.
+
+While the port is disabled (its CTRL enable is 0), events are accepted and
+dropped, and ``src_ready`` stays high. A cluster is never stalled by
+tracing that is off.
+
+FIFO
+----
+
+The FIFO has two interleaved halves of ``FIFO_DEPTH/2`` entries. Word n goes
+to half n mod 2, and the halves are read alternately. Each half has binary
+and Gray pointers, and each pointer moves at most one step per clock even
+when two words are written in one cycle. Without the halves, a burst of full
+packets (139 bits, more than one word per event) would stall the port.
+``FIFO_DEPTH`` is 16. It may be set from 8 to 16 after trial synthesis, but
+stays at 12 or more unless a four-port workload at the smaller depth still
+writes four words per cycle, because the count loop (synchronizer, output
+register, grant, pop) takes about 7 ns.
+
+Read side
+---------
+
+The read side runs on trc_clk. The partition reports ``word_count``, the
+number of words written into the FIFO as seen on trc_clk, modulo 64. It is
+advanced by the new words seen in the two synchronized half pointers. The top
+counts the pops it has granted and grants a port only while the two counts
+differ, whatever the pipeline depth. The top decides each pop, and no word
+waits after it leaves the read register. The pop timing is given in the
+interface document, section Word interface.
+
+Configuration crossing
+----------------------
+
+Register accesses arrive on ``cfg_*`` in the trc_clk domain and cross to
+src_clk by a toggle request and acknowledge. The request data is held until
+the acknowledge returns. The flush request crosses the same way on its own
+toggle pair.
+
+Top
+===
+
+Buffer word and tag
+-------------------
+
+A buffer word has 128 bits, ``{tag[7:0], word[119:0]}``. The tag is
+``{source[2:0], sequence[4:0]}``, with one sequence counter per source that
+advances with each real word. Padding words for an empty pop carry the source
+and its current sequence without advancing it. Flush padding and gap words
+carry tag 8'h00.
+
+Buffer addressing
+-----------------
+
+The word address has 11 bits (2048 words).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address bits
+     - selects
+   * - [1:0]
+     - lane, and the bank within a group
+   * - [2]
+     - group (0 is group A with banks 0 to 3, 1 is group B with banks 4 to 7)
+   * - [10:3]
+     - row of the macros
+
+Bank b = {group, lane} is a pair of macros. The low macro holds bits [63:0]
+of the buffer word and the high macro bits [127:64]. A line is address
+[10:2], the four words of one group at one row. There are 512 lines, even
+lines in group A and odd lines in group B.
+
+Group alternation
+-----------------
+
+A free-running phase flop alternates the groups. In phase 0 the writer owns
+group A and the drain owns group B, in phase 1 the reverse. Every bank does at
+most one access per cycle.
+
+Write arbiter
+-------------
+
+The arbiter grants up to four of the eight ports per cycle, one grant per
+port, round robin. A port is eligible while ``(word_count - granted) mod 64``
+is above zero. Grant k of a cycle gets address wp + k at any alignment of the
+write pointer wp. A bank input register holds its word until the next cycle
+in which the writer owns its group, which is at most one cycle. Two
+consecutive grant cycles cover at most eight consecutive addresses, so a held
+word never meets the next cycle's word for the same bank.
+
+The pointer update (add the grant count, wrap, check against the drain
+pointer) is the single-cycle loop of the design. We compute the next pointer
+for zero to four grants in parallel and select one at the end of the cycle.
+
+The committed pointer counts the words actually written into the SRAM. The
+drain reads only complete lines below it.
+
+Write pipeline
+--------------
+
+Edges are counted from the grant register (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - E1
+     - pop register at the partition pin (``word_pop``)
+   * - E2
+     - FIFO read register in the partition (``word_valid``, ``word_data``)
+   * - E3
+     - landing register in the top, per port
+   * - E4
+     - lane register with tag, address and word
+   * - E5
+     - bank input register beside the macros
+   * - E6
+     - SRAM write, or E7 when the word waits one cycle for its group
+
+A word takes four or five cycles from the FIFO read register to its SRAM
+write, against the limit of five. The testbench asserts at most five on every
+word. The grant-to-landing latency is the package parameter
+``POP_TO_LANDING`` (3). A granted pop that returns no word (the port was reset
+in between) becomes a padding word at E4, written into its reserved slot.
+
+Stop mode
+---------
+
+In stop mode the free space is 2048 - (wp - 4 x drain line pointer) words,
+and the grant count is limited to it. At full the writer stalls, the FIFOs
+fill and the ports back-pressure their clusters.
+
+Wrap mode
+---------
+
+In wrap mode the writer never stalls and the grant count is not limited by
+free space. When a grant would make the writer's line minus the drain's next
+line 512 or more, the drain line pointer is pushed so that the difference is
+exactly 511 lines. The lost flag is set and the pushed lines are counted.
+
+The guard line is needed because the distance must be odd. With an odd
+distance the drain's next line is in the group that the drain owns in the
+cycle the writer writes, and a saturated writer cannot lock the drain out.
+
+When 8 or more lines were skipped since the last line the drain read, the
+drain first sends one line of four gap words (two beats) and then continues.
+Fewer skipped lines cannot hide a gap. They hold fewer than 32 words, and a
+source that lost between 1 and 31 words always shows a sequence break.
+
+Drain
+-----
+
+The drain reads a whole line (512 bits) in a cycle in which it owns the
+line's group. It holds up to two lines and sends 256-bit beats through a
+registered skid buffer, so ``drain_ready`` reaches only a few flops. Beat 0
+of a line carries words 0 and 1 of the line, beat 1 words 2 and 3, with the
+lower word in bits [127:0]. The drain sustains two words per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - drain pipeline
+   * - E0
+     - line address register
+   * - E1
+     - SRAM read (``rd_out`` 218 ps after the clock, 240 ps with the 10% derate
+       of the typical-only view)
+   * - E2
+     - drain line register at the east end
+   * - E3
+     - output register (``drain_valid``, ``drain_data``)
+
+That is three cycles from address to port, against the limit of five, which
+the testbench asserts.
+
+Flush
+-----
+
+A flush is started by a write of 1 to FLUSH and finishes when every word that
+a partition held when it saw the request is in the buffer and drainable.
+
+#. The top toggles ``cfg_flush_req`` to all eight ports and sets flush busy.
+#. Each port closes its open word, writes it into the FIFO and toggles
+   ``cfg_flush_ack`` once the word is counted in ``word_count``.
+#. For each port the top records ``word_count`` in the cycle the acknowledge
+   toggles. A port whose ``word_reset`` is high, or rises during the flush,
+   counts as acknowledged with nothing outstanding.
+#. The top waits until its granted count reaches each recorded count, then
+   until the write pipeline is empty.
+#. It pads the open line with padding words (none when the pointer is at a
+   line boundary), waits for them to commit, sets flush done and clears
+   flush busy.
+
+Traffic may continue during a flush. A flush makes progress only while
+capture is enabled, because the arbiter grants nothing otherwise.
+
+Control and timestamp
+---------------------
+
+The AHB-Lite slave, its wait states and both register maps are specified in
+the interface document, sections AHB-Lite slave, Top registers and Partition
+registers. Configuration and control writes cross to trc_clk by handshake
+with held data, and ``hreadyout`` stays low until the final destination has
+acknowledged the access. Status crosses back as a handshaked snapshot.
+
+The timestamp is a 56-bit binary counter on the muxed ts_clk, reset by
+``ts_rst_n``. Its Gray register fans out to the eight partitions and to the
+hclk domain.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - mux
+   * - ``trc_clk``
+     - 889 ps
+     - chip clock generator, southwest corner
+     - in the top, where it enters
+   * - ``src_clk0`` to ``src_clk7``
+     - 833 ps
+     - its cluster
+     - in the partition
+   * - ``hclk``
+     - 2 ns
+     - fabric
+     - in the top
+   * - ``ts_clk``
+     - 10 ns
+     - die time base
+     - in the top
+   * - ``scan_clk``
+     - 10 ns
+     - tester, shift only
+     -
+
+All clocks are asynchronous to each other. Each mux is a ``trb_clock_mux``
+(an AO22, because the kit has no mux cell) that selects ``scan_clk`` when
+``test_mode`` is high. The partition's ``trc_clk`` pin takes the output of the
+top's trc_clk mux, and scan_clk thus reaches the partition's trc_clk tree
+without a second mux in the insertion path.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+     - constraint
+   * - FIFO pointers
+     - src_clk and trc_clk, both ways, in each partition
+     - Gray, two-flop synchronizer
+     - max delay 600 ps, latency ignored
+   * - FIFO words
+     - src_clk to trc_clk
+     - qualified by the synchronized write pointer
+     - max delay 889 ps
+   * - configuration and flush
+     - trc_clk to src_clk and back
+     - toggle handshake, held data
+     - max delay 833 ps on held data
+   * - control and status
+     - hclk and trc_clk, both ways
+     - toggle handshake, held data
+     - max delay of the destination period
+   * - timestamp
+     - ts_clk to each src_clk and to hclk
+     - Gray, two-flop synchronizer, two equal samples
+     - 500 ps in the top plus 150 ps in the partition
+   * - reset flags
+     - each domain to the far side of its crossings
+     - two-flop synchronizer, acknowledge back
+     - max delay of the destination period
+   * - resets
+     - each reset pin
+     - reset synchronizer
+     - asynchronous assertion, not timed
+
+Each crossing bound is a ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. The Gray buses have a bit-to-bit skew limit of
+700 ps. We keep it as the data-path bound plus the launch register's local
+skew (30 ps), which is 630 ps for the FIFO pointers and 680 ps for the
+timestamp (500 + 150 + 30). No scan chain ends on a synchronizer's first
+stage.
+
+Resets
+------
+
+The reset pins are active low with asynchronous assertion. Each domain has a
+``trb_reset_sync``. Its asynchronous output ``rst_async_n`` asserts with the
+pin and releases after two clock edges, and it is used only to gate
+``src_ready``. Its retimed output ``rst_n`` follows two plain flops later and
+drives all synchronous resets and crossing freezes, so all bits of a
+multi-bit register see the reset at the same edge. No other flop has an
+asynchronous reset, because no ASAP7 scan flop has one.
+
+A reset of one domain alone never changes a crossing's Gray pointer, toggle
+or held data. Those registers freeze and are cleared only while both domains
+of the crossing are in reset. The reset side raises a flag, which the far side
+synchronizes. The far side realigns (a read pointer takes the frozen write
+pointer, a pending request is dropped) and answers with a synchronized
+acknowledge. The reset side keeps its flag until it has left reset and the
+acknowledge has arrived, drops it, and runs once the acknowledge has dropped
+too. Its port stays not
+ready for the whole sequence. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - the far side meanwhile
+   * - ``src_rst_nN``
+     - partition N's src side: pipeline, packer, history, timestamp accept
+       logic and configuration (the port is disabled)
+     - the partition's trc side drops the words not yet popped, ``word_count``
+       jumps with them, ``word_reset`` is high and a pending configuration
+       request is dropped. The top stops granting the port, copies
+       ``word_count`` into its granted count and answers pending register
+       accesses to the port with ERROR.
+   * - ``trc_rst_n``
+     - the top's trc_clk logic (arbiter, pointers, sequences, lanes, drain,
+       flush, CTRL) and the read side of each partition
+     - each src side drops its unread words (its write pointers take the
+       frozen read pointers), keeps its configuration, restarts its stream
+       with a sync, and holds ``src_ready`` low. The AHB slave answers
+       accesses that need trc_clk with ERROR.
+   * - ``hresetn``
+     - the AHB slave and its side of the control crossing
+     - the trc side drops any request that it has not performed when it
+       sees the flag. Capture, drain and the partitions keep running.
+   * - ``ts_rst_n``
+     - the timestamp counter and its Gray register
+     - each receiver sees the value decrease, treats it as a restart and
+       sends a sync before its next event
+
+The top and the partitions synchronize ``trc_rst_n`` separately and may
+leave reset one trc_clk cycle apart. This is harmless, because no grant is
+possible before ``word_count`` rises, and that needs the realignment sequence
+of the partition first.
+
+Minimum reset lengths
+---------------------
+
+.. note::
+
+   The cycle counts of this section follow from the synchronizer depths
+   stated above (``rst_n`` three edges after the pin falls, two-flop flag
+   and acknowledge synchronizers with one edge of sampling uncertainty, one
+   edge to answer). They change with the RTL if a stage is added there. The
+   reset tests of the testbenches run each reset at exactly these lengths,
+   which checks the counts against the RTL.
+
+A reset must last until its own logic is in reset, its flag has reached the
+far side, the far side has realigned and answered, and the answer is back.
+That is three edges of the reset side to assert ``rst_n`` and raise the flag,
+three edges of the far side to synchronize the flag and one to answer, and
+three edges of the reset side to synchronize the answer, or 6 T(own) +
+4 T(far). We add one cycle of each clock for margin and round up to a whole
+nanosecond. The clocks that a reset must clear run during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - far sides
+     - sum with margin
+     - minimum
+     - spans at least
+   * - ``src_rst_nN``
+     - trc_clk
+     - 7 x 0.833 + 5 x 0.889 = 10.28 ns
+     - 11 ns
+     - 13 src_clk, 12 trc_clk
+   * - ``trc_rst_n``
+     - src_clk0 to src_clk7, hclk
+     - 7 x 0.889 + 5 x 2.0 = 16.22 ns (the src_clk sides need 10.39 ns)
+     - 17 ns
+     - 19 trc_clk, 20 src_clk, 8 hclk
+   * - ``hresetn``
+     - trc_clk
+     - 7 x 2.0 + 5 x 0.889 = 18.44 ns
+     - 19 ns
+     - 9 hclk, 21 trc_clk
+   * - ``ts_rst_n``
+     - none (receivers detect the restart)
+     - 3 x 10 to clear, 1 x 10 for the receivers to accept the zero
+       (two equal samples need at most 8 ns in hclk), 1 x 10 margin
+     - 50 ns
+     - 5 ts_clk
+
+Two resets that overlap clear the crossing between their domains only when
+the overlap lasts at least the longer of their two minimum lengths. A reset
+of the whole unit (power-on) therefore holds all reset pins low together for
+at least 50 ns with all clocks running.
+
+Timing budgets
+==============
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. OCV is
+5% on cells and nets, and the SRAM views carry 10% because they are typical
+only. Port budgets count from the mean clock arrival at the port registers,
+and the registers on one port's paths sit within 30 ps of that mean.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - left inside (period less delay and uncertainty)
+   * - ``src_valid``\ N, ``src_data``\ N
+     - ``src_clk``\ N
+     - 375 ps
+     -
+     - 833 - 375 - 25 = 433 ps
+   * - ``src_ready``\ N
+     - ``src_clk``\ N
+     -
+     - 375 ps
+     - 433 ps
+   * - ``drain_valid``, ``drain_data``
+     - ``trc_clk``
+     -
+     - 445 ps
+     - 889 - 445 - 27 = 417 ps
+   * - ``drain_ready``
+     - ``trc_clk``
+     - 355 ps
+     -
+     - 889 - 355 - 27 = 507 ps
+   * - AHB inputs
+     - ``hclk``
+     - 1.1 ns
+     -
+     - 2000 - 1100 - 60 = 840 ps
+   * - AHB outputs
+     - ``hclk``
+     -
+     - 1.1 ns
+     - 840 ps
+
+The minimum input and output delays are 0. Both source paths are registered
+at the partition's outward edge, and the drain registers sit beside the east
+edge. Each of these paths has a flop, a pin buffer and a few microns of
+wire.
+
+``src_ready`` also has an asynchronous path from ``src_rst_nN`` through the
+reset synchronizer's clear and the AND gate. We bound it at 300 ps, pin to
+pin (clear arc about 60 ps, AND 20 ps, two port buffers and wire about 70 ps,
+with derate about 160 ps). A src_clk edge that comes less than 300 ps after
+``src_rst_nN`` falls may still see ``src_ready`` high, and its event is
+dropped with the pipeline.
+
+Partition ports
+---------------
+
+The top's part of a source path is one buffer in the 5 um edge strip and
+under 10 um of wire, which we budget at 30 ps with derate. The partition's
+source budgets are the top's plus that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay at the partition pin
+     - derivation
+   * - ``src_valid``, ``src_data``
+     - ``src_clk``
+     - input 405 ps
+     - 375 + 30
+   * - ``src_ready``
+     - ``src_clk``
+     - output 405 ps
+     - 375 + 30
+   * - ``word_pop``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_flush_req``
+     - ``trc_clk``
+     - input 445 ps
+     - half the period for the top's spine wires
+   * - ``word_valid``, ``word_data``, ``word_count``, ``word_reset``,
+       ``cfg_ack``, ``cfg_rdata``, ``cfg_flush_ack``
+     - ``trc_clk``
+     - output 445 ps
+     - half the period
+   * - ``ts_gray``
+     - asynchronous
+     - 150 ps pin to first synchronizer stage
+     - Gray skew split, section Crossings
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - 5 ns
+     - half the shift period
+
+Because the trc_clk side ports are registered at the pin, the half period is
+generous for both levels. The top's worst path is the grant register at the
+spine center to partition 0's inward pins, about 228 um. At an assumed 70 ps
+per 100 um for repeated signal wire on M4 and M6, plus a 50 ps clock-to-q and
+25 ps setup, that is (160 + 50 + 25) x 1.05 = 247 ps of the top's 445 ps.
+
+Hold budgets
+------------
+
+Hold buffers may take at most 8% of the cell area of a partition and 10% of
+the top. The fakeram inputs need 50 ps of hold, about 20 ps more than a flop
+gives at FF. The top has 16 x 74 = 1,184 macro inputs (64 data, 8 address,
+chip and write enable), and one or two hold buffers each (BUFx2,
+0.073 um2) cost 86 to 173 um2, which is 2.8 to 5.5% of the top's estimated
+3,123 um2 (section Top cell area). The scan crossings between trees cost no hold buffers, because
+each has a lockup latch. The first hold repair after CTS measures both shares,
+and our hold report lists them per level with each cross-domain scan
+crossing and its slack at SS and FF.
+
+Clock trees
+===========
+
+trc_clk
+-------
+
+A designed trunk of placed BUFx16f buffers on double-width M6 and M7 runs from
+the southwest pin up the west margin to the spine centerline, then along the
+centerline to the spine center. From there an H-tree of equal branches feeds
+the bank channels, the eight partitions' ``trc_clk`` pins, the drain and the
+west-end logic. The farthest sinks are the far partitions' read sides. Their
+wire is 103 um up the margin, 252 um along the spine to its center and about
+228 um of branch, about 583 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element, at SS
+     - delay
+   * - top clock mux
+     - 65 ps
+   * - trunk and H-tree, 583 um at about 40 ps per 100 um
+     - 233 ps
+   * - clock gate at the tap
+     - 60 ps
+   * - leaf buffer
+     - 50 ps
+   * - sum
+     - 408 ps
+   * - with 5% derate
+     - 428 ps, against the cap of 595 ps
+
+The 167 ps margin also covers the error between an early partition abstract
+and the routed block. The first CTS run measures the real figure, and our
+insertion and skew script checks it on the flat routed design at SS and FF.
+
+The skew window of 100 ps across the hierarchy is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget
+   * - gated against ungated sinks
+     - 25 ps
+   * - partitions against top
+     - 25 ps
+   * - local skew within a leaf group
+     - 30 ps
+   * - OCV and the abstract's error
+     - 20 ps
+
+Every sink gets the same depth. The clock gates sit at the taps, and ungated
+groups and the SRAM clock pins get a matched delay cell in place of the gate.
+The top delays the branches to the near partitions to match the far ones.
+The SRAM clock pins are balanced with their bank input registers. If the
+hold-buffer share runs high, a lead of up to 20 ps on the SRAM clocks inside
+the window is the fallback.
+
+src_clk
+-------
+
+Each tree lies inside its partition and is fed from the pin on the outward
+edge, after one clock buffer in the top's edge strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element, at SS
+     - delay
+   * - top buffer in the edge strip
+     - 25 ps
+   * - src clock mux
+     - 65 ps
+   * - four buffer levels (root, two branches, leaf), wire included
+     - 4 x 35 = 140 ps
+   * - clock gate
+     - 60 ps
+   * - sum
+     - 290 ps
+   * - with 5% derate
+     - 305 ps, against the cap of 350 ps
+
+Skew stays under 80 ps because the same equal-depth rule applies, with a
+matched delay cell in place of the gate on ungated sinks.
+
+hclk and ts_clk
+---------------
+
+Both are small trees at the west end, each after its mux.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition has about 24,000 cells, of which about 5,200 are flops. With
+scan flops at 0.36 um2 (SDFHx1, 1.35 x 0.27 um) and other cells near
+0.08 um2:
+
+* flops: 5,200 x 0.36 = 1,872 um2,
+* other cells: 18,800 x 0.08 = 1,504 um2,
+* with 12% for the tree and repair: 3,376 x 1.12 = 3,781 um2,
+* core at 58% utilization: 3,781 / 0.58 = 6,519 um2,
+* at 2:1, 114.2 by 57.1 um.
+
+We take a core of 114.05 by 56.97 um (211 rows of 0.27 um, 6,497 um2, 58.2%)
+and a margin of 1.08 um (four rows) on each side for pin access, which gives
+an outline of 116.21 by 59.13 um. The trial synthesis sets the real figure,
+and the outline is fixed at RTL freeze.
+
+The ``src_`` pins and ``src_clk`` are on the long outward edge, the other
+pins on the long inward edge, with ``trc_clk`` at its center. The source
+pipeline runs from the outward edge toward the inward edge, where the FIFO
+and its read side sit. Routing uses M1 to M6. The inward edge carries 273
+signal pins and the outward edge 132, far below the edge's track count.
+
+Top outline
+-----------
+
+The die is built from the partition outline, with partitions 0 to 3 along the
+north edge in R0 and 4 to 7 along the south edge in MX, each with its source
+edge outward.
+
+* Width: 5 um strip + 10 um west margin + 4 x 116.21 um + 3 x 10 um channels
+  + 5 um strip = 514.84 um.
+* Height: 5 um strip + 59.13 um + 78 um spine + 59.13 um + 5 um strip =
+  206.26 um.
+* Aspect ratio 514.84 / 206.26 = 2.50.
+
+The 10 um channels are under the 12 um limit. The 5 um strips between each
+die edge and the partitions hold the port buffers and the top's src clock
+buffers. The west margin carries the trc_clk trunk from the southwest corner.
+The script snaps each origin to the site grid (0.054 by 0.27 um), which moves
+the figures by less than 0.3 um.
+
+Spine
+-----
+
+The spine runs from x = 15.00 to 509.84 um and from y = 64.13 to 142.13 um.
+It holds the 16 macros (16.72 by 42.0 um) in one row on its centerline, from
+y = 82.13 to 124.13 um, with an 18 um band above and below for the word
+buses, the write lanes and their logic. Macros are MY or R0, and their M4 pins,
+all on one side, face the 10 um bank channel between the two macros of a
+bank. The channel holds the bank input registers and their hold buffers.
+Banks l and l+4 sit side by side because lane l only ever writes those two,
+and the read select between them sits in bank l's channel.
+
+A bank is 16.72 + 10 + 16.72 = 43.44 um wide, and a pair of banks with a
+2 um gap between them is 88.88 um. The arbiter and pointer logic take 40 um
+at the center of the partition row (x = 262.42 um), between pairs 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range (um)
+     - contents
+   * - 15.00 to 59.66
+     - AHB slave, control, flush, timestamp counter, hclk and ts_clk trees
+   * - 59.66 to 148.54
+     - pair 0 (banks 0 and 4)
+   * - 153.54 to 242.42
+     - pair 1 (banks 1 and 5)
+   * - 242.42 to 282.42
+     - landing registers, arbiter, pointers, lane registers
+   * - 282.42 to 371.30
+     - pair 2 (banks 2 and 6)
+   * - 376.30 to 465.18
+     - pair 3 (banks 3 and 7)
+   * - 465.18 to 509.84
+     - drain line registers, skid buffer and output registers
+
+Within a pair that starts at x = X, the macros are placed at X (bank l, low,
+MY), X + 26.72 (bank l, high, R0), X + 45.44 (bank l+4, low, MY) and
+X + 72.16 (bank l+4, high, R0), all at y = 82.13 um. The 5 um gaps between
+pairs 0 and 1 and between pairs 2 and 3 hold the trunk buffers and the
+repeaters of the read buses, because no cell can sit over a macro.
+
+Spine cut
+---------
+
+The cut beside the arbiter is the busiest in the top. Its wires, counted on
+the west side, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - wires
+   * - word buses of ports 0, 1, 4 and 5 (120 data, valid, 6 count, reset,
+       pop)
+     - 4 x 129 = 516
+   * - write lanes 0 and 1 (128 data, 8 row, 2 bank enables)
+     - 2 x 138 = 276
+   * - read data of pairs 0 and 1 toward the drain
+     - 2 x 128 = 256
+   * - read address and enables of pairs 0 and 1
+     - 2 x 11 = 22
+   * - configuration to ports 2, 3, 6 and 7 (39 shared, 4 toggles per port,
+       one 32-bit read bus muxed east of the cut)
+     - 39 + 16 + 32 = 87
+   * - timestamp Gray bus to the east ports
+     - 56
+   * - control and status between the west end, arbiter and drain
+     - 60
+   * - resets, scan and test
+     - 20
+   * - sum
+     - 1,293
+
+The wires that reach the west pairs pass over macros, where M4 is blocked.
+The narrowest cross-section therefore has M4 only in the two bands and M6 over
+the full height: 36 / 0.048 + 78 / 0.064 = 750 + 1,218 = 1,968 horizontal
+tracks. With three quarters usable after power via stacks and detours, that
+is 1,476 tracks for 1,293 wires (88%). The read buses run over the macros on
+M6, the word buses and lanes in the bands on M4 and M6, and spine power on M6
+is limited to via stacks. The spine height follows from this count. With
+bands of total height b, usable tracks are 0.75 x (b / 0.048 + (42 + b) /
+0.064), and 1,293 wires with 10% margin need b of at least 34 um, so we use
+two 18 um bands. The global-route congestion map at the floorplan stage checks
+the cut.
+
+Top cell area
+-------------
+
+The top has about 17,000 cells of its own. We estimate about 5,100 flops
+(landing 968, lane 560, bank input 1,104, drain 1,540, control, pointers and
+timestamp about 930). That is (5,100 x 0.36 + 11,900 x 0.08) x 1.12 =
+3,123 um2, about 11% of the 27,360 um2 of spine that the macros leave free.
+The spine is sized by the macros and the cut, not by its cells.
+
+Power grid
+==========
+
+The supply is one domain, VDD at 0.63 V at SS, and the static IR-drop limit
+of 3% (18.9 mV per rail) is shared between the levels because their drops
+add. The partition takes 1% (6.3 mV) from its M6 pins to its cells, and the
+top takes 2% (12.6 mV) from the bumps to the partitions' pins and to its
+cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - straps, per supply
+     - use
+   * - partition
+     - M1, M2
+     - horizontal
+     - 0.018 um rails on every row
+     - cell rails
+   * - partition
+     - M5
+     - vertical
+     - 0.12 um every 5.4 um
+     - rails to M6
+   * - partition
+     - M6
+     - horizontal
+     - 0.288 um every 5.4 um
+     - supply pins
+   * - top
+     - M5
+     - vertical
+     - 0.12 um every 5.4 um, also over the macros
+     - cell rails and macro M4 rails
+   * - top
+     - M6
+     - horizontal
+     - via stacks only in the spine, straps in the strips and margins
+     - keeps M6 for the read buses
+   * - top
+     - M7
+     - vertical
+     - 0.576 um every 10.8 um
+     - down to the partitions' M6 pins
+   * - top
+     - M8, M9
+     - horizontal, vertical
+     - 3.0 um every 10 um
+     - mesh from the bumps
+
+We assume that the chip feeds the block from flip-chip bumps on a 50 um
+grid over it, VDD and VSS alternating in a checkerboard. Each VDD bump then
+serves 5,000 um2. The chip team must confirm this pitch (the integration
+notes, section Power).
+
+For the estimate we assume about 10 mW per partition, 15 mW for the top's
+logic and 2 mW per macro (32 mW), about 127 mW or 202 mA in all, until the
+first power analysis with the workload's activity replaces these figures. The kit's RC
+table stops at M7, and we take M8 and M9 at the sheet resistance of M7
+(12.5 ohm/um at 0.032 um, 0.40 ohm per square).
+
+* Partition, at 2.44 uA/um2: rail segments and the rail-to-M5 via stacks
+  0.3 mV, M5 straps 0.2 mV, M5-to-M6 vias 0.2 mV, M6 straps between M7
+  landings 0.25 mV, about 1 mV of the 6.3 mV.
+* Top mesh, at 1.90 uA/um2 with an effective sheet of 0.40 x 10 / 3 =
+  1.34 ohm per square and a disc of 40 um radius around each bump: about
+  1.5 mV. M7 straps and the M6 landings add about 0.4 mV, about 2 mV of the
+  12.6 mV.
+
+The grid is thus set by routing and pin access rather than by IR drop, and the
+margin absorbs a higher power or a higher M8 and M9 resistance. Static IR
+analysis at both levels checks it.
+
+Scan and clock gating
+=====================
+
+The design is full scan. The top has 16 chains, and each partition has four.
+Top chain c (0 to 15) belongs to partition p = c / 2. It runs from
+``scan_in[c]`` through the partition's chains 2 (c mod 2) and 2 (c mod 2) + 1
+in that order, then through a segment of the top's own flops, to
+``scan_out[c]``. A partition chain holds about 5,200 / 4 = 1,300 flops and a
+top segment about 5,100 / 16 = 320. A top chain is thus about 2,920 flops
+long, 29 us of shift at 100 MHz.
+
+* Chains are stitched by placement and balanced by length.
+* A lockup latch (DLLx1, clocked by the launching clock) is inserted wherever
+  a chain changes clock tree. It holds the data for half a shift period, so
+  the insertion difference between the src_clk and trc_clk trees, hundreds of
+  picoseconds, costs no hold buffers in shift mode.
+* A chain visits each tree once. A top chain changes tree three times in its
+  two partition chains and at most twice more in the top's segment (hclk and
+  ts_clk flops), so it has at most five lockup latches.
+* No chain ends on a synchronizer's first stage, and the reset synchronizers'
+  asynchronous flops (DFFASRHQNx1) are not on any chain.
+* In shift mode ``test_mode`` and ``scan_en`` are high, all clock muxes
+  select ``scan_clk``, and the SRAM chip enables are held low.
+
+Clock gates are ICGx1 with the test enable on ``scan_en``. Synthesis infers
+them for wide enabled registers (FIFO entries, match and mask registers,
+history, lane and bank registers), from eight bits up, and the explicit
+``trb_clock_gate`` serves the rest.
+
+Threshold voltage mix
+=====================
+
+The RVT, LVT and SLVT libraries are all loaded. Synthesis and repair prefer
+RVT and LVT. SLVT is needed, if at all, on the write-pointer loop and the SRAM
+read path to the drain line register, a few hundred cells against 32% of
+about 209,000. Our script counts the SLVT share per level after each
+stage against the 32% limit.
