@@ -115,6 +115,9 @@ each other without a bypass.
   the previous kept event, hit or miss) as a signed 16-bit value when it fits,
   else as a signed 32-bit value, else the full address. The address is then
   inserted.
+* The difference is taken modulo 2^48 and read as a signed 48-bit value, as a
+  48-bit subtractor gives it, and the decoder adds the delta modulo 2^48. A
+  step from 0xFFFF_FFFF_0000 to 0x10 is therefore a 32-bit delta.
 * The previous address is invalid after reset, after enable and after each
   sync, and the history is cleared at each sync. The first event after a
   sync is therefore always a full packet.

@@ -67,4 +67,38 @@ package trb_pkg;
   localparam int CFG_ADDR_W = 6;
   localparam int CFG_DATA_W = 32;
 
+  // BUFFER POINTERS AND MARKERS
+  localparam int LINE_W = 9;
+  localparam int LINE_PTR_W = 10;
+  localparam int WORD_PTR_W = 12;
+  localparam int BANK_ROW_W = 8;
+  localparam int LINE_BITS = NUM_LANES * BUF_WORD_W;
+  localparam int WRAP_GUARD_LINES = 511;
+  localparam int GAP_SKIP_LINES = 8;
+  localparam logic [WORD_W-1:0] PAD_WORD = {1'b1, KIND_PAD, 116'd0};
+  localparam logic [WORD_W-1:0] GAP_WORD = {1'b1, KIND_GAP, 116'd0};
+
+  // WRITE AND DRAIN LATENCY
+  // Register stages between the pointer update and the committed pointer, so
+  // that a drain read never reaches a row before its last word is written.
+  localparam int COMMIT_DELAY = POP_TO_LANDING + 3;
+  localparam int WRITE_LATENCY_MAX = 5;
+  localparam int DRAIN_LATENCY_MAX = 5;
+  localparam int DRAIN_CREDIT_BEATS = 6;
+
+  // TOP REGISTERS
+  localparam int REG_INDEX_W = 10;
+  localparam logic [31:0] TRB_ID = 32'h7472_6201;
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_FLUSH = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_CLEAR = 12'h00C;
+  localparam logic [11:0] ADDR_WRITE_PTR = 12'h010;
+  localparam logic [11:0] ADDR_DRAIN_PTR = 12'h014;
+  localparam logic [11:0] ADDR_LEVEL = 12'h018;
+  localparam logic [11:0] ADDR_LOST_LINES = 12'h01C;
+  localparam logic [11:0] ADDR_TIME_LO = 12'h020;
+  localparam logic [11:0] ADDR_TIME_HI = 12'h024;
+  localparam logic [11:0] ADDR_ID = 12'h028;
+
 endpackage
