@@ -1,0 +1,142 @@
+// Flush sequence: partition requests, outstanding words, line padding and commit.
+module trb_top_flush
+  import trb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   start,
+  input  logic [NUM_PORTS-1:0]   word_reset,
+  input  logic [COUNT_W-1:0]     word_count [NUM_PORTS],
+  input  logic [COUNT_W-1:0]     granted [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0]   cfg_flush_ack,
+  output logic [NUM_PORTS-1:0]   cfg_flush_req,
+  input  logic                   pad_go,
+  input  logic [WORD_PTR_W-1:0]  write_pointer,
+  input  logic [WORD_PTR_W-1:0]  commit_pointer,
+  output logic                   pad_request,
+  output logic                   busy,
+  output logic                   done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PORTS,
+    PAD,
+    TARGET,
+    COMMIT
+  } state_t;
+
+  typedef enum logic [1:0] {
+    PORT_DONE,
+    PORT_ACK,
+    PORT_GRANT
+  } port_state_t;
+
+  state_t               state;
+  port_state_t          port_state [NUM_PORTS];
+  logic [COUNT_W-1:0]   recorded [NUM_PORTS];
+  logic [NUM_PORTS-1:0] flush_ack_last;
+  logic [NUM_PORTS-1:0] flush_ack_event;
+  logic [NUM_PORTS-1:0] port_finished;
+  logic [WORD_PTR_W-1:0] target;
+
+  // PARTITION ACKNOWLEDGE
+  // word_count already holds the flush word in the cycle of the toggle.
+  always_ff @(posedge clk) begin
+    flush_ack_last <= cfg_flush_ack;
+  end
+
+  assign flush_ack_event = cfg_flush_ack ^ flush_ack_last;
+
+  // PER PORT PROGRESS
+  // A port in reset has nothing outstanding, so it counts as finished. A
+  // port that is still busy is finished once its grants reach the count it
+  // had at its acknowledge, whatever it writes after that.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n) begin
+        port_state[p] <= PORT_DONE;
+      end else if (state == IDLE && start && !word_reset[p]) begin
+        port_state[p] <= PORT_ACK;
+      end else if (word_reset[p]) begin
+        port_state[p] <= PORT_DONE;
+      end else if (port_state[p] == PORT_ACK && flush_ack_event[p]) begin
+        port_state[p] <= PORT_GRANT;
+      end else if (port_state[p] == PORT_GRANT && granted[p] == recorded[p]) begin
+        port_state[p] <= PORT_DONE;
+      end
+    end
+  end
+
+  // count at the acknowledge
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (port_state[p] == PORT_ACK && flush_ack_event[p]) begin
+        recorded[p] <= word_count[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_finished[p] = port_state[p] == PORT_DONE;
+    end
+  end
+
+  // FLUSH REQUEST CROSSING
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n && word_reset[p]) begin
+        cfg_flush_req[p] <= 1'b0;
+      end else if (rst_n && state == IDLE && start) begin
+        cfg_flush_req[p] <= !cfg_flush_req[p];
+      end
+    end
+  end
+
+  // SEQUENCE
+  assign pad_request = state == PAD;
+  assign busy = state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      done <= 1'b0;
+      target <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= PORTS;
+            done <= 1'b0;
+          end
+        end
+
+        PORTS: begin
+          if (&port_finished) begin
+            state <= PAD;
+          end
+        end
+
+        PAD: begin
+          if (pad_go) begin
+            state <= TARGET;
+          end
+        end
+
+        TARGET: begin
+          state <= COMMIT;
+          target <= write_pointer;
+        end
+
+        default: begin
+          if (commit_pointer == target) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
