@@ -1,0 +1,162 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+
+create_clock -name trc_clk -period 889 [get_ports trc_clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+create_clock -name ts_clk -period 10000 [get_ports ts_clk]
+for {set port 0} {$port < 8} {incr port} {
+    create_clock -name src_clk$port -period 833.3 [get_ports src_clk$port]
+}
+
+# The scan inputs are static in functional mode. A virtual clock gives them a
+# launch edge, so that their paths are bounded crossings.
+create_clock -name scan_virtual -period 10000
+
+set_clock_uncertainty -setup 26.7 [get_clocks trc_clk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -setup 300 [get_clocks {ts_clk scan_virtual}]
+set_clock_uncertainty -setup 25 [get_clocks src_clk*]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {trc_clk hclk ts_clk src_clk*}]
+}
+
+# In functional mode the clock muxes pass the functional clocks and every scan
+# flop takes D.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# scan_clk is held low in functional mode, so the partitions' scan_clk pins,
+# which the views show as clock pins, take no clock.
+set_case_analysis 0 [get_ports scan_clk]
+
+# DERATES
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so it gets twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SOURCE INTERFACES
+
+for {set port 0} {$port < 8} {incr port} {
+    set source_inputs [get_ports [list src_valid$port "src_data$port\[*\]"]]
+    set source_outputs [get_ports src_ready$port]
+    set src_clock_arrival [at_mean_arrival src_clk$port]
+
+    set_input_delay {*}$src_clock_arrival -max 375 $source_inputs
+    set_input_delay {*}$src_clock_arrival -min 0 $source_inputs
+    set_output_delay {*}$src_clock_arrival -max 375 $source_outputs
+    set_output_delay {*}$src_clock_arrival -min 0 $source_outputs
+}
+
+# DRAIN INTERFACE
+
+set drain_inputs [get_ports drain_ready]
+set drain_outputs [get_ports {drain_valid drain_data[*]}]
+set trc_clock_arrival [at_mean_arrival trc_clk]
+
+set_input_delay {*}$trc_clock_arrival -max 355 $drain_inputs
+set_input_delay {*}$trc_clock_arrival -min 0 $drain_inputs
+set_output_delay {*}$trc_clock_arrival -max 445 $drain_outputs
+set_output_delay {*}$trc_clock_arrival -min 0 $drain_outputs
+
+# AHB-LITE INTERFACE
+
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set hclk_arrival [at_mean_arrival hclk]
+
+set_input_delay {*}$hclk_arrival -max 1100 $bus_inputs
+set_input_delay {*}$hclk_arrival -min 0 $bus_inputs
+set_output_delay {*}$hclk_arrival -max 1100 $bus_outputs
+set_output_delay {*}$hclk_arrival -min 0 $bus_outputs
+
+# RESETS
+
+# Each reset pin is asynchronous and reaches only reset synchronizers, in the
+# top or in the partitions, whose assertion must reach both asynchronous
+# stages within one cycle of their clock.
+set_max_delay 889 -ignore_clock_latency -from [get_ports trc_rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ts_rst_n]
+set_false_path -hold -from [get_ports {trc_rst_n hresetn ts_rst_n}]
+set_max_delay 889 -ignore_clock_latency -to [get_pins u_port*/trc_rst_n]
+set_max_delay 833 -ignore_clock_latency -to [get_pins u_port*/src_rst_n]
+set_false_path -hold -to [get_pins {u_port*/trc_rst_n u_port*/src_rst_n}]
+
+# src_rst_nN must clear src_readyN within 300 ps, pin to pin, through the
+# partition's reset synchronizer. The bound adds the 375 ps output budget,
+# which the timer takes off.
+for {set port 0} {$port < 8} {incr port} {
+    set_max_delay 675 -ignore_clock_latency -from [get_ports src_rst_n$port] -to [get_ports src_ready$port]
+}
+
+# SCAN PORTS
+
+# In functional mode the chains carry no data, and the bound only keeps the
+# ports timed.
+set_input_delay 0 -clock scan_virtual [get_ports scan_in[*]]
+set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_false_path -hold -from [get_ports scan_in[*]]
+set_false_path -hold -to [get_ports scan_out[*]]
+
+# TIMESTAMP
+
+# The Gray register fans out to the eight partitions and to the hclk
+# synchronizer. 500 ps here, 150 ps inside a partition and 30 ps of launch
+# skew keep the bit-to-bit skew within 700 ps.
+set_max_delay 500 -ignore_clock_latency -to [get_pins u_port*/ts_gray*]
+set_false_path -hold -to [get_pins u_port*/ts_gray*]
+set_max_delay 500 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_pins *u_time_sample*u_gray_sync*stage1*/D]
+set_false_path -hold -from [get_clocks ts_clk] -to [get_pins *u_time_sample*u_gray_sync*stage1*/D]
+
+# SCAN CROSSINGS
+
+# Once the chains are stitched, a chain passes from one clock tree to the
+# other only through a lockup latch.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    # In functional mode the path from a lockup latch carries no data and
+    # joins unrelated clocks, so it is bounded like a crossing.
+    set_max_delay 889 -ignore_clock_latency -from $lockups -to [get_clocks {trc_clk hclk ts_clk src_clk*}]
+    # The chain is only shifted in shift mode, where this path keeps its hold check.
+    set_false_path -hold -from $lockups -to [get_clocks {trc_clk hclk ts_clk src_clk*}]
+}
+
+# CROSSINGS
+
+# The register interface crosses between hclk and trc_clk by a toggle
+# handshake with held data. Each crossing is bounded by the period of its
+# receiving clock and has no hold check, because the receiving side reads
+# it only after a synchronizer.
+
+# Request toggle and the hclk reset state, levels into two-flop synchronizers.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {*u_control*u_request_sync*stage1*/D *u_control*u_ahb_reset_sync*stage1*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {*u_control*u_request_sync*stage1*/D *u_control*u_ahb_reset_sync*stage1*/D}]
+
+# The held write flag, index and data change only with the request toggle.
+set_max_delay 889 -ignore_clock_latency -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to [get_clocks trc_clk]
+set_false_path -hold -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to [get_clocks trc_clk]
+
+# Acknowledge toggle and the trc_clk reset state, levels into two-flop synchronizers.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks trc_clk] -to [get_pins {*u_ahb*u_acknowledge_sync*stage1*/D *u_ahb*u_trace_reset_sync*stage1*/D}]
+set_false_path -hold -from [get_clocks trc_clk] -to [get_pins {*u_ahb*u_acknowledge_sync*stage1*/D *u_ahb*u_trace_reset_sync*stage1*/D}]
+
+# The held response data and error flag change only with the acknowledge toggle.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells *u_control*response_*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells *u_control*response_*] -to [get_clocks hclk]

@@ -1,0 +1,113 @@
+include = "signoff/cocoa_trb.limits.toml"
+design = "designs/cocoa_trb.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/cocoa_trb/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/cocoa_trb/base/6_final.odb"
+gds = "build/orfs/results/asap7/cocoa_trb/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cocoa_trb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cocoa_trb.shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "trb_port"
+lef = "build/orfs/results/asap7/trb_port/base/trb_port.lef"
+gds = "build/orfs/results/asap7/trb_port/base/6_final.gds"
+lib = { slow = "build/orfs/results/asap7/trb_port/base/trb_port_slow.lib", typical = "build/orfs/results/asap7/trb_port/base/trb_port_typ.lib", fast = "build/orfs/results/asap7/trb_port/base/trb_port_fast.lib" }
+
+# PORTS
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["src_valid*", "src_data*", "drain_ready", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["src_ready*", "drain_valid", "drain_data*", "hrdata*", "hreadyout", "hresp", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops, chains and lockup latches are added by the flow after synthesis, and scan_en low is functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain passes from one clock tree to another, so that the insertion-delay difference costs no hold buffers in shift"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["trc_rst_n", "hresetn", "ts_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trc_rst_n", "hresetn", "ts_rst_n"]
+modes = ["shift"]
+reason = "the tester holds the resets inactive while the chains shift, and the retiming flops of each reset synchronizer are scan flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timestamp.ts_gray*"]
+reason = "Gray timestamp from ts_clk into the hclk sample, taken only after two equal samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_control.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register handshake between hclk and trc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_reset_sync.rst_n", "u_trace_reset_sync.rst_n"]
+reason = "each side's retimed reset, a level that tells the far side to clear or realign the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_index*", "u_ahb.request_wdata*", "u_control.response_rdata*", "u_control.response_error"]
+reason = "held request and response data, read only after the synchronized toggle"
+
+# POWER
+
+# Flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard
+[power]
+sources.VDD = [
+    ["M9", 25.0, 25.0], ["M9", 25.0, 125.0], ["M9", 75.0, 75.0], ["M9", 75.0, 175.0],
+    ["M9", 125.0, 25.0], ["M9", 125.0, 125.0], ["M9", 175.0, 75.0], ["M9", 175.0, 175.0],
+    ["M9", 225.0, 25.0], ["M9", 225.0, 125.0], ["M9", 275.0, 75.0], ["M9", 275.0, 175.0],
+    ["M9", 325.0, 25.0], ["M9", 325.0, 125.0], ["M9", 375.0, 75.0], ["M9", 375.0, 175.0],
+    ["M9", 425.0, 25.0], ["M9", 425.0, 125.0], ["M9", 475.0, 75.0], ["M9", 475.0, 175.0],
+]
+sources.VSS = [
+    ["M9", 25.0, 75.0], ["M9", 25.0, 175.0], ["M9", 75.0, 25.0], ["M9", 75.0, 125.0],
+    ["M9", 125.0, 75.0], ["M9", 125.0, 175.0], ["M9", 175.0, 25.0], ["M9", 175.0, 125.0],
+    ["M9", 225.0, 75.0], ["M9", 225.0, 175.0], ["M9", 275.0, 25.0], ["M9", 275.0, 125.0],
+    ["M9", 325.0, 75.0], ["M9", 325.0, 175.0], ["M9", 375.0, 25.0], ["M9", 375.0, 125.0],
+    ["M9", 425.0, 75.0], ["M9", 425.0, 175.0], ["M9", 475.0, 25.0], ["M9", 475.0, 125.0],
+]
