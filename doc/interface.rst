@@ -313,8 +313,11 @@ that holds one closes it with padding, writes it into the FIFO and then
 acknowledges.
 
 A request pending when the source side enters reset is dropped and gets no
-acknowledge. While ``word_reset`` is high the top ignores both acknowledges
-and starts no request. After either reset has ended, ``cfg_ack`` equals
+acknowledge. While ``word_reset`` is high the top ignores both acknowledges,
+starts no request and copies ``cfg_ack`` into ``cfg_req`` and
+``cfg_flush_ack`` into ``cfg_flush_req``. A trc_clk reset clears
+``cfg_req``, ``cfg_flush_req``, ``cfg_ack`` and ``cfg_flush_ack``, and the
+src side then realigns its acknowledges to zero. After either reset has ended, ``cfg_ack`` equals
 ``cfg_req`` and ``cfg_flush_ack`` equals ``cfg_flush_req``.
 
 Timestamp input

@@ -511,8 +511,8 @@ drives all synchronous resets and crossing freezes, so all bits of a
 multi-bit register see the reset at the same edge. No other flop has an
 asynchronous reset, because no ASAP7 scan flop has one.
 
-A reset of one domain alone never changes a crossing's Gray pointer, toggle
-or held data. Those registers freeze and are cleared only while both domains
+A reset of one domain alone never changes a crossing's Gray pointer or held
+data. Those registers freeze and are cleared only while both domains
 of the crossing are in reset. The reset side raises a flag, which the far side
 synchronizes. The far side realigns (a read pointer takes the frozen write
 pointer, a pending request is dropped) and answers with a synchronized
@@ -521,6 +521,17 @@ acknowledge has arrived, drops it, and runs once the acknowledge has dropped
 too. Its port stays not
 ready for the whole sequence. No port accepts a transfer while the logic
 behind it is in reset.
+
+The configuration and flush toggles are the exception, because both ends of
+each pair sit in one partition's crossing but the request end is a top
+register on trc_clk. A trc_clk reset clears ``cfg_req`` and ``cfg_flush_req``
+in the top and the synchronized acknowledges in the partition. The src side
+sees the trc_clk reset flag two src_clk cycles before the cleared request can
+reach it (the request clears on the retimed reset), ignores the request
+toggles while the flag is high, and sets its acknowledge toggles to zero when
+it realigns. During a src_clk reset the top copies each acknowledge into its
+request toggle for as long as ``word_reset`` is high, which drops a pending
+request. After either reset each acknowledge equals its request.
 
 .. list-table::
    :header-rows: 1
