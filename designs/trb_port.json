@@ -58,7 +58,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -69,7 +71,8 @@
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },
