@@ -85,6 +85,7 @@ module cocoa_trb
   logic                    time_clock;
   logic                    trace_rst_sync_n;
   logic                    ahb_rst_sync_n;
+  logic                    ahb_rst_async_n;
   logic                    time_rst_sync_n;
 
   logic [NUM_PORTS-1:0]    word_pop;
@@ -179,8 +180,8 @@ module cocoa_trb
   );
 
   // RESET SYNCHRONIZERS
-  // Only the retimed outputs are used here. The asynchronous outputs exist
-  // for port ready gating, which sits inside the partitions.
+  // Synchronous resets use the retimed outputs. The asynchronous hclk output
+  // only gates hreadyout, in the way src_ready is gated in the partitions.
   /* verilator lint_off PINCONNECTEMPTY */
   trb_reset_sync u_trace_reset_sync (
     .clk         (trace_clock),
@@ -192,7 +193,7 @@ module cocoa_trb
   trb_reset_sync u_ahb_reset_sync (
     .clk         (ahb_clock),
     .rst_in_n    (hresetn),
-    .rst_async_n (),
+    .rst_async_n (ahb_rst_async_n),
     .rst_n       (ahb_rst_sync_n)
   );
 
@@ -459,7 +460,7 @@ module cocoa_trb
     .rst_n         (trace_rst_sync_n),
     .word_count    (word_count),
     .word_reset    (word_reset),
-    .grant_enable  (capture_enable || flush_busy),
+    .grant_enable  (capture_enable),
     .pad_request   (pad_request),
     .space_limit   (space_limit),
     .write_address (write_pointer[BUF_ADDR_W-1:0]),
@@ -592,6 +593,7 @@ module cocoa_trb
   trb_top_ahb u_ahb (
     .clk                (ahb_clock),
     .rst_n              (ahb_rst_sync_n),
+    .rst_async_n        (ahb_rst_async_n),
     .trace_rst_n        (trace_rst_sync_n),
     .hsel               (hsel),
     .haddr              (haddr),

@@ -84,7 +84,7 @@ package trb_pkg;
   localparam int COMMIT_DELAY = POP_TO_LANDING + 3;
   localparam int WRITE_LATENCY_MAX = 5;
   localparam int DRAIN_LATENCY_MAX = 5;
-  localparam int DRAIN_CREDIT_BEATS = 6;
+  localparam int DRAIN_CREDIT_BEATS = 7;
 
   // TOP REGISTERS
   localparam int REG_INDEX_W = 10;

@@ -4,6 +4,7 @@ module trb_top_ahb
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_async_n,    // asynchronous output of the hclk reset synchronizer
   input  logic                    trace_rst_n,    // retimed trace reset, not yet synchronized
   input  logic                    hsel,
   input  logic [11:0]             haddr,
@@ -33,6 +34,7 @@ module trb_top_ahb
   } state_t;
 
   state_t                  state;
+  logic                    ready_register;
   logic                    trace_ready;
   logic                    acknowledge_seen;
   logic                    aligned;
@@ -85,7 +87,7 @@ module trb_top_ahb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= READY;
-      hreadyout <= 1'b0;
+      ready_register <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
       access_write <= 1'b0;
@@ -93,18 +95,18 @@ module trb_top_ahb
     end else begin
       case (state)
         READY: begin
-          hreadyout <= 1'b1;
+          ready_register <= 1'b1;
           hresp <= 1'b0;
           if (start) begin
             access_write <= hwrite;
             access_index <= haddr[11:2];
             if (size_error || (remote && !trace_ready)) begin
               state <= ERROR_FIRST;
-              hreadyout <= 1'b0;
+              ready_register <= 1'b0;
               hresp <= 1'b1;
             end else if (remote) begin
               state <= SEND;
-              hreadyout <= 1'b0;
+              ready_register <= 1'b0;
             end else if (!hwrite) begin
               hrdata <= local_rdata;
             end
@@ -128,7 +130,7 @@ module trb_top_ahb
               hresp <= 1'b1;
             end else begin
               state <= READY;
-              hreadyout <= 1'b1;
+              ready_register <= 1'b1;
             end
           end else if (!trace_ready) begin
             state <= ERROR_FIRST;
@@ -138,12 +140,19 @@ module trb_top_ahb
 
         default: begin
           state <= READY;
-          hreadyout <= 1'b1;
+          ready_register <= 1'b1;
           hresp <= 1'b1;
         end
       endcase
     end
   end
+
+  // READY DURING RESET
+  // The asynchronous reset output forces hreadyout high while hresetn is low,
+  // as AHB-Lite requires. It releases at the second hclk edge after the pin,
+  // and the register then holds hreadyout low until the slave runs, so a
+  // transfer presented in that time waits instead of being lost.
+  assign hreadyout = ready_register || !rst_async_n;
 
   // REQUEST CROSSING
   // The request and its held data change only when the trace side has

@@ -129,8 +129,9 @@ module trb_top_arbiter
   end
 
   // flush padding to the line end
+  // Padding waits for capture too, so a flush never finishes with capture off.
   assign pad_count = 2'd0 - write_address[1:0];
-  assign pad_go = pad_request && space_limit >= {1'b0, pad_count};
+  assign pad_go = pad_request && grant_allowed && space_limit >= {1'b0, pad_count};
 
   always_comb begin
     if (pad_request) begin

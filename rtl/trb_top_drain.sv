@@ -63,8 +63,9 @@ module trb_top_drain
   end
 
   // BEAT CREDIT
-  // Six beats cover the two-line holding and the skid buffer, and keep two
-  // words per cycle flowing across the five-cycle loop to the port.
+  // A steady drain reads two lines in consecutive cycles and then waits two
+  // cycles for the parity, and takes the second line with five beats unsent.
+  // Seven beats (two lines, two skid entries, the port register) avoid a bubble.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
@@ -75,6 +76,6 @@ module trb_top_drain
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n)
-    credit <= 3'(DRAIN_CREDIT_BEATS));
+    !(beat_sent && credit == 3'd0));
 
 endmodule

@@ -26,8 +26,13 @@ module trb_top_drain_output
   logic [DRAIN_W-1:0]    beat_data;
   logic                  beat_accept;
   logic                  line_done;
-  logic                  skid_valid;
-  logic [DRAIN_W-1:0]    skid_data;
+  logic [DRAIN_W-1:0]    skid_data [2];
+  logic [1:0]            skid_count;
+  logic                  skid_write;
+  logic                  skid_read;
+  logic                  skid_empty;
+  logic                  skid_in;
+  logic                  skid_out;
   logic                  output_load;
 
   // MACRO READ CYCLE
@@ -57,7 +62,7 @@ module trb_top_drain_output
   // beat select
   assign beat_valid = holding_count != 2'd0;
   assign beat_data = read_beat ? holding[read_index][LINE_BITS-1:DRAIN_W] : holding[read_index][DRAIN_W-1:0];
-  assign beat_accept = beat_valid && !skid_valid;
+  assign beat_accept = beat_valid && skid_count != 2'd2;
   assign line_done = beat_accept && read_beat;
 
   // holding pointers
@@ -85,33 +90,54 @@ module trb_top_drain_output
   end
 
   // SKID BUFFER AND PORT REGISTER
-  // drain_ready reaches only the port register enable, the two valid flags
-  // and the beat count. The skid register loads whenever it is empty.
+  // The skid holds two beats, so the seven beats of credit always have room.
+  // drain_ready reaches only the port register enable, its valid flag and the
+  // skid count and pointers.
   assign output_load = !drain_valid || drain_ready;
   assign beat_sent = drain_valid && drain_ready;
+  assign skid_empty = skid_count == 2'd0;
+  assign skid_out = output_load && !skid_empty;
+  assign skid_in = beat_accept && !(output_load && skid_empty);
 
+  // skid entries
+  // Every accepted beat is written, and counts only if it does not pass
+  // straight to the port register.
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= beat_data;
+    if (beat_accept) begin
+      skid_data[skid_write] <= beat_data;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+    end else begin
+      skid_count <= skid_count + {1'b0, skid_in} - {1'b0, skid_out};
+
+      if (skid_in) begin
+        skid_write <= !skid_write;
+      end
+
+      if (skid_out) begin
+        skid_read <= !skid_read;
+      end
+    end
+  end
+
+  // port register
   always_ff @(posedge clk) begin
     if (output_load) begin
-      drain_data <= skid_valid ? skid_data : beat_data;
+      drain_data <= skid_empty ? beat_data : skid_data[skid_read];
     end
   end
 
-  // valid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else if (output_load) begin
-      drain_valid <= skid_valid || beat_accept;
-      skid_valid <= 1'b0;
-    end else if (beat_accept) begin
-      skid_valid <= 1'b1;
+      drain_valid <= !skid_empty || beat_accept;
     end
   end
 
@@ -121,23 +147,23 @@ module trb_top_drain_output
   // register. The counts number lines at both ends.
   logic [2:0]                   read_number;
   logic [2:0]                   first_beat_number;
-  logic                         skid_first;
+  logic [1:0]                   skid_first;
   logic [DRAIN_LATENCY_MAX-1:0] ready_history;
   logic                         first_beat_load;
 
-  assign first_beat_load = output_load && (skid_valid ? skid_first : (beat_accept && !read_beat));
+  assign first_beat_load = output_load && (skid_empty ? (beat_accept && !read_beat) : skid_first[skid_read]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_number <= '0;
       first_beat_number <= '0;
-      skid_first <= 1'b0;
+      skid_first <= '0;
       ready_history <= '0;
     end else begin
       read_number <= read_number + {2'd0, read_valid || read_gap};
       first_beat_number <= first_beat_number + {2'd0, first_beat_load};
-      if (!skid_valid) begin
-        skid_first <= !read_beat;
+      if (beat_accept) begin
+        skid_first[skid_write] <= !read_beat;
       end
       ready_history <= {ready_history[DRAIN_LATENCY_MAX-2:0], drain_ready};
     end
@@ -149,5 +175,8 @@ module trb_top_drain_output
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(line_valid && holding_count == 2'd2 && !line_done));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    skid_count <= 2'd2);
 
 endmodule
