@@ -1,0 +1,106 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+PYTHON ?= python3
+BLOCKS ?= trb_port
+CI_BLOCK ?= trb_port
+
+BUILD := $(CURDIR)/build
+WORK_HOME := $(BUILD)/orfs
+REPORT_STAGE ?= 3_place
+CHECK_STAGE ?= 3_3_place_gp
+
+.PHONY: help
+help:
+	@echo "per block (BLOCKS = $(BLOCKS)):"
+	@echo "  synth-BLOCK floorplan-BLOCK globalplace-BLOCK place-BLOCK cts-BLOCK"
+	@echo "  route-BLOCK final-BLOCK abstract-BLOCK"
+	@echo "  timing-BLOCK image-BLOCK check-BLOCK early-BLOCK"
+	@echo "generic: ci-flow check-floorplan-case signoff"
+
+# ORFS SESSIONS
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(THREADS)
+stage = $(PYTHON) flow/common/stage.py --config flow/$(1)/config.mk --stage $(2) \
+	$(foreach run,$(3),--run '$(subst +, ,$(run))') -- $(call orfs,$(1))
+run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+
+# Each abstract view is written in a session of its own, since with several
+# corners loaded every view gets the slow corner's clock-to-output.
+abstract_runs = $(foreach corner,slow typ fast, \
+	run+RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl+RUN_LOG_NAME_STEM=abstract_$(corner)+CORNERS=$(corner))
+
+# BLOCK TARGETS
+# After synthesis the stages run through the do- targets of ORFS, which skip
+# its date checks, because the stage hashes decide what is out of date. The
+# reports and checks read the block's latest results and build nothing.
+define block_rules
+.PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: abstract-$(1) timing-$(1) image-$(1) check-$(1) early-$(1)
+
+synth-$(1):
+	$$(call stage,$(1),synth,synth)
+
+floorplan-$(1): synth-$(1)
+	$$(call stage,$(1),floorplan,do-floorplan)
+
+globalplace-$(1): floorplan-$(1)
+	$$(call stage,$(1),place_gp,do-3_1_place_gp_skip_io+do-3_2_place_iop+do-3_3_place_gp)
+
+place-$(1): globalplace-$(1)
+	$$(call stage,$(1),place,do-3_4_place_resized+do-3_5_place_dp+do-3_place+do-3_place.sdc)
+
+cts-$(1): place-$(1)
+	$$(call stage,$(1),cts,do-cts)
+
+route-$(1): cts-$(1)
+	$$(call stage,$(1),route,do-route)
+
+final-$(1): route-$(1)
+	$$(call stage,$(1),final,do-finish+do-gds)
+
+abstract-$(1): final-$(1)
+	$$(call stage,$(1),abstract,$$(abstract_runs))
+
+timing-$(1):
+	$$(call run_script,$(1),flow/common/report_timing.tcl,$(REPORT_STAGE)_timing) REPORT_STAGE=$(REPORT_STAGE)
+
+image-$(1):
+	QT_QPA_PLATFORM=offscreen $$(call run_script,$(1),flow/common/image.tcl,$(REPORT_STAGE)_image) \
+		IMAGE_STAGE=$(REPORT_STAGE)
+
+check-$(1):
+	$$(call run_script,$(1),flow/common/check_placed.tcl,$(CHECK_STAGE)_checks) CHECK_STAGE=$(CHECK_STAGE)
+	$$(call run_script,$(1),scripts/check_floorplan.py,$(CHECK_STAGE)_floorplan) CHECK_STAGE=$(CHECK_STAGE)
+
+early-$(1):
+	signoff run signoff/$(1).toml --early $(WORK_HOME)/results/asap7/$(1)/base/$(CHECK_STAGE).odb
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci-flow
+ci-flow: globalplace-$(CI_BLOCK)
+	$(MAKE) --no-print-directory -k check-$(CI_BLOCK) early-$(CI_BLOCK) check-floorplan-case
+
+# The floorplan check must reject this hand-written layout, which holds only
+# two rows and four pins, two of them on the wrong edge.
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	@mkdir -p $(BUILD)
+	-$(call run_script,$(CI_BLOCK),scripts/check_floorplan.py,floorplan_case) \
+		CHECK_DEF=$(CURDIR)/tests/cases/floorplan_wrong_pins.def >$(BUILD)/floorplan_case.log 2>&1
+	@grep "^FAIL" $(BUILD)/floorplan_case.log
+	@grep -q "^FAIL pin sides: 2 pins" $(BUILD)/floorplan_case.log
+	@grep -q "^floorplan checks: .* [1-9][0-9]* failed" $(BUILD)/floorplan_case.log
+	@echo "check_floorplan.py rejects tests/cases/floorplan_wrong_pins.def"
+
+# FURTHER LEVELS
+# A level with targets of its own adds them, and itself to LEVELS, in its
+# flow/NAME/block.mk.
+LEVELS := $(BLOCKS)
+-include $(wildcard flow/*/block.mk)
+
+# SIGN-OFF
+.PHONY: signoff
+signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abstract-$(block))
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done

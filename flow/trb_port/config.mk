@@ -1,0 +1,70 @@
+export DESIGN_NAME = trb_port
+export DESIGN_NICKNAME = trb_port
+export PLATFORM = asap7
+
+BLOCK_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# SYNTHESIS
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/trb_pkg.sv \
+	$(sort $(wildcard $(PROJECT_DIR)/rtl/trb_port*.sv)) \
+	$(addprefix $(PROJECT_DIR)/rtl/, trb_sync.sv trb_reset_sync.sv trb_clock_gate.sv trb_clock_mux.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(firstword $(wildcard $(addprefix $(PROJECT_DIR)/constraints/trb_port., flow.sdc func.sdc)) \
+	$(PROJECT_DIR)/build/scratch/trb_port.sdc)
+
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+# Mapping keeps to LVT and RVT. Timing repair then moves only the cells of
+# failing paths to SLVT, which keeps their share under the 32% limit.
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS = 8
+
+# The platform sets its own list after reading this file, so override keeps
+# this one. DFFHQx4 has no scan twin and SDFH must stay free for resizing.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+# Core from the first synthesis: 3,623 um2 of cells with scan flops, 12% more
+# for the tree and repair, at 58% utilization and 2:1.
+export CORE_AREA = 1.08 1.08 119.34 60.21
+export DIE_AREA = 0 0 120.42 61.29
+export PLANNED_UTILIZATION = 0.58
+export MAX_ROUTING_LAYER = M6
+export NORTH_PINS = src_*
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
+export SCAN_TCL = $(COMMON_DIR)/scan.tcl
+export SCAN_ENABLE_PORT = scan_en
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export SCAN_CHAINS = 4
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_FIRST_STAGE_PATTERN = *sync.stage1*
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export SHIFT_CLOCKS = scan_clk*
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+# Hold inside a block reads a few ps worse in flat timing than alone, so the
+# block keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
