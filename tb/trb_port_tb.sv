@@ -44,6 +44,7 @@ module trb_port_tb;
   // CHECK WINDOWS
   localparam int CFG_TIMEOUT_CYCLES = 600;
   localparam int FLUSH_TIMEOUT_CYCLES = 600;
+  localparam int HANDSHAKE_MIN_CYCLES = 2;    // two synchronizers cannot answer sooner
   localparam int RECOVERY_TIMEOUT_CYCLES = 3000;
   localparam real SRC_READY_FALL_NS = 0.3;
   localparam real TRC_RESET_READY_NS = 8.0;
@@ -59,6 +60,7 @@ module trb_port_tb;
   localparam int CASE_LINES = 2048;
 
   localparam logic [55:0] TS_START = 56'h9A_5C3E_F10D_7B26;
+  localparam logic [55:0] TS_CARRY_START = 56'h01_FFFF_FFFF_FF9C;   // 100 ticks below a carry into bit 49
 
   // REGISTER INDEXES
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -384,6 +386,27 @@ module trb_port_tb;
 
   assign top_active = top_reset_stages[3];
 
+  // retimed top reset for the request toggles
+  logic top_reset_stage = 1'b0;
+  logic top_reset_async_n = 1'b0;
+  logic top_reset_retime_n = 1'b0;
+  logic top_rst_n = 1'b0;
+
+  always @(posedge trc_clk or negedge trc_rst_n) begin
+    if (!trc_rst_n) begin
+      top_reset_stage <= 1'b0;
+      top_reset_async_n <= 1'b0;
+    end else begin
+      top_reset_stage <= 1'b1;
+      top_reset_async_n <= top_reset_stage;
+    end
+  end
+
+  always @(posedge trc_clk) begin
+    top_reset_retime_n <= top_reset_async_n;
+    top_rst_n <= top_reset_retime_n;
+  end
+
   typedef struct {
     bit          write;
     logic [5:0]  index;
@@ -424,6 +447,7 @@ module trb_port_tb;
   logic [2:0]   grant_pipe = '0;
   logic [COUNT_W-1:0] previous_word_count = '0;
   int           reset_quiet = 0;
+  bit           handshake_quiet = 1'b1;      // acknowledges are ignored while a reset lasts
   int           src_reset_recent = 0;
   int           count_quiet = 0;
   realtime      count_change_times [$];
@@ -443,6 +467,7 @@ module trb_port_tb;
     end else if (reset_quiet > 0) begin
       reset_quiet--;
     end
+    handshake_quiet = !src_rst_n || !trc_rst_n || word_reset || !top_active;
     if (!src_rst_n || word_reset) begin
       src_reset_recent = 16;
     end else if (src_reset_recent > 0) begin
@@ -452,6 +477,10 @@ module trb_port_tb;
     if (!top_active) begin
       if (cfg_busy) begin
         steps::cfg_finish(1'b0);
+      end
+      if (!top_rst_n) begin
+        cfg_level = 1'b0;
+        flush_level = 1'b0;
       end
       if (flush_busy) begin
         flush_busy = 1'b0;
@@ -494,6 +523,8 @@ module trb_port_tb;
       // source side in reset, so the top re-bases its count and drops its requests
       if (word_reset) begin
         granted = word_count;
+        cfg_level = cfg_ack;
+        flush_level = cfg_flush_ack;
         if (cfg_busy) begin
           steps::cfg_finish(1'b0);
         end
@@ -507,15 +538,18 @@ module trb_port_tb;
       // configuration handshake
       if (cfg_busy) begin
         cfg_timer++;
+        if (cfg_ack != cfg_ack_at_start && cfg_timer <= HANDSHAKE_MIN_CYCLES) begin
+          steps::fail("cfg_ack toggles too early for this request, so it answers a dropped one");
+        end
         if (cfg_ack != cfg_ack_at_start) begin
           steps::cfg_finish(1'b1);
         end else if (cfg_timer > CFG_TIMEOUT_CYCLES) begin
           steps::fail($sformatf("configuration access to index 0x%02h is not acknowledged", cfg_current.index));
           steps::cfg_finish(1'b0);
         end
-      end else if (cfg_ack != previous_cfg_ack && reset_quiet == 0) begin
+      end else if (cfg_ack != previous_cfg_ack && !handshake_quiet) begin
         steps::fail("cfg_ack toggles without a request");
-      end else if (cfg_ack != cfg_level && reset_quiet == 0 && !cfg_error_seen) begin
+      end else if (cfg_ack != cfg_level && !handshake_quiet && !cfg_error_seen) begin
         cfg_error_seen = 1'b1;
         steps::fail("cfg_ack differs from cfg_req after the resets have ended");
       end
@@ -534,6 +568,9 @@ module trb_port_tb;
       // flush handshake
       if (flush_busy) begin
         flush_timer++;
+        if (cfg_flush_ack != flush_ack_at_start && flush_timer <= HANDSHAKE_MIN_CYCLES) begin
+          steps::fail("cfg_flush_ack toggles too early for this request, so it answers a dropped one");
+        end
         if (cfg_flush_ack != flush_ack_at_start) begin
           flush_busy = 1'b0;
           flush_done = 1'b1;
@@ -544,9 +581,9 @@ module trb_port_tb;
           flush_done = 1'b1;
           flush_by_reset = 1'b1;
         end
-      end else if (cfg_flush_ack != previous_flush_ack && reset_quiet == 0) begin
+      end else if (cfg_flush_ack != previous_flush_ack && !handshake_quiet) begin
         steps::fail("cfg_flush_ack toggles without a request");
-      end else if (cfg_flush_ack != flush_level && reset_quiet == 0 && !flush_error_seen) begin
+      end else if (cfg_flush_ack != flush_level && !handshake_quiet && !flush_error_seen) begin
         flush_error_seen = 1'b1;
         steps::fail("cfg_flush_ack differs from cfg_flush_req after the resets have ended");
       end
@@ -1722,6 +1759,7 @@ module trb_port_tb;
       localparam int FULL_BURST = 24;
       logic [47:0] base;
       logic [47:0] ring [8];
+      longint stall_before;
       power_on_reset();
 
       // history hits at one event per cycle
@@ -1742,6 +1780,22 @@ module trb_port_tb;
       end
       wait_sent();
       print_figure("full_events_per_cycle", FULL_BURST, last_accept_cycle - first_present_cycle);
+      settle();
+
+      // mixed stream against irregular pops, which fill the FIFO and stall the source
+      stall_before = stall_count;
+      traffic_gap_max = 0;
+      pop_mode = 2;
+      for (int percent = 30; percent < 100; percent += 30) begin
+        pop_percent = percent;
+        traffic_on = 1'b1;
+        wait_src(1000);
+        stop_traffic();
+      end
+      pop_mode = 1;
+      if (stall_count == stall_before) begin
+        fail("irregular pops never stall the source");
+      end
       settle();
     endtask
 
@@ -1890,6 +1944,10 @@ module trb_port_tb;
     static task test_sync();
       int gaps [4];
       bit overflow [4];
+
+      // time base below a long carry
+      ts_count = TS_CARRY_START;
+      ts_history.push_back('{$realtime, ts_count});
       power_on_reset();
 
       // every 256th packet
@@ -1929,6 +1987,20 @@ module trb_port_tb;
         wait_ts_ticks(24);
       end
       stop_traffic();
+      settle();
+
+      // restart to a time above the last stamp, inside the delta range
+      ts_restart = 1'b1;
+      wait_ts_ticks(10);
+      plan_restart();
+      void'(queue_kind(KIND_FULL));
+      wait_sent();
+      wait_src(8);
+      ts_restart = 1'b1;
+      wait_ts_ticks(20);
+      plan_restart();
+      void'(queue_kind(KIND_FULL));
+      wait_sent();
       settle();
     endtask
 
@@ -2129,6 +2201,18 @@ module trb_port_tb;
         check_register(REG_CTRL);
         recover(32'h0000_0001);
         traffic_on = 1'b1;
+        wait_src(60);
+      end
+
+      // source reset within a trc_clk cycle of a read request, which must stay unanswered
+      traffic_on = 1'b1;
+      for (int k = 0; k < 24; k++) begin
+        cfg_submit(1'b0, REG_EVENTS, '0);
+        wait_cfg_started();
+        #(real'(k % 6) * 0.1ns);
+        src_reset_pulse(src_reset_min);
+        cfg_wait_idle();
+        recover(32'h0000_0001);
         wait_src(60);
       end
 
@@ -2378,6 +2462,13 @@ module trb_port_tb;
         fail("STATUS shows an open word after the idle close");
       end
 
+      // gaps just under the idle time keep the word open
+      for (int gap = 25; gap < IDLE_CLOSE_CYCLES - 3; gap++) begin
+        void'(queue_kind(KIND_HIT));
+        void'(queue_kind(KIND_HIT, gap));
+        settle();
+      end
+
       // flush after one long event, with nothing open, and after a short event
       flush_open_word(KIND_FULL);
       count_before = count_change_times.size();
@@ -2438,6 +2529,16 @@ module trb_port_tb;
       if (value[2]) begin
         fail("STATUS full flag is not cleared by the read");
       end
+      settle();
+
+      // EVENTS past its low half, counted with the port disabled
+      cfg_write_register(REG_CTRL, 32'h0000_0000);
+      for (int n = 0; n < 65540; n++) begin
+        queue_event(make_event(random_address()), 0);
+      end
+      wait_sent();
+      check_register(REG_EVENTS);
+      cfg_write_register(REG_CTRL, 32'h0000_0001);
       settle();
     endtask
 
