@@ -14,7 +14,7 @@ help:
 	@echo "per block (BLOCKS = $(BLOCKS)):"
 	@echo "  synth-BLOCK floorplan-BLOCK globalplace-BLOCK place-BLOCK cts-BLOCK"
 	@echo "  route-BLOCK final-BLOCK abstract-BLOCK"
-	@echo "  timing-BLOCK image-BLOCK check-BLOCK early-BLOCK"
+	@echo "  timing-BLOCK paths-BLOCK image-BLOCK check-BLOCK early-BLOCK"
 	@echo "generic: ci-flow check-floorplan-case signoff"
 
 # ORFS SESSIONS
@@ -35,7 +35,7 @@ abstract_runs = $(foreach corner,slow typ fast, \
 # reports and checks read the block's latest results and build nothing.
 define block_rules
 .PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
-.PHONY: abstract-$(1) timing-$(1) image-$(1) check-$(1) early-$(1)
+.PHONY: abstract-$(1) timing-$(1) paths-$(1) image-$(1) check-$(1) early-$(1)
 
 synth-$(1):
 	$$(call stage,$(1),synth,synth)
@@ -63,6 +63,12 @@ abstract-$(1): final-$(1)
 
 timing-$(1):
 	$$(call run_script,$(1),flow/common/report_timing.tcl,$(REPORT_STAGE)_timing) REPORT_STAGE=$(REPORT_STAGE)
+
+paths-$(1):
+	for mode in func shift; do \
+		$$(call run_script,$(1),flow/common/final_timing.tcl,6_paths_$$$$mode) MODE=$$$$mode \
+			MODE_SDC=$(CURDIR)/constraints/$(1).$$$$mode.sdc || exit 1; \
+	done
 
 image-$(1):
 	QT_QPA_PLATFORM=offscreen $$(call run_script,$(1),flow/common/image.tcl,$(REPORT_STAGE)_image) \

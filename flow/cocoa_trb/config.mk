@@ -1,0 +1,100 @@
+export DESIGN_NAME = cocoa_trb
+export DESIGN_NICKNAME = cocoa_trb
+export PLATFORM = asap7
+
+BLOCK_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# ORFS runs its own hierarchical flow for any name in BLOCKS, so the
+# project's list of blocks must not reach it.
+override BLOCKS =
+
+# SYNTHESIS
+# The partition's views come from its abstract stage. Until it is routed,
+# views written from its placed or CTS database stand in (PARTITION_VIEWS).
+PARTITION_VIEWS ?= $(WORK_HOME)/results/asap7/trb_port/base
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/trb_pkg.sv \
+	$(PROJECT_DIR)/rtl/cocoa_trb.sv \
+	$(sort $(wildcard $(PROJECT_DIR)/rtl/trb_top_*.sv)) \
+	$(addprefix $(PROJECT_DIR)/rtl/, trb_sync.sv trb_reset_sync.sv trb_clock_gate.sv trb_clock_mux.sv trb_sram.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(firstword $(wildcard $(PROJECT_DIR)/constraints/cocoa_trb.flow.sdc) \
+	$(PROJECT_DIR)/constraints/cocoa_trb.func.sdc)
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_VIEWS)/trb_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_VIEWS)/trb_port_slow.lib
+
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+# Mapping keeps to LVT and RVT, and timing repair moves failing paths to SLVT.
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS = 8
+
+# DFFHQx4 has no scan twin and SDFH must stay free for resizing.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/trb_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/trb_port_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/trb_port_typ.lib
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+# The die follows the partition's size. Across: a 10.8 um west margin, four
+# partitions with 10 um channels and a 5.4 um east strip. Up: two rows of
+# partitions, a 5.4 um strip at each edge and a 78.03 um spine. The rows keep
+# one row height from the north and south edges, where the outer rails would
+# lose their vias.
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_VIEWS)/trb_port.lef)
+DIE_WIDTH := $(shell awk -v w=$(word 1,$(PARTITION_SIZE)) \
+	'BEGIN { printf "%.3f", int((10.8 + 4 * w + 3 * 10.0 + 0.432 + 5.4) / 0.054 + 0.999) * 0.054 }')
+DIE_HEIGHT := $(shell awk -v h=$(word 2,$(PARTITION_SIZE)) \
+	'BEGIN { printf "%.3f", int((2 * 5.4 + 2 * h + 78.03) / 0.27 + 0.999) * 0.27 }')
+CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) - 0.27 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0.27 $(DIE_WIDTH) $(CORE_TOP)
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export SCAN_TCL = $(COMMON_DIR)/scan.tcl
+export SCAN_ENABLE_PORT = scan_en
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export TOP_SCAN_TCL = $(BLOCK_DIR)/scan.tcl
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export SCAN_FIRST_STAGE_PATTERN = *sync.stage1*
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
+export COMMON_PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export SHIFT_CLOCKS = scan_clk
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+# The designed trunk is off until the tree is built from it (CLOCK_TRUNK = 1).
+export CLOCK_TRUNK = 0
+export CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+
+# FINISH
+
+# ABSTRACT
