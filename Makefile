@@ -110,3 +110,26 @@ LEVELS := $(BLOCKS)
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abstract-$(block))
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+# TEST COMMAND
+# make ci is what continuous integration runs: the model's tests, the
+# function checks of both levels, the partition's flow through global
+# placement with its checks, and the early check of the top's synthesized
+# netlist.
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-early-top
+ci: ci-model ci-function ci-flow ci-early-top
+
+ci-model:
+	$(PYTHON) -m pytest model/tests -q -p no:cacheprovider
+	$(PYTHON) model/make_cases.py --check
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/trb_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/trb_port_function
+	signoff run signoff/cocoa_trb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cocoa_trb_function
+
+ci-early-top: place-trb_port
+	$(MAKE) --no-print-directory synth-cocoa_trb PARTITION_STAGE=early
+	signoff run signoff/cocoa_trb.toml --early $(WORK_HOME)/results/asap7/cocoa_trb/base/1_2_yosys.v --out $(CI_OUT)/cocoa_trb_early
