@@ -135,17 +135,26 @@ set_false_path -hold -to [get_pins u_port*/ts_gray*]
 set_max_delay 500 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_pins *u_time_sample*u_gray_sync*stage1*/D]
 set_false_path -hold -from [get_clocks ts_clk] -to [get_pins *u_time_sample*u_gray_sync*stage1*/D]
 
-# SCAN CROSSINGS
+# SCAN LOCKUP LATCHES
 
-# Once the chains are stitched, a chain passes from one clock tree to the
-# other only through a lockup latch.
+# The flow stitches the chains after synthesis and puts a lockup latch
+# wherever a chain passes from one clock tree to another.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-    # In functional mode the path from a lockup latch carries no data and
-    # joins unrelated clocks, so it is bounded like a crossing.
-    set_max_delay 889 -ignore_clock_latency -from $lockups -to [get_clocks {trc_clk hclk ts_clk src_clk*}]
-    # The chain is only shifted in shift mode, where this path keeps its hold check.
-    set_false_path -hold -from $lockups -to [get_clocks {trc_clk hclk ts_clk src_clk*}]
+    set functional_clocks [get_clocks {trc_clk hclk ts_clk src_clk*}]
+    set lockup_inputs [get_pins scan_lockup_*/D]
+    set lockup_outputs [get_pins scan_lockup_*/Q]
+    set scan_inputs [get_pins */SI]
+
+    # The chains shift only on scan_clk, so on the functional clocks a path
+    # into or out of a lockup latch carries no data. It is bounded by half a
+    # shift period, the window that the latch gives it in shift, and has no
+    # hold check.
+    set_max_delay 5000 -ignore_clock_latency -from $functional_clocks -to $lockup_inputs
+    set_false_path -hold -from $functional_clocks -to $lockup_inputs
+    # Latch to the next scan input
+    set_max_delay 5000 -ignore_clock_latency -from $functional_clocks -through $lockup_outputs -to $scan_inputs
+    set_false_path -hold -from $functional_clocks -through $lockup_outputs -to $scan_inputs
 }
 
 # CROSSINGS

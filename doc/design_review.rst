@@ -8,8 +8,10 @@ DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
 stood, and each is fixed in the specification without easing a requirement.
 
 Top testbench runs are named by their plusarg (``test=workload``), and
-partition testbench runs by ``port test=``. Flow checks that do not exist yet
-are marked planned.
+partition testbench runs by ``port test=``. The runs ``test=reset_min``,
+``test=random`` and ``port test=reset_min`` are run with seeds 1 and 2. Where
+no run covers a case, the table says so and names what covers it instead.
+Flow checks that do not exist yet are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +39,10 @@ are marked planned.
      - serious
      - The partition reports the words written on trc_clk, and the top grants
        only while that count minus its granted pops is above zero.
-     - assertion in all top runs that a granted pop returns a word unless
-       the port was reset, end of burst in ``test=workload``
+     - the arbiter's assertion in all top runs that no port is granted
+       without an outstanding word, outside the first cycle of
+       ``word_reset``, the decoder of every top run, and the end of each
+       burst in ``test=workload``
    * - DR-3
      - Lost words made a stream undecodable. Packets span words and refer
        back to the history. After an overwrite or a port reset no packet
@@ -48,16 +52,19 @@ are marked planned.
        marked by bit 119. History and previous address clear at each sync.
        The decoder skips to the next marked word after a gap.
      - ``test=wrap`` and ``test=resets``, decoding every port after the gap
+       or the reset
    * - DR-4
      - Flush and disable stranded data. The tail of a 139-bit event stayed in
        the packer, and the top padded the open line before words in the
        FIFOs and the write pipeline had landed.
      - serious
-     - Flush is a sequence (request, close, acknowledge, wait for the
-       outstanding words and an empty pipeline, then pad). Disable and a
-       32-cycle idle timeout also close the word.
-     - ``test=flush`` after one long event and with words in flight,
-       ``port test=packer`` for the idle close
+     - Flush is a sequence (request, close, acknowledge, wait until each
+       port's grants reach its count at the acknowledge, pad the open line,
+       wait for the commit). Disable and a 32-cycle idle close also close
+       the word.
+     - ``test=flush`` after one long event, with words in flight and for
+       the idle close, ``port test=cfg`` for the flush of a long event and
+       the close on disable, ``port test=packer`` for the idle close
    * - DR-5
      - One fixed AHB wait state was shorter than the handshake round trip
        (about 6 to 9 ns), so back-to-back configuration writes (256 to load
@@ -65,19 +72,20 @@ are marked planned.
      - serious
      - ``hreadyout`` stays low until the final destination acknowledges the
        access.
-     - ``test=ahb`` with back-to-back writes of every match and mask
-       register, checked through the filtering, and ``test=cases``
+     - ``test=ahb`` with back-to-back writes of every match register of every
+       port, read back and checked through the filtering, ``port test=cfg``
+       with every index written and read back to back
    * - DR-6
      - In wrap mode at the full write rate the drain was locked out. After
        the pointer push the drain's next line was an even number of lines
        from the writer's, in the writer's group, and ``drain_valid`` stayed
        low.
      - serious
-     - The push keeps one line of guard, which makes the distance 511 lines
-       (odd).
-       The rule is asserted in the RTL.
+     - The push leaves the drain 511 or 510 lines behind the last granted
+       line, chosen by parity, so that the drain owns its next line in the
+       next cycle. The rule is asserted in the RTL.
      - ``test=wrap``, saturated, measuring the drain rate after the buffer
-       is full
+       is full, and the guard assertion in every top run
    * - DR-7
      - A reset of one domain corrupted crossings. Granted pops returned
        nothing and left stale words in reserved slots. A synchronous reset of
@@ -88,23 +96,32 @@ are marked planned.
        which clear only when both sides are in reset. The far side realigns
        on a synchronized flag. An empty pop writes a padding word and the
        sequence does not advance.
-     - ``test=resets`` (each reset alone in mid-traffic and in every cycle of
-       a pop and a handshake), ``test=reset_min``
+     - ``test=resets`` (each reset alone in mid-traffic), ``test=reset_min``
+       (each reset at its minimum length at stepped offsets across a
+       partition register write, a port reset at eight phases across a pop,
+       all resets together), ``port test=resets`` (each reset during a pop,
+       a configuration write and a configuration read), ``port
+       test=reset_min`` (resets in every cycle of a word crossing, a pop, a
+       configuration read and a flush)
    * - DR-8
      - ``ts_rst_n`` sent a multi-bit jump down the Gray bus. A partition that
        sampled inside the bit skew decoded a time up to 44 minutes ahead.
      - serious
      - A new timestamp is taken only when two consecutive synchronized
-       samples agree, and a decrease is a restart that forces a sync.
-     - ``test=resets`` with ``ts_rst_n`` at every phase against src_clk and
-       the bit skew modelled
+       samples agree, and any change other than an increment is a restart
+       that forces a sync.
+     - Not covered at the top, because the top bench cannot inject bit skew.
+       ``test=resets`` and ``test=reset_min`` apply ``ts_rst_n`` without skew.
+       The case is covered by ``port test=sync``, which restarts the time
+       base at twelve phases against src_clk with ``ts_gray`` skewed by up
+       to 700 ps per bit.
    * - DR-9
      - A port accepted one more event as ``src_rst_n`` asserted, because
        ``src_ready`` came from a flop with synchronous reset.
      - serious
      - ``src_ready`` is the ready flop ANDed with the asynchronous reset
        synchronizer output, bounded at 300 ps pin to pin.
-     - ``port test=resets`` with the reset at every src_clk phase and
+     - ``port test=resets`` with the source reset at twelve src_clk phases and
        ``src_valid`` high
    * - DR-10
      - The trc_clk insertion sum left out both clock muxes and the clock
@@ -112,7 +129,7 @@ are marked planned.
        before the 40 ps between an early abstract and the routed block.
      - serious
      - No trc_clk mux in the partition, a BUFx16f trunk on double-width M6
-       and M7, and a bottom-up sum of 428 ps with derate in the
+       and M7, and a bottom-up sum of 437 ps with derate in the
        specification. The same sum for src_clk.
      - insertion and skew script on the flat routed design at SS and FF
        (planned)
@@ -131,23 +148,24 @@ are marked planned.
      - Resolved by the fix of DR-1. Words wait for their group at the bank
        register, and the grant-to-write latency is one package parameter.
      - write-latency assertion in all top runs, at most five cycles from the
-       FIFO read register
+       FIFO read register to the SRAM write
    * - DR-13
      - The spine cut west of the arbiter needed about 1,260 wires (1,515 with
        the read select at the drain) against about 1,480 usable tracks.
      - moderate
      - Read select at each bank pair, read buses over the macros on M6, word
        buses and lanes in the bands, spine power on M6 only as via stacks.
-     - global-route congestion map of the top at the floorplan stage
-       (planned)
+     - the top flow's congestion script, which counts nets against tracks at
+       the cut after global routing
    * - DR-14
      - At ``FIFO_DEPTH`` 8 the count loop (about 7 ns) let four bursting
        ports supply only 0.91 words per cycle each, so the top wrote 3.6
        words per cycle instead of 4.
      - moderate
-     - ``FIFO_DEPTH`` stays at 12 or more unless a four-port workload at the
-       smaller depth still writes four words per cycle.
-     - ``test=workload`` with four ports at the chosen depth
+     - ``FIFO_DEPTH`` stays at 12 or more. The trial synthesis kept it at
+       16.
+     - No run has four ports bursting. ``test=workload`` measures the write
+       rate with eight ports backlogged at depth 16.
    * - DR-15
      - The asynchronous reset output drove the synchronous resets and the
        crossing freezes. A write pointer stepping from 0111 to 1000 as
@@ -157,10 +175,12 @@ are marked planned.
      - serious
      - Two plain flops retime the synchronizer output, and that copy drives
        all synchronous resets and freezes. The asynchronous output only gates
-       ``src_ready``. The minimum reset lengths include the extra cycles.
-     - ``port test=resets`` and ``test=reset_min`` at every src_clk phase, a
-       netlist check that only ``src_ready`` uses the asynchronous output
-       (planned)
+       ``src_ready`` and ``hreadyout``.
+     - Not covered by any run, because RTL simulation has no partial
+       capture. Covered by the retimed-reset structure and the crossing
+       check, which confirms that only ``src_ready`` and ``hreadyout`` use
+       the asynchronous output (planned). ``port test=resets`` and ``port
+       test=reset_min`` run the restart at many src_clk phases.
    * - DR-16
      - Only port 0 is active in wrap mode with the buffer full and
        ``drain_ready`` low. It writes 32 more words, which overwrite eight
@@ -171,7 +191,9 @@ are marked planned.
      - The top counts the lines skipped since the last line read. At eight or
        more the drain first sends a line of gap words, on which each source
        skips to its next marked word.
-     - ``test=wrap`` with one active port and 8 and 16 lost lines
+     - ``test=wrap`` with one active port until LOST_LINES reaches 8 or
+       more, checking that exactly one gap line of four words is drained.
+       No run loses 16 lines of one port.
    * - DR-17
      - Port 0's word with sequence 5 ends with the first 60 bits of a 139-bit
        event. A port reset drops the next word, the pop still granted
@@ -181,7 +203,11 @@ are marked planned.
      - Whole-word padding has bit 119 set and kind 0, and the decoder drops
        it before the sequence check. A marked word discards any unfinished
        packet.
-     - ``test=resets`` with a split packet in flight, ``test=flush``
+     - ``test=resets`` and ``test=reset_min`` reset ports under full-address
+       traffic, where packets span words, with every port decoded.
+       ``port test=resets`` resets the source during a pop. No run places a
+       split packet at the reset on purpose. ``test=flush`` covers the flush
+       padding.
    * - DR-18
      - A flush never finished when one port was in reset (its request is
        dropped and no acknowledge comes) or when all eight ports stayed busy
@@ -201,4 +227,5 @@ are marked planned.
      - serious
      - A kind code is never split. With fewer than three bits left after a
        packet the packer closes the word, and the decoder skips those bits.
-     - ``port test=packer`` with this sequence, ``test=cases``
+     - ``port test=packer`` with this sequence, and ``test=flush`` with the
+       same sequence through the top

@@ -2,13 +2,14 @@
 Integration notes
 =================
 
-Cocoa-TRB is delivered as one hard block, ``cocoa_trb``, in ASAP7. Its
-outline is derived in the specification, section Top outline. It contains eight hardened ``trb_port`` partitions and 16
-``fakeram_256x64`` macros, routes signals on M1 to M7, and carries power on M8
-and M9. The source ports face the clusters on the north and south edges, the
-drain port faces the NoC bridge on the east edge, and AHB-Lite, the timestamp,
-the trace clock and test sit on the west edge. The budgets below are derived in the specification, section Timing
-budgets.
+Cocoa-TRB is delivered as one hard block, ``cocoa_trb``, in ASAP7, with an
+outline of 528.336 by 211.41 um (the specification, section Top outline). It
+contains eight hardened ``trb_port`` partitions and 16 ``fakeram_256x64``
+macros, routes signals on M1 to M7, and carries power on M8 and M9. The
+source ports face the clusters on the north and south edges, the drain port
+faces the NoC bridge on the east edge, and AHB-Lite, the timestamp, the trace
+clock and test sit on the west edge. The budgets below are derived in the
+specification, section Timing budgets.
 
 Clocks
 ======
@@ -52,10 +53,16 @@ Resets
 ======
 
 Each reset pin is active low and may assert and release at any time, because
-the block synchronizes each one inside. The chip must hold each reset low for
-at least its minimum length (the specification, section Minimum reset
-lengths) with all clocks running, and at power-on must hold all of them low
-together for at least the longest of those lengths.
+the block synchronizes each one inside. The chip must meet these
+requirements.
+
+* Each reset is held low for at least its minimum length (the
+  specification, section Minimum reset lengths) with all clocks running.
+* At power-on all reset pins are held low together for at least 50 ns.
+* The AHB-Lite master starts no transfer in the first two hclk cycles after
+  ``hresetn`` rises, because ``hreadyout`` is still held high by the reset
+  then and such a transfer is lost. A master that drives IDLE for two hclk
+  cycles after reset meets this.
 
 .. list-table::
    :header-rows: 1

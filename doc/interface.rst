@@ -3,8 +3,8 @@ Cocoa-TRB ports and registers
 =============================
 
 This document gives what is seen at the pins of the top, ``cocoa_trb``, and
-of the port partition, ``trb_port``, and at each register. It is written so
-that a testbench can check the design from it alone. The formats of events,
+of the port partition, ``trb_port``, and at each register. With the
+specification it is written so that a testbench can check the design. The formats of events,
 packets, words and buffer words, the buffer addressing and the flush sequence
 are in the specification, section Data formats and section Top. The clocks
 are asynchronous to each other, and the reset pins are active low with
@@ -291,8 +291,9 @@ n + 1.
   over the dropped words.
 * When ``cfg_flush_ack`` toggles, ``word_count`` in that cycle already
   includes the flush word and all earlier words.
-* While ``word_reset`` is high, the top grants the port nothing and copies
-  ``word_count`` into its granted count.
+* While ``word_reset`` is high, the top copies ``word_count`` into its
+  granted count and grants the port nothing after the first cycle. A pop
+  granted in the first cycle returns no word.
 
 Configuration interface
 =======================
@@ -333,8 +334,9 @@ AHB-Lite slave
 The slave takes 32-bit transfers. A transfer is started by an address phase
 with ``hsel`` high, ``htrans`` NONSEQ or SEQ and ``hready`` high. SEQ is
 treated as NONSEQ, and a burst is a series of single transfers. ``hwdata`` is
-taken in the first cycle of the data phase. ``hreadyout``, ``hresp`` and
-``hrdata`` come from flops.
+taken in the first cycle of the data phase. ``hresp`` and ``hrdata`` come
+from flops, and ``hreadyout`` is a flop ORed with the reset state of the hclk
+reset synchronizer.
 
 Every access waits in its own data phase, with ``hreadyout`` low, until its
 final destination has acknowledged it. Back-to-back writes therefore never
@@ -345,39 +347,43 @@ overwrite held data, and a transfer that follows a write sees its result.
 
    * - transfer
      - response
-     - wait states
+     - data-phase cycles
+     - wait-state limit
    * - IDLE, BUSY, or ``hsel`` low
      - OKAY
-     - none
-   * - ``hsize`` other than 3'b010, or ``haddr[1:0]`` not 0
-     - ERROR
-     - at most 1 before the two ERROR cycles
+     - 1
+     - 0
    * - ID, TIME_LO, TIME_HI and unmapped addresses (0x02C to 0x0FC, 0x900
-       to 0xFFC)
-     - OKAY, served in the hclk domain
-     - at most 2
+       to 0xFFC), served in the hclk domain
+     - OKAY
+     - 1
+     - 0
+   * - ``hsize`` other than 3'b010, ``haddr[1:0]`` not 0, or a destination
+       already in reset
+     - ERROR
+     - 2
+     - 1
    * - top registers from 0x000 to 0x01C
      - OKAY, or ERROR while the trc_clk side is in reset
-     - at most 8
+     - 5 to 6 measured
+     - 8
    * - partition registers
      - OKAY, or ERROR while the trc_clk side or the port's source side is in
        reset
-     - at most 16
+     - 9 measured
+     - 16
 
 The ERROR response is the usual two cycles, ``hresp`` high with
 ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. An access
-that meets a reset after it has been forwarded also ends with ERROR.
+that meets a reset after it has been forwarded also ends with ERROR, whether
+or not it took effect.
 
-.. note::
-
-   The wait-state limits follow from the synchronizer depths and vary with
-   the phase between the clocks, so a testbench checks the limit and not an
-   exact count. A top register access takes one hclk cycle to capture and
-   toggle, up to four trc_clk cycles to synchronize and perform (3.6 ns), and
-   up to four hclk cycles to synchronize the acknowledge and raise
-   ``hreadyout``, at most 6 wait states. A partition access adds the
-   ``cfg_*`` round trip with its pin registers, up to 11 trc_clk and 4
-   src_clk cycles in all (13.1 ns), at most 11 wait states.
+A top register access takes one hclk edge to send, two trc_clk edges to
+synchronize the request and one to answer, two hclk edges to synchronize the
+answer and one to respond. The count varies with the phase between the
+clocks, so a testbench checks the limit and not an exact count. A partition
+access adds the ``cfg_*`` round trip to src_clk with its pin registers. The
+limits keep about a factor of 1.5 over the measured counts.
 
 Top registers
 =============
@@ -407,8 +413,8 @@ except ID and the timestamp registers.
      - STATUS
      - RO
      - [0] flush busy. [1] flush done, sticky, cleared when a flush starts.
-       [2] lost, sticky, cleared by CLEAR. [3] full, fewer than four free
-       words. [4] empty, LEVEL is 0.
+       [2] lost, sticky, cleared by CLEAR. [3] full, the buffer holds 2048
+       words and has no free word. [4] empty, LEVEL is 0.
    * - 0x00C
      - CLEAR
      - WO
@@ -447,8 +453,7 @@ except ID and the timestamp registers.
      -
      - forwarded to partition N (N from 0 to 7, i from 0 to 63)
 
-The free words of STATUS.full are those of the specification, section Stop
-mode. TIME_LO and TIME_HI are sampled independently from the synchronized
+The free words are those of the specification, section Stop mode. TIME_LO and TIME_HI are sampled independently from the synchronized
 Gray timestamp, after two equal samples. Software that needs all 56 bits
 reads TIME_HI, TIME_LO and TIME_HI again, and repeats if TIME_HI changed.
 
@@ -479,11 +484,13 @@ partition register resets to 0 on ``src_rst_n`` and keeps its value across
    * - 0x02
      - EVENTS
      - RO
-     - events accepted at ``src_ready``, enabled or not, 32-bit wrapping
+     - events accepted at ``src_ready``, enabled or not, 32-bit wrapping,
+       one src_clk cycle behind the events
    * - 0x03
      - KEPT
      - RO
-     - events kept by the filter, 32-bit wrapping
+     - events kept by the filter, 32-bit wrapping, one src_clk cycle behind
+       the events
    * - 0x10 + 8 x k + w
      - MATCHk word w
      - RW
@@ -525,11 +532,13 @@ long and the other clocks run.
        responses stop within 20 hclk cycles. Capture and drain stay off until
        software sets CTRL.
    * - ``hresetn``
-     - ``hreadyout`` is high and ``hresp`` OKAY from the third hclk edge
-       after the pin falls. Capture, drain and the ports carry on.
-     - ``hreadyout`` is low from the first hclk edge after the pin rises until
-       the slave runs, within 14 hclk cycles. A transfer presented in that
-       time is held and then served as usual.
+     - ``hreadyout`` is high as soon as the pin falls, and ``hresp`` is OKAY
+       from the third hclk edge. Capture, drain and the ports carry on.
+     - ``hreadyout`` stays high until the second hclk edge after the pin
+       rises and is low from that edge until the slave runs at the fifth. A
+       transfer started in the first two hclk cycles after release is lost,
+       and the integration must avoid it. A transfer started later waits and
+       is served as usual.
    * - ``ts_rst_n``
      - The timestamp holds 0 from the third ts_clk edge after the pin falls.
      - The count restarts from 0. Each port sends a sync before its next
@@ -539,15 +548,8 @@ No port accepts a transfer while the logic behind it is in reset. A
 ``src_clk`` edge less than 300 ps after ``src_rst_n`` falls may still carry a
 transfer, and that event is dropped with the pipeline.
 
-.. note::
-
-   The latencies in this table are limits with margin over the restart
-   handshake of the RTL. After ``trc_rst_n`` falls, each ``src_ready`` falls
-   after up to 3 trc_clk and 4 src_clk cycles (6.0 ns). After a reset rises,
-   the handshake takes up to 11 src_clk and 4 trc_clk cycles (12.7 ns) for a
-   source reset, 6 trc_clk and 4 src_clk cycles (8.7 ns) for ``trc_rst_n`` at
-   the ports and 10 trc_clk and 4 hclk cycles (16.9 ns) at the AHB slave, and
-   10 hclk and 4 trc_clk cycles (23.6 ns) for ``hresetn``.
+The limits in this table keep margin over the reset timing of the RTL, which
+is given edge by edge in the specification, section Resets.
 
 Requests that meet
 ==================
@@ -588,10 +590,14 @@ both.
        write are kept or dropped (free), and later events are dropped.
    * - a top CTRL write during capture
      - The new value applies from one trc_clk edge. Words already granted are
-       written. With drain 0, lines that the drain already holds (at most two,
-       four beats) are still sent.
+       written. With drain 0, the lines that the drain has already read (at
+       most seven beats) are still sent.
    * - wrap mode switched to stop mode with the buffer full
-     - The writer stalls from the next grant, and the ports back-pressure.
+     - The writer stalls within two trc_clk cycles of the new value, and the
+       ports back-pressure.
+   * - a flush in stop mode with the buffer full and CTRL.drain 0
+     - The flush waits until the drain is enabled and frees space for the
+       padding.
    * - a source reset with pops in flight
      - Each pop that returns no word writes a padding word tagged with the
        source and its current sequence, which does not advance. Unpopped
@@ -599,6 +605,9 @@ both.
        which the decoder drops the unfinished packet.
    * - ``trc_rst_n`` with pops in flight
      - The words in flight and the whole buffer are lost.
+   * - TIME_LO and TIME_HI read while the count carries
+     - The two reads can tear across the carry. Software uses the sequence
+       of section Top registers.
    * - a read of a register that is being written
      - The AHB slave finishes a write at its destination before it takes the
        next transfer, so a later read returns the written value. A register
@@ -608,8 +617,8 @@ both.
      - The setting wins. The read returns the old value and the flag stays
        set for the next read.
    * - CLEAR during wrap-mode overwrite
-     - A push in the same trc_clk cycle as the clear sets lost again, and
-       LOST_LINES then counts only the lines pushed in that cycle.
+     - A push within a cycle of the clear sets lost again. LOST_LINES then
+       holds the lines of that push or 0 (free).
    * - ``drain_ready`` falling in mid-line
      - The beat on the port is held unchanged. The next beat follows when
        ``drain_ready`` returns, and no beat is lost or repeated.
@@ -626,7 +635,8 @@ both.
      - The access may or may not take effect (free).
    * - several ports eligible in one cycle
      - The order of words across ports in the buffer is free. The words of
-       one port stay in the order the port emitted them, and every eligible
-       port is granted within two cycles.
+       one port stay in the order the port emitted them. While free space
+       does not limit the grants, an eligible port is granted at the latest
+       two cycles after the first cycle in which it is eligible.
    * - a timestamp restart while a port has an open packet stream
      - The port sends a sync before its next event.

@@ -11,9 +11,7 @@ up to four of them per trc_clk cycle into a 32 KB buffer of 16
 valid/ready port. Software controls the unit over AHB-Lite.
 
 The kit is ASAP7 and the main clock, trc_clk, runs at 1.125 GHz (889 ps). The
-ports, registers and handshakes are specified in the interface document. This
-document gives the formats, the pipelines, the clocking and the floorplan, and
-derives the sizes and budgets that the flow and the testbenches use.
+ports, registers and handshakes are specified in the interface document.
 
 Throughput
 ==========
@@ -104,23 +102,23 @@ A packet is a bit string sent most significant bit first. It starts with a
 Address compression
 -------------------
 
-The partition keeps a history of eight addresses with valid bits, written
-circularly (the write index advances by one on each insert). The compare and
-the update sit in the same pipeline stage, which lets back-to-back events see
-each other without a bypass.
+The partition keeps a history of eight addresses with valid bits. The compare
+and the update sit in the same pipeline stage, which lets back-to-back events
+see each other without a bypass.
 
 * A hit sends the index of the matching valid entry and leaves the history
   unchanged.
 * A miss sends the address minus the previous kept address (the address of
   the previous kept event, hit or miss) as a signed 16-bit value when it fits,
   else as a signed 32-bit value, else the full address. The address is then
-  inserted.
+  written at the write index, which advances by one.
 * The difference is taken modulo 2^48 and read as a signed 48-bit value, as a
   48-bit subtractor gives it, and the decoder adds the delta modulo 2^48. A
   step from 0xFFFF_FFFF_0000 to 0x10 is therefore a 32-bit delta.
 * The previous address is invalid after reset, after enable and after each
-  sync, and the history is cleared at each sync. The first event after a
-  sync is therefore always a full packet.
+  sync. A sync empties the history. The event after it is sent as a full
+  packet, its address is written into entry 0, and the next insert goes to
+  entry 1.
 
 Timestamp and sync
 ------------------
@@ -129,14 +127,17 @@ The 56-bit Gray timestamp from the ts_clk domain passes a two-flop
 synchronizer, is converted to binary and registered in each src_clk cycle. A
 new value is accepted only when two consecutive synchronized samples are
 equal. Because the bit-to-bit skew of the bus is at most 700 ps, under one
-src_clk period, a mixed sample never lasts two cycles. A decrease of the
-accepted value is a timestamp restart.
+src_clk period, a mixed sample never lasts two cycles. Any change of the
+accepted value other than an increment by one is a timestamp restart, so a
+jump forward counts as well as a decrease.
 
-The ``ts_delta`` of a packet is the accepted time minus the time of the
-previous packet, in 8 bits. A sync packet carrying the accepted time is sent
+An event carries the time accepted in the cycle in which ``src_ready`` took
+it. The ``ts_delta`` of a packet is that time minus the time of the previous
+packet, in 8 bits. A sync packet carrying the event's time is sent
 immediately before an event packet when any of these holds:
 
-* it is the first kept event after reset or enable,
+* it is the first kept event after enable or after a reset of either side
+  of the partition,
 * 255 event packets have been sent since the last sync (every 256th packet
   is a sync),
 * the delta would not fit in 8 bits,
@@ -156,8 +157,13 @@ rules:
   packet, and a sync therefore always starts a marked word.
 * A kind code is never split. When fewer than three bits remain after a
   packet, the word is closed and emitted.
-* The open word is also closed on disable, on a flush request, and after 32
-  src_clk cycles (``IDLE_CLOSE_CYCLES``) without a kept event.
+* A flush request or a disable sets a close mark, which enters the filter
+  stage with its next load. Every event ahead of the mark belongs to the word
+  that the mark closes, and the event that travels with the mark goes into
+  the next word.
+* The open word is also closed after 32 cycles (``IDLE_CLOSE_CYCLES``) in
+  which the pipeline advanced without a kept event. Stalled cycles do not
+  count.
 * Zero, one or two words are emitted per cycle. The largest input of one
   cycle is a sync and a full packet (198 bits), and the residue is at most
   118 bits.
@@ -197,13 +203,36 @@ All sources start in the skipping state after a trc_clk reset.
 Port partition
 ==============
 
-The source side runs on src_clk at 1.2 GHz. We pipeline it in about seven
-stages: an input skid register pair, the filter, the compression stage, the
-timestamp and sync decision, packet assembly into a left-aligned packet with
-its length, the packer, and the FIFO write. ``src_ready`` comes from a flop of
-the skid pair, ANDed with the asynchronously asserting output of the src_clk
-reset synchronizer. The latency from an event to its word is not specified,
-and no test may depend on it.
+The source side runs on src_clk at 1.2 GHz. Its pipeline has eight edges from
+the pin to the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 1
+     - input skid register pair at the pins
+   * - 2
+     - filter
+   * - 3
+     - timestamp and sync decision
+   * - 4
+     - address compression
+   * - 5
+     - packet assembly, a left-aligned packet with its length
+   * - 6
+     - packer position
+   * - 7
+     - packer data
+   * - 8
+     - FIFO entry
+
+Back-pressure is one registered pipeline enable, set from the FIFO room
+check, which advances every stage together. ``src_ready`` is a flop of the
+skid pair ANDed with the asynchronous output of the src_clk reset
+synchronizer, and every other register uses the retimed reset. The latency
+from an event to its word is not specified, and no test may depend on it.
 
 While the port is disabled (its CTRL enable is 0), events are accepted and
 dropped, and ``src_ready`` stays high. A cluster is never stalled by
@@ -217,19 +246,26 @@ to half n mod 2, and the halves are read alternately. Each half has binary
 and Gray pointers, and each pointer moves at most one step per clock even
 when two words are written in one cycle. Without the halves, a burst of full
 packets (139 bits, more than one word per event) would stall the port.
-``FIFO_DEPTH`` is 16. It may be set from 8 to 16 after trial synthesis, but
-stays at 12 or more unless a four-port workload at the smaller depth still
-writes four words per cycle, because the count loop (synchronizer, output
-register, grant, pop) takes about 7 ns.
+
+``FIFO_DEPTH`` is 16, the largest allowed (section Floorplan). It must
+not fall below 12, because the count loop (synchronizer, output register,
+grant, pop) takes about 7 ns. The room check counts the words of a stalled
+cycle as written, so it is one word conservative in each half.
 
 Read side
 ---------
 
 The read side runs on trc_clk. The partition reports ``word_count``, the
-number of words written into the FIFO as seen on trc_clk, modulo 64. It is
-advanced by the new words seen in the two synchronized half pointers. The top
-counts the pops it has granted and grants a port only while the two counts
-differ, whatever the pipeline depth. The top decides each pop, and no word
+number of words written into the FIFO as seen on trc_clk, modulo 64.
+
+* It is advanced by the new words seen in the two synchronized half pointers.
+* It counts from the end of the trc side's own restart. It never goes back,
+  and it steps over the words dropped in a src restart.
+* ``word_reset`` is high while the src side is in reset or realigning, and
+  also during the trc side's own restart.
+
+The top grants a port only while its count differs from the pops it has
+granted, whatever the pipeline depth. The top decides each pop, and no word
 waits after it leaves the read register. The pop timing is given in the
 interface document, section Word interface.
 
@@ -239,7 +275,9 @@ Configuration crossing
 Register accesses arrive on ``cfg_*`` in the trc_clk domain and cross to
 src_clk by a toggle request and acknowledge. The request data is held until
 the acknowledge returns. The flush request crosses the same way on its own
-toggle pair.
+toggle pair. ``cfg_flush_ack`` toggles three src_clk cycles after the FIFO
+pointer update of the flush word, so ``word_count`` already includes that
+word when the top sees the toggle.
 
 Top
 ===
@@ -286,19 +324,39 @@ Write arbiter
 -------------
 
 The arbiter grants up to four of the eight ports per cycle, one grant per
-port, round robin. A port is eligible while ``(word_count - granted) mod 64``
-is above zero. Grant k of a cycle gets address wp + k at any alignment of the
-write pointer wp. A bank input register holds its word until the next cycle
-in which the writer owns its group, which is at most one cycle. Two
-consecutive grant cycles cover at most eight consecutive addresses, so a held
-word never meets the next cycle's word for the same bank.
+port, and only while CTRL.capture is 1, during a flush as well. Grant k of a
+cycle gets address wp + k at any alignment of the write pointer wp. A bank
+input register holds its word until the next cycle in which the writer owns
+its group, which is at most one cycle. Two consecutive grant cycles cover at
+most eight consecutive addresses, so a held word never meets the next
+cycle's word for the same bank.
+
+Eligibility is a flag per port, registered from the counts of the previous
+cycle, so no grant feeds back within a cycle.
+
+* The outstanding words of a port are ``(word_count - granted) mod 64``,
+  before the grant of the cycle.
+* A port is eligible with two or more words outstanding, or with one word if
+  it was not eligible in the previous cycle.
+* A port is never granted without an outstanding word, and a port down to
+  its last word is granted at most every other cycle.
+* A port whose ``word_reset`` is high is not eligible, and its granted count
+  follows ``word_count``. A grant can still leave in the first cycle of
+  ``word_reset``, and its pop returns a padding word.
+
+Priority runs upward from a start port and wraps. The start moves past the
+last port in the grant register, one cycle late, so even and odd cycles form
+two interleaved round-robin sequences. This keeps the start out of the
+single-cycle loop.
 
 The pointer update (add the grant count, wrap, check against the drain
 pointer) is the single-cycle loop of the design. We compute the next pointer
 for zero to four grants in parallel and select one at the end of the cycle.
 
-The committed pointer counts the words actually written into the SRAM. The
-drain reads only complete lines below it.
+The committed pointer is the write pointer delayed by ``COMMIT_DELAY`` =
+``POP_TO_LANDING`` + 3 = 6 cycles. By then the last word of a grant is in the
+SRAM, even when it waits for its group (E7 below). The drain reads only
+complete lines below the committed pointer.
 
 Write pipeline
 --------------
@@ -324,43 +382,67 @@ Edges are counted from the grant register (E0).
      - SRAM write, or E7 when the word waits one cycle for its group
 
 A word takes four or five cycles from the FIFO read register to its SRAM
-write, against the limit of five. The testbench asserts at most five on every
-word. The grant-to-landing latency is the package parameter
-``POP_TO_LANDING`` (3). A granted pop that returns no word (the port was reset
-in between) becomes a padding word at E4, written into its reserved slot.
+write, against the limit of five, which an assertion checks on every granted
+slot. The grant-to-landing latency is the package parameter
+``POP_TO_LANDING`` (3). A granted pop that returns no word becomes a padding
+word at E4, written into its reserved slot.
 
 Stop mode
 ---------
 
 In stop mode the free space is 2048 - (wp - 4 x drain line pointer) words,
-and the grant count is limited to it. At full the writer stalls, the FIFOs
-fill and the ports back-pressure their clusters.
+and the grant count is limited to it. The limit is computed from the previous
+cycle's pointers, so a line that the drain has just read becomes free one
+cycle later. At full the writer stalls, the FIFOs fill and the ports
+back-pressure their clusters.
 
 Wrap mode
 ---------
 
 In wrap mode the writer never stalls and the grant count is not limited by
-free space. When a grant would make the writer's line minus the drain's next
-line 512 or more, the drain line pointer is pushed so that the difference is
-exactly 511 lines. The lost flag is set and the pushed lines are counted.
+free space. The guard keeps the drain's next line in the group that the
+drain owns in the next cycle, so a saturated writer cannot lock the drain
+out.
 
-The guard line is needed because the distance must be odd. With an odd
-distance the drain's next line is in the group that the drain owns in the
-cycle the writer writes, and a saturated writer cannot lock the drain out.
+* Let L be the line of the last word granted in cycle c and D the drain's
+  next line after that cycle's read, in 10-bit arithmetic.
+* When a cycle with one or more grants makes L - D 512 or more, D is pushed
+  to L - 511 if L[0] equals the phase of cycle c, and to L - 510 otherwise.
+* The guard is therefore one or two lines. Measured from L, or from L + 1
+  when L[0] equals the phase of cycle c + 1, the distance is exactly 511
+  lines, which is odd, and D[0] equals the phase of cycle c + 1. A fixed 511
+  from L would lock the drain out whenever a saturated writer runs in the
+  other parity.
+* An assertion checks both after every push.
+* One cycle after the push, the lost flag is set and the one or two pushed
+  lines are added to LOST_LINES.
 
 When 8 or more lines were skipped since the last line the drain read, the
-drain first sends one line of four gap words (two beats) and then continues.
-Fewer skipped lines cannot hide a gap. They hold fewer than 32 words, and a
-source that lost between 1 and 31 words always shows a sequence break.
+drain first sends one gap line of four gap words (tag 0, two beats) and then
+continues. The skipped count includes a push at once, so a read never
+overtakes a gap that the last push made necessary. Fewer skipped lines cannot
+hide a gap. They hold fewer than 32 words, and a source that lost between 1
+and 31 words always shows a sequence break.
 
 Drain
 -----
 
 The drain reads a whole line (512 bits) in a cycle in which it owns the
-line's group. It holds up to two lines and sends 256-bit beats through a
-registered skid buffer, so ``drain_ready`` reaches only a few flops. Beat 0
-of a line carries words 0 and 1 of the line, beat 1 words 2 and 3, with the
-lower word in bits [127:0]. The drain sustains two words per cycle.
+line's group. Beat 0 of a line carries words 0 and 1, beat 1 words 2 and 3,
+with the lower word in bits [127:0]. The drain reads line dl in cycle m when
+all of these hold:
+
+* CTRL.drain is 1 and no gap line is pending,
+* dl is not the line of the committed pointer,
+* dl[0] equals the phase of cycle m,
+* the beat credit allows two more beats.
+
+The credit is ``DRAIN_CREDIT_BEATS`` (7). In steady state the drain reads two
+lines in consecutive cycles and then waits two, and it takes the second line
+with five beats still unsent. The seven beats of room are the two-line
+holding register (four beats), a two-beat skid buffer and the port register.
+``drain_ready`` reaches only the port register enable, its valid flag and
+the skid count and pointers. The drain sustains two words per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -373,12 +455,15 @@ lower word in bits [127:0]. The drain sustains two words per cycle.
      - SRAM read (``rd_out`` 218 ps after the clock, 240 ps with the 10% derate
        of the typical-only view)
    * - E2
-     - drain line register at the east end
+     - two-line holding register at the east end
    * - E3
-     - output register (``drain_valid``, ``drain_data``)
+     - port register (``drain_valid``, ``drain_data``), or E4 when the beat
+       passes through the skid buffer
 
-That is three cycles from address to port, against the limit of five, which
-the testbench asserts.
+The first beat of a line reaches the port at most four cycles after the line
+address register, against the limit of five. The assertion of that limit
+applies only when ``drain_ready`` was high in all five cycles, because under
+back-pressure there is no bound.
 
 Flush
 -----
@@ -386,20 +471,23 @@ Flush
 A flush is started by a write of 1 to FLUSH and finishes when every word that
 a partition held when it saw the request is in the buffer and drainable.
 
-#. The top toggles ``cfg_flush_req`` to all eight ports and sets flush busy.
+#. A FLUSH write while no flush runs sets flush busy, clears flush done and
+   toggles ``cfg_flush_req`` to all eight ports. Ports already in reset count
+   as done.
 #. Each port closes its open word, writes it into the FIFO and toggles
-   ``cfg_flush_ack`` once the word is counted in ``word_count``.
-#. For each port the top records ``word_count`` in the cycle the acknowledge
-   toggles. A port whose ``word_reset`` is high, or rises during the flush,
-   counts as acknowledged with nothing outstanding.
-#. The top waits until its granted count reaches each recorded count, then
-   until the write pipeline is empty.
-#. It pads the open line with padding words (none when the pointer is at a
-   line boundary), waits for them to commit, sets flush done and clears
-   flush busy.
+   ``cfg_flush_ack``.
+#. The top records each port's ``word_count`` in the cycle its acknowledge
+   toggles. The port is done when its granted count equals that record, or
+   when its ``word_reset`` rises.
+#. When all ports are done and capture is 1, one cycle grants only padding
+   slots up to the end of the open line (padding words with tag 0, none when
+   the pointer is at a line boundary).
+#. The target is the write pointer after that cycle. Flush done is set and
+   flush busy cleared when the committed pointer equals the target.
 
 Traffic may continue during a flush. A flush makes progress only while
-capture is enabled, because the arbiter grants nothing otherwise.
+capture is 1, because the grants and the padding both wait for it, so a
+flush never finishes while capture is 0.
 
 Control and timestamp
 ---------------------
@@ -505,33 +593,44 @@ Resets
 
 The reset pins are active low with asynchronous assertion. Each domain has a
 ``trb_reset_sync``. Its asynchronous output ``rst_async_n`` asserts with the
-pin and releases after two clock edges, and it is used only to gate
-``src_ready``. Its retimed output ``rst_n`` follows two plain flops later and
-drives all synchronous resets and crossing freezes, so all bits of a
-multi-bit register see the reset at the same edge. No other flop has an
+pin and releases at the second clock edge after the pin rises. It gates only
+``src_ready`` in each partition and ``hreadyout`` in the top. Its retimed
+output ``rst_n`` follows two plain flops later and drives all synchronous
+resets and crossing freezes, so all bits of a multi-bit register see the
+reset at the same edge. Registers therefore clear at the third edge after the
+pin falls and run from the fifth edge after it rises. No other flop has an
 asynchronous reset, because no ASAP7 scan flop has one.
 
 A reset of one domain alone never changes a crossing's Gray pointer or held
-data. Those registers freeze and are cleared only while both domains
-of the crossing are in reset. The reset side raises a flag, which the far side
-synchronizes. The far side realigns (a read pointer takes the frozen write
-pointer, a pending request is dropped) and answers with a synchronized
-acknowledge. The reset side keeps its flag until it has left reset and the
-acknowledge has arrived, drops it, and runs once the acknowledge has dropped
-too. Its port stays not
-ready for the whole sequence. No port accepts a transfer while the logic
-behind it is in reset.
+data. Those registers freeze and are cleared only while both domains of the
+crossing are in reset, as seen through the synchronized reset flags. The
+reset side raises a flag, which the far side synchronizes. The far side
+realigns (a read pointer takes the frozen write pointer, a pending request is
+dropped) and answers with a synchronized acknowledge. The reset side keeps
+its flag until it has left reset and the acknowledge has arrived, drops it,
+and runs once the acknowledge has dropped too. Its port stays not ready for
+the whole sequence, and no port accepts a transfer while the logic behind it
+is in reset. Because the flag is held until the far side answers, a reset
+pulse of a single cycle runs the whole restart.
+
+Two more rules apply in the partition.
+
+* A trc restart also empties the src pipeline and forces a sync before the
+  next event.
+* When both sides restart but their overlap is too short to clear the
+  crossing (under two trc_clk cycles), only the trc side copies pointers and
+  the src side keeps its own.
 
 The configuration and flush toggles are the exception, because both ends of
 each pair sit in one partition's crossing but the request end is a top
 register on trc_clk. A trc_clk reset clears ``cfg_req`` and ``cfg_flush_req``
 in the top and the synchronized acknowledges in the partition. The src side
 sees the trc_clk reset flag two src_clk cycles before the cleared request can
-reach it (the request clears on the retimed reset), ignores the request
-toggles while the flag is high, and sets its acknowledge toggles to zero when
-it realigns. During a src_clk reset the top copies each acknowledge into its
-request toggle for as long as ``word_reset`` is high, which drops a pending
-request. After either reset each acknowledge equals its request.
+reach it, ignores the request toggles while the flag is high, and sets its
+acknowledge toggles to zero when it realigns. During a src_clk reset the top
+copies each acknowledge into its request toggle for as long as
+``word_reset`` is high, which drops a pending request. After either reset
+each acknowledge equals its request.
 
 .. list-table::
    :header-rows: 1
@@ -542,26 +641,69 @@ request. After either reset each acknowledge equals its request.
    * - ``src_rst_nN``
      - partition N's src side: pipeline, packer, history, timestamp accept
        logic and configuration (the port is disabled)
-     - the partition's trc side drops the words not yet popped, ``word_count``
-       jumps with them, ``word_reset`` is high and a pending configuration
-       request is dropped. The top stops granting the port, copies
-       ``word_count`` into its granted count and answers pending register
-       accesses to the port with ERROR.
+     - The partition's trc side drops the words not yet popped and any
+       pending request, ``word_count`` steps over the dropped words and
+       ``word_reset`` is high. The top grants the port nothing after the
+       first cycle, its granted count follows ``word_count``, accesses to the
+       port get ERROR and a running flush counts the port as done.
    * - ``trc_rst_n``
      - the top's trc_clk logic (arbiter, pointers, sequences, lanes, drain,
        flush, CTRL) and the read side of each partition
-     - each src side drops its unread words (its write pointers take the
-       frozen read pointers), keeps its configuration, restarts its stream
-       with a sync, and holds ``src_ready`` low. The AHB slave answers
-       accesses that need trc_clk with ERROR.
+     - Each src side holds ``src_ready`` low, empties its pipeline, drops its
+       unread words (its write pointers take the frozen read pointers), keeps
+       its configuration and restarts its stream with a sync. The AHB slave
+       answers accesses that need trc_clk with ERROR once hclk sees the
+       reset.
    * - ``hresetn``
      - the AHB slave and its side of the control crossing
-     - the trc side drops any request that it has not performed when it
-       sees the flag. Capture, drain and the partitions keep running.
+     - The trc side drops any request that it has not performed when it sees
+       the flag. Capture, drain and the partitions keep running.
    * - ``ts_rst_n``
-     - the timestamp counter and its Gray register
-     - each receiver sees the value decrease, treats it as a restart and
-       sends a sync before its next event
+     - the timestamp counter and its Gray register, whose value jumps to 0
+     - Each receiver sees a change other than an increment, treats it as a
+       restart and sends a sync before its next event.
+
+The edges below are counted from the pin event in the clock given in
+brackets, with all clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while low
+     - after release
+   * - ``src_rst_nN`` alone
+     - ``src_ready`` low at once. src registers clear at edge 3 [src], where
+       the src side of each crossing freezes. ``word_reset`` high, unread
+       words and pending requests dropped at edges 4 to 6 [trc].
+     - ``word_reset`` low at edge 8 [trc], ``src_ready`` high at edge 11
+       [src]
+   * - ``trc_rst_n`` alone
+     - Top and partition trc registers clear at edge 3, ``word_reset`` rises
+       at edge 4 [trc]. ``src_ready`` low, src pipeline emptied and write
+       pointers realigned at edges 5 to 6 [src]. Accesses get ERROR at most 3
+       hclk edges after edge 3 [trc].
+     - Logic runs from edge 5 [trc]. ``src_ready`` high at edges 8 to 9
+       [src], ``word_reset`` low at edges 10 to 11 [trc]. Accesses are
+       accepted 2 to 3 hclk edges after trc edge 5 and get ERROR until then.
+   * - ``src_rst_nN`` and ``trc_rst_n`` together
+     - Crossing registers clear when the overlap lasts at least 2 trc_clk
+       cycles.
+     - After a common reset of 40 cycles, ``word_reset`` low at edge 13
+       [trc] and ``src_ready`` high at edge 14 [src].
+   * - ``hresetn``
+     - ``hreadyout`` high at once, hclk registers clear and ``hresp`` is
+       OKAY from edge 3 [hclk].
+     - ``hreadyout`` high through edge 1 and low from edge 2 [hclk]. The
+       slave runs from edge 5 [hclk], and a remote access then also waits
+       until its request and acknowledge toggles agree.
+   * - ``ts_rst_n``
+     - The counter and the Gray register clear at edge 3 [ts].
+     - The count runs from edge 5 [ts].
+
+A transfer that a master starts in the first two hclk cycles after
+``hresetn`` rises is lost, because ``hreadyout`` is still forced high. The
+integration notes, section Resets, require that no master does this.
 
 The top and the partitions synchronize ``trc_rst_n`` separately and may
 leave reset one trc_clk cycle apart. This is harmless, because no grant is
@@ -571,57 +713,45 @@ of the partition first.
 Minimum reset lengths
 ---------------------
 
-.. note::
-
-   The cycle counts of this section follow from the synchronizer depths
-   stated above (``rst_n`` three edges after the pin falls, two-flop flag
-   and acknowledge synchronizers with one edge of sampling uncertainty, one
-   edge to answer). They change with the RTL if a stage is added there. The
-   reset tests of the testbenches run each reset at exactly these lengths,
-   which checks the counts against the RTL.
-
-A reset must last until its own logic is in reset, its flag has reached the
-far side, the far side has realigned and answered, and the answer is back.
-That is three edges of the reset side to assert ``rst_n`` and raise the flag,
-three edges of the far side to synchronize the flag and one to answer, and
-three edges of the reset side to synchronize the answer, or 6 T(own) +
-4 T(far). We add one cycle of each clock for margin and round up to a whole
-nanosecond. The clocks that a reset must clear run during the reset.
+A reset must last until its own registers are cleared and, where a far side
+must see it, until that side has. The partition's own restart needs no
+minimum, because its flag is held until the far side answers. The top's
+figures follow from the reset timing above. The specified minimum is an
+upper bound with margin on that need, and the reset runs of both testbenches
+(``test=reset_min``) apply each reset at exactly the specified length.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - far sides
-     - sum with margin
+     - what must happen while it is low
+     - need
      - minimum
-     - spans at least
    * - ``src_rst_nN``
-     - trc_clk
-     - 7 x 0.833 + 5 x 0.889 = 10.28 ns
-     - 11 ns
-     - 13 src_clk, 12 trc_clk
+     - nothing beyond the asynchronous assertion
+     - none
+     - 11 ns (13 src_clk cycles)
    * - ``trc_rst_n``
-     - src_clk0 to src_clk7, hclk
-     - 7 x 0.889 + 5 x 2.0 = 16.22 ns (the src_clk sides need 10.39 ns)
+     - top registers clear (2 trc_clk) and hclk sees the reset (4 hclk)
+     - 2 x 0.889 + 4 x 2.0 = 9.8 ns
      - 17 ns
-     - 19 trc_clk, 20 src_clk, 8 hclk
    * - ``hresetn``
-     - trc_clk
-     - 7 x 2.0 + 5 x 0.889 = 18.44 ns
+     - hclk registers clear (3 hclk)
+     - 6 ns
      - 19 ns
-     - 9 hclk, 21 trc_clk
    * - ``ts_rst_n``
-     - none (receivers detect the restart)
-     - 3 x 10 to clear, 1 x 10 for the receivers to accept the zero
-       (two equal samples need at most 8 ns in hclk), 1 x 10 margin
+     - counter and Gray register clear (3 ts_clk)
+     - 30 ns
      - 50 ns
-     - 5 ts_clk
+   * - all together (power-on)
+     - every reset's own need, and 4 trc_clk cycles of overlap for the
+       crossings to clear from an unknown state (3.6 ns)
+     - 30 ns
+     - 50 ns, all pins low together
 
-Two resets that overlap clear the crossing between their domains only when
-the overlap lasts at least the longer of their two minimum lengths. A reset
-of the whole unit (power-on) therefore holds all reset pins low together for
-at least 50 ns with all clocks running.
+Later resets may overlap for any length. An overlap of two trc_clk cycles or
+more clears the crossing between the two domains, and a shorter one is
+handled by the rule that only the trc side copies pointers.
 
 Timing budgets
 ==============
@@ -728,9 +858,9 @@ source budgets are the top's plus that share.
 
 Because the trc_clk side ports are registered at the pin, the half period is
 generous for both levels. The top's worst path is the grant register at the
-spine center to partition 0's inward pins, about 228 um. At an assumed 70 ps
+spine center to partition 0's inward pins, about 235 um. At an assumed 70 ps
 per 100 um for repeated signal wire on M4 and M6, plus a 50 ps clock-to-q and
-25 ps setup, that is (160 + 50 + 25) x 1.05 = 247 ps of the top's 445 ps.
+25 ps setup, that is (165 + 50 + 25) x 1.05 = 252 ps of the top's 445 ps.
 
 Hold budgets
 ------------
@@ -739,9 +869,9 @@ Hold buffers may take at most 8% of the cell area of a partition and 10% of
 the top. The fakeram inputs need 50 ps of hold, about 20 ps more than a flop
 gives at FF. The top has 16 x 74 = 1,184 macro inputs (64 data, 8 address,
 chip and write enable), and one or two hold buffers each (BUFx2,
-0.073 um2) cost 86 to 173 um2, which is 2.8 to 5.5% of the top's estimated
-3,123 um2 (section Top cell area). The scan crossings between trees cost no hold buffers, because
-each has a lockup latch. The first hold repair after CTS measures both shares,
+0.073 um2) cost 86 to 173 um2, which is 2.3 to 4.6% of the top's 3,763 um2
+(section Top cell area). The scan crossings between trees cost no hold
+buffers, because each has a lockup latch. The first hold repair after CTS measures both shares,
 and our hold report lists them per level with each cross-domain scan
 crossing and its slack at SS and FF.
 
@@ -756,8 +886,8 @@ the southwest pin up the west margin to the spine centerline, then along the
 centerline to the spine center. From there an H-tree of equal branches feeds
 the bank channels, the eight partitions' ``trc_clk`` pins, the drain and the
 west-end logic. The farthest sinks are the far partitions' read sides. Their
-wire is 103 um up the margin, 252 um along the spine to its center and about
-228 um of branch, about 583 um in all.
+wire is 106 um up the margin, 262 um along the spine to its center and about
+235 um of branch, about 603 um in all.
 
 .. list-table::
    :header-rows: 1
@@ -766,18 +896,18 @@ wire is 103 um up the margin, 252 um along the spine to its center and about
      - delay
    * - top clock mux
      - 65 ps
-   * - trunk and H-tree, 583 um at about 40 ps per 100 um
-     - 233 ps
+   * - trunk and H-tree, 603 um at about 40 ps per 100 um
+     - 241 ps
    * - clock gate at the tap
      - 60 ps
    * - leaf buffer
      - 50 ps
    * - sum
-     - 408 ps
+     - 416 ps
    * - with 5% derate
-     - 428 ps, against the cap of 595 ps
+     - 437 ps, against the cap of 595 ps
 
-The 167 ps margin also covers the error between an early partition abstract
+The 158 ps margin also covers the error between an early partition abstract
 and the routed block. The first CTS run measures the real figure, and our
 insertion and skew script checks it on the flat routed design at SS and FF.
 
@@ -842,20 +972,23 @@ Floorplan
 Partition
 ---------
 
-The partition has about 24,000 cells, of which about 5,200 are flops. With
-scan flops at 0.36 um2 (SDFHx1, 1.35 x 0.27 um) and other cells near
-0.08 um2:
+The plan estimated the partition at 24,000 cells. The trial synthesis in the
+flow gives 20,916 cells, 6,016 of them flops, at ``FIFO_DEPTH`` 16. Depth 16
+is the largest allowed and the nearest to the plan, so it stays. The
+planned size is corrected to this figure from the trial synthesis, and the
+design is not padded or cut to meet the old one. The outline follows from the
+measured cell area.
 
-* flops: 5,200 x 0.36 = 1,872 um2,
-* other cells: 18,800 x 0.08 = 1,504 um2,
-* with 12% for the tree and repair: 3,376 x 1.12 = 3,781 um2,
-* core at 58% utilization: 3,781 / 0.58 = 6,519 um2,
-* at 2:1, 114.2 by 57.1 um.
+* cells after synthesis: 3,302 um2,
+* with scan flops: 3,623 um2,
+* with 12% for the tree and repair: 3,623 x 1.12 = 4,058 um2,
+* core at 58% utilization: 4,058 / 0.58 = 6,996 um2,
+* at 2:1, 118.3 by 59.1 um.
 
-We take a core of 114.05 by 56.97 um (211 rows of 0.27 um, 6,497 um2, 58.2%)
-and a margin of 1.08 um (four rows) on each side for pin access, which gives
-an outline of 116.21 by 59.13 um. The trial synthesis sets the real figure,
-and the outline is fixed at RTL freeze.
+We take a core of 118.26 by 59.13 um (2,190 sites of 0.054 um and 219 rows
+of 0.27 um, 6,993 um2, 58.0%) and a margin of 1.08 um (four rows) on each side
+for pin access, which gives an outline of 120.42 by 61.29 um. The flow's
+placement in this outline holds 20,704 cells in 3,769 um2, 54% of the core.
 
 The ``src_`` pins and ``src_clk`` are on the long outward edge, the other
 pins on the long inward edge, with ``trc_clk`` at its center. The source
@@ -866,63 +999,69 @@ signal pins and the outward edge 132, far below the edge's track count.
 Top outline
 -----------
 
-The die is built from the partition outline, with partitions 0 to 3 along the
-north edge in R0 and 4 to 7 along the south edge in MX, each with its source
-edge outward.
+The die is built from the partition outline in two rows of four, with
+partitions 0 to 3 along the north edge in R0 and 4 to 7 along the south edge
+in MX, each with its source edge outward. The edge strips are 5 um rounded up
+to whole rows and sites, 5.4 um.
 
-* Width: 5 um strip + 10 um west margin + 4 x 116.21 um + 3 x 10 um channels
-  + 5 um strip = 514.84 um.
-* Height: 5 um strip + 59.13 um + 78 um spine + 59.13 um + 5 um strip =
-  206.26 um.
-* Aspect ratio 514.84 / 206.26 = 2.50.
+* Width: 10.8 um west margin + 4 x 120.42 um + 3 x 10 um channels + 0.432 um
+  grid allowance + 5.4 um east strip = 528.312 um, rounded up to the site
+  grid, 528.336 um.
+* Height: 5.4 um strip + 61.29 um + 78.03 um spine + 61.29 um + 5.4 um
+  strip = 211.41 um (783 rows).
+* Aspect ratio 528.34 / 211.41 = 2.50.
 
-The 10 um channels are under the 12 um limit. The 5 um strips between each
-die edge and the partitions hold the port buffers and the top's src clock
-buffers. The west margin carries the trc_clk trunk from the southwest corner.
-The script snaps each origin to the site grid (0.054 by 0.27 um), which moves
-the figures by less than 0.3 um.
+The partitions' origins snap to a 0.432 um grid, on which their M5 pins meet
+the top's tracks. The channels therefore measure 9.61 to 10.04 um, under the
+12 um limit, and the east strip 6.16 um. The strips hold the port buffers
+and the top's src clock buffers. The west margin carries the trc_clk trunk
+from the southwest corner and the west edge's port buffers, and is a soft
+placement blockage for other cells.
 
 Spine
 -----
 
-The spine runs from x = 15.00 to 509.84 um and from y = 64.13 to 142.13 um.
-It holds the 16 macros (16.72 by 42.0 um) in one row on its centerline, from
-y = 82.13 to 124.13 um, with an 18 um band above and below for the word
-buses, the write lanes and their logic. Macros are MY or R0, and their M4 pins,
-all on one side, face the 10 um bank channel between the two macros of a
-bank. The channel holds the bank input registers and their hold buffers.
-Banks l and l+4 sit side by side because lane l only ever writes those two,
-and the read select between them sits in bank l's channel.
+The spine runs from x = 10.80 um to the east edge and from y = 66.69 to
+144.72 um. It holds the 16 macros (16.72 by 42.0 um) in one row from
+y = 84.24 to 126.24 um, with bands of 17.55 um below and 18.48 um above for
+the word buses, the write lanes and their logic. Macros are MY or R0, and
+their M4 pins, all on one side, face the 10 um bank channel between the two
+macros of a bank. The channel holds the bank input registers and their hold
+buffers. Banks l and l+4 sit side by side because lane l only ever writes
+those two, and the read select between them sits in bank l's channel.
 
 A bank is 16.72 + 10 + 16.72 = 43.44 um wide, and a pair of banks with a
-2 um gap between them is 88.88 um. The arbiter and pointer logic take 40 um
-at the center of the partition row (x = 262.42 um), between pairs 1 and 2.
+2 um gap between them is 88.88 um. Pairs 0 and 1 abut, as do pairs 2 and 3,
+and the arbiter and pointer logic take a 40 um gap between pairs 1 and 2.
+The row of 395.52 um is centered between the west margin and the partitions'
+east end.
 
 .. list-table::
    :header-rows: 1
 
    * - x range (um)
      - contents
-   * - 15.00 to 59.66
+   * - 10.80 to 68.80
      - AHB slave, control, flush, timestamp counter, hclk and ts_clk trees
-   * - 59.66 to 148.54
+   * - 68.80 to 157.71
      - pair 0 (banks 0 and 4)
-   * - 153.54 to 242.42
+   * - 157.73 to 246.54
      - pair 1 (banks 1 and 5)
-   * - 242.42 to 282.42
+   * - 246.54 to 286.58
      - landing registers, arbiter, pointers, lane registers
-   * - 282.42 to 371.30
+   * - 286.58 to 375.44
      - pair 2 (banks 2 and 6)
-   * - 376.30 to 465.18
+   * - 375.46 to 464.33
      - pair 3 (banks 3 and 7)
-   * - 465.18 to 509.84
-     - drain line registers, skid buffer and output registers
+   * - 464.33 to 528.34
+     - drain holding registers, skid buffer and port registers
 
 Within a pair that starts at x = X, the macros are placed at X (bank l, low,
 MY), X + 26.72 (bank l, high, R0), X + 45.44 (bank l+4, low, MY) and
-X + 72.16 (bank l+4, high, R0), all at y = 82.13 um. The 5 um gaps between
-pairs 0 and 1 and between pairs 2 and 3 hold the trunk buffers and the
-repeaters of the read buses, because no cell can sit over a macro.
+X + 72.16 (bank l+4, high, R0), each moved up to the 0.054 um site grid and
+clear of the macro before it, which shifts it by less than 0.1 um. No cell
+can sit over a macro, so the trunk buffers and the repeaters of the read
+buses use the bank channels.
 
 Spine cut
 ---------
@@ -958,24 +1097,29 @@ the west side, are these.
 
 The wires that reach the west pairs pass over macros, where M4 is blocked.
 The narrowest cross-section therefore has M4 only in the two bands and M6 over
-the full height: 36 / 0.048 + 78 / 0.064 = 750 + 1,218 = 1,968 horizontal
+the full height: 36 / 0.048 + 78.03 / 0.064 = 750 + 1,219 = 1,969 horizontal
 tracks. With three quarters usable after power via stacks and detours, that
 is 1,476 tracks for 1,293 wires (88%). The read buses run over the macros on
 M6, the word buses and lanes in the bands on M4 and M6, and spine power on M6
 is limited to via stacks. The spine height follows from this count. With
 bands of total height b, usable tracks are 0.75 x (b / 0.048 + (42 + b) /
 0.064), and 1,293 wires with 10% margin need b of at least 34 um, so we use
-two 18 um bands. The global-route congestion map at the floorplan stage checks
+bands of about 18 um. The global-route congestion map at the floorplan stage checks
 the cut.
 
 Top cell area
 -------------
 
-The top has about 17,000 cells of its own. We estimate about 5,100 flops
-(landing 968, lane 560, bank input 1,104, drain 1,540, control, pointers and
-timestamp about 930). That is (5,100 x 0.36 + 11,900 x 0.08) x 1.12 =
-3,123 um2, about 11% of the 27,360 um2 of spine that the macros leave free.
-The spine is sized by the macros and the cut, not by its cells.
+The plan estimated 17,000 cells for the top's own logic. The flow's
+synthesis, with the partitions and macros as black boxes, gives 21,502 cells,
+5,550 of them flops, in 3,064 um2. The drain output (1,536 flops), the lane
+multiplexers and the bank registers dominate. The planned size is corrected
+to this figure, and the design is not padded or cut to meet the old one.
+With scan flops (about 0.053 um2 more each, as in the partition) the top
+takes 3,360 um2, and with 12% for the tree and repair 3,763 um2. That is
+about 13% of the 28,670 um2 of spine that the macros leave free
+(511.38 x 78.03 um less 16 x 702.24 um2). The spine is sized by the macros
+and the cut, not by its cells.
 
 Power grid
 ==========
@@ -1060,9 +1204,9 @@ The design is full scan. The top has 16 chains, and each partition has four.
 Top chain c (0 to 15) belongs to partition p = c / 2. It runs from
 ``scan_in[c]`` through the partition's chains 2 (c mod 2) and 2 (c mod 2) + 1
 in that order, then through a segment of the top's own flops, to
-``scan_out[c]``. A partition chain holds about 5,200 / 4 = 1,300 flops and a
-top segment about 5,100 / 16 = 320. A top chain is thus about 2,920 flops
-long, 29 us of shift at 100 MHz.
+``scan_out[c]``. A partition chain holds about 6,016 / 4 = 1,500 flops and a
+top segment about 5,550 / 16 = 350. A top chain is thus about 3,350 flops
+long, 34 us of shift at 100 MHz.
 
 * Chains are stitched by placement and balanced by length.
 * A lockup latch (DLLx1, clocked by the launching clock) is inserted wherever
@@ -1087,6 +1231,6 @@ Threshold voltage mix
 
 The RVT, LVT and SLVT libraries are all loaded. Synthesis and repair prefer
 RVT and LVT. SLVT is needed, if at all, on the write-pointer loop and the SRAM
-read path to the drain line register, a few hundred cells against 32% of
-about 209,000. Our script counts the SLVT share per level after each
+read path to the drain holding register, a few hundred cells against 32% of
+about 189,000 (8 x 20,916 + 21,502). Our script counts the SLVT share per level after each
 stage against the 32% limit.

@@ -2,6 +2,11 @@ include = "signoff/cocoa_trb.limits.toml"
 design = "designs/cocoa_trb.json"
 patience = 4
 
+# The partition's views, from its abstract stage. Until it is routed, an
+# early run can take views of its placed database by -D partition_views.
+[vars]
+partition_views = "build/orfs/results/asap7/trb_port/base"
+
 [files]
 synth = "build/orfs/results/asap7/cocoa_trb/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/cocoa_trb/base/6_final.odb"
@@ -25,9 +30,9 @@ model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "trb_port"
-lef = "build/orfs/results/asap7/trb_port/base/trb_port.lef"
+lef = "$partition_views/trb_port.lef"
 gds = "build/orfs/results/asap7/trb_port/base/6_final.gds"
-lib = { slow = "build/orfs/results/asap7/trb_port/base/trb_port_slow.lib", typical = "build/orfs/results/asap7/trb_port/base/trb_port_typ.lib", fast = "build/orfs/results/asap7/trb_port/base/trb_port_fast.lib" }
+lib = { slow = "$partition_views/trb_port_slow.lib", typical = "$partition_views/trb_port_typ.lib", fast = "$partition_views/trb_port_fast.lib" }
 
 # PORTS
 
@@ -95,7 +100,9 @@ reason = "held request and response data, read only after the synchronized toggl
 
 # POWER
 
-# Flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard
+# Flip-chip bumps on a 50 um checkerboard, 11 columns by 4 rows. Every bump
+# column lies on a VDD strap of M9 (centres 5 um plus a multiple of 10 um), so
+# each VSS bump moves 5 um west onto the nearest VSS strap.
 [power]
 sources.VDD = [
     ["M9", 25.0, 25.0], ["M9", 25.0, 125.0], ["M9", 75.0, 75.0], ["M9", 75.0, 175.0],
@@ -103,11 +110,13 @@ sources.VDD = [
     ["M9", 225.0, 25.0], ["M9", 225.0, 125.0], ["M9", 275.0, 75.0], ["M9", 275.0, 175.0],
     ["M9", 325.0, 25.0], ["M9", 325.0, 125.0], ["M9", 375.0, 75.0], ["M9", 375.0, 175.0],
     ["M9", 425.0, 25.0], ["M9", 425.0, 125.0], ["M9", 475.0, 75.0], ["M9", 475.0, 175.0],
+    ["M9", 525.0, 25.0], ["M9", 525.0, 125.0],
 ]
 sources.VSS = [
-    ["M9", 25.0, 75.0], ["M9", 25.0, 175.0], ["M9", 75.0, 25.0], ["M9", 75.0, 125.0],
-    ["M9", 125.0, 75.0], ["M9", 125.0, 175.0], ["M9", 175.0, 25.0], ["M9", 175.0, 125.0],
-    ["M9", 225.0, 75.0], ["M9", 225.0, 175.0], ["M9", 275.0, 25.0], ["M9", 275.0, 125.0],
-    ["M9", 325.0, 75.0], ["M9", 325.0, 175.0], ["M9", 375.0, 25.0], ["M9", 375.0, 125.0],
-    ["M9", 425.0, 75.0], ["M9", 425.0, 175.0], ["M9", 475.0, 25.0], ["M9", 475.0, 125.0],
+    ["M9", 20.0, 75.0], ["M9", 20.0, 175.0], ["M9", 70.0, 25.0], ["M9", 70.0, 125.0],
+    ["M9", 120.0, 75.0], ["M9", 120.0, 175.0], ["M9", 170.0, 25.0], ["M9", 170.0, 125.0],
+    ["M9", 220.0, 75.0], ["M9", 220.0, 175.0], ["M9", 270.0, 25.0], ["M9", 270.0, 125.0],
+    ["M9", 320.0, 75.0], ["M9", 320.0, 175.0], ["M9", 370.0, 25.0], ["M9", 370.0, 125.0],
+    ["M9", 420.0, 75.0], ["M9", 420.0, 175.0], ["M9", 470.0, 25.0], ["M9", 470.0, 125.0],
+    ["M9", 520.0, 75.0], ["M9", 520.0, 175.0],
 ]
