@@ -116,7 +116,7 @@ module cocoa_trb
   logic [WORD_PTR_W-1:0]   commit_pointer;
   logic [LINE_PTR_W-1:0]   drain_line;
   logic                    phase;
-  logic [2:0]              space_limit;
+  logic [NUM_LANES:1]      space_at_least;
   logic                    gap_pending;
   logic                    lost;
   logic [15:0]             lost_lines;
@@ -462,7 +462,7 @@ module cocoa_trb
     .word_reset    (word_reset),
     .grant_enable  (capture_enable),
     .pad_request   (pad_request),
-    .space_limit   (space_limit),
+    .space_at_least (space_at_least),
     .write_address (write_pointer[BUF_ADDR_W-1:0]),
     .grant_count   (grant_count),
     .grant_at_least (grant_at_least),
@@ -488,7 +488,7 @@ module cocoa_trb
     .commit_pointer (commit_pointer),
     .drain_line     (drain_line),
     .phase          (phase),
-    .space_limit    (space_limit),
+    .space_at_least (space_at_least),
     .gap_pending    (gap_pending),
     .lost           (lost),
     .lost_lines     (lost_lines),

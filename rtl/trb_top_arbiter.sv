@@ -8,7 +8,7 @@ module trb_top_arbiter
   input  logic [NUM_PORTS-1:0]   word_reset,
   input  logic                   grant_enable,
   input  logic                   pad_request,   // fill the open line with flush padding
-  input  logic [2:0]             space_limit,   // words the buffer can take this cycle
+  input  logic [NUM_LANES:1]     space_at_least,  // thermometer of the words the buffer can take
   input  logic [BUF_ADDR_W-1:0]  write_address,
   output logic [2:0]             grant_count,
   output logic [NUM_LANES:1]     grant_at_least,  // thermometer of grant_count
@@ -25,15 +25,6 @@ module trb_top_arbiter
   // are counted. Bit 0 is always set and the count saturates at four.
   typedef logic [NUM_LANES:0] count_t;
 
-  function automatic count_t count_first(input logic [NUM_PORTS-1:0] bits, input int length);
-    count_t count;
-    count = count_t'(1);
-    for (int i = 0; i < length; i++) begin
-      count = count | ({count[NUM_LANES-1:0], 1'b0} & {(NUM_LANES+1){bits[i]}});
-    end
-    return count;
-  endfunction
-
   function automatic count_t count_sum(input count_t first, input count_t second);
     count_t sum;
     for (int k = 0; k <= NUM_LANES; k++) begin
@@ -45,28 +36,39 @@ module trb_top_arbiter
     return sum;
   endfunction
 
+  // balanced adder tree of pairs
+  function automatic count_t count_ports(input logic [NUM_PORTS-1:0] bits);
+    count_t pair [NUM_PORTS/2];
+    count_t quad [NUM_PORTS/4];
+    for (int i = 0; i < NUM_PORTS/2; i++) begin
+      pair[i] = {2'b00, bits[2*i] & bits[2*i+1], bits[2*i] | bits[2*i+1], 1'b1};
+    end
+    for (int i = 0; i < NUM_PORTS/4; i++) begin
+      quad[i] = count_sum(pair[2*i], pair[2*i+1]);
+    end
+    return count_sum(quad[0], quad[1]);
+  endfunction
+
   logic [NUM_PORTS-1:0] eligible;
   logic [NUM_PORTS-1:0] eligible_next;
   count_t               eligible_total;
   logic [NUM_PORTS-1:0] mask;   // ports at or after the round-robin start
+  logic [NUM_PORTS-1:0] mask_next;
+  logic [NUM_PORTS-1:0] ahead_set [NUM_PORTS];   // ports served before each port
+  logic [NUM_PORTS-1:0] ahead_set_next [NUM_PORTS];
 
   logic                 grant_allowed;
-  logic [NUM_PORTS-1:0] active;
-  logic [NUM_PORTS-1:0] high;
-  logic [NUM_PORTS-1:0] low;
-  count_t               high_total;
+  logic                 grant_go;
   count_t               active_total;
-  count_t               high_before [NUM_PORTS];
-  count_t               low_after_high [NUM_PORTS];
   count_t               ahead [NUM_PORTS];
-  logic [2:0]           port_limit;
-  logic [NUM_LANES:0]   limit_is;
   logic [2:0]           port_count;
   logic [2:0]           port_granted;   // port grants in the grant register
   logic [NUM_PORTS-1:0] grant;
   logic [1:0]           order [NUM_PORTS];
-  logic [NUM_PORTS-1:0] mask_next;
   logic [1:0]           pad_count;
+  logic [NUM_LANES:0]   space_fit;   // bit k: the buffer can take k words
+  logic [COUNT_W-1:0]   granted_sum [NUM_PORTS];       // with the grant register
+  logic [COUNT_W-1:0]   granted_sum_one [NUM_PORTS];   // plus one
 
   // ENABLE
   // retimed beside the arbiter
@@ -78,51 +80,40 @@ module trb_top_arbiter
     end
   end
 
-  // PRIORITY ORDER
-  // Ports from the start upward come first, then the ports below it. The
-  // start is kept as a mask, so no rotation sits in the loop.
-  assign active = (grant_allowed && !pad_request) ? eligible : '0;
-  assign high = active & mask;
-  assign low = active & ~mask;
+  assign grant_go = grant_allowed && !pad_request;
 
   // PORTS AHEAD OF EACH PORT
+  // The set of ports that come before each port in the round-robin order is
+  // registered with the start, so the grant only counts eligible ports in a
+  // fixed set and no rotation or prefix chain sits in the cycle.
   always_comb begin
-    high_total = count_first(high, NUM_PORTS);
-    active_total = (grant_allowed && !pad_request) ? eligible_total : count_t'(1);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      high_before[p] = count_first(high, p);
-      low_after_high[p] = count_sum(high_total, count_first(low, p));
-      ahead[p] = mask[p] ? high_before[p] : low_after_high[p];
+      ahead[p] = count_ports(eligible & ahead_set[p]);
     end
   end
 
   // GRANTS
-  assign port_limit = pad_request ? 3'd0 : space_limit;
-
-  // limit as one-hot
-  always_comb begin
-    for (int k = 0; k <= NUM_LANES; k++) begin
-      limit_is[k] = port_limit == 3'(k);
-    end
-  end
-
+  // A port is granted when fewer eligible ports come before it than the
+  // buffer can take, that is when some k within the limit exceeds its rank.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       logic below;
       below = 1'b0;
       for (int k = 1; k <= NUM_LANES; k++) begin
-        below = below | (limit_is[k] & !ahead[p][k]);
+        below = below | (space_at_least[k] & !ahead[p][k]);
       end
-      grant[p] = active[p] && below;
+      grant[p] = grant_go && eligible[p] && below;
       order[p] = {ahead[p][2], (ahead[p][1] & !ahead[p][2]) | ahead[p][3]};
     end
   end
 
   // GRANT COUNT
+  assign active_total = grant_go ? eligible_total : count_t'(1);
+
   always_comb begin
     port_count = 3'd0;
     for (int n = 1; n <= NUM_LANES; n++) begin
-      if (active_total[n] && port_limit >= 3'(n)) begin
+      if (active_total[n] && space_at_least[n] && !pad_request) begin
         port_count = 3'(n);
       end
     end
@@ -131,7 +122,8 @@ module trb_top_arbiter
   // flush padding to the line end
   // Padding waits for capture too, so a flush never finishes with capture off.
   assign pad_count = 2'd0 - write_address[1:0];
-  assign pad_go = pad_request && grant_allowed && space_limit >= {1'b0, pad_count};
+  assign space_fit = {space_at_least, 1'b1};
+  assign pad_go = pad_request && grant_allowed && space_fit[{1'b0, pad_count}];
 
   always_comb begin
     if (pad_request) begin
@@ -147,7 +139,7 @@ module trb_top_arbiter
       if (pad_request) begin
         grant_at_least[n] = pad_go && {1'b0, pad_count} >= 3'(n);
       end else begin
-        grant_at_least[n] = active_total[n] && port_limit >= 3'(n);
+        grant_at_least[n] = active_total[n] && space_at_least[n];
       end
     end
   end
@@ -190,22 +182,43 @@ module trb_top_arbiter
   // last granted port
   always_comb begin
     logic [NUM_PORTS-1:0] last;
-    logic                 later;
     for (int p = 0; p < NUM_PORTS; p++) begin
       last[p] = word_pop[p] && {1'b0, slot_order[p]} == port_granted - 3'd1;
     end
-    later = 1'b0;
-    for (int p = NUM_PORTS - 1; p >= 0; p--) begin
-      later = later | last[p];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic later;
+      later = 1'b0;
+      for (int q = p; q < NUM_PORTS; q++) begin
+        later = later | last[q];
+      end
       mask_next[p] = (word_pop == '0) ? mask[p] : !later;
+    end
+  end
+
+  // order sets for the next start
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (mask_next[p]) begin
+          ahead_set_next[p][q] = q < p && mask_next[q];
+        end else begin
+          ahead_set_next[p][q] = q < p || mask_next[q];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask <= '1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ahead_set[p] <= NUM_PORTS'((1 << p) - 1);
+      end
     end else begin
       mask <= mask_next;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ahead_set[p] <= ahead_set_next[p];
+      end
     end
   end
 
@@ -216,9 +229,13 @@ module trb_top_arbiter
   // down to its last word is granted at most every other cycle.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [COUNT_W-1:0] outstanding;
-      outstanding = word_count[p] - granted[p];
-      eligible_next[p] = !word_reset[p] && (outstanding > COUNT_W'(1) || (outstanding != '0 && !eligible[p]));
+      logic some;
+      logic several;
+      granted_sum[p] = granted[p] + COUNT_W'(word_pop[p]);
+      granted_sum_one[p] = granted[p] + COUNT_W'(word_pop[p]) + COUNT_W'(1);
+      some = word_count[p] != granted_sum[p];
+      several = some && word_count[p] != granted_sum_one[p];
+      eligible_next[p] = !word_reset[p] && (several || (some && !eligible[p]));
     end
   end
 
@@ -229,17 +246,19 @@ module trb_top_arbiter
       eligible_total <= count_t'(1);
     end else begin
       eligible <= eligible_next;
-      eligible_total <= count_first(eligible_next, NUM_PORTS);
+      eligible_total <= count_ports(eligible_next);
     end
   end
 
   // granted counts
+  // The count takes each grant from the grant register, one cycle late, so
+  // no adder follows the grant. The flush sees the count one cycle late.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!rst_n || word_reset[p]) begin
         granted[p] <= word_count[p];
       end else begin
-        granted[p] <= granted[p] + COUNT_W'(grant[p]);
+        granted[p] <= granted_sum[p];
       end
     end
   end
@@ -249,7 +268,10 @@ module trb_top_arbiter
   // returns no word and the lanes write a padding word in its slot.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(grant[p] && !word_reset[p]) || word_count[p] != granted[p]);
+      !(grant[p] && !word_reset[p]) || word_count[p] != granted_sum[p]);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pad_request || 3'($countones(grant)) == port_count);
 
 endmodule

@@ -84,15 +84,18 @@ module trb_top_control
   assign port_index = PORT_ID_W'(request_index[REG_INDEX_W-1:6] - 4'h1);
 
   // top register read
-  always_comb begin
+  // The read mux is registered, because the status values come from the
+  // pointer loop. The index is already stable at the edge that sees the
+  // request, so the registered value belongs to the request.
+  always_ff @(posedge clk) begin
     case ({request_index[5:0], 2'b00})
-      ADDR_CTRL[7:0]:       register_rdata = {29'd0, drain_enable, wrap_mode, capture_enable};
-      ADDR_STATUS[7:0]:     register_rdata = {27'd0, empty, full, lost, flush_done, flush_busy};
-      ADDR_WRITE_PTR[7:0]:  register_rdata = {20'd0, commit_pointer};
-      ADDR_DRAIN_PTR[7:0]:  register_rdata = {22'd0, drain_line};
-      ADDR_LEVEL[7:0]:      register_rdata = {20'd0, level};
-      ADDR_LOST_LINES[7:0]: register_rdata = {16'd0, lost_lines};
-      default:              register_rdata = 32'd0;
+      ADDR_CTRL[7:0]:       register_rdata <= {29'd0, drain_enable, wrap_mode, capture_enable};
+      ADDR_STATUS[7:0]:     register_rdata <= {27'd0, empty, full, lost, flush_done, flush_busy};
+      ADDR_WRITE_PTR[7:0]:  register_rdata <= {20'd0, commit_pointer};
+      ADDR_DRAIN_PTR[7:0]:  register_rdata <= {22'd0, drain_line};
+      ADDR_LEVEL[7:0]:      register_rdata <= {20'd0, level};
+      ADDR_LOST_LINES[7:0]: register_rdata <= {16'd0, lost_lines};
+      default:              register_rdata <= 32'd0;
     endcase
   end
 

@@ -38,6 +38,7 @@ module trb_top_flush
   logic [NUM_PORTS-1:0] flush_ack_last;
   logic [NUM_PORTS-1:0] flush_ack_event;
   logic [NUM_PORTS-1:0] port_finished;
+  logic                 ports_finished;
   logic [WORD_PTR_W-1:0] target;
 
   // PARTITION ACKNOWLEDGE
@@ -83,6 +84,18 @@ module trb_top_flush
     end
   end
 
+  // all ports finished
+  // Registered, because the port states are spread along the spine. The
+  // flag only counts in PORTS, so the states left from an earlier flush
+  // are not seen in the first cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ports_finished <= 1'b0;
+    end else begin
+      ports_finished <= state == PORTS && &port_finished;
+    end
+  end
+
   // FLUSH REQUEST CROSSING
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -113,7 +126,7 @@ module trb_top_flush
         end
 
         PORTS: begin
-          if (&port_finished) begin
+          if (ports_finished) begin
             state <= PAD;
           end
         end

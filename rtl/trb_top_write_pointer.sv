@@ -14,7 +14,7 @@ module trb_top_write_pointer
   output logic [WORD_PTR_W-1:0]  commit_pointer,
   output logic [LINE_PTR_W-1:0]  drain_line,
   output logic                   phase,         // 0: writer owns group A, drain owns group B
-  output logic [2:0]             space_limit,
+  output logic [NUM_LANES:1]     space_at_least,  // thermometer of the words the buffer can take
   output logic                   gap_pending,
   output logic                   lost,
   output logic [15:0]            lost_lines,
@@ -30,19 +30,24 @@ module trb_top_write_pointer
   logic [LINE_PTR_W-1:0] distance_less;
   logic [LINE_PTR_W-1:0] distance_more;
   logic [LINE_PTR_W-1:0] distance_next;
-  logic [LINE_PTR_W-1:0] distance_candidate [NUM_LANES+1];
+  logic [LINE_PTR_W-1:0] distance_candidate [2][NUM_LANES+1];
   logic                  reach_less;
   logic                  reach_same;
   logic                  reach_more;
   logic [WORD_PTR_W-1:0] free_words;
-  logic [2:0]            limit_after [NUM_LANES+1];
+  logic [NUM_LANES:1]    limit_after [NUM_LANES+1];   // thermometer per grant count of the last cycle
+  logic [NUM_LANES:0]    last_is;   // grant count of the last cycle, one-hot
   logic                  push;
   logic [1:0]            pushed_lines;
   logic [LINE_PTR_W-1:0] target [3];
-  logic                  push_candidate [NUM_LANES+1];
-  logic [1:0]            pushed_candidate [NUM_LANES+1];
-  logic [LINE_PTR_W-1:0] drain_candidate [NUM_LANES+1];
-  logic [LINE_PTR_W-1:0] drain_after;
+  logic                  push_candidate [2][NUM_LANES+1];
+  logic [1:0]            pushed_candidate [2][NUM_LANES+1];
+  logic [LINE_PTR_W-1:0] drain_candidate [2][NUM_LANES+1];
+  logic [LINE_PTR_W-1:0] drain_after [2];
+  logic                  push_read [2];
+  logic [1:0]            pushed_read [2];
+  logic [LINE_PTR_W-1:0] drain_read_next [2];
+  logic [LINE_PTR_W-1:0] distance_read [2];
   logic [LINE_PTR_W-1:0] drain_next;
   logic [WORD_PTR_W-1:0] write_candidate [NUM_LANES+1];
   logic [WORD_PTR_W-1:0] write_next;
@@ -73,28 +78,30 @@ module trb_top_write_pointer
 
   always_ff @(posedge clk) begin
     for (int k = 0; k <= NUM_LANES; k++) begin
-      if (!rst_n) begin
-        limit_after[k] <= 3'd4;
-      end else if (free_words < 12'(k)) begin
-        limit_after[k] <= 3'd0;
-      end else if (free_words - 12'(k) >= 12'd4) begin
-        limit_after[k] <= 3'd4;
-      end else begin
-        limit_after[k] <= 3'(free_words - 12'(k));
+      for (int j = 1; j <= NUM_LANES; j++) begin
+        if (!rst_n) begin
+          limit_after[k][j] <= 1'b1;
+        end else begin
+          limit_after[k][j] <= free_words >= 12'(k + j);
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_is <= {{NUM_LANES{1'b0}}, 1'b1};
+    end else begin
+      last_is <= grant_is;
     end
   end
 
   // limit for this cycle
   always_comb begin
-    if (wrap_mode) begin
-      space_limit = 3'd4;
-    end else begin
-      space_limit = limit_after[0];
-      for (int k = 1; k <= NUM_LANES; k++) begin
-        if (commit_delay[0] == 3'(k)) begin
-          space_limit = limit_after[k];
-        end
+    for (int j = 1; j <= NUM_LANES; j++) begin
+      space_at_least[j] = wrap_mode;
+      for (int k = 0; k <= NUM_LANES; k++) begin
+        space_at_least[j] = space_at_least[j] | (last_is[k] & limit_after[k][j]);
       end
     end
   end
@@ -115,7 +122,8 @@ module trb_top_write_pointer
   assign reach_more = distance >= 10'd511;
   assign distance_less = distance - 10'd1;
   assign distance_more = distance + 10'd1;
-  assign drain_after = drain_line + {9'd0, drain_read};
+  assign drain_after[0] = drain_line;
+  assign drain_after[1] = drain_line + 10'd1;
 
   // PUSH TARGET
   // The new drain line is 511 lines behind the writer line of the group that
@@ -136,39 +144,43 @@ module trb_top_write_pointer
     end
   end
 
-  // CANDIDATES PER GRANT COUNT
+  // CANDIDATES PER GRANT COUNT AND DRAIN READ
+  // Both outcomes of the drain decision are prepared, because drain_read
+  // comes from the drain's own compare and arrives last.
   always_comb begin
-    push_candidate[0] = 1'b0;
-    pushed_candidate[0] = 2'd0;
-    drain_candidate[0] = drain_after;
-    distance_candidate[0] = drain_read ? distance_less : distance;
-    for (int n = 1; n <= NUM_LANES; n++) begin
-      logic crosses;
-      logic advances;
-      logic reach;
-      logic adjust;
+    for (int r = 0; r < 2; r++) begin
+      push_candidate[r][0] = 1'b0;
+      pushed_candidate[r][0] = 2'd0;
+      drain_candidate[r][0] = drain_after[r];
+      distance_candidate[r][0] = (r == 1) ? distance_less : distance;
+      for (int n = 1; n <= NUM_LANES; n++) begin
+        logic crosses;
+        logic advances;
+        logic reach;
+        logic adjust;
 
-      crosses = {2'b00, write_pointer[1:0]} + 4'(n) > 4'd4;
-      advances = {2'b00, write_pointer[1:0]} + 4'(n) > 4'd3;
-      case ({crosses, drain_read})
-        2'b01:   reach = reach_less;
-        2'b10:   reach = reach_more;
-        default: reach = reach_same;
-      endcase
-      adjust = (line_now[0] ^ crosses) != phase;
-
-      push_candidate[n] = wrap_mode && reach;
-      pushed_candidate[n] = 2'd1 + {1'b0, adjust};
-      if (push_candidate[n]) begin
-        drain_candidate[n] = target[{1'b0, crosses} + {1'b0, adjust}];
-        distance_candidate[n] = 10'(WRAP_GUARD_LINES) + {9'd0, advances} - {9'd0, crosses} - {9'd0, adjust};
-      end else begin
-        drain_candidate[n] = drain_after;
-        case ({advances, drain_read})
-          2'b01:   distance_candidate[n] = distance_less;
-          2'b10:   distance_candidate[n] = distance_more;
-          default: distance_candidate[n] = distance;
+        crosses = {2'b00, write_pointer[1:0]} + 4'(n) > 4'd4;
+        advances = {2'b00, write_pointer[1:0]} + 4'(n) > 4'd3;
+        case ({crosses, r == 1})
+          2'b01:   reach = reach_less;
+          2'b10:   reach = reach_more;
+          default: reach = reach_same;
         endcase
+        adjust = (line_now[0] ^ crosses) != phase;
+
+        push_candidate[r][n] = wrap_mode && reach;
+        pushed_candidate[r][n] = 2'd1 + {1'b0, adjust};
+        if (push_candidate[r][n]) begin
+          drain_candidate[r][n] = target[{1'b0, crosses} + {1'b0, adjust}];
+          distance_candidate[r][n] = 10'(WRAP_GUARD_LINES) + {9'd0, advances} - {9'd0, crosses} - {9'd0, adjust};
+        end else begin
+          drain_candidate[r][n] = drain_after[r];
+          case ({advances, r == 1})
+            2'b01:   distance_candidate[r][n] = distance_less;
+            2'b10:   distance_candidate[r][n] = distance_more;
+            default: distance_candidate[r][n] = distance;
+          endcase
+        end
       end
     end
   end
@@ -183,19 +195,32 @@ module trb_top_write_pointer
   end
 
   always_comb begin
-    push = 1'b0;
-    pushed_lines = '0;
-    drain_next = '0;
-    distance_next = '0;
     write_next = '0;
     for (int n = 0; n <= NUM_LANES; n++) begin
-      push = push | (grant_is[n] & push_candidate[n]);
-      pushed_lines = pushed_lines | ({2{grant_is[n]}} & pushed_candidate[n]);
-      drain_next = drain_next | ({LINE_PTR_W{grant_is[n]}} & drain_candidate[n]);
-      distance_next = distance_next | ({LINE_PTR_W{grant_is[n]}} & distance_candidate[n]);
       write_next = write_next | ({WORD_PTR_W{grant_is[n]}} & write_candidate[n]);
     end
   end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      push_read[r] = 1'b0;
+      pushed_read[r] = '0;
+      drain_read_next[r] = '0;
+      distance_read[r] = '0;
+      for (int n = 0; n <= NUM_LANES; n++) begin
+        push_read[r] = push_read[r] | (grant_is[n] & push_candidate[r][n]);
+        pushed_read[r] = pushed_read[r] | ({2{grant_is[n]}} & pushed_candidate[r][n]);
+        drain_read_next[r] = drain_read_next[r] | ({LINE_PTR_W{grant_is[n]}} & drain_candidate[r][n]);
+        distance_read[r] = distance_read[r] | ({LINE_PTR_W{grant_is[n]}} & distance_candidate[r][n]);
+      end
+    end
+  end
+
+  // select by drain read
+  assign push = drain_read ? push_read[1] : push_read[0];
+  assign pushed_lines = drain_read ? pushed_read[1] : pushed_read[0];
+  assign drain_next = drain_read ? drain_read_next[1] : drain_read_next[0];
+  assign distance_next = drain_read ? distance_read[1] : distance_read[0];
 
   // POINTER REGISTERS
   always_ff @(posedge clk) begin
