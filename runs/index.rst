@@ -1,0 +1,247 @@
+Run records
+===========
+
+These are the runs of the partition (``trb_port``) and the top
+(``cocoa_trb``) that decided something, failed ones included. Every run was
+made on 2026-12-25 with the ASAP7 kit. Setup figures are at SS and hold
+figures at FF, both in ps. Placement-stage figures use ideal clocks. Global
+route overflow and DRC count exist only for runs that reached those stages,
+so the other rows show "n/a". Partition area is the cell area in um2, top
+area the design area in um2 with the partitions and SRAMs included.
+
+Records
+-------
+
+* 01 Port trial synthesis
+* 02 Port placement
+* 03 Port stock clock tree
+* 04 Top placement
+* 05 Top bench drain rate
+* 06 Port bench reset toggles
+* 07 Function sign-off
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 10 12 10 10 9 8 7 12 6 20
+
+   * - run
+     - level
+     - date
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area or cells
+     - record
+     - decided
+   * - port-synth-1
+     - port
+     - 2026-12-25
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,119 cells, 3,195 um2
+     - 01
+     - ``FIFO_DEPTH`` stays 16, the planned size is corrected
+   * - port-place-1
+     - port
+     - 2026-12-25
+     - placement
+     - -617.5
+     - -673.3
+     - -3.80
+     - n/a
+     - not run
+     - 19,075 cells, 3,527 um2
+     - 02
+     - configuration crossing fails by 16.2 ps
+   * - port-place-2
+     - port
+     - 2026-12-25
+     - placement
+     - -608.2
+     - -696.9
+     - -3.42
+     - n/a
+     - not run
+     - 18,998 cells, 3,521 um2
+     - 02
+     - crossing still fails (-30.1 ps)
+   * - port-place-3
+     - port
+     - 2026-12-25
+     - placement
+     - -608.9
+     - -698.5
+     - -3.42
+     - n/a
+     - not run
+     - 19,000 cells, 3,522 um2
+     - 02
+     - crossing still fails (-31.7 ps)
+   * - port-cts-stock
+     - port
+     - 2026-12-25
+     - clock tree, stopped
+     - +2.4
+     - 0.0
+     - -155.1
+     - n/a
+     - not run
+     - +9.9% in 4,224 hold buffers
+     - 03
+     - the stock tree is dropped, the src_clk tree is to be designed
+   * - port-place-4
+     - port
+     - 2026-12-25
+     - placement
+     - -626.0
+     - -626.0
+     - -3.82
+     - n/a
+     - not run
+     - 20,704 cells, 3,769 um2
+     - 02
+     - functional paths met (+27.4), lockup path gets an exception
+   * - port-ci-flow
+     - port
+     - 2026-12-25
+     - placement
+     - not reported
+     - not reported
+     - not reported
+     - n/a
+     - not run
+     - 20,046 instances at floorplan
+     - 02
+     - CI flow runs from a fresh synthesis in 264 s
+   * - top-place-1
+     - top
+     - 2026-12-25
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - 21,893 instances at floorplan
+     - 04
+     - spine cut crossed by 1,173 nets
+   * - top-place-2
+     - top
+     - 2026-12-25
+     - global route
+     - -665.3
+     - -18,574.3
+     - -13.00
+     - 0
+     - not run
+     - 25,053 cells, 74,406 um2
+     - 04
+     - spine holds, arbiter path is the functional limit
+   * - top-cts-early
+     - top
+     - 2026-12-25
+     - clock tree, smoke test
+     - -88.7
+     - -6,791.7
+     - -1,482.5
+     - n/a
+     - not run
+     - n/a
+     - 04
+     - not meaningful without partition trees
+   * - top-bench-1
+     - top
+     - 2026-12-25
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 05
+     - 0 of 11 runs pass, drain 1.71 words per cycle
+   * - top-bench-2
+     - top
+     - 2026-12-25
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 05
+     - 11 of 11 pass, drain 2.00 words per cycle
+   * - port-bench-1
+     - port
+     - 2026-12-25
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 06
+     - 3 reset runs fail on the request toggles
+   * - port-bench-2
+     - port
+     - 2026-12-25
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 06
+     - 10 of 10 pass after the toggles were specified
+   * - port-function
+     - port
+     - 2026-12-25
+     - function sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 07
+     - bench, coverage and mutants pass
+   * - top-function
+     - top
+     - 2026-12-25
+     - function sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 07
+     - general mutant draw 20 of 30 against 85%, bench work continues
+
+Notes on the table:
+
+* The placement WNS of every partition run and of both top runs is set by
+  a scan lockup latch path that only exists in the flow constraints (see
+  record 02 and record 04). The functional worst slack is given in the
+  records.
+* The hold WNS of port-cts-stock is the last row of the hold repair, not
+  a separate FF report. Its TNS is the setup TNS after repair.
+* The WNS, TNS and hold of top-cts-early come from the repair rows of the
+  clock tree step, with early partition views that have no clock tree.
+* The partition clock tree with the designed src_clk tree, its routing, and
+  the top clock tree and routing are in progress. They will be added as new
+  rows and records.
