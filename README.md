@@ -1,0 +1,105 @@
+# Cocoa-TRB
+
+Cocoa-TRB is the eight-port trace buffer of a GPU debug unit, implemented in
+ASAP7 at 1.125 GHz. Eight hardened port partitions (`trb_port`) take 128-bit
+trace events from the eight graphics processing clusters, filter and compress
+them and pack them into 120-bit words. The top (`cocoa_trb`) tags the words,
+writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
+macros and drains it in order onto a 256-bit valid/ready port. Software
+controls it over AHB-Lite.
+
+![Top level after placement](runs/images/top-placement.png)
+
+The design is **not signed off**. Both levels are placed at full size with
+the clocks of the specification; neither is routed yet, so no `signoff run`
+has reached SIGNOFF PASS. What is open is listed below and, item by item, in
+`signoff/pending`.
+
+## Targets
+
+Figures come from the runs named in the last column (records in `runs/`,
+table in `runs/index.rst`). Setup is at SS with 5% derate and the
+specification's uncertainty, hold at FF.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | bench `test=workload`, commit 15595d0 |
+| words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | bench `test=workload`, commit 15595d0 |
+| words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
+| write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
+| drain latency, line address to port | 5 cycles | 4 (RTL assertion) | bench, commit 15595d0 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +27.4 ps after placement, ideal clocks | port-place-4 |
+| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement (arbiter, before its restructuring) | top-place-2 |
+| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 20,704 placed | port-place-4 |
+| top cells of its own | about 17,000 (estimate) | 21,502 after synthesis | top-place-2 |
+| placed cells in all | about 209,000 | about 190,700 (8 x 20,704 + 25,053) | port-place-4, top-place-2 |
+| SLVT share | 32% | 0% (LVT and RVT only) | port-place-4, top-place-2 |
+| partition utilization and aspect | 58%, about 2:1 | 54% placed, 1.96:1 (120.42 x 61.29 um) | port-place-4 |
+| top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-place-2 |
+| src_clk insertion and skew | 350 ps, 80 ps | 161 to 396 ps (stock tree, 236 ps skew): missed | port-cts-stock |
+| partition hold buffers | 8% of cell area | 9.9% and not repaired (stock tree) | port-cts-stock |
+| trc_clk insertion and skew | 595 ps, 100 ps | not measured yet | |
+| top hold buffers | 10% of cell area | not measured yet | |
+| Gray bit-to-bit skew | 700 ps | not measured yet | |
+| static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
+| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off |
+| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 20 of 30: missed, 16 of 20 | function sign-off |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off
+(only SIGNOFF PASS signs off), and OpenROAD with OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
+Python 3.11 with pytest, and the ASAP7 platform of the flow scripts.
+
+## Test command
+
+    make ci
+
+This runs the reference model's tests and the check of the shared cases,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+partition's flow through global placement (failing on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply, then holding the placed design to the floorplan and scan
+targets and its early sign-off), and the early sign-off of the top's
+synthesized netlist. `.ci/run` installs what it needs and calls it.
+
+## Building
+
+| command | result |
+|---|---|
+| `make place-trb_port` | partition synthesized, floorplanned, scan swapped, placed and stitched |
+| `make cts-trb_port`, `route-trb_port`, `final-trb_port` | clock tree, routing, GDS |
+| `make abstract-trb_port` | partition LEF and Liberty for SS, TT and FF |
+| `make place-cocoa_trb` | top placed with the partition's abstract |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+
+A stage reruns only when the content of its inputs changes. `build/` holds
+every result and is not part of the repository.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file, and the wrappers for SRAMs, clock gates, clock muxes and synchronizers |
+| `sim/` | the simulation model of `fakeram_256x64` with plain writes |
+| `tb/` | the top-level and partition testbenches |
+| `model/` | the Python reference model, the decoder of drained words and their tests |
+| `tests/cases/` | cases the model writes and both benches read, and the floorplan check's bad input |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC of each level |
+| `flow/` | the per-block flow scripts driven by make |
+| `scripts/` | the project's own checks |
+| `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
+| `doc/` | the specification, the interface document, the review table and the integration notes |
+| `runs/` | the run table, run records and layout pictures |
+
+## Open
+
+- Neither level is routed, so every layout, timing, deck and netlist check of
+  `signoff run` is open (`signoff/pending`).
+- The partition's clock trees miss the specification's insertion and skew
+  with the stock tree builder, and hold repair then exceeds the 8% budget.
+- The top's arbiter was restructured for placed timing; its placed timing
+  has not been measured yet.
+- The top bench catches 20 of 30 mutants in the general draw against 26.
+- The RTL is not frozen.
