@@ -571,7 +571,10 @@ both.
    * - a flush with traffic continuing
      - The flush finishes once the words that preceded it are in the buffer.
        A word that a port accepted after it saw the request lands before or
-       after the padding (free).
+       after the padding (free). So can an event that was still in the
+       partition's input stages when the request arrived, because the close
+       mark travels down the pipeline and the event beside it goes into the
+       next word.
    * - a FLUSH write while a flush runs
      - ignored, with an OKAY response
    * - a flush while CTRL.capture is 0

@@ -470,6 +470,8 @@ Flush
 
 A flush is started by a write of 1 to FLUSH and finishes when every word that
 a partition held when it saw the request is in the buffer and drainable.
+Events still in the partition's input stages when the request arrives may
+land after the padding, because the close mark travels down the pipeline.
 
 #. A FLUSH write while no flush runs sets flush busy, clears flush done and
    toggles ``cfg_flush_req`` to all eight ports. Ports already in reset count

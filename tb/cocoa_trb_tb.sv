@@ -401,6 +401,7 @@ module cocoa_trb_tb;
     longint time_at_accept;
     int time_restarts;
     bit time_unknown;
+    bit sync_needed;
   } sent_t;
 
   typedef struct {
@@ -412,6 +413,8 @@ module cocoa_trb_tb;
   case_entry_t case_queue [NUM_PORTS][$];
   bit case_active = 0;
   bit lossy [NUM_PORTS] = '{default: 0};
+  bit sync_due [NUM_PORTS] = '{default: 0};
+  bit packet_after_sync = 0;
 
   longint accepted [NUM_PORTS] = '{default: 0};
   longint accepted_since_reset [NUM_PORTS] = '{default: 0};
@@ -434,15 +437,19 @@ module cocoa_trb_tb;
     end
 
     accepted[p]++;
-    accepted_since_reset[p]++;
-
     keep_now = keeps(port_cfg[p], bits);
     keep_next = cfg_pending[p] ? keeps(port_cfg_next[p], bits) : keep_now;
 
-    if (keep_now != keep_next) begin
-      kept_uncertain[p] = 1'b1;
-    end else if (keep_now) begin
-      kept_since_reset[p]++;
+    // An event taken in the last edge before a port reset is dropped with the
+    // counters, which the reset clears.
+    if (src_rst_n[p]) begin
+      accepted_since_reset[p]++;
+
+      if (keep_now != keep_next) begin
+        kept_uncertain[p] = 1'b1;
+      end else if (keep_now) begin
+        kept_since_reset[p]++;
+      end
     end
 
     if (keep_now || keep_next) begin
@@ -452,6 +459,8 @@ module cocoa_trb_tb;
       entry.time_at_accept = ts_count;
       entry.time_restarts = ts_restarts;
       entry.time_unknown = $realtime < ts_settle_until;
+      entry.sync_needed = sync_due[p] && keep_now == keep_next;
+      sync_due[p] = 1'b0;
       expected[p].push_back(entry);
     end
   endfunction
@@ -489,6 +498,10 @@ module cocoa_trb_tb;
 
     entry = expected[p].pop_front();
     delivered[p]++;
+
+    if (entry.sync_needed && !packet_after_sync) begin
+      fail($sformatf("port %0d event %h after a timestamp restart came without a sync", p, bits));
+    end
 
     offset = int'(event_time - entry.time_at_accept);
 
@@ -610,6 +623,7 @@ module cocoa_trb_tb;
   longint sync_packets = 0;
   longint sequence_breaks = 0;
   longint gap_run = 0;
+  longint closed_words [NUM_PORTS] = '{default: 0};
   bit sequence_gaps_allowed = 0;
   bit gap_words_allowed = 0;
 
@@ -761,6 +775,7 @@ module cocoa_trb_tb;
 
     previous_address[s] = address;
     previous_valid[s] = 1'b1;
+    packet_after_sync = decode_after_sync[s];
     decode_after_sync[s] = 1'b0;
     decode_since_sync[s]++;
 
@@ -824,6 +839,8 @@ module cocoa_trb_tb;
       remaining -= 3;
 
       if (kind == KIND_PAD) begin
+        closed_words[s]++;
+
         if ((stream & ((119'd1 << remaining) - 119'd1)) != 119'd0) begin
           decode_error(s, "nonzero padding after kind 0");
         end
@@ -1664,6 +1681,23 @@ module cocoa_trb_tb;
     end
   endtask
 
+  // With the sources quiet, every held word precedes the padding of the flush,
+  // so the committed pointer stops at a line boundary.
+  task automatic flush_aligned(string where);
+    realtime done_at;
+    logic [31:0] pointer_done;
+    logic [31:0] pointer_later;
+
+    flush_and_wait(done_at, 5000.0);
+    reg_read(TOP_WRITE_PTR, pointer_done);
+    #(300ns);
+    reg_read(TOP_WRITE_PTR, pointer_later);
+
+    if (pointer_done[1:0] != 2'd0 || pointer_later != pointer_done) begin
+      fail($sformatf("%s: WRITE_PTR %0d at flush done and %0d later", where, pointer_done, pointer_later));
+    end
+  endtask
+
   task automatic wait_drain_empty(real timeout_ns = 30000.0);
     logic [31:0] level;
     longint beats;
@@ -1741,6 +1775,16 @@ module cocoa_trb_tb;
     end
   endtask
 
+  task automatic check_port_status(int p);
+    logic [31:0] status;
+
+    reg_read(port_address(p, PORT_STATUS), status);
+
+    if (status[1] || status[0] != port_cfg[p].enable || status[31:3] != 29'd0) begin
+      fail($sformatf("port %0d STATUS %h with its pipeline empty and enable %0d", p, status, port_cfg[p].enable));
+    end
+  endtask
+
   task automatic final_checks(bit pointers = 1'b1);
     int count;
 
@@ -1749,6 +1793,12 @@ module cocoa_trb_tb;
 
     if (pointers) begin
       check_pointers();
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      check_port_status(p);
+      check_counters(p);
     end
 
     count = 0;
@@ -1838,6 +1888,9 @@ module cocoa_trb_tb;
     real write_figure;
     real drain_figure;
     longint written;
+    longint first_accepted [NUM_PORTS];
+    longint share_min;
+    longint share_max;
 
     reset_all();
     drain_mode = DRAIN_ON;
@@ -1901,6 +1954,10 @@ module cocoa_trb_tb;
     read_write_pointer(pointer_start, start_at);
     written = 0;
 
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_accepted[p] = accepted[p];
+    end
+
     for (int interval = 0; interval < 4; interval++) begin
       repeat (800) @(posedge trc_clk);
       read_write_pointer(pointer_end, end_at);
@@ -1910,6 +1967,27 @@ module cocoa_trb_tb;
 
     cycles = (end_at - start_at) / (trc_period_ns * 1ns);
     write_figure = real'(written) / cycles;
+
+    // Every backlogged port is granted within two cycles, so the eight share
+    // the writer evenly.
+    share_min = accepted[0] - first_accepted[0];
+    share_max = share_min;
+
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      if (accepted[p] - first_accepted[p] < share_min) begin
+        share_min = accepted[p] - first_accepted[p];
+      end
+
+      if (accepted[p] - first_accepted[p] > share_max) begin
+        share_max = accepted[p] - first_accepted[p];
+      end
+    end
+
+    note($sformatf("eight ports backlogged in wrap mode: %0d to %0d events per port", share_min, share_max));
+
+    if (share_min * 10 < share_max * 7) begin
+      fail($sformatf("backlogged ports shared the writer unevenly, %0d to %0d events", share_min, share_max));
+    end
     print_figure("write_words_per_cycle", write_figure, 4.0);
     print_figure("drain_words_per_cycle", drain_figure, 2.0);
 
@@ -2079,9 +2157,12 @@ module cocoa_trb_tb;
     end
   endtask
 
+  // Events inside a port pipeline that the trc reset empties may or may not
+  // be counted as kept.
   task automatic trc_reset_assert();
     for (int p = 0; p < NUM_PORTS; p++) begin
       lossy_begin(p);
+      kept_uncertain[p] = 1'b1;
     end
 
     trc_rst_n = 1'b0;
@@ -2300,7 +2381,38 @@ module cocoa_trb_tb;
     #(300ns);
     pulse_ts_reset(RESET_LONG_NS, 1'b1);
     #(600ns);
+
+    // The second restart lands on a time that the 8-bit delta could still
+    // reach, so only the restart itself calls for the sync.
+    stop_traffic_all();
+    #(100ns);
+    pulse_ts_reset(TS_RESET_MIN_NS, 1'b0);
+    #(60ns);
+    send_marker_events(16'h5E01);
+    #(40ns);
+    pulse_ts_reset(TS_RESET_MIN_NS, 1'b0);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sync_due[p] = 1'b1;
+    end
+
+    #(250ns);
+    send_marker_events(16'h5E02);
     final_checks(1'b0);
+  endtask
+
+  task automatic send_marker_events(logic [15:0] code);
+    stimulus_t item;
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      item.gap = 8'd0;
+      item.bits = {code, 8'h5E, 8'(p), 32'h0000_1000, 8'hE0 | 8'(p), 56'(serial[p])};
+      serial[p]++;
+      source_queue[p].push_back(item);
+    end
+
+    wait_sources_done();
   endtask
 
   // Resets at their minimum lengths from a random state. Each assertion is
@@ -2591,10 +2703,29 @@ module cocoa_trb_tb;
     logic [31:0] pointer_after;
     logic [31:0] port_status;
     longint delivered_before;
+    longint closed_start [NUM_PORTS];
 
     reset_all();
     drain_mode = DRAIN_ON;
     bring_up(CTRL_CAPTURE | CTRL_DRAIN);
+
+    // Packing without a close
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      closed_start[p] = closed_words[p];
+    end
+
+    start_traffic_all(TRAFFIC_MIXED, 120, 2);
+    wait_sources_done();
+    #(150ns);
+    flush_and_wait(done_at);
+    wait_drain_empty();
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (closed_words[p] - closed_start[p] > 2) begin
+        fail($sformatf("port %0d closed %0d words early in one burst without flush or idle time", p,
+                       closed_words[p] - closed_start[p]));
+      end
+    end
 
     // Idle close of single events
     item.gap = 8'd0;
@@ -2706,12 +2837,57 @@ module cocoa_trb_tb;
     check_delivered($realtime - 300ns, "flush held by capture");
 
     // Words in flight
-    start_traffic_all(TRAFFIC_MIXED, 30, 0);
-    wait_sources_done();
-    flush_at = $realtime - 20ns;
-    flush_and_wait(done_at);
-    #(300ns);
-    check_delivered(flush_at, "flush with words in flight");
+    // The traffic stays below the write rate. An event still in an input
+    // stage at the request would travel with the close mark into a later word.
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      start_traffic_all(TRAFFIC_MIXED, 21 + 3 * round, 3);
+      wait_sources_done();
+      flush_at = $realtime - 20ns;
+      flush_aligned("flush with words in flight");
+      check_delivered(flush_at, "flush with words in flight");
+    end
+
+    // One port flushed alone
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (q != p) begin
+          src_reset_assert(q);
+        end
+      end
+
+      #(20ns);
+
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 5 + p; i++) begin
+        item = generate_event(p);
+        item.gap = 8'd1;
+        source_queue[p].push_back(item);
+      end
+
+      wait_sources_done();
+      flush_at = $realtime - 20ns;
+      flush_aligned($sformatf("flush of port %0d alone", p));
+      check_delivered(flush_at, "flush of one port");
+
+      /*verilator unroll_disable*/
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (q != p) begin
+          src_reset_release(q);
+        end
+      end
+
+      #(30ns);
+
+      /*verilator unroll_disable*/
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (q != p) begin
+          reg_write_retry(port_address(q, PORT_CTRL), 32'h1);
+        end
+      end
+    end
 
     // Port held in reset
     start_traffic_all(TRAFFIC_MIXED, -1, 5);
@@ -2983,6 +3159,22 @@ module cocoa_trb_tb;
     end
 
     wait_sources_done();
+
+    // Disabled ports take and drop an event every cycle, which carries the
+    // EVENTS counters past their second byte.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_address(p, PORT_CTRL), 32'h0);
+    end
+
+    start_traffic_all(TRAFFIC_HIT, 17000, 0);
+    wait_sources_done();
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_address(p, PORT_CTRL), 32'h1);
+    end
+
     final_checks();
   endtask
 
@@ -3040,12 +3232,6 @@ module cocoa_trb_tb;
 
     wait_sources_done();
     final_checks();
-
-    /*verilator unroll_disable*/
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      check_counters(i);
-    end
-
     scan_clock_on = 1'b0;
   endtask
 
