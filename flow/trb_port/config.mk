@@ -61,10 +61,18 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_FIRST_STAGE_PATTERN = *sync.stage1*
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
+export COMMON_PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SHIFT_CLOCKS = scan_clk*
+export CLOCK_GATE_FANOUT = 32
+# The stock tree takes BUFx24, whose own delay sets the insertion. The fast
+# x12 and x16 buffers keep it within the 350 ps of src_clk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export SCAN_REORDER_TCL = $(COMMON_DIR)/scan_reorder.tcl
 # Hold inside a block reads a few ps worse in flat timing than alone, so the
 # block keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN = 10
