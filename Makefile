@@ -133,3 +133,67 @@ ci-function:
 ci-early-top: place-trb_port
 	$(MAKE) --no-print-directory synth-cocoa_trb PARTITION_STAGE=early
 	signoff run signoff/cocoa_trb.toml --early $(WORK_HOME)/results/asap7/cocoa_trb/base/1_2_yosys.v --out $(CI_OUT)/cocoa_trb_early
+
+# OWN CHECKS
+# Each check reads the latest results and builds nothing. Each also runs on
+# its bad input under tests/cases/, which it must reject.
+OWN_OUT := $(BUILD)/own_checks
+OPENROAD ?= openroad
+SLVT_STAGE ?= 3_place
+level_results = $(WORK_HOME)/results/asap7/$(1)/base
+reset_liberty = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*)
+reset_structure = $(PYTHON) scripts/reset_structure.py $(1) --top $(2) --gate $(3) --synchronizers $(4) \
+	--liberty $(reset_liberty) --scratch $(OWN_OUT)/reset_structure
+
+.PHONY: own-checks xcheck xcheck-case reset-structure reset-structure-case slvt-share slvt-share-case
+own-checks:
+	$(MAKE) --no-print-directory -k xcheck xcheck-case reset-structure reset-structure-case \
+		slvt-share slvt-share-case
+
+# Four-state reset
+xcheck:
+	scripts/xcheck.sh $(CURDIR)/rtl $(OWN_OUT)/xcheck
+
+# A copy of the RTL in which drain_valid has no reset must fail.
+xcheck-case:
+	rm -rf $(OWN_OUT)/xcheck_case
+	mkdir -p $(OWN_OUT)/xcheck_case
+	cp -r rtl $(OWN_OUT)/xcheck_case/rtl
+	patch -d $(OWN_OUT)/xcheck_case -p1 --quiet < tests/cases/xcheck_drain_valid_no_reset.patch
+	-scripts/xcheck.sh $(OWN_OUT)/xcheck_case/rtl $(OWN_OUT)/xcheck_case >$(OWN_OUT)/xcheck_case.log 2>&1
+	@grep -q "^XCHECK FAIL" $(OWN_OUT)/xcheck_case.log
+	@grep "with an unknown control output" $(OWN_OUT)/xcheck_case.log
+	@grep -q "drain_valid=x" $(OWN_OUT)/xcheck_case.log
+	@echo "xcheck.sh rejects the RTL patched with tests/cases/xcheck_drain_valid_no_reset.patch"
+
+# Reset synchronizer loads
+reset-structure:
+	status=0; \
+	$(call reset_structure,$(call level_results,trb_port)/1_2_yosys.v,trb_port,src_ready,2) || status=1; \
+	$(call reset_structure,$(call level_results,cocoa_trb)/1_2_yosys.v,cocoa_trb,hreadyout,3) || status=1; \
+	exit $$status
+
+# This netlist also feeds rst_async_n into the D logic of a data flop.
+reset-structure-case:
+	@mkdir -p $(OWN_OUT)
+	-$(call reset_structure,tests/cases/reset_async_to_d.v,trb_port,src_ready,1) >$(OWN_OUT)/reset_structure_case.log 2>&1
+	@grep "^FAIL" $(OWN_OUT)/reset_structure_case.log
+	@grep -q "^  D logic of u_input.held" $(OWN_OUT)/reset_structure_case.log
+	@grep -q "^reset structure trb_port: 4 checks, 1 failed" $(OWN_OUT)/reset_structure_case.log
+	@echo "reset_structure.py rejects tests/cases/reset_async_to_d.v"
+
+# Threshold voltage mix
+slvt-share:
+	status=0; \
+	for level in trb_port cocoa_trb; do \
+		$(OPENROAD) -no_splash -exit -python scripts/slvt_share.py \
+			$(WORK_HOME)/results/asap7/$$level/base/$(SLVT_STAGE).odb --level $$level || status=1; \
+	done; \
+	exit $$status
+
+slvt-share-case:
+	@mkdir -p $(OWN_OUT)
+	-$(PYTHON) scripts/slvt_share.py tests/cases/slvt_heavy.v --level case >$(OWN_OUT)/slvt_share_case.log 2>&1
+	@grep -q "^FAIL slvt share case: 40.00%" $(OWN_OUT)/slvt_share_case.log
+	@cat $(OWN_OUT)/slvt_share_case.log
+	@echo "slvt_share.py rejects tests/cases/slvt_heavy.v"
