@@ -118,8 +118,8 @@ signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abs
 # netlist.
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-function ci-early-top
-ci: ci-model ci-function ci-flow ci-early-top
+.PHONY: ci ci-model ci-function ci-early-top ci-own
+ci: ci-model ci-function ci-flow ci-early-top ci-own
 
 ci-model:
 	$(PYTHON) -m pytest model/tests -q -p no:cacheprovider
@@ -197,3 +197,8 @@ slvt-share-case:
 	@grep -q "^FAIL slvt share case: 40.00%" $(OWN_OUT)/slvt_share_case.log
 	@cat $(OWN_OUT)/slvt_share_case.log
 	@echo "slvt_share.py rejects tests/cases/slvt_heavy.v"
+
+# The own checks that need no layout of the top run in CI too, after the
+# top's synthesis.
+ci-own: ci-early-top
+	$(MAKE) --no-print-directory xcheck xcheck-case reset-structure reset-structure-case slvt-share-case
