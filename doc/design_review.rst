@@ -177,9 +177,11 @@ Flow checks that do not exist yet are marked planned.
        all synchronous resets and freezes. The asynchronous output only gates
        ``src_ready`` and ``hreadyout``.
      - Not covered by any run, because RTL simulation has no partial
-       capture. Covered by the retimed-reset structure and the crossing
-       check, which confirms that only ``src_ready`` and ``hreadyout`` use
-       the asynchronous output (planned). ``port test=resets`` and ``port
+       capture. Covered by ``make reset-structure``, which traces each
+       synchronizer's asynchronous output in the synthesized netlist of
+       both levels and finds only its retiming flop and the ``src_ready``
+       or ``hreadyout`` gate among its loads (it rejects a netlist in which
+       the output reaches a data flop). ``port test=resets`` and ``port
        test=reset_min`` run the restart at many src_clk phases.
    * - DR-16
      - Only port 0 is active in wrap mode with the buffer full and
