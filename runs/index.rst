@@ -19,6 +19,7 @@ Records
 * 05 Top bench drain rate
 * 06 Port bench reset toggles
 * 07 Function sign-off
+* 08 Port designed clock trees
 
 Runs
 ----
@@ -99,6 +100,18 @@ Runs
      - +9.9% in 4,224 hold buffers
      - 03
      - the stock tree is dropped, the src_clk tree is to be designed
+   * - port-cts-2
+     - port
+     - 2026-12-25
+     - global route
+     - +0.6
+     - 0.0
+     - +9.0
+     - 0
+     - not run
+     - 24,719 cells, 4,277 um2 after the tree
+     - 08
+     - cloned clock gates, M5 clock estimate and leaf-ordered chains meet src_clk skew (77 ps) with 4.0% hold buffers
    * - port-place-4
      - port
      - 2026-12-25
@@ -242,6 +255,5 @@ Notes on the table:
   a separate FF report. Its TNS is the setup TNS after repair.
 * The WNS, TNS and hold of top-cts-early come from the repair rows of the
   clock tree step, with early partition views that have no clock tree.
-* The partition clock tree with the designed src_clk tree, its routing, and
-  the top clock tree and routing are in progress. They will be added as new
-  rows and records.
+* The partition's detailed route and the top's clock tree and routing are
+  in progress. They will be added as new rows and records.
