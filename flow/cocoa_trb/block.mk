@@ -40,3 +40,11 @@ early-views-trb_port:
 congestion-$(TOP): place-$(TOP)
 	mkdir -p $(TOP_SCRATCH)/congestion
 	$(call run_script,$(TOP),flow/$(TOP)/congestion.tcl,3_congestion) CONGESTION_DIR=$(TOP_SCRATCH)/congestion
+
+# TRC_CLK INSERTION AND SKEW
+.PHONY: clock-$(TOP)
+clock-$(TOP):
+	for corner in slow fast; do \
+		$(call run_script,$(TOP),flow/$(TOP)/clock_report.tcl,$(REPORT_STAGE)_clock_$$corner) \
+			REPORT_STAGE=$(REPORT_STAGE) CORNERS=$$corner || exit 1; \
+	done

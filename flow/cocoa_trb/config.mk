@@ -86,6 +86,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export COMMON_PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SHIFT_CLOCKS = scan_clk
+export CLOCK_GATE_FANOUT = 48
+# The fast x12 and x16 buffers have less delay of their own than the stock
+# BUFx24, which sets most of the insertion.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf $(CTS_ROOT_BUFFER)
+export CTS_BRANCH_ARGS = $(CTS_ARGS)
+# The partition's views carry no max_clock_tree_path on trc_clk, because
+# its SDC puts a second clock on that pin. Its own trc_clk tree measured
+# these first and last flop arrivals after its CTS.
+export PARTITION_TRACE_LATENCY = slow {140 185} fast {84 113}
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 # The designed trunk is off until the tree is built from it (CLOCK_TRUNK = 1).
@@ -94,7 +105,11 @@ export CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The repair after global routing spent over 20 minutes on hold endpoints
+# that it cannot mend, so the top is repaired once, after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 
 # ABSTRACT

@@ -1,7 +1,128 @@
 source $::env(SCAN_TCL)
 
-# Clock net of the register that drives an SRAM's write data
-proc bank_register_clock { sram } {
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc view_insertion { view pin_name } {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  if { $start < 0 } {
+    return 0.0
+  }
+  set end [string first "\n    pin(" $text [expr { $start + 1 }]]
+  set pin_text [string range $text $start [expr { $end < 0 ? "end" : $end }]]
+  set values {}
+  set offset 0
+  while { [set at [string first "max_clock_tree_path" $pin_text $offset]] >= 0 } {
+    set open [string first "values(" $pin_text [string first "cell_rise" $pin_text $at]]
+    set close [string first ")" $pin_text $open]
+    lappend values {*}[regexp -all -inline {[-0-9.eE+]+} [string range $pin_text [expr { $open + 7 }] $close]]
+    set offset [expr { $at + 1 }]
+  }
+  if { $values == {} } {
+    return 0.0
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr { [llength $values] / 2 }]]
+}
+
+# Latest rising trc_clk arrival at a pin at SS, in ps
+proc trace_arrival { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if { [regexp {\(trc_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival] } {
+    return $arrival
+  }
+  return ""
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [trace_arrival $pin]
+    if { $arrival != "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : 0.0 }]
+}
+
+proc register_clock_pins { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match SDFH* [master_name $inst]] } {
+      lappend pins [sta::find_pin [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc clock_buffer { name master input_net location } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[lmap value $location { ord::microns_to_dbu $value }]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Repeaters every 100 um or less on the way, first along x, then along y
+proc clock_route { name net from to } {
+  lassign $from x y
+  lassign $to to_x to_y
+  set length [expr { abs($to_x - $x) + abs($to_y - $y) }]
+  set steps [expr { int(ceil($length / 100.0)) }]
+  for { set step 1 } { $step < $steps } { incr step } {
+    set walk [expr { $length * $step / $steps }]
+    set along_x [expr { min($walk, abs($to_x - $x)) }]
+    set along_y [expr { $walk - $along_x }]
+    set point [list [expr { $x + ($to_x > $x ? $along_x : -$along_x) }] \
+      [expr { $y + ($to_y > $y ? $along_y : -$along_y) }]]
+    set net [clock_buffer ${name}_$step $::env(CTS_ROOT_BUFFER) $net $point]
+  }
+  return $net
+}
+
+# Clock pins on the ungated trc_clk tree, each with its arrival and place
+proc ungated_clock_loads { mux } {
+  set loads {}
+  set pending [list [[$mux findITerm Y] getNet]]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [is_buffer $inst] } {
+        set output [[output_pin $inst] getNet]
+        if { $output == "NULL" } {
+          continue
+        }
+        lappend pending $output
+      } elseif { ![string match SDFH* [master_name $inst]] } {
+        continue
+      }
+      set arrival [trace_arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+      if { $arrival != "" } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $net $arrival [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [is_buffer $inst]]
+      }
+    }
+  }
+  return $loads
+}
+
+# Register that drives an SRAM's write data, through buffers and inverters
+proc bank_register { sram } {
   foreach iterm [$sram getITerms] {
     if { ![string match wd_in* [[$iterm getMTerm] getName]] } {
       continue
@@ -11,24 +132,247 @@ proc bank_register_clock { sram } {
       set driver [signal_driver [[[$driver getInst] findITerm A] getNet]]
     }
     if { $driver != "" && [string match SDFH* [master_name [$driver getInst]]] } {
-      return [[[$driver getInst] findITerm CLK] getNet]
+      return [$driver getInst]
     }
   }
   return ""
 }
 
+# CLOCK MUXES
+foreach inst [$block getInsts] {
+  if { [string match AO22* [master_name $inst]] && [string match *clock_mux* [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set trace_mux ""
+foreach inst [$block getInsts] {
+  if { [string match AO22* [master_name $inst]] && [string match *trace_clock_mux* [$inst getName]] } {
+    set trace_mux $inst
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
-set block [ord::get_db_block]
+# An SRAM must see every edge, so it cannot share its bank register's gated
+# leaf net. Each SRAM gets a clock buffer at its pin, fed from the ungated
+# net ahead of that register's clock gate, and delay buffers ahead of it
+# until it leads the register by 25 ps or less. The lead takes hold demand off the SRAM inputs
+# and stays inside the skew window.
+proc ungated_source { net } {
+  set driver [signal_driver $net]
+  while { $driver != "" } {
+    set inst [$driver getInst]
+    if { [string match ICG* [master_name $inst]] } {
+      return [[$inst findITerm CLK] getNet]
+    }
+    if { ![is_buffer $inst] } {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [signal_driver $net]
+  }
+  return $net
+}
+
+set sram_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set sram_registers {}
 dict for {name old_net} $::sram_clock_nets {
   set sram [$block findInst $name]
-  set net [bank_register_clock $sram]
-  if { $net == "" } {
+  set pin [$sram findITerm clk]
+  set register [bank_register $sram]
+  if { $register == "" } {
     utl::warn FLW 951 "$name has no bank register on its write data; it goes back on $old_net."
-    set net [$block findNet $old_net]
+    $pin connect [$block findNet $old_net]
+    continue
   }
-  [$sram findITerm clk] connect $net
+  lassign [$pin getAvgXY] found x y
+  set net [clock_buffer ${name}_clock [$sram_master getName] \
+    [ungated_source [[$register findITerm CLK] getNet]] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  $pin connect $net
+  dict set sram_registers $name $register
 }
-utl::info FLW 952 "Joined [dict size $::sram_clock_nets] SRAM clock pins to their bank registers' leaf nets."
+detailed_placement
+estimate_parasitics -placement
+
+set delays 0
+for { set round 0 } { $round < 12 } { incr round } {
+  set added 0
+  dict for {name register} $sram_registers {
+    set pin [sta::find_pin $name/clk]
+    if { [trace_arrival $pin] >= [trace_arrival [sta::find_pin [$register getName]/CLK]] - 25.0 } {
+      continue
+    }
+    set buffer [$block findInst ${name}_clock]
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell [$delay_master getName] -net [[[$buffer findITerm A] getNet] getName] \
+      -load_pins [sta::find_pin ${name}_clock/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_delay_$round -net_name ${name}_delayed_clock
+    incr added
+  }
+  if { $added == 0 } {
+    break
+  }
+  incr delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+set leads {}
+dict for {name register} $sram_registers {
+  lappend leads [expr { [trace_arrival [sta::find_pin [$register getName]/CLK]] - [trace_arrival [sta::find_pin $name/clk]] }]
+}
+set leads [lsort -real $leads]
+utl::info FLW 952 [format "Gave %d SRAM clock pins their own buffers and %d delay buffers, leading their\
+  bank registers by %.1f to %.1f ps at SS." [dict size $sram_registers] $delays [lindex $leads 0] [lindex $leads end]]
+
+# PARTITION CLOCK BRANCH
+# Each partition's trc_clk pin must arrive earlier than the mean of the top's
+# registers by the partition's own insertion delay, which its slow view
+# gives as max_clock_tree_path. The eight pins get a symmetric H-tree of
+# their own from the spine centre, fed from the ungated tree where it
+# arrives early enough, and delay buffers at the pins make up the rest. A
+# view without that arc falls back on PARTITION_TRACE_LATENCY.
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *trb_port_slow.lib]
+set insertion [view_insertion $view trc_clk]
+if { $insertion == 0.0 } {
+  lassign [dict get $::env(PARTITION_TRACE_LATENCY) slow] first last
+  set insertion [expr { ($first + $last) / 2.0 }]
+}
+set target [expr { [mean_arrival [register_clock_pins]] - $insertion }]
+
+# Pins by column, west to east, and the two rows
+set columns {}
+set rows {}
+dict for {name old_net} $::partition_clock_nets {
+  set partition [$block findInst $name]
+  lassign [[$partition findITerm trc_clk] getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set box [$partition getBBox]
+  set y [expr { $y > [ord::dbu_to_microns [expr { [$box yMin] + [$box yMax] }]] / 2 ? $y + 0.6 : $y - 1.2 }]
+  dict lappend columns [format %.3f $x] [list $name $y]
+  lappend rows $y
+}
+set column_x [lsort -real [dict keys $columns]]
+set rows [lsort -real -unique $rows]
+set center_y [expr { ([lindex $rows 0] + [lindex $rows end]) / 2 }]
+set half [expr { [llength $column_x] / 2 }]
+set west_x [expr { ([lindex $column_x 0] + [lindex $column_x [expr { $half - 1 }]]) / 2 }]
+set east_x [expr { ([lindex $column_x $half] + [lindex $column_x end]) / 2 }]
+set root_x [expr { ($west_x + $east_x) / 2 }]
+
+# Feed from the ungated tree buffer input nearest the root that leaves about
+# 200 ps for the branch
+set feed [[$trace_mux findITerm Y] getNet]
+set feed_length 1e9
+foreach load [ungated_clock_loads $trace_mux] {
+  lassign $load net arrival x y buffer
+  set length [expr { abs($x - $root_x) + abs($y - $center_y) }]
+  if { $buffer && $arrival + 200.0 <= $target && $length < $feed_length } {
+    set feed $net
+    set feed_length $length
+    set feed_arrival $arrival
+    set feed_location [list $x $y]
+  }
+}
+if { $feed_length == 1e9 } {
+  set feed_location [lmap value [$trace_mux getLocation] { ord::dbu_to_microns $value }]
+  set feed_arrival 0.0
+}
+utl::info FLW 959 [format "Partition branch fed from %s at %.1f ps, %.1f um from its root." \
+  [$feed getName] $feed_arrival $feed_length]
+
+set root_net [clock_route partition_clock_feed $feed $feed_location [list $root_x $center_y]]
+set root_net [clock_buffer partition_clock_root $::env(CTS_ROOT_BUFFER) $root_net [list $root_x $center_y]]
+set column_index 0
+foreach {half_x first last} [list $west_x 0 [expr { $half - 1 }] $east_x $half [expr { [llength $column_x] - 1 }]] {
+  set side [expr { $half_x < $root_x ? "west" : "east" }]
+  set half_net [clock_route partition_clock_$side $root_net [list $root_x $center_y] [list $half_x $center_y]]
+  set half_net [clock_buffer partition_clock_$side $::env(CTS_ROOT_BUFFER) $half_net [list $half_x $center_y]]
+  foreach x [lrange $column_x $first $last] {
+    set column_net [clock_route partition_clock_column$column_index $half_net [list $half_x $center_y] [list $x $center_y]]
+    set column_net [clock_buffer partition_clock_column$column_index $::env(CTS_ROOT_BUFFER) $column_net [list $x $center_y]]
+    foreach item [dict get $columns $x] {
+      lassign $item name y
+      set pin_net [clock_route ${name}_clock $column_net [list $x $center_y] [list $x $y]]
+      set pin_net [clock_buffer ${name}_clock_pin BUFx12f_ASAP7_75t_L $pin_net [list $x $y]]
+      [[$block findInst $name] findITerm trc_clk] connect $pin_net
+    }
+    incr column_index
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set partition_pins [get_pins u_port*/trc_clk]
+
+# Each pin that arrives early gets one delay buffer a round until it is
+# within 10 ps of the target.
+set delays 0
+for { set round 0 } { $round < 20 } { incr round } {
+  set target [expr { [mean_arrival [register_clock_pins]] - $insertion }]
+  set added 0
+  foreach pin $partition_pins {
+    if { $target - [trace_arrival $pin] <= 10.0 } {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set iterm [[$block findInst $name] findITerm trc_clk]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [$delay_master getName] -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_delay_$round -net_name ${name}_trace_clock
+    incr added
+  }
+  if { $added == 0 } {
+    break
+  }
+  incr delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 956 [format "Partition trc_clk pins at %.1f ps mean at SS after %d delay buffers, target %.1f ps\
+  (register mean less %.1f ps of partition insertion)." [mean_arrival $partition_pins] $delays $target $insertion]
+foreach pin $partition_pins {
+  utl::info FLW 957 [format "%s at %.1f ps." [get_full_name $pin] [trace_arrival $pin]]
+}
+
+# SOURCE INPUTS
+# A source input runs from its port through a buffer to a register at the
+# partition pin, and the partition's src_clk tree puts about 130 ps of hold
+# demand on it at FF, or over 1 ns against scan_clk in shift. That demand is
+# settled in the budget between the levels, so hold repair must not string
+# buffers along these nets. They are left untouched.
+set untouched 0
+foreach inst [$block getInsts] {
+  if { [master_name $inst] != "trb_port" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || ![regexp {^src_(data|valid)} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { $net != "NULL" } {
+      $net setDoNotTouch 1
+      incr untouched
+      set driver [signal_driver $net]
+      if { $driver == "" || ![is_buffer [$driver getInst]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 958 "Left $untouched nets into the partitions' source pins untouched."
+
+# HOLD CELLS
+# The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67 too,
+# and BUFx2 chains then took 15% of the area. The hold buffers are freed for
+# the repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # REPAIR AFTER THE TREE
 source $::env(COMMON_POST_CTS_TCL)

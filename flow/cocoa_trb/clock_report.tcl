@@ -1,0 +1,68 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+set corner $::env(CORNERS)
+set_propagated_clock [all_clocks]
+if { [string match 6_* $::env(REPORT_STAGE)] } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Latest rising arrival of a clock at a pin, in ps
+proc clock_arrival { pin clock } {
+  sta::redirect_string_begin
+  report_arrival $pin
+  set text [sta::redirect_string_end]
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival] } {
+    return $arrival
+  }
+  return ""
+}
+
+proc window { label values } {
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  puts [format "%-34s %5d  min %6.1f  mean %6.1f  max %6.1f ps" $label [llength $values] \
+    [lindex $values 0] [expr { $sum / [llength $values] }] [lindex $values end]]
+}
+
+# TOP SINKS
+set block [ord::get_db_block]
+set registers {}
+set srams {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(SDFH|DFF|DLL)} $master] } {
+    set arrival [clock_arrival [sta::find_pin [$inst getName]/CLK] trc_clk]
+    if { $arrival != "" } {
+      lappend registers $arrival
+    }
+  } elseif { $master == "fakeram_256x64" } {
+    lappend srams [clock_arrival [sta::find_pin [$inst getName]/clk] trc_clk]
+  } elseif { $master == "trb_port" } {
+    lappend partitions [clock_arrival [sta::find_pin [$inst getName]/trc_clk] trc_clk]
+  }
+}
+
+# PARTITION FLOPS
+# The partition's own trc_clk insertion, first and last flop, at this corner
+lassign [dict get $::env(PARTITION_TRACE_LATENCY) $corner] first last
+set partition_flops {}
+foreach arrival $partitions {
+  lappend partition_flops [expr { $arrival + $first }] [expr { $arrival + $last }]
+}
+
+puts "trc_clk insertion at $corner, $::env(REPORT_STAGE), partition insertion $first to $last ps"
+window "top registers and latches" $registers
+window "SRAM clock pins" $srams
+window "partition trc_clk pins" $partitions
+window "partition flops, first and last" $partition_flops
+set all [lsort -real [concat $registers $srams $partition_flops]]
+puts [format "insertion %.1f ps, skew across the hierarchy %.1f ps" [lindex $all end] \
+  [expr { [lindex $all end] - [lindex $all 0] }]]
+report_clock_latency -clock trc_clk -digits 1
