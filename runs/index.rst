@@ -20,6 +20,7 @@ Records
 * 06 Port bench reset toggles
 * 07 Function sign-off
 * 08 Port designed clock trees
+* 09 Top clock trees
 
 Runs
 ----
@@ -112,6 +113,42 @@ Runs
      - 24,719 cells, 4,277 um2 after the tree
      - 08
      - cloned clock gates, M5 clock estimate and leaf-ordered chains meet src_clk skew (77 ps) with 4.0% hold buffers
+   * - port-route-1
+     - port
+     - 2026-12-25
+     - detailed route, ended unfinished
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 7 markers at the last finished pass
+     - 24,719 cells
+     - 08
+     - the route converges (11,683, 1,786, 1,398, 44, 7 markers); it ended with its session and was started again
+   * - top-cts-lead
+     - top
+     - 2026-12-25
+     - global route
+     - -106.0
+     - -7,951.4
+     - -172.8
+     - 0
+     - not run
+     - 30,466 cells, 4,608 um2
+     - 09
+     - SRAM clocks moved off the gated nets, partition pins on their own H-tree; insertion 676 ps and skew 115 ps at SS miss the specification
+   * - top-route-1
+     - top
+     - 2026-12-25
+     - detailed route pass 0
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 14,268 markers after pass 0
+     - 30,466 cells
+     - 09
+     - pass 0 took 36 minutes on 4 threads; the run ended with its session and was started again
    * - port-place-4
      - port
      - 2026-12-25
