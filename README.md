@@ -11,8 +11,8 @@ controls it over AHB-Lite.
 ![Top level after placement](runs/images/top-placement.png)
 
 The design is **not signed off**. Both levels are placed at full size with
-the clocks of the specification; neither is routed yet, so no `signoff run`
-has reached SIGNOFF PASS. What is open is listed below and, item by item, in
+the clocks of the specification and have clock trees; neither is routed to
+the end yet, so no `signoff run` has reached SIGNOFF PASS. What is open is listed below and, item by item, in
 `signoff/pending`.
 
 ## Targets
@@ -29,21 +29,21 @@ specification's uncertainty, hold at FF.
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | 4 (RTL assertion) | bench, commit 15595d0 |
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +27.4 ps after placement, ideal clocks | port-place-4 |
-| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement (arbiter, before its restructuring) | top-place-2 |
+| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement before the arbiter was restructured; -106 ps after the tree with it (u_port3 to u_control.cfg_wdata) | top-place-2, top-cts-lead |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 20,704 placed | port-place-4 |
 | top cells of its own | about 17,000 (estimate) | 21,502 after synthesis | top-place-2 |
 | placed cells in all | about 209,000 | about 190,700 (8 x 20,704 + 25,053) | port-place-4, top-place-2 |
-| SLVT share | 32% | 0% (LVT and RVT only) | port-place-4, top-place-2 |
+| SLVT share | 32% | partition 0%, top 2.5% after the tree | port-cts-2, top-cts-lead |
 | partition utilization and aspect | 58%, about 2:1 | 54% placed, 1.96:1 (120.42 x 61.29 um) | port-place-4 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-place-2 |
-| src_clk insertion and skew | 350 ps, 80 ps | 161 to 396 ps (stock tree, 236 ps skew): missed | port-cts-stock |
-| partition hold buffers | 8% of cell area | 9.9% and not repaired (stock tree) | port-cts-stock |
-| trc_clk insertion and skew | 595 ps, 100 ps | not measured yet | |
-| top hold buffers | 10% of cell area | not measured yet | |
+| src_clk insertion and skew | 350 ps, 80 ps | 229 to 306 ps, 77 ps skew at SS (placement parasitics); routed not measured | port-cts-2 |
+| partition hold buffers | 8% of cell area | 4.0% after the tree, hold +9.0 ps at FF | port-cts-2 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 676 ps and 115 ps at SS (placement parasitics): missed | top-cts-lead |
+| top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-lead |
 | Gray bit-to-bit skew | 700 ps | not measured yet | |
 | static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 20 of 30: missed, 16 of 20 | function sign-off |
+| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off |
 
 ## Tools
 
@@ -61,8 +61,10 @@ This runs the reference model's tests and the check of the shared cases,
 partition's flow through global placement (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, then holding the placed design to the floorplan and scan
-targets and its early sign-off), and the early sign-off of the top's
-synthesized netlist. `.ci/run` installs what it needs and calls it.
+targets and its early sign-off), the early sign-off of the top's synthesized
+netlist, and the own checks that need no layout of the top (the four-state
+reset check and the reset synchronizer structure, each also run on its bad
+input). `.ci/run` installs what it needs and calls it.
 
 ## Building
 
@@ -95,11 +97,18 @@ every result and is not part of the repository.
 
 ## Open
 
-- Neither level is routed, so every layout, timing, deck and netlist check of
-  `signoff run` is open (`signoff/pending`).
-- The partition's clock trees miss the specification's insertion and skew
-  with the stock tree builder, and hold repair then exceeds the 8% budget.
-- The top's arbiter was restructured for placed timing; its placed timing
-  has not been measured yet.
-- The top bench catches 20 of 30 mutants in the general draw against 26.
+- Neither level is routed to the end yet, so every layout, timing, deck and
+  netlist check of `signoff run` is open (`signoff/pending`). The
+  partition's detailed route converged to 7 markers in its first run, which
+  ended before finishing; it was started again.
+- The top's trc_clk tree misses the insertion cap (676 ps against 595 ps) and
+  the skew window (115 ps against 100 ps) at SS, and functional setup misses
+  by 106 ps after the tree.
+- The hold budget at the partitions' source pins, and scan_clk's latency to
+  the partitions in shift mode, need a budget decision (record 09).
+- The top bench catches exactly 26 of 30 mutants in the general draw, with
+  no margin.
+- The own checks that need final netlists (scan shift simulation through
+  every chain, flat timing across the hierarchy, Gray skew, the hold report
+  per level, the four-state check on netlists) have not run.
 - The RTL is not frozen.
