@@ -21,6 +21,7 @@ Records
 * 07 Function sign-off
 * 08 Port designed clock trees
 * 09 Top clock trees
+* 10 Port routed
 
 Runs
 ----
@@ -125,6 +126,18 @@ Runs
      - 24,719 cells
      - 08
      - the route converges (11,683, 1,786, 1,398, 44, 7 markers); it ended with its session and was started again
+   * - port-route-2
+     - port
+     - 2026-12-25
+     - final, GDS and abstract; sign-off of layout, decks and timing
+     - +7.5
+     - 0.0
+     - -4.7 (shift), +2.8 (func)
+     - 0
+     - 0
+     - 24,721 cells, 4,288.8 um2
+     - 10
+     - routed clean; DRC and LVS pass; power, electrical, parasitics and one shift hold remain
    * - top-cts-lead
      - top
      - 2026-12-25
@@ -292,5 +305,5 @@ Notes on the table:
   a separate FF report. Its TNS is the setup TNS after repair.
 * The WNS, TNS and hold of top-cts-early come from the repair rows of the
   clock tree step, with early partition views that have no clock tree.
-* The partition's detailed route and the top's clock tree and routing are
-  in progress. They will be added as new rows and records.
+* The top's detailed route from the global route of top-cts-lead is in
+  progress.

@@ -13,7 +13,9 @@ foreach corner $::env(CORNERS) {
 
 # WORST PATHS
 set report $::env(REPORTS_DIR)/6_paths_$::env(MODE).txt
-puts "Mode $::env(MODE), routed, extracted parasitics" > $report
+set handle [open $report w]
+puts $handle "Mode $::env(MODE), routed, extracted parasitics"
+close $handle
 report_tns >> $report
 report_tns -min >> $report
 foreach corner $::env(CORNERS) {

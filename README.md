@@ -8,11 +8,13 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top level after placement](runs/images/top-placement.png)
+![Partition after routing](runs/images/port-routed.png)
 
 The design is **not signed off**. Both levels are placed at full size with
-the clocks of the specification and have clock trees; neither is routed to
-the end yet, so no `signoff run` has reached SIGNOFF PASS. What is open is listed below and, item by item, in
+the clocks of the specification and have clock trees. The partition is
+routed with GDS and abstract views, and its layout, deck and timing groups
+of `signoff run` pass but for the items listed below; the top is not routed
+yet. No `signoff run` has reached SIGNOFF PASS. What is open is listed below and, item by item, in
 `signoff/pending`.
 
 ## Targets
@@ -28,15 +30,17 @@ specification's uncertainty, hold at FF.
 | words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | 4 (RTL assertion) | bench, commit 15595d0 |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +27.4 ps after placement, ideal clocks | port-place-4 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps at SS routed and extracted (sign-off timing) | port-route-2 |
+| partition hold at FF | 0 ps | +2.8 ps functional, -4.7 ps shift on one endpoint | port-route-2 |
+| partition DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | port-route-2 |
 | top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement before the arbiter was restructured; -106 ps after the tree with it (u_port3 to u_control.cfg_wdata) | top-place-2, top-cts-lead |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 20,704 placed | port-place-4 |
 | top cells of its own | about 17,000 (estimate) | 21,502 after synthesis | top-place-2 |
 | placed cells in all | about 209,000 | about 190,700 (8 x 20,704 + 25,053) | port-place-4, top-place-2 |
 | SLVT share | 32% | partition 0%, top 2.5% after the tree | port-cts-2, top-cts-lead |
-| partition utilization and aspect | 58%, about 2:1 | 54% placed, 1.96:1 (120.42 x 61.29 um) | port-place-4 |
+| partition utilization and aspect | 58%, about 2:1 | 61.7% routed (54% placed), 1.96:1 (120.42 x 61.29 um) | port-route-2 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-place-2 |
-| src_clk insertion and skew | 350 ps, 80 ps | 229 to 306 ps, 77 ps skew at SS (placement parasitics); routed not measured | port-cts-2 |
+| src_clk insertion and skew | 350 ps, 80 ps | 229 to 306 ps, 77 ps skew at SS on placement parasitics; 254 ps mean arrival routed | port-cts-2, port-route-2 |
 | partition hold buffers | 8% of cell area | 4.0% after the tree, hold +9.0 ps at FF | port-cts-2 |
 | trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 676 ps and 115 ps at SS (placement parasitics): missed | top-cts-lead |
 | top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-lead |
@@ -97,18 +101,22 @@ every result and is not part of the repository.
 
 ## Open
 
-- Neither level is routed to the end yet, so every layout, timing, deck and
-  netlist check of `signoff run` is open (`signoff/pending`). The
-  partition's detailed route converged to 7 markers in its first run, which
-  ended before finishing; it was started again.
-- The top's trc_clk tree misses the insertion cap (676 ps against 595 ps) and
-  the skew window (115 ps against 100 ps) at SS, and functional setup misses
-  by 106 ps after the tree.
+- The partition's power and drop checks cannot read the extracted
+  parasitics, because port buffer names keep their port's brackets; the
+  scan_en pins of the cloned clock gates slew 341.5 ps against 320 ps; one
+  shift-mode hold path misses by 4.7 ps at FF; 8 nets lack parasitics
+  (record 10). Equivalence, the RTL match and gate-level simulation have not
+  been run on its final netlist.
+- The top is not routed: its detailed route is running from the global route
+  of top-cts-lead. Its trc_clk tree misses the insertion cap (676 ps against
+  595 ps) and the skew window (115 ps against 100 ps) at SS, and functional
+  setup misses by 106 ps after the tree (record 09).
 - The hold budget at the partitions' source pins, and scan_clk's latency to
   the partitions in shift mode, need a budget decision (record 09).
 - The top bench catches exactly 26 of 30 mutants in the general draw, with
   no margin.
-- The own checks that need final netlists (scan shift simulation through
-  every chain, flat timing across the hierarchy, Gray skew, the hold report
-  per level, the four-state check on netlists) have not run.
+- The own checks that need final netlists of both levels (scan shift
+  simulation through every chain, flat timing across the hierarchy, Gray
+  skew, the hold report per level, the four-state check on netlists) have not
+  run.
 - The RTL is not frozen.
