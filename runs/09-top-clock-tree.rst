@@ -4,7 +4,7 @@ Top clock trees
 The top's clock trees were built on the placement of the restructured
 arbiter RTL, with partition views written from the partition's clock tree
 database (the partition's abstract did not exist yet). Figures are from
-placement parasitics with the clock wires estimated on M5. Variant ``lead``
+placement parasitics with the clock wires estimated on M5. The third variant
 is the result; two earlier variants were dropped, one with 15.5% hold
 buffers and a hold repair after global route that could not converge, one
 with the SRAM clock fault below.

@@ -138,7 +138,7 @@ Runs
      - 24,721 cells, 4,288.8 um2
      - 10
      - routed clean; DRC and LVS pass; power, electrical, parasitics and one shift hold remain
-   * - top-cts-lead
+   * - top-cts-3
      - top
      - 2026-12-25
      - global route
@@ -305,5 +305,5 @@ Notes on the table:
   a separate FF report. Its TNS is the setup TNS after repair.
 * The WNS, TNS and hold of top-cts-early come from the repair rows of the
   clock tree step, with early partition views that have no clock tree.
-* The top's detailed route from the global route of top-cts-lead is in
+* The top's detailed route from the global route of top-cts-3 is in
   progress.

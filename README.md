@@ -33,17 +33,17 @@ specification's uncertainty, hold at FF.
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps at SS routed and extracted (sign-off timing) | port-route-2 |
 | partition hold at FF | 0 ps | +2.8 ps functional, -4.7 ps shift on one endpoint | port-route-2 |
 | partition DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | port-route-2 |
-| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement before the arbiter was restructured; -106 ps after the tree with it (u_port3 to u_control.cfg_wdata) | top-place-2, top-cts-lead |
+| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement before the arbiter was restructured; -106 ps after the tree with it (u_port3 to u_control.cfg_wdata) | top-place-2, top-cts-3 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 20,704 placed | port-place-4 |
 | top cells of its own | about 17,000 (estimate) | 21,502 after synthesis | top-place-2 |
 | placed cells in all | about 209,000 | about 190,700 (8 x 20,704 + 25,053) | port-place-4, top-place-2 |
-| SLVT share | 32% | partition 0%, top 2.5% after the tree | port-cts-2, top-cts-lead |
+| SLVT share | 32% | partition 0%, top 2.5% after the tree | port-cts-2, top-cts-3 |
 | partition utilization and aspect | 58%, about 2:1 | 61.7% routed (54% placed), 1.96:1 (120.42 x 61.29 um) | port-route-2 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-place-2 |
 | src_clk insertion and skew | 350 ps, 80 ps | 229 to 306 ps, 77 ps skew at SS on placement parasitics; 254 ps mean arrival routed | port-cts-2, port-route-2 |
 | partition hold buffers | 8% of cell area | 4.0% after the tree, hold +9.0 ps at FF | port-cts-2 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 676 ps and 115 ps at SS (placement parasitics): missed | top-cts-lead |
-| top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-lead |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 676 ps and 115 ps at SS (placement parasitics): missed | top-cts-3 |
+| top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-3 |
 | Gray bit-to-bit skew | 700 ps | not measured yet | |
 | static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off |
@@ -108,7 +108,7 @@ every result and is not part of the repository.
   (record 10). Equivalence, the RTL match and gate-level simulation have not
   been run on its final netlist.
 - The top is not routed: its detailed route is running from the global route
-  of top-cts-lead. Its trc_clk tree misses the insertion cap (676 ps against
+  of top-cts-3. Its trc_clk tree misses the insertion cap (676 ps against
   595 ps) and the skew window (115 ps against 100 ps) at SS, and functional
   setup misses by 106 ps after the tree (record 09).
 - The hold budget at the partitions' source pins, and scan_clk's latency to
