@@ -14,8 +14,8 @@ The design is **not signed off**. Both levels are placed at full size with
 the clocks of the specification and have clock trees. The partition is
 routed with GDS and abstract views, and its layout, deck and timing groups
 of `signoff run` pass but for the items listed below; the top is not routed
-yet. No `signoff run` has reached SIGNOFF PASS. What is open is listed below and, item by item, in
-`signoff/pending`.
+yet. No `signoff run` has reached SIGNOFF PASS. What is open is listed
+below and, item by item, in `signoff/pending`.
 
 ## Targets
 
@@ -29,7 +29,7 @@ specification's uncertainty, hold at FF.
 | words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | bench `test=workload`, commit 15595d0 |
 | words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
-| drain latency, line address to port | 5 cycles | 4 (RTL assertion) | bench, commit 15595d0 |
+| drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps at SS routed and extracted (sign-off timing) | port-route-2 |
 | partition hold at FF | 0 ps | +2.8 ps functional, -4.7 ps shift on one endpoint | port-route-2 |
 | partition DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | port-route-2 |
@@ -46,8 +46,8 @@ specification's uncertainty, hold at FF.
 | top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-3 |
 | Gray bit-to-bit skew | 700 ps | not measured yet | |
 | static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
-| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off |
+| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off in make ci, commit 9127499 |
+| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off in make ci, commit 9127499 |
 
 ## Tools
 
