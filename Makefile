@@ -29,6 +29,12 @@ run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$
 abstract_runs = $(foreach corner,slow typ fast, \
 	run+RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl+RUN_LOG_NAME_STEM=abstract_$(corner)+CORNERS=$(corner))
 
+# The final stage starts with the ECO on the routed database, which writes
+# 6_1_fill.odb in place of the flow's fill step; the final report and the GDS
+# follow from it.
+final_runs = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco \
+	do-6_1_fill.sdc+do-6_final.sdc+do-6_report+elapsed do-gds
+
 # BLOCK TARGETS
 # After synthesis the stages run through the do- targets of ORFS, which skip
 # its date checks, because the stage hashes decide what is out of date. The
@@ -56,7 +62,7 @@ route-$(1): cts-$(1)
 	$$(call stage,$(1),route,do-route)
 
 final-$(1): route-$(1)
-	$$(call stage,$(1),final,do-finish+do-gds)
+	$$(call stage,$(1),final,$$(final_runs))
 
 abstract-$(1): final-$(1)
 	$$(call stage,$(1),abstract,$$(abstract_runs))

@@ -101,6 +101,18 @@ for {set port 0} {$port < 8} {incr port} {
     set_max_delay 675 -ignore_clock_latency -from [get_ports src_rst_n$port] -to [get_ports src_ready$port]
 }
 
+# CAPTURE UNDER SCAN_CLK
+# With scan_en free, the functional D inputs of the scan flops are timed on
+# scan_clk as well, across trees whose insertion differs by hundreds of ps.
+# Sign-off has no capture mode, and hold buffers there only lengthened the
+# functional crossings (103 ps over the hclk to trc_clk bound after the
+# tree), so these pins keep their setup check and lose the hold one. The
+# scan flops exist from the floorplan on.
+set capture_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == D"]
+if {[llength $capture_pins]} {
+    set_false_path -hold -from [get_clocks scan_clk] -to $capture_pins
+}
+
 # SCAN INTERFACE
 
 set scan_inputs [get_ports {scan_in[*] scan_en}]

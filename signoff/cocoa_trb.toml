@@ -2,15 +2,18 @@ include = "signoff/cocoa_trb.limits.toml"
 design = "designs/cocoa_trb.json"
 patience = 4
 
-# The partition's views, from its abstract stage. Until it is routed, an
-# early run can take views of its placed database by -D partition_views.
+# The partition's views and layout, from its abstract and final stages. A
+# run on another flow variant or on views of an earlier partition database
+# names them by -D.
 [vars]
+variant = "base"
 partition_views = "build/orfs/results/asap7/trb_port/base"
+partition_layout = "build/orfs/results/asap7/trb_port/base"
 
 [files]
-synth = "build/orfs/results/asap7/cocoa_trb/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/cocoa_trb/base/6_final.odb"
-gds = "build/orfs/results/asap7/cocoa_trb/base/6_final.gds"
+synth = "build/orfs/results/asap7/cocoa_trb/$variant/1_2_yosys.v"
+odb = "build/orfs/results/asap7/cocoa_trb/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/cocoa_trb/$variant/6_final.gds"
 
 # MODES
 
@@ -31,7 +34,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "trb_port"
 lef = "$partition_views/trb_port.lef"
-gds = "build/orfs/results/asap7/trb_port/base/6_final.gds"
+gds = "$partition_layout/6_final.gds"
 lib = { slow = "$partition_views/trb_port_slow.lib", typical = "$partition_views/trb_port_typ.lib", fast = "$partition_views/trb_port_fast.lib" }
 
 # PORTS

@@ -111,5 +111,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+# The ECO mends on the routed database what sign-off finds there (port
+# buffers, names, slew, hold in each mode) and writes 6_1_fill.odb.
+export ECO_TCL = $(COMMON_DIR)/eco.tcl
+export ECO_MODES = func shift
+export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_DIR)/constraints/cocoa_trb.shift.sdc
+# The top has no src_clk register of its own, so sign-off times the source
+# inputs from the clock's edge at the port, while the partitions' registers
+# see it after their own tree. Flat timing judges their hold, and the ECO
+# buys none here.
+export ECO_HOLD_EXCLUDE = src_valid* src_data*
 
 # ABSTRACT

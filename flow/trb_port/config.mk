@@ -76,3 +76,10 @@ export SCAN_REORDER_TCL = $(COMMON_DIR)/scan_reorder.tcl
 # Hold inside a block reads a few ps worse in flat timing than alone, so the
 # block keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The ECO mends on the routed database what sign-off finds there (port
+# buffers, names, slew, hold in each mode) and writes 6_1_fill.odb.
+export ECO_TCL = $(COMMON_DIR)/eco.tcl
+export ECO_MODES = func shift
+export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
