@@ -30,9 +30,9 @@ abstract_runs = $(foreach corner,slow typ fast, \
 	run+RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl+RUN_LOG_NAME_STEM=abstract_$(corner)+CORNERS=$(corner))
 
 # The final stage starts with the ECO on the routed database, which writes
-# 6_1_fill.odb in place of the flow's fill step; the final report and the GDS
-# follow from it.
-final_runs = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco \
+# 6_1_fill.odb in place of the flow's fill step. The final report and the
+# GDS follow from it.
+final_runs = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill \
 	do-6_1_fill.sdc+do-6_final.sdc+do-6_report+elapsed do-gds
 
 # BLOCK TARGETS
@@ -113,9 +113,15 @@ LEVELS := $(BLOCKS)
 -include $(wildcard flow/*/block.mk)
 
 # SIGN-OFF
+# Both levels are built to their final stage and views, then signoff runs on
+# the partition and the top, and the own checks on their final results. Every
+# part runs, and the target fails if any part failed.
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abstract-$(block))
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory -k own-signoff || status=1; \
+	exit $$status
 
 # TEST COMMAND
 # make ci is what continuous integration runs: the model's tests, the

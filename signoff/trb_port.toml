@@ -1,10 +1,14 @@
 include = "signoff/trb_port.limits.toml"
 design = "designs/trb_port.json"
 
+# A run on another flow variant names it by -D.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/orfs/results/asap7/trb_port/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/trb_port/base/6_final.odb"
-gds = "build/orfs/results/asap7/trb_port/base/6_final.gds"
+synth = "build/orfs/results/asap7/trb_port/$variant/1_2_yosys.v"
+odb = "build/orfs/results/asap7/trb_port/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/trb_port/$variant/6_final.gds"
 
 # MODES
 

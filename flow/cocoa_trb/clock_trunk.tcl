@@ -8,8 +8,8 @@ source $::env(SCAN_TCL)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set trunk_x [ord::microns_to_dbu 5.4]
-set buffer_step [ord::microns_to_dbu 50.0]
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffer_step [ord::microns_to_dbu 80.0]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 
 set mux ""
 foreach inst [$block getInsts] {
@@ -39,19 +39,20 @@ foreach macro $macros {
   set row_center $center
 }
 
+# A BUFx16f drives about 90 um of clock wire for the least delay per um, so
+# the trunk keeps one buffer beside the mux and then takes a gap only once
+# it is that far from the last buffer.
 set die_center [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set points {}
-for { set y [expr { [$die yMin] + $buffer_step }] } { $y < $row_center } { incr y $buffer_step } {
-  lappend points [list $trunk_x $y]
-}
-lappend points [list $trunk_x $row_center]
-set first_macro [lindex $macros 0 0]
-lappend points [list [expr { ($trunk_x + $first_macro) / 2 }] $row_center]
+set points [list [list $trunk_x [expr { [$die yMin] + [ord::microns_to_dbu 5.0] }]] [list $trunk_x $row_center]]
+set last_x $trunk_x
 foreach x $gaps {
   if { $x > $die_center + $buffer_step / 2 } {
     break
   }
-  lappend points [list $x $row_center]
+  if { $x - $last_x >= $buffer_step } {
+    lappend points [list $x $row_center]
+    set last_x $x
+  }
 }
 
 # TRUNK BUFFERS
@@ -98,4 +99,5 @@ foreach inst [$block getInsts] {
     lappend tree_nets [$output getName]
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -clk_nets $tree_nets]

@@ -88,18 +88,25 @@ export COMMON_PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SHIFT_CLOCKS = scan_clk
 export CLOCK_GATE_FANOUT = 48
 # The fast x12 and x16 buffers have less delay of their own than the stock
-# BUFx24, which sets most of the insertion.
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+# BUFx24, which sets most of the insertion. The tree is SLVT.
+export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf $(CTS_ROOT_BUFFER)
+	-buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
 export CTS_BRANCH_ARGS = $(CTS_ARGS)
 # The partition's views carry no max_clock_tree_path on trc_clk, because
 # its SDC puts a second clock on that pin. Its own trc_clk tree measured
 # these first and last flop arrivals after its CTS.
 export PARTITION_TRACE_LATENCY = slow {140 185} fast {84 113}
+# Early leaves are delayed into a window 8 ps inside the specification's
+# 100 ps, which leaves room for the repair after the tree.
+export CLOCK_SKEW_WINDOW = 92
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
-# The designed trunk is off until the tree is built from it (CLOCK_TRUNK = 1).
+# The designed trunk (CLOCK_TRUNK = 1) measured 750 ps of insertion at SS,
+# against 676 ps for the tree builder's own root, because the builder still
+# puts four or five levels below its tap. It stays off.
 export CLOCK_TRUNK = 0
 export CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export HOLD_SLACK_MARGIN = 10

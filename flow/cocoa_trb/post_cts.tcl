@@ -226,13 +226,14 @@ set leads [lsort -real $leads]
 utl::info FLW 952 [format "Gave %d SRAM clock pins their own buffers and %d delay buffers, leading their\
   bank registers by %.1f to %.1f ps at SS." [dict size $sram_registers] $delays [lindex $leads 0] [lindex $leads end]]
 
-# PARTITION CLOCK BRANCH
+# PARTITION CLOCK TAPS
 # Each partition's trc_clk pin must arrive earlier than the mean of the top's
 # registers by the partition's own insertion delay, which its slow view
-# gives as max_clock_tree_path. The eight pins get a symmetric H-tree of
-# their own from the spine centre, fed from the ungated tree where it
-# arrives early enough, and delay buffers at the pins make up the rest. A
-# view without that arc falls back on PARTITION_TRACE_LATENCY.
+# gives as max_clock_tree_path. A view without that arc falls back on
+# PARTITION_TRACE_LATENCY. A spine-centred branch of its own cost 300 ps
+# from its feed, so each pin is instead tapped from the ungated tree net
+# nearest to it that arrives early enough, through a buffer at the tap and
+# repeaters to the pin. Delay buffers at the pins make up the rest.
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *trb_port_slow.lib]
 set insertion [view_insertion $view trc_clk]
 if { $insertion == 0.0 } {
@@ -241,9 +242,7 @@ if { $insertion == 0.0 } {
 }
 set target [expr { [mean_arrival [register_clock_pins]] - $insertion }]
 
-# Pins by column, west to east, and the two rows
-set columns {}
-set rows {}
+set loads [lsearch -all -inline -index 4 [ungated_clock_loads $trace_mux] 1]
 dict for {name old_net} $::partition_clock_nets {
   set partition [$block findInst $name]
   lassign [[$partition findITerm trc_clk] getAvgXY] found x y
@@ -251,56 +250,34 @@ dict for {name old_net} $::partition_clock_nets {
   set y [ord::dbu_to_microns $y]
   set box [$partition getBBox]
   set y [expr { $y > [ord::dbu_to_microns [expr { [$box yMin] + [$box yMax] }]] / 2 ? $y + 0.6 : $y - 1.2 }]
-  dict lappend columns [format %.3f $x] [list $name $y]
-  lappend rows $y
-}
-set column_x [lsort -real [dict keys $columns]]
-set rows [lsort -real -unique $rows]
-set center_y [expr { ([lindex $rows 0] + [lindex $rows end]) / 2 }]
-set half [expr { [llength $column_x] / 2 }]
-set west_x [expr { ([lindex $column_x 0] + [lindex $column_x [expr { $half - 1 }]]) / 2 }]
-set east_x [expr { ([lindex $column_x $half] + [lindex $column_x end]) / 2 }]
-set root_x [expr { ($west_x + $east_x) / 2 }]
-
-# Feed from the ungated tree buffer input nearest the root that leaves about
-# 200 ps for the branch
-set feed [[$trace_mux findITerm Y] getNet]
-set feed_length 1e9
-foreach load [ungated_clock_loads $trace_mux] {
-  lassign $load net arrival x y buffer
-  set length [expr { abs($x - $root_x) + abs($y - $center_y) }]
-  if { $buffer && $arrival + 200.0 <= $target && $length < $feed_length } {
-    set feed $net
-    set feed_length $length
-    set feed_arrival $arrival
-    set feed_location [list $x $y]
-  }
-}
-if { $feed_length == 1e9 } {
-  set feed_location [lmap value [$trace_mux getLocation] { ord::dbu_to_microns $value }]
-  set feed_arrival 0.0
-}
-utl::info FLW 959 [format "Partition branch fed from %s at %.1f ps, %.1f um from its root." \
-  [$feed getName] $feed_arrival $feed_length]
-
-set root_net [clock_route partition_clock_feed $feed $feed_location [list $root_x $center_y]]
-set root_net [clock_buffer partition_clock_root $::env(CTS_ROOT_BUFFER) $root_net [list $root_x $center_y]]
-set column_index 0
-foreach {half_x first last} [list $west_x 0 [expr { $half - 1 }] $east_x $half [expr { [llength $column_x] - 1 }]] {
-  set side [expr { $half_x < $root_x ? "west" : "east" }]
-  set half_net [clock_route partition_clock_$side $root_net [list $root_x $center_y] [list $half_x $center_y]]
-  set half_net [clock_buffer partition_clock_$side $::env(CTS_ROOT_BUFFER) $half_net [list $half_x $center_y]]
-  foreach x [lrange $column_x $first $last] {
-    set column_net [clock_route partition_clock_column$column_index $half_net [list $half_x $center_y] [list $x $center_y]]
-    set column_net [clock_buffer partition_clock_column$column_index $::env(CTS_ROOT_BUFFER) $column_net [list $x $center_y]]
-    foreach item [dict get $columns $x] {
-      lassign $item name y
-      set pin_net [clock_route ${name}_clock $column_net [list $x $center_y] [list $x $y]]
-      set pin_net [clock_buffer ${name}_clock_pin BUFx12f_ASAP7_75t_L $pin_net [list $x $y]]
-      [[$block findInst $name] findITerm trc_clk] connect $pin_net
+  set best ""
+  set best_length 1e9
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach load $loads {
+    lassign $load net arrival load_x load_y
+    set length [expr { abs($x - $load_x) + abs($y - $load_y) }]
+    # tap and pin buffers, then about 0.55 ps/um of repeated wire
+    set estimate [expr { $arrival + 50.0 + 0.55 * $length }]
+    if { $estimate <= $target && $length < $best_length } {
+      set best $load
+      set best_length $length
     }
-    incr column_index
+    if { $estimate < $earliest_arrival } {
+      set earliest $load
+      set earliest_arrival $estimate
+    }
   }
+  if { $best == "" } {
+    set best $earliest
+  }
+  lassign $best net arrival load_x load_y
+  set tap_net [clock_buffer ${name}_clock_tap $::env(CTS_ROOT_BUFFER) $net [list $load_x $load_y]]
+  set pin_net [clock_route ${name}_clock $tap_net [list $load_x $load_y] [list $x $y]]
+  set pin_net [clock_buffer ${name}_clock_pin $::env(CTS_ROOT_BUFFER) $pin_net [list $x $y]]
+  [$partition findITerm trc_clk] connect $pin_net
+  utl::info FLW 959 [format "%s trc_clk tapped from %s at %.1f ps, %.1f um away." $name [$net getName] \
+    $arrival [expr { abs($x - $load_x) + abs($y - $load_y) }]]
 }
 global_connect
 detailed_placement
@@ -338,6 +315,67 @@ utl::info FLW 956 [format "Partition trc_clk pins at %.1f ps mean at SS after %d
 foreach pin $partition_pins {
   utl::info FLW 957 [format "%s at %.1f ps." [get_full_name $pin] [trace_arrival $pin]]
 }
+
+# EARLY LEAVES
+# The far partitions' last flops set the latest arrival, about 600 um of
+# wire from the pin, and the leaves nearest the pin run up to 110 ps ahead of
+# them. A leaf net whose registers arrive more than CLOCK_SKEW_WINDOW ahead
+# gets a delay buffer at its driver a round, as long as its latest register
+# stays ahead of the partitions.
+lassign [dict get $::env(PARTITION_TRACE_LATENCY) slow] first last
+set latest 0.0
+foreach pin $partition_pins {
+  set latest [expr { max($latest, [trace_arrival $pin] + $last) }]
+}
+set leaf_master BUFx4f_ASAP7_75t_L
+set delays 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set leaves {}
+  set top_latest 0.0
+  foreach pin [register_clock_pins] {
+    set arrival [trace_arrival $pin]
+    if { $arrival == "" } {
+      continue
+    }
+    set top_latest [expr { max($top_latest, $arrival) }]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if { ![dict exists $leaves $net] } {
+      dict set leaves $net [list $arrival $arrival]
+    }
+    lassign [dict get $leaves $net] low high
+    dict set leaves $net [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }]]
+  }
+  set limit [expr { max($latest, $top_latest) }]
+  set floor [expr { $limit - $::env(CLOCK_SKEW_WINDOW) }]
+  set added 0
+  dict for {net window} $leaves {
+    lassign $window low high
+    if { $low >= $floor || $high + 20.0 > $limit } {
+      continue
+    }
+    set db_net [$block findNet $net]
+    set driver [signal_driver $db_net]
+    if { $driver == "" || ![is_buffer [$driver getInst]] } {
+      continue
+    }
+    set loads [lmap iterm [$db_net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $leaf_master -net $net -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name leaf_delay_${round}_$added -net_name leaf_delayed_clock
+    incr added
+  }
+  if { $added == 0 } {
+    break
+  }
+  incr delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 962 [format "Gave early leaves %d delay buffers, window %.1f to %.1f ps at SS." $delays $floor $limit]
 
 # SOURCE INPUTS
 # A source input runs from its port through a buffer to a register at the

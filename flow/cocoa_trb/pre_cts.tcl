@@ -21,11 +21,10 @@ proc clock_muxes { } {
 
 # CLOCK MUXES
 # The wrapper's AO22x1 drives the root buffer with a slow edge, so each mux
-# becomes the x2 of the same Vt. The tree builder would move a mux to the
-# centre of its sinks, away from its pin, so the muxes stay FIRM until the
-# tree is built.
+# becomes the SLVT x2. The tree builder would move a mux to the centre of its
+# sinks, away from its pin, so the muxes stay FIRM until the tree is built.
 foreach mux [clock_muxes] {
-  $mux swapMaster [$db findMaster [regsub {x1_} [master_name $mux] {x2_}]]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
   $mux setPlacementStatus FIRM
 }
 
@@ -127,6 +126,15 @@ foreach gate $gates {
   }
 }
 utl::info FLW 954 "Split [llength $gates] clock gates into [expr { [llength $gates] + $copies }] at their registers."
+
+# The clock path is about 600 um of wire from the southwest pin to the far
+# sinks, and SLVT takes some 15% off each stage. The gates and the tree
+# buffers are SLVT, a few hundred cells against the 32% limit.
+foreach inst [$block getInsts] {
+  if { [string match ICG* [master_name $inst]] } {
+    $inst swapMaster [$db findMaster $::env(CLOCK_GATE_TREE_CELL)]
+  }
+}
 detailed_placement
 
 # CLOCK TRUNK

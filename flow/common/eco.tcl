@@ -1,20 +1,17 @@
 # ECO ON THE ROUTED DATABASE
-# Reads the routed database, mends what the sign-off checks find on a routed
-# layout, routes the changed nets again and writes 6_1_fill.odb, from which
-# the final report and the GDS are made. The rounds, in order:
-#   1. names that the extracted parasitics cannot carry (brackets) are
-#      renamed;
-#   2. every signal port that meets logic without a buffer gets one;
-#   3. slew and capacitance are repaired on extracted parasitics;
-#   4. hold is repaired in each mode of ECO_MODES, with that mode's sign-off
-#      SDC and extracted parasitics at both corners;
-#   5. the moved and new cells are legalized alone, the nets whose pins
-#      changed are routed again, fill and supplies are restored.
-# Each round writes what it changed to the log, so that the record can count
-# it. A round with nothing to mend changes nothing.
+# Mends on the routed database what the sign-off checks find on a routed
+# layout, and routes the changed nets again. Reading 5_route.odb it
+#   1. renames what the extracted parasitics cannot carry,
+#   2. buffers every signal port that meets logic without a buffer,
+#   3. repairs slew and capacitance,
+#   4. repairs hold in each mode of ECO_MODES with that mode's SDC,
+# then legalizes only new and resized cells, routes the nets whose pins
+# changed and writes ECO_OUTPUT. Another database as ECO_INPUT gets step 4
+# alone.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
+load_design $::env(ECO_INPUT).odb 5_route.sdc
+set edits [expr { $::env(ECO_INPUT) == "5_route" }]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -24,23 +21,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# 1. NAMES
-# A port buffer named after its port (scan_out[3]_buffer) is written with
-# escaped brackets to the SPEF, which the timer then cannot match.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {[][]} $name] } {
-    $inst rename [string map {[ _ ] _} $name]
-    incr renamed
+if { $edits } {
+  # 1. NAMES
+  # A port buffer named after its port bit (scan_out[3]_buffer) is written to
+  # the SPEF in a form that the timer cannot match. Registers keep their names,
+  # which sign-off matches against synthesis.
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^[^.]*\[[0-9]+\]_buffer$} $name] } {
+      $inst rename [string map {[ _ ] _} $name]
+      incr renamed
+    }
   }
+  puts "ECO names: $renamed instances renamed"
 }
-puts "ECO names: $renamed instances renamed"
 
 # PARASITICS
 # Extracted from the routed wires and read for each corner. New nets have
 # none until they are routed; they are short (beside their pins).
-set spef $::env(RESULTS_DIR)/6_0_eco.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
 proc read_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -51,76 +51,95 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 
+# Fillers are taken out so that new and resized cells find room, and the
+# router records every net that changes from here on.
+remove_fillers
+global_route -start_incremental
+
 # The mode's SDC is the one of ECO_SDC_FILES that ends in .MODE.sdc.
 proc read_mode { mode } {
   set sdc [lsearch -inline -glob $::env(ECO_SDC_FILES) *.$mode.sdc]
   if { $sdc == "" } { error "ECO: no SDC for mode $mode in ECO_SDC_FILES" }
   sta::clear_sta
+  # The port budgets' helper remembers which ports it gave a reference pin,
+  # and those delays went with the old constraints.
+  if { [info exists ::clock_arrival::referenced] } {
+    set ::clock_arrival::referenced {}
+  }
   read_sdc $sdc
+  # A clock gate whose SE is held at 1 passes no rising edge in OpenSTA, which
+  # would leave every gated register untimed in shift. The constant moves
+  # from the scan enable port to the scan flops' own SE pins.
+  if { $mode == "shift" } {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  }
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
-  read_parasitics $::env(RESULTS_DIR)/6_0_eco.spef
+  read_parasitics $::spef
 }
 
-# 2. PORT BUFFERS
-# Sign-off wants a buffer at each port that switches. Scan insertion added
-# ports after the flow buffered the others, and one chain input met its
-# first flop directly.
-proc is_buffer_master { master } {
-  return [expr { [$master getType] == "CORE" && [string match BUF* [$master getName]] }]
-}
-set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
-set core [$block getCoreArea]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } { continue }
-  set name [$bterm getName]
-  if { [string match *clk* $name] } { continue }
-  set iterms [$net getITerms]
-  if { [llength $iterms] == 0 } { continue }
-  if { [$bterm getIoType] == "INPUT" } {
-    if { [llength $iterms] == 1 && [is_buffer_master [[lindex $iterms 0] getMaster]] } { continue }
-  } elseif { [$bterm getIoType] == "OUTPUT" } {
-    set drivers [lmap iterm $iterms { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
-    if { [llength $iterms] == 1 && [llength $drivers] == 1 && [is_buffer_master [[lindex $drivers 0] getMaster]] } { continue }
-  } else {
-    continue
+if { $edits } {
+  # 2. PORT BUFFERS
+  # Sign-off wants a buffer at each port that switches. Scan insertion added
+  # ports after the flow buffered the others, and one chain input met its
+  # first flop directly.
+  proc is_buffer_master { master } {
+    return [expr { [$master getType] == "CORE" && [string match BUF* [$master getName]] }]
   }
-  set base [string map {[ _ ] _} $name]
-  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
-  set inner [odb::dbNet_create $block ${base}_port_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $inner
+  set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
+  set core [$block getCoreArea]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } { continue }
+    set name [$bterm getName]
+    if { [string match *clk* $name] } { continue }
+    set iterms [$net getITerms]
+    if { [llength $iterms] == 0 } { continue }
+    if { [$bterm getIoType] == "INPUT" } {
+      if { [llength $iterms] == 1 && [is_buffer_master [[[lindex $iterms 0] getInst] getMaster]] } { continue }
+    } elseif { [$bterm getIoType] == "OUTPUT" } {
+      set drivers [lmap iterm $iterms { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+      if { [llength $iterms] == 1 && [llength $drivers] == 1 && [is_buffer_master [[[lindex $drivers 0] getInst] getMaster]] } { continue }
+    } else {
+      continue
+    }
+    set base [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+    set inner [odb::dbNet_create $block ${base}_port_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if { [$bterm getIoType] == "INPUT" } {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO port buffer: $name"
+    incr buffered
   }
-  if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
-  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  odb::dbWire_destroy [$net getWire]
-  puts "ECO port buffer: $name"
-  incr buffered
-}
-puts "ECO port buffers: $buffered inserted"
+  puts "ECO port buffers: $buffered inserted"
 
-# 3. SLEW AND CAPACITANCE
-# Fillers are taken out first so that new and resized cells find room.
-remove_fillers
-global_route -start_incremental
-read_mode [lindex $::env(ECO_MODES) 0]
-repair_design -verbose
+  # 3. SLEW AND CAPACITANCE
+  # On the flow's SDC, which leaves scan_en free, so that its tree is repaired
+  # too.
+  set_propagated_clock [all_clocks]
+  read_parasitics $spef
+  repair_design -verbose
+}
 
 # 4. HOLD
-# In each mode with its own SDC. The margin is the flow's, which also covers
+# In each mode of ECO_MODES with its own SDC. The margin is the flow's, which also covers
 # the few ps by which flat timing reads a block's hold worse than alone.
 set margin [expr { $::env(HOLD_SLACK_MARGIN) }]
 foreach mode $::env(ECO_MODES) {
@@ -172,7 +191,7 @@ puts "ECO nets to route again: $changed"
 global_route -end_incremental
 global_connect
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 
@@ -182,5 +201,4 @@ if { [env_var_exists_and_non_empty FILL_CELLS] } {
 global_connect
 check_placement
 
-# The SDC of the final stage stays the flow's, as ORFS copies it.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
