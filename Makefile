@@ -31,7 +31,7 @@ abstract_runs = $(foreach corner,slow typ fast, \
 
 # The final stage starts with the ECO on the routed database, which writes
 # 6_1_fill.odb in place of the flow's fill step. The final report and the
-# GDS follow from it.
+# GDS follow from it. A level may set final_runs_NAME instead.
 final_runs = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill \
 	do-6_1_fill.sdc+do-6_final.sdc+do-6_report+elapsed do-gds
 
@@ -62,7 +62,7 @@ route-$(1): cts-$(1)
 	$$(call stage,$(1),route,do-route)
 
 final-$(1): route-$(1)
-	$$(call stage,$(1),final,$$(final_runs))
+	$$(call stage,$(1),final,$$(or $$(final_runs_$(1)),$$(final_runs)))
 
 abstract-$(1): final-$(1)
 	$$(call stage,$(1),abstract,$$(abstract_runs))

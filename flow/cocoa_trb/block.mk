@@ -3,6 +3,8 @@ TOP_SCRATCH := $(BUILD)/flow_top
 EARLY_VIEWS := $(TOP_SCRATCH)/trb_port
 
 LEVELS += $(TOP)
+# The top's ECO runs at global route, so its final stage is the flow's.
+final_runs_$(TOP) = do-finish+do-gds
 ifeq ($(filter $(TOP),$(BLOCKS)),)
 $(eval $(call block_rules,$(TOP)))
 endif

@@ -115,18 +115,20 @@ export HOLD_SLACK_MARGIN = 10
 # The repair after global routing spent over 20 minutes on hold endpoints
 # that it cannot mend, so the top is repaired once, after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-
-# FINISH
-export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
-# The ECO mends on the routed database what sign-off finds there (port
-# buffers, names, slew, hold in each mode) and writes 6_1_fill.odb.
-export ECO_TCL = $(COMMON_DIR)/eco.tcl
+# After global routing, the ECO's edits and hold repair in each sign-off
+# mode, on global-route parasitics. A second detailed route of the whole top
+# after an ECO on the routed database would take longer than the first.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
+export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_DIR)/constraints/cocoa_trb.shift.sdc
 # The top has no src_clk register of its own, so sign-off times the source
 # inputs from the clock's edge at the port, while the partitions' registers
-# see it after their own tree. Flat timing judges their hold, and the ECO
+# see it after their own tree. Flat timing judges their hold, and the repair
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 
 # ABSTRACT

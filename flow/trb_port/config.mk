@@ -81,5 +81,6 @@ export HOLD_SLACK_MARGIN = 10
 # The ECO mends on the routed database what sign-off finds there (port
 # buffers, names, slew, hold in each mode) and writes 6_1_fill.odb.
 export ECO_TCL = $(COMMON_DIR)/eco.tcl
+export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc

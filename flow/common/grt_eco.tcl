@@ -1,0 +1,28 @@
+# REPAIR AT GLOBAL ROUTE
+# After the flow's global route, the edits of the ECO and hold repair in each
+# sign-off mode, on global-route parasitics, so that detailed routing meets
+# them once. The flow's constraints return at the end, since the later
+# stages take their SDC from this one.
+source [file join [file dirname [info script]] eco_steps.tcl]
+set ::clock_tree_built 1
+set before [eco_cells]
+
+global_route -start_incremental
+eco_rename
+eco_port_buffers
+estimate_parasitics -global_routing
+repair_design -verbose
+eco_hold { estimate_parasitics -global_routing }
+eco_legalize $before
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
+
+sta::clear_sta
+if { [info exists ::clock_arrival::referenced] } {
+  set ::clock_arrival::referenced {}
+}
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
