@@ -210,6 +210,9 @@ slvt-share-case:
 	@cat $(OWN_OUT)/slvt_share_case.log
 	@echo "slvt_share.py rejects tests/cases/slvt_heavy.v"
 
+# Hold report and utilization of each level
+include scripts/layout.mk
+
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top
