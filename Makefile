@@ -213,6 +213,9 @@ slvt-share-case:
 # Hold report and utilization of each level
 include scripts/layout.mk
 
+# Flat timing, clock insertion and skew, Gray skew
+include scripts/timing.mk
+
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top
