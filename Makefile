@@ -216,6 +216,10 @@ include scripts/layout.mk
 # Flat timing, clock insertion and skew, Gray skew
 include scripts/timing.mk
 
+# Scan shift through every chain and the four-state reset check on the
+# final netlists
+include scripts/sim.mk
+
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top
