@@ -63,11 +63,37 @@ stage = "layout"
 reason = "the top's scan flops, chains and lockup latches are added by the flow after synthesis, and scan_en low is functional operation"
 
 [[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1] (a transfer is requested) is read"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain passes from one clock tree to another, so that the insertion-delay difference costs no hold buffers in shift"
 
 # CROSSINGS
+
+# Crossings whose first stage sits inside a partition come first. Each
+# partition's own sign-off searches its synchronizers, which this level
+# sees only as the block's pins.
+[[crossing]]
+scheme = "other"
+from = ["trc_rst_n", "src_rst_n*"]
+to = ["u_port*.trc_rst_n", "u_port*.src_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into the partitions' reset synchronizers, which the partition's own crossings check verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["u_timestamp.ts_gray*", "u_timestamp.count[1]"]
+to = ["u_port*.ts_gray"]
+reason = "Gray timestamp from ts_clk into each partition's two-flop synchronizers, which the partition's own crossings check verifies; synthesis shares bit 0 with the binary count's bit 1"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*", "u_port*.scan_out"]
+reason = "scan chain paths, which carry no data in functional mode: scan_en is low and every flop takes D"
 
 [[crossing]]
 scheme = "reset"
@@ -83,8 +109,8 @@ reason = "the tester holds the resets inactive while the chains shift, and the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timestamp.ts_gray*"]
-reason = "Gray timestamp from ts_clk into the hclk sample, taken only after two equal samples"
+from = ["u_timestamp.ts_gray*", "u_timestamp.count[1]"]
+reason = "Gray timestamp from ts_clk into the hclk sample, taken only after two equal samples; synthesis shares bit 0 with the binary count's bit 1"
 
 [[crossing]]
 scheme = "synchroniser"

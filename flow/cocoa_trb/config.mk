@@ -130,5 +130,8 @@ export ECO_HOLD_EXCLUDE = src_valid* src_data*
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+# The partitions' layout goes into the GDS. The SRAMs have none.
+PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base
+export ADDITIONAL_GDS = $(PARTITION_LAYOUT)/6_final.gds
 
 # ABSTRACT

@@ -104,6 +104,11 @@ proc eco_hold { parasitics } {
     if { [env_var_exists_and_non_empty ECO_HOLD_EXCLUDE] } {
       set_false_path -hold -from [get_ports $::env(ECO_HOLD_EXCLUDE)]
     }
+    # With SE high a clock gate passes every edge whatever its enable holds,
+    # and hold buffers there would only slow the functional enables.
+    if { $mode == "shift" } {
+      set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+    }
     puts "ECO hold in mode $mode"
     report_worst_slack -min
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

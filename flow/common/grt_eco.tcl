@@ -7,12 +7,16 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 set ::clock_tree_built 1
 set before [eco_cells]
 
+# The edits by odb are routed at once. Later the resizer keeps the global
+# route up to date itself, and legalization is routed as the flow does it.
 global_route -start_incremental
 eco_rename
 eco_port_buffers
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco_ports.rpt
 estimate_parasitics -global_routing
 repair_design -verbose
 eco_hold { estimate_parasitics -global_routing }
+global_route -start_incremental
 eco_legalize $before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
 

@@ -84,3 +84,7 @@ export ECO_TCL = $(COMMON_DIR)/eco.tcl
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
+
+# ABSTRACT
+# Named here so that the views are written again when the script changes.
+export ABSTRACT_TCL = $(COMMON_DIR)/abstract.tcl
