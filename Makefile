@@ -220,6 +220,9 @@ include scripts/timing.mk
 # final netlists
 include scripts/sim.mk
 
+# Structural proofs of the false and relaxed paths inside one clock
+include scripts/proof.mk
+
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top

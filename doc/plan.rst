@@ -864,6 +864,65 @@ spine center to partition 0's inward pins, about 235 um. At an assumed 70 ps
 per 100 um for repeated signal wire on M4 and M6, plus a 50 ps clock-to-q and
 25 ps setup, that is (165 + 50 + 25) x 1.05 = 252 ps of the top's 445 ps.
 
+Timing exceptions inside one clock
+----------------------------------
+
+A false path or a relaxed bound between a clock and itself hides a real
+check, so each one is proved on the final netlist of its level. The proof
+follows only buffers and inverters, and any gate on these paths fails it. It
+also reads the SDC of the mode for the value of ``scan_en``. The remaining
+false paths of both levels start or end at a port without a clock, start on a
+virtual clock, or join two different clocks. The check knows them by their
+text and fails on any false or multicycle path that it does not know.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - argument
+     - check
+   * - top functional SDC, scan lockup latches, path from a functional clock
+       into a latch (5 ns bound, no hold)
+     - functional
+     - Every ``scan_lockup_*`` latch takes D from a scan flop or a
+       partition's ``scan_out`` and drives only SI pins, partition
+       ``scan_in`` pins and ``scan_out`` ports. Every scan flop of both
+       levels and every partition's ``scan_en`` pin comes from ``scan_en``,
+       which is held at 0, so no flop captures a value that passed a latch.
+     - ``make exception-proof``
+   * - top functional SDC, scan lockup latches, latch to the next scan input
+       (5 ns bound, no hold)
+     - functional
+     - as above
+     - ``make exception-proof``
+   * - partition functional SDC, scan crossings, path from a lockup latch
+       (889 ps bound, no hold)
+     - functional
+     - as above, for the partition's own latch
+     - ``make exception-proof``
+   * - top shift SDC, timestamp, hold to the partitions' ``ts_gray`` pins
+     - shift
+     - Every partition's ``scan_en`` pin comes from ``scan_en``, which is
+       held at 1. Inside the partition each ``ts_gray`` bit reaches only the
+       D pin of its first synchronizer stage, a scan flop whose SE comes from
+       ``scan_en``, so D is never captured in shift.
+     - ``make exception-proof``
+   * - partition shift SDC, timestamp, hold from ``ts_gray``
+     - shift
+     - as above. The SDC launches ``ts_gray`` on a virtual ``ts_clk``, but
+       in the chip the top's Gray register also runs on ``scan_clk`` in
+       shift.
+     - ``make exception-proof``
+   * - top functional and shift SDCs, resets, hold to the partitions'
+       ``trc_rst_n`` and ``src_rst_n`` pins
+     - both
+     - The pins are driven through buffers from the reset ports, which have
+       no input delay, so the path has no launch clock. The partition's
+       views check ``trc_rst_n`` against ``trc_clk``, so a clocked driver
+       would make this a path inside one clock.
+     - ``make exception-proof``
+
 Hold budgets
 ------------
 
@@ -1019,6 +1078,31 @@ the top's tracks. The channels therefore measure 9.61 to 10.04 um, under the
 and the top's src clock buffers. The west margin carries the trc_clk trunk
 from the southwest corner and the west edge's port buffers, and is a soft
 placement blockage for other cells.
+
+Measured outline
+----------------
+
+The routed partition (run port-route-2) holds 4,288.8 um2 of cells, taps
+included, which is 61.7% of the core above, against the 58% planned. The
+growth from synthesis came from the clock trees, hold buffers and repair,
+more than the 12% allowed for. The outline that 58% gives for that area is
+derived the same way as above.
+
+* core at 58%: 4,288.8 / 0.58 = 7,394 um2,
+* at 2:1, 121.6 by 60.8 um, rounded up to 2,253 sites and 226 rows,
+  121.66 by 61.02 um (7,424 um2, 57.8%),
+* with the 1.08 um margin, a partition outline of 123.82 by 63.18 um.
+
+The top built from it, with the same strips, margin, channels and spine:
+
+* width 10.8 + 4 x 123.82 + 3 x 10 + 0.432 + 5.4 um, rounded up to the
+  site grid, 541.94 um,
+* height 5.4 + 63.18 + 78.03 + 63.18 + 5.4 um, rounded up to whole rows,
+  215.19 um,
+* aspect ratio 541.94 / 215.19 = 2.52.
+
+The present layouts keep the first outline, because a new one means a new
+floorplan of both levels. The utilization above 58% is listed as open.
 
 Spine
 -----
