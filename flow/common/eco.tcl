@@ -2,10 +2,12 @@
 # Mends on the routed database what the sign-off checks find on a routed
 # layout, with parasitics extracted from its wires: names that the SPEF
 # cannot carry, ports without a buffer, slew, and hold in each mode of
-# ECO_MODES. New and resized cells alone are legalized. The signal nets are
-# then routed afresh, because the detailed router, given the existing wires
-# and a new global route, marked hundreds of thousands of violations on nets
-# that the ECO had not touched.
+# ECO_MODES. New and resized cells alone are legalized. With ECO_REROUTE =
+# changed the global route of the flow is read back, so that only the nets
+# whose pins changed are routed again. Without it, a global route made in
+# this session covered every net, and the detailed router then marked
+# 404,891 violations at 30% of its first pass on nets that the ECO had not
+# touched. ECO_REROUTE = all removes every signal wire and routes afresh.
 source [file join [file dirname [info script]] eco_steps.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -31,7 +33,12 @@ file delete $::env(DESIGN_NAME).totCap
 # EDITS AND REPAIR
 # Slew is repaired on the flow's SDC, which leaves scan_en free, so that its
 # tree is repaired too.
+set reroute [expr { [env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "all" }]
 remove_fillers
+if { $reroute == "changed" } {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  global_route -start_incremental
+}
 eco_port_buffers
 set_propagated_clock [all_clocks]
 read_parasitics $spef
@@ -40,16 +47,32 @@ eco_hold { read_parasitics $::spef }
 eco_legalize $before
 
 # ROUTING
-set signal_nets 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" } { continue }
-  odb::dbWire_destroy [$net getWire]
-  incr signal_nets
+if { $reroute == "changed" } {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" } { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  puts "ECO: wires of $changed changed nets removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+} else {
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr signal_nets
+  }
+  puts "ECO: wires of $signal_nets nets removed for routing afresh"
+  set global_args [expr { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose} }]
+  pin_access
+  global_route {*}$global_args -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 }
-puts "ECO: wires of $signal_nets nets removed for routing afresh"
-set global_args [expr { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {-congestion_iterations 30 -verbose} }]
-pin_access
-global_route {*}$global_args -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args

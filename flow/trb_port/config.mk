@@ -83,6 +83,7 @@ export HOLD_SLACK_MARGIN = 10
 export ECO_TCL = $(COMMON_DIR)/eco.tcl
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
+export ECO_REROUTE = changed
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
 
 # ABSTRACT
