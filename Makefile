@@ -226,4 +226,12 @@ include scripts/proof.mk
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top
-	$(MAKE) --no-print-directory xcheck xcheck-case reset-structure reset-structure-case slvt-share-case
+	$(MAKE) --no-print-directory xcheck xcheck-case reset-structure reset-structure-case slvt-share-case \
+		hold-report-case utilization-case flat-timing-case clock-tree-case gray-skew-case \
+		scan-shift-case netlist-xcheck-case exception-proof-case
+
+# The own checks of the final results, which make signoff runs after the
+# sign-off of both levels
+.PHONY: own-signoff
+own-signoff:
+	$(MAKE) --no-print-directory -k own-checks own-layout own-timing own-sim own-proof SLVT_STAGE=6_final
