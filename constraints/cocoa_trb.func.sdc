@@ -108,10 +108,12 @@ for {set port 0} {$port < 8} {incr port} {
 # SCAN PORTS
 
 # In functional mode the chains carry no data, and the bound only keeps the
-# ports timed.
+# ports timed. It is half the shift period, as for the lockup latches,
+# because shift hold puts over 2 ns of delay between scan_in and the
+# partitions, whose scan_clk arrives late.
 set_input_delay 0 -clock scan_virtual [get_ports scan_in[*]]
-set_max_delay 889 -ignore_clock_latency -from [get_ports scan_in[*]]
-set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
 
