@@ -2,12 +2,15 @@
 # Mends on the routed database what the sign-off checks find on a routed
 # layout, with parasitics extracted from its wires: names that the SPEF
 # cannot carry, ports without a buffer, slew, and hold in each mode of
-# ECO_MODES. New and resized cells alone are legalized. With ECO_REROUTE =
-# changed the global route of the flow is read back, so that only the nets
-# whose pins changed are routed again. Without it, a global route made in
-# this session covered every net, and the detailed router then marked
-# 404,891 violations at 30% of its first pass on nets that the ECO had not
-# touched. ECO_REROUTE = all removes every signal wire and routes afresh.
+# ECO_MODES. New and resized cells alone are legalized, and ECO_REROUTE
+# decides how the changed nets are routed:
+#   none     only the renaming, which needs no routing, is made;
+#   changed  the flow's global route is read back and only the nets whose
+#            pins changed lose their wires;
+#   all      every signal wire is removed and the design is routed afresh.
+# With changed, on the partition's routed database, the detailed router
+# marked 404,479 violations at 30% of its first pass and 993,926 at its end
+# on nets that the ECO had not touched, so the partition takes none or all.
 source [file join [file dirname [info script]] eco_steps.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -15,6 +18,11 @@ load_design $::env(ECO_INPUT).odb 5_route.sdc
 set block [ord::get_db_block]
 set before [eco_cells]
 eco_rename
+set reroute [expr { [env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "all" }]
+if { $reroute == "none" } {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  exit
+}
 
 # PARASITICS
 # New nets have none until they are routed; they are short, beside their
@@ -33,7 +41,6 @@ file delete $::env(DESIGN_NAME).totCap
 # EDITS AND REPAIR
 # Slew is repaired on the flow's SDC, which leaves scan_en free, so that its
 # tree is repaired too.
-set reroute [expr { [env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "all" }]
 remove_fillers
 if { $reroute == "changed" } {
   read_guides $::env(RESULTS_DIR)/route.guide
