@@ -2,7 +2,7 @@ Top first route
 ===============
 
 The top's detailed route from the global route of top-cts-3 (run
-top-route-1, flow variant ``lead``, partition views of the partition's CTS
+top-route-2, flow variant ``lead``, partition views of the partition's CTS
 database) converged to 0 router violations in 1 h 26 min on 8 threads, with
 the partition's route and other work sharing the machine.
 
@@ -70,4 +70,4 @@ Diagnosis
   change (M5 to M7 connections, or M6 straps between the read buses), which
   means a new floorplan stage. Not done in this pass.
 
-The picture is ``runs/images/top-route-1.png``.
+The picture is ``runs/images/top-route-2.png``.

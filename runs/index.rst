@@ -22,6 +22,10 @@ Records
 * 08 Port designed clock trees
 * 09 Top clock trees
 * 10 Port routed
+* 11 Top clock tree redesign
+* 12 Top first route
+* 13 Port route and first whole sign-off
+* 14 Top route and sign-off
 
 Runs
 ----
@@ -162,6 +166,72 @@ Runs
      - 30,466 cells
      - 09
      - pass 0 took 36 minutes on 4 threads; the run ended with its session and was started again
+   * - top-route-2
+     - top
+     - detailed route, final and GDS; sign-off of layout, decks and timing
+     - -128.0
+     - -4,807
+     - -112.1 (func), -842 (shift)
+     - 0
+     - 0
+     - 30,466 cells, 67.5% of the core
+     - 12
+     - routed clean from top-cts-3; source-port budgets, enable slew, scan capture hold buffers and supply drop (6.27%) found
+   * - top-cts-4
+     - top
+     - clock tree (copy of top-cts-3's placement)
+     - -111.7
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - hold buffers 6.46%
+     - 11
+     - SLVT tree, partition pins tapped early, early leaves delayed: 581.6 ps insertion, 90.3 ps skew at SS
+   * - port-route-3
+     - port
+     - final (renaming ECO), GDS, abstract; whole sign-off
+     - +7.5
+     - 0.0
+     - -4.7 (shift), +2.8 (func)
+     - 0
+     - 0
+     - 24,721 cells, 4,288.8 um2
+     - 13
+     - 19 checks pass; shift hold, scan_en slew and one port buffer open
+   * - port-eco-1
+     - port
+     - ECO trial on port-route-2
+     - n/a
+     - n/a
+     - +10.0 after repair
+     - n/a
+     - 404,891 at 30% of pass 0
+     - 43 hold buffers
+     - 13
+     - routing only the changed nets after a new global route fails
+   * - port-eco-2
+     - port
+     - ECO on port-route-3, guides read back
+     - n/a
+     - n/a
+     - +10.0 after repair
+     - n/a
+     - 993,926 after pass 0
+     - 43 + 88 hold buffers
+     - 13
+     - the same with the flow's guides; the final stage keeps only the renaming
+   * - top-route-3
+     - top
+     - detailed route
+     - see record 14
+     - see record 14
+     - see record 14
+     - 0
+     - about 200 after pass 10
+     - see record 14
+     - 14
+     - tree of top-cts-4, repair at global route in both modes
    * - port-place-4
      - port
      - 2026-12-25
@@ -305,5 +375,5 @@ Notes on the table:
   a separate FF report. Its TNS is the setup TNS after repair.
 * The WNS, TNS and hold of top-cts-early come from the repair rows of the
   clock tree step, with early partition views that have no clock tree.
-* The top's detailed route from the global route of top-cts-3 is in
-  progress.
+* top-route-1 ended with its session. Its restart from the same global
+  route is top-route-2.

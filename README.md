@@ -8,20 +8,27 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Partition after routing](runs/images/port-routed.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-2.png)
 
-The design is **not signed off**. Both levels are placed at full size with
-the clocks of the specification and have clock trees. The partition is
-routed with GDS and abstract views, and its layout, deck and timing groups
-of `signoff run` pass but for the items listed below; the top is not routed
-yet. No `signoff run` has reached SIGNOFF PASS. What is open is listed
-below and, item by item, in `signoff/pending`.
+The design is **not signed off**. Both levels are routed at full size with
+GDS. The partition's whole `signoff run` passes 19 checks and leaves three
+items open (run port-route-3, record 13). The top's last complete run
+(top-route-2, record 12) passes its layout and deck groups and misses in
+timing, electrical and supply drop; its rebuild with the redesigned clock
+tree and the repair in both modes (top-route-3) is in detailed routing. No
+`signoff run` has reached SIGNOFF PASS. What is open is listed below and,
+item by item, in `signoff/pending`.
+
+The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit and in `runs/`.
 
 ## Targets
 
 Figures come from the runs named in the last column (records in `runs/`,
 table in `runs/index.rst`). Setup is at SS with 5% derate and the
-specification's uncertainty, hold at FF.
+specification's uncertainty, hold at FF, both from `signoff run` unless the
+row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,58 +37,84 @@ specification's uncertainty, hold at FF.
 | words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps at SS routed and extracted (sign-off timing) | port-route-2 |
-| partition hold at FF | 0 ps | +2.8 ps functional, -4.7 ps shift on one endpoint | port-route-2 |
-| partition DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | port-route-2 |
-| top setup, trc_clk 889 ps | 0 ps | -373.9 ps after placement before the arbiter was restructured; -106 ps after the tree with it (u_port3 to u_control.cfg_wdata) | top-place-2, top-cts-3 |
-| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 20,704 placed | port-place-4 |
-| top cells of its own | about 17,000 (estimate) | 21,502 after synthesis | top-place-2 |
-| placed cells in all | about 209,000 | about 190,700 (8 x 20,704 + 25,053) | port-place-4, top-place-2 |
-| SLVT share | 32% | partition 0%, top 2.5% after the tree | port-cts-2, top-cts-3 |
-| partition utilization and aspect | 58%, about 2:1 | 61.7% routed (54% placed), 1.96:1 (120.42 x 61.29 um) | port-route-2 |
-| top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-place-2 |
-| src_clk insertion and skew | 350 ps, 80 ps | 229 to 306 ps, 77 ps skew at SS on placement parasitics; 254 ps mean arrival routed | port-cts-2, port-route-2 |
-| partition hold buffers | 8% of cell area | 4.0% after the tree, hold +9.0 ps at FF | port-cts-2 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 676 ps and 115 ps at SS (placement parasitics): missed | top-cts-3 |
-| top hold buffers | 10% of cell area | 7.7% after the tree; hold still -129 ps at the partitions' src_data pins at FF | top-cts-3 |
-| Gray bit-to-bit skew | 700 ps | not measured yet | |
-| static IR drop | 3% per rail (1% partition, 2% top) | not measured yet | |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps functional, +103.6 ps shift | port-route-3 |
+| partition hold | 0 ps | +2.8 ps functional; -4.7 ps shift on one endpoint | port-route-3 |
+| partition DRC, LVS, routing, equivalence, gate-level bench | clean | all pass | port-route-3 |
+| partition power and drop | drop 1% | pass, 13.7 mW | port-route-3 |
+| top setup, trc_clk 889 ps | 0 ps | -128.0 ps (hclk to trc_clk crossing bound, through scan capture hold buffers since removed from the flow) | top-route-2 |
+| top hold | 0 ps | -112.1 ps functional and -842 ps shift at the partitions' source pins (see Open) | top-route-2 |
+| top DRC and routing | clean | 0 router violations, LVS pass | top-route-2 |
+| top supply drop | 2% | VSS 6.27%, VDD 3.52%: missed | top-route-2 |
+| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
+| top cells of its own | about 17,000 (estimate) | 21,502 after synthesis, 30,466 routed | top-route-2 |
+| placed cells in all | about 209,000 | 228,234 (8 x 24,721 + 30,466) | port-route-3, top-route-2 |
+| SLVT share | 32% | partition 0%, top 6.0% after the tree | port-route-3, top-cts-4 |
+| partition utilization and aspect | 58%, about 2:1 | 61.7%, 1.96:1 (120.42 x 61.29 um); the outline that 58% gives is in the specification | port-route-3 |
+| top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
+| src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
+| partition hold buffers | 8% of cell area | 4.2% (own hold report) | port-route-3 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 581.6 ps and 90.3 ps at SS on placement parasitics; 647.7 ps and 133.0 ps routed with the earlier tree (own flat check) | top-cts-4, top-route-2 |
+| top hold buffers | 10% of cell area | 6.46% after the tree | top-cts-4 |
+| Gray bit-to-bit skew | 700 ps | 187.0 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-2 |
+| scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 flops (one of 3,351), 4 of 1,500 and 1,501; every chain shifts (own simulation) | top-route-2, port-route-2 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off in make ci, commit 9127499 |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off in make ci, commit 9127499 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off
-(only SIGNOFF PASS signs off), and OpenROAD with OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
-Python 3.11 with pytest, and the ASAP7 platform of the flow scripts.
+(only SIGNOFF PASS signs off), and OpenROAD and OpenSTA with
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator,
+Icarus Verilog, KLayout, Python 3.11 with pytest, and the ASAP7 platform of
+the flow scripts.
 
 ## Test command
 
     make ci
 
 This runs the reference model's tests and the check of the shared cases,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-partition's flow through global placement (failing on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, then holding the placed design to the floorplan and scan
-targets and its early sign-off), the early sign-off of the top's synthesized
-netlist, and the own checks that need no layout of the top (the four-state
-reset check and the reset synchronizer structure, each also run on its bad
-input). `.ci/run` installs what it needs and calls it.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels
+(coverage and mutants included), the partition's flow through global
+placement (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply, then holding the placed
+design to the floorplan and scan targets and its early sign-off), the early
+sign-off of the top's synthesized netlist, the four-state reset check and
+the reset synchronizer structure, and every own check of the final results
+on its bad input under `tests/cases/`, which it must reject. `.ci/run`
+checks the tools, installs pytest and calls it. It passed in a clean clone
+in 19 minutes on 4 threads at commit 1b3db3f.
 
 ## Building
 
 | command | result |
 |---|---|
 | `make place-trb_port` | partition synthesized, floorplanned, scan swapped, placed and stitched |
-| `make cts-trb_port`, `route-trb_port`, `final-trb_port` | clock tree, routing, GDS |
-| `make abstract-trb_port` | partition LEF and Liberty for SS, TT and FF |
-| `make place-cocoa_trb` | top placed with the partition's abstract |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+| `make cts-trb_port`, `route-trb_port`, `final-trb_port` | clock tree, routing, ECO on the routed database, GDS |
+| `make abstract-trb_port` | partition LEF and Liberty for SS, TT and FF, each in a session of its own |
+| `make route-cocoa_trb`, `final-cocoa_trb` | top with the partition's abstract, repaired in both modes after global route, GDS with the partition's layout |
+| `make own-signoff` | the own checks on the final results of both levels |
+| `make signoff` | every level to GDS and views, `signoff run` on the partition and the top, then `make own-signoff` |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
 every result and is not part of the repository.
+
+The own checks, each run by `make own-signoff` and each also on a bad input
+in CI:
+
+| check | target |
+|---|---|
+| flat timing across the hierarchy, both modes, SS and FF | `flat-timing` |
+| trc_clk insertion and skew across the hierarchy, src_clk per partition | `clock-tree` |
+| bit-to-bit skew of every Gray crossing | `gray-skew` |
+| hold-buffer share and every cross-domain scan crossing at SS and FF, per level | `hold-report-LEVEL` |
+| utilization of each level by its own core | `utilization-LEVEL` |
+| SLVT share | `slvt-share` |
+| scan shift through every chain on the final netlists | `scan-shift` |
+| four-state reset simulation of the final netlists | `netlist-xcheck` |
+| proof of each false or relaxed path inside one clock | `exception-proof` |
+
+The SDC sets no `set_max_transition -clock_path`, so no clock-path slew
+check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Layout of the repository
 
@@ -91,32 +124,42 @@ every result and is not part of the repository.
 | `sim/` | the simulation model of `fakeram_256x64` with plain writes |
 | `tb/` | the top-level and partition testbenches |
 | `model/` | the Python reference model, the decoder of drained words and their tests |
-| `tests/cases/` | cases the model writes and both benches read, and the floorplan check's bad input |
+| `tests/cases/` | cases the model writes and both benches read, and the own checks' bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC of each level |
 | `flow/` | the per-block flow scripts driven by make |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
 | `doc/` | the specification, the interface document, the review table and the integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, report excerpts and layout pictures |
 
 ## Open
 
-- The partition's power and drop checks cannot read the extracted
-  parasitics, because port buffer names keep their port's brackets; the
-  scan_en pins of the cloned clock gates slew 341.5 ps against 320 ps; one
-  shift-mode hold path misses by 4.7 ps at FF; 8 nets lack parasitics
-  (record 10). Equivalence, the RTL match and gate-level simulation have not
-  been run on its final netlist.
-- The top is not routed: its detailed route is running from the global route
-  of top-cts-3. Its trc_clk tree misses the insertion cap (676 ps against
-  595 ps) and the skew window (115 ps against 100 ps) at SS, and functional
-  setup misses by 106 ps after the tree (record 09).
-- The hold budget at the partitions' source pins, and scan_clk's latency to
-  the partitions in shift mode, need a budget decision (record 09).
+- Partition (port-route-3): one shift-mode hold path at -4.7 ps at FF, the
+  scan_en slew of the cloned clock gates (341.5 ps against 320 ps) and the
+  missing buffer on `scan_in[0]`. The ECO mends all three, but routing only
+  its changed nets made the router mark about a million violations on
+  untouched nets, so it needs a whole detailed route (record 13).
+- Partition utilization is 61.7% against the 58% planned. The outline that
+  58% gives (123.82 x 63.18 um, top 541.94 x 215.19 um) needs a new
+  floorplan of both levels.
+- Top timing by sign-off: the source ports' budgets count from the port's
+  edge, since sign-off's mean arrival counts no register inside a hardened
+  partition, so the partitions' port registers sit 254 ps (SS) and 148 ps
+  (FF) later. The source inputs' hold and `src_ready`'s output setup then
+  miss at the top, while they meet their budgets in the partition and in
+  flat timing. This stands as a `tool:` row, with flat timing in its place.
+- Top supply drop: VSS 6.27% and VDD 3.52% against 2%, in the spine, where
+  the cell rails reach M7 only through M2 to M7 via stacks. It needs a grid
+  change at the floorplan.
+- Top trc_clk insertion is 581.6 ps against 595 ps on placement parasitics,
+  13 ps in hand; it has not been measured routed with this tree.
+- Top-route-3 (the tree of top-cts-4, the repair in both modes) is in
+  detailed routing with about 200 violations left at the die's north and
+  south edges, between the source pins on M5 and the ends of the M5
+  supply straps.
+- In shift mode scan_clk reaches the partitions over a microsecond after
+  the top's registers, and hold repair put about 3 ns of buffers between
+  `scan_in` and the partitions. A lockup latch at each chain's input would
+  remove them.
 - The top bench catches exactly 26 of 30 mutants in the general draw, with
-  no margin.
-- The own checks that need final netlists of both levels (scan shift
-  simulation through every chain, flat timing across the hierarchy, Gray
-  skew, the hold report per level, the four-state check on netlists) have not
-  run.
-- The RTL is not frozen.
+  no margin; the partition leaves 4 survivors of the control draw.
