@@ -118,6 +118,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # After global routing, the ECO's edits and hold repair in each sign-off
 # mode, on global-route parasitics. A second detailed route of the whole top
 # after an ECO on the routed database would take longer than the first.
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco_ports.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift

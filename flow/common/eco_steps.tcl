@@ -23,7 +23,9 @@ proc eco_rename { } {
 # Sign-off wants a buffer at each port that switches. Scan insertion added
 # ports after the flow buffered the others, and one chain input met its
 # first flop directly.
-proc eco_port_buffers { } {
+# With method rsz the resizer inserts them, which keeps the estimator's
+# global-route parasitics up to date.
+proc eco_port_buffers { { method odb } } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
   set core [$block getCoreArea]
@@ -45,6 +47,21 @@ proc eco_port_buffers { } {
       continue
     }
     set base [string map {[ _ ] _} $name]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+    if { $method == "rsz" } {
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set load_pins {}
+      if { [$bterm getIoType] == "OUTPUT" } {
+        set load_pins [list -load_pins [get_ports $name]]
+      }
+      insert_buffer -buffer_cell [$buffer_master getName] -net [get_nets [$net getName]] {*}$load_pins \
+        -location $location -buffer_name ${base}_port_buffer -net_name ${base}_port_net
+      puts "ECO port buffer: $name"
+      incr buffered
+      continue
+    }
     set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
     set inner [odb::dbNet_create $block ${base}_port_net]
     foreach iterm $iterms {
@@ -58,9 +75,6 @@ proc eco_port_buffers { } {
       [$buffer findITerm A] connect $inner
       [$buffer findITerm Y] connect $net
     }
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
-    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     if { [$net getWire] != "NULL" } {

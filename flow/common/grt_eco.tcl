@@ -1,5 +1,5 @@
 # REPAIR AT GLOBAL ROUTE
-# After the flow's global route, the edits of the ECO and hold repair in each
+# After the flow's global route, slew repair and hold repair in each
 # sign-off mode, on global-route parasitics, so that detailed routing meets
 # them once. The flow's constraints return at the end, since the later
 # stages take their SDC from this one.
@@ -7,12 +7,9 @@ source [file join [file dirname [info script]] eco_steps.tcl]
 set ::clock_tree_built 1
 set before [eco_cells]
 
-# The edits by odb are routed at once. Later the resizer keeps the global
-# route up to date itself, and legalization is routed as the flow does it.
-global_route -start_incremental
-eco_rename
-eco_port_buffers
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco_ports.rpt
+# The resizer keeps the global route up to date itself, and legalization
+# is routed as the flow does it. The ports were buffered before the global
+# route (grt_eco_ports.tcl).
 estimate_parasitics -global_routing
 repair_design -verbose
 eco_hold { estimate_parasitics -global_routing }
