@@ -120,6 +120,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # after an ECO on the routed database would take longer than the first.
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco_ports.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
+# The router reached about 200 violations by its tenth pass, at the source
+# pins on the die's edges, and then mended about two a pass at three
+# minutes each. It stops after 20 passes.
+export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_DIR)/constraints/cocoa_trb.shift.sdc
