@@ -87,3 +87,15 @@ for {set port 0} {$port < 8} {incr port} {
 # never used. The bound is the functional one.
 set_max_delay 500 -ignore_clock_latency -to [get_pins u_port*/ts_gray*]
 set_false_path -hold -to [get_pins u_port*/ts_gray*]
+
+# REGISTER HANDSHAKE
+
+# The held request and response registers cross between the hclk and
+# trc_clk trees, which both run on scan_clk here. The registers that read
+# them are scan flops, which take SI in shift, so nothing is captured at
+# their D pins. Their hold would otherwise buy buffers across the two trees
+# on paths whose functional bound they then break.
+set request_capture [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_control.*] -filter "name == D"]
+set response_capture [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_ahb.*] -filter "name == D"]
+set_false_path -hold -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to $request_capture
+set_false_path -hold -from [get_cells *u_control*response_*] -to $response_capture

@@ -30,11 +30,14 @@ EXCEPTIONS = {
         ("shift", r"set_false_path -hold -to \[get_pins u_port\*/ts_gray\*\]", "timestamp_pins"),
         ("func", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
         ("shift", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
+        ("shift", r"set_false_path -hold -from \[get_cells \{\*u_ahb\*request_write.*-to \$request_capture", "scan_capture"),
+        ("shift", r"set_false_path -hold -from \[get_cells \*u_control\*response_\*\] -to \$response_capture", "scan_capture"),
     ],
     "trb_port": [
         ("func", r"set_max_delay 889 .*-from \$lockups -to \[get_clocks \{src_clk trc_clk\}\]", "lockup"),
         ("func", r"set_false_path -hold -from \$lockups -to \[get_clocks \{src_clk trc_clk\}\]", "lockup"),
         ("shift", r"set_false_path -hold -from \[get_ports ts_gray\[\*\]\]", "timestamp_ports"),
+        ("shift", r"set_false_path -hold -from \[get_ports \{src_valid src_data\[\*\]\}\] -to \$source_capture", "scan_capture"),
     ],
 }
 
@@ -447,7 +450,20 @@ def prove_reset_pins(level, design, partition, mode, lines):
             f" buffers, and the {mode} SDC gives those ports no input delay, so the path has no launch clock")
 
 
-PROOFS = {"lockup": prove_lockup, "timestamp_ports": prove_timestamp_ports, "timestamp_pins": prove_timestamp_pins,
+# The exception ends only at D pins of scan flops (the SDC selects SDFH
+# cells), and every scan flop takes SE from scan_en, which shift holds at 1,
+# so no D pin captures in that mode.
+def prove_scan_capture(level, design, partition, mode, lines):
+    if mode != "shift":
+        raise NotProved("a D-pin exception holds only in shift")
+    if not any(re.search(r'ref_name =~ SDFH\*.*-filter "name == D"', line) for line in lines):
+        raise NotProved("the capture pins are not the D pins of SDFH cells")
+    flops, blocks = check_scan_enables(design)
+    return (f"it ends at D pins of scan flops, and all {flops} scan flops take SE from scan_en,"
+            f" held at 1 in shift, so no D pin captures")
+
+
+PROOFS = {"scan_capture": prove_scan_capture, "lockup": prove_lockup, "timestamp_ports": prove_timestamp_ports, "timestamp_pins": prove_timestamp_pins,
           "reset_pins": prove_reset_pins}
 
 
