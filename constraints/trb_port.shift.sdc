@@ -73,10 +73,3 @@ set_false_path -hold -from [get_ports {src_rst_n trc_rst_n}]
 set_input_delay 0 -clock ts_clk [get_ports ts_gray[*]]
 set_max_delay 150 -ignore_clock_latency -from [get_ports ts_gray[*]]
 set_false_path -hold -from [get_ports ts_gray[*]]
-
-# SOURCE INPUTS
-
-# The source inputs reach the D pins of the input registers, scan flops that
-# take SI in shift, so nothing is captured there.
-set source_capture [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -hold -from [get_ports {src_valid src_data[*]}] -to $source_capture

@@ -37,7 +37,6 @@ EXCEPTIONS = {
         ("func", r"set_max_delay 889 .*-from \$lockups -to \[get_clocks \{src_clk trc_clk\}\]", "lockup"),
         ("func", r"set_false_path -hold -from \$lockups -to \[get_clocks \{src_clk trc_clk\}\]", "lockup"),
         ("shift", r"set_false_path -hold -from \[get_ports ts_gray\[\*\]\]", "timestamp_ports"),
-        ("shift", r"set_false_path -hold -from \[get_ports \{src_valid src_data\[\*\]\}\] -to \$source_capture", "scan_capture"),
     ],
 }
 
