@@ -82,11 +82,9 @@ for {set port 0} {$port < 8} {incr port} {
 
 # TIMESTAMP
 
-# The partitions take the Gray timestamp as an asynchronous input. In shift
-# mode their synchronizers shift through SI, so the hold of this D path is
-# never used. The bound is the functional one.
-set_max_delay 500 -ignore_clock_latency -to [get_pins u_port*/ts_gray*]
-set_false_path -hold -to [get_pins u_port*/ts_gray*]
+# The partitions take the Gray timestamp only at D pins of scan flops, and
+# their views carry no scan-clock check there, so in shift these pins end no
+# path and need no bound.
 
 # REGISTER HANDSHAKE
 

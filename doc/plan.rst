@@ -901,18 +901,21 @@ text and fails on any false or multicycle path that it does not know.
      - functional
      - as above, for the partition's own latch
      - ``make exception-proof``
-   * - top shift SDC, timestamp, hold to the partitions' ``ts_gray`` pins
+   * - top shift SDC, register handshake, hold from the held request and
+       response registers to the D pins of the scan flops in ``u_control``
+       and ``u_ahb``
      - shift
-     - Every partition's ``scan_en`` pin comes from ``scan_en``, which is
-       held at 1. Inside the partition each ``ts_gray`` bit reaches only the
-       D pin of its first synchronizer stage, a scan flop whose SE comes from
-       ``scan_en``, so D is never captured in shift.
+     - The paths end at D pins of SDFH cells, and every scan flop takes SE
+       from ``scan_en``, which is held at 1, so no D pin captures in shift.
+       Both ends run on scan_clk through the hclk and trc_clk trees.
      - ``make exception-proof``
    * - partition shift SDC, timestamp, hold from ``ts_gray``
      - shift
-     - as above. The SDC launches ``ts_gray`` on a virtual ``ts_clk``, but
-       in the chip the top's Gray register also runs on ``scan_clk`` in
-       shift.
+     - Each ``ts_gray`` bit reaches only the D pin of its first synchronizer
+       stage, a scan flop whose SE comes from ``scan_en``, which is held at
+       1, so D is never captured in shift. The SDC launches ``ts_gray`` on a
+       virtual ``ts_clk``, but in the chip the top's Gray register also runs
+       on ``scan_clk`` in shift.
      - ``make exception-proof``
    * - top functional and shift SDCs, resets, hold to the partitions'
        ``trc_rst_n`` and ``src_rst_n`` pins

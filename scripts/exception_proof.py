@@ -27,7 +27,6 @@ EXCEPTIONS = {
         ("func", r"set_false_path -hold -from \$functional_clocks -to \$lockup_inputs", "lockup"),
         ("func", r"set_max_delay 5000 .*-from \$lockups -to \$scan_inputs", "lockup"),
         ("func", r"set_false_path -hold -from \$lockups -to \$scan_inputs", "lockup"),
-        ("shift", r"set_false_path -hold -to \[get_pins u_port\*/ts_gray\*\]", "timestamp_pins"),
         ("func", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
         ("shift", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
         ("shift", r"set_false_path -hold -from \[get_cells \{\*u_ahb\*request_write.*-to \$request_capture", "scan_capture"),
