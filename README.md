@@ -44,7 +44,7 @@ row says otherwise.
 | top setup, trc_clk 889 ps | 0 ps | -128.0 ps (hclk to trc_clk crossing bound, through scan capture hold buffers since removed from the flow) | top-route-2 |
 | top hold | 0 ps | -112.1 ps functional and -842 ps shift at the partitions' source pins (see Open) | top-route-2 |
 | top DRC and routing | clean | 0 router violations, LVS pass | top-route-2 |
-| top supply drop | 2% | VSS 6.27%, VDD 3.52%: missed | top-route-2 |
+| top supply drop | 2% | VSS 7.90%, VDD 4.11% with the bench's activity: missed | top-route-2 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
 | top cells of its own | about 17,000 (estimate) | 21,502 after synthesis, 30,466 routed | top-route-2 |
 | placed cells in all | about 209,000 | 228,234 (8 x 24,721 + 30,466) | port-route-3, top-route-2 |
@@ -148,7 +148,7 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
   (FF) later. The source inputs' hold and `src_ready`'s output setup then
   miss at the top, while they meet their budgets in the partition and in
   flat timing. This stands as a `tool:` row, with flat timing in its place.
-- Top supply drop: VSS 6.27% and VDD 3.52% against 2%, in the spine, where
+- Top supply drop: VSS 7.90% and VDD 4.11% against 2%, in the spine, where
   the cell rails reach M7 only through M2 to M7 via stacks. It needs a grid
   change at the floorplan.
 - Top trc_clk insertion is 581.6 ps against 595 ps on placement parasitics,
