@@ -11,13 +11,15 @@ controls it over AHB-Lite.
 ![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-2.png)
 
 The design is **not signed off**. Both levels are routed at full size with
-GDS. The partition's whole `signoff run` passes 19 checks and leaves three
-items open (run port-route-3, record 13). The top's last complete run
-(top-route-2, record 12) passes its layout and deck groups and misses in
-timing, electrical and supply drop; its rebuild with the redesigned clock
-tree and the repair in both modes (top-route-3) is in detailed routing. No
-`signoff run` has reached SIGNOFF PASS. What is open is listed below and,
-item by item, in `signoff/pending`.
+GDS, and each has had a whole `signoff run`. The partition's passes 19
+checks and leaves its shift hold on one path and two electrical items open
+(run port-route-3, record 13). The top's (top-route-2, record 14) passes
+the function, equivalence, gate-level, layout and deck groups, DRC and LVS,
+and misses in timing, electrical, supply drop, one crossing and the RTL
+match. Its rebuild with the redesigned clock tree and the repair in both
+modes (top-route-3) was still running. No `signoff run` has reached
+SIGNOFF PASS. What is open is listed below and, item by item, in
+`signoff/pending`.
 
 The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
 an RTL change needs a reason from a report, a review or a failing test,
@@ -43,7 +45,7 @@ row says otherwise.
 | partition power and drop | drop 1% | pass, 13.7 mW | port-route-3 |
 | top setup, trc_clk 889 ps | 0 ps | -128.0 ps (hclk to trc_clk crossing bound, through scan capture hold buffers since removed from the flow) | top-route-2 |
 | top hold | 0 ps | -112.1 ps functional and -842 ps shift at the partitions' source pins (see Open) | top-route-2 |
-| top DRC and routing | clean | 0 router violations, LVS pass | top-route-2 |
+| top DRC, LVS, routing, equivalence, gate-level bench | clean | all pass (172,304 stock markers not judged) | top-route-2 |
 | top supply drop | 2% | VSS 7.90%, VDD 4.11% with the bench's activity: missed | top-route-2 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
 | top cells of its own | about 17,000 (estimate) | 21,502 after synthesis, 30,466 routed | top-route-2 |
