@@ -80,12 +80,11 @@ export HOLD_SLACK_MARGIN = 10
 # FINISH
 # The ECO mends on the routed database what sign-off finds there (port
 # buffers, names, slew, hold in each mode) and writes 6_1_fill.odb. Its
-# edits need a whole detailed route again (ECO_REROUTE = all), which took
-# over two hours here, so the final stage makes only the renaming.
+# edits need a whole detailed route again, about 90 minutes on 5 threads.
 export ECO_TCL = $(COMMON_DIR)/eco.tcl
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
-export ECO_REROUTE = none
+export ECO_REROUTE = all
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
 
 # ABSTRACT
