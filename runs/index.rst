@@ -26,6 +26,7 @@ Records
 * 12 Top first route
 * 13 Port route and first whole sign-off
 * 14 Top route and sign-off
+* 15 Port ECO and sign-off pass
 
 Runs
 ----
@@ -221,6 +222,18 @@ Runs
      - 43 + 88 hold buffers
      - 13
      - the same with the flow's guides; the final stage keeps only the renaming
+   * - port-eco-3
+     - port
+     - 2026-12-25
+     - ECO with a whole re-route, final, GDS, abstract; whole sign-off
+     - +2.7
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 4,298.5 um2
+     - 15
+     - SIGNOFF PASS trb_port, 27 checks
    * - top-route-3
      - top
      - detailed route
