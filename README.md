@@ -10,16 +10,14 @@ controls it over AHB-Lite.
 
 ![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-2.png)
 
-The design is **not signed off**. Both levels are routed at full size with
-GDS, and each has had a whole `signoff run`. The partition's passes 19
-checks and leaves its shift hold on one path and two electrical items open
-(run port-route-3, record 13). The top's (top-route-2, record 14) passes
-the function, equivalence, gate-level, layout and deck groups, DRC and LVS,
-and misses in timing, electrical, supply drop, one crossing and the RTL
-match. Its rebuild with the redesigned clock tree and the repair in both
-modes (top-route-3) was still running. No `signoff run` has reached
-SIGNOFF PASS. What is open is listed below and, item by item, in
-`signoff/pending`.
+The partition `trb_port` is **signed off**: its whole `signoff run` ends
+in SIGNOFF PASS (run port-eco-3, record 15). The top `cocoa_trb` is **not
+signed off**. Its whole run (top-route-2, record 14) passes the function,
+equivalence, gate-level, layout and deck groups, DRC and LVS, and misses in
+timing, electrical, supply drop, one crossing and the RTL match. Its
+rebuild with the redesigned clock tree and the repair in both modes
+(top-route-3) was still running. What is open is listed below and, item by
+item, in `signoff/pending`.
 
 The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
 an RTL change needs a reason from a report, a review or a failing test,
@@ -39,10 +37,10 @@ row says otherwise.
 | words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +7.5 ps functional, +103.6 ps shift | port-route-3 |
-| partition hold | 0 ps | +2.8 ps functional; -4.7 ps shift on one endpoint | port-route-3 |
-| partition DRC, LVS, routing, equivalence, gate-level bench | clean | all pass | port-route-3 |
-| partition power and drop | drop 1% | pass, 13.7 mW | port-route-3 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +2.7 ps worst of both modes | port-eco-3 |
+| partition hold | 0 ps | +7.7 ps worst of both modes and corners | port-eco-3 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-eco-3 |
+| partition power and drop | drop 1% | pass, 13.7 mW | port-eco-3 |
 | top setup, trc_clk 889 ps | 0 ps | -128.0 ps (hclk to trc_clk crossing bound, through scan capture hold buffers since removed from the flow) | top-route-2 |
 | top hold | 0 ps | -112.1 ps functional and -842 ps shift at the partitions' source pins (see Open) | top-route-2 |
 | top DRC, LVS, routing, equivalence, gate-level bench | clean | all pass (172,304 stock markers not judged) | top-route-2 |
@@ -54,7 +52,7 @@ row says otherwise.
 | partition utilization and aspect | 58%, about 2:1 | 61.7%, 1.96:1 (120.42 x 61.29 um); the outline that 58% gives is in the specification | port-route-3 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
 | src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
-| partition hold buffers | 8% of cell area | 4.2% (own hold report) | port-route-3 |
+| partition hold buffers | 8% of cell area | 4.4% (own hold report) | port-eco-3 |
 | trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 581.6 ps and 90.3 ps at SS on placement parasitics; 647.7 ps and 133.0 ps routed with the earlier tree (own flat check) | top-cts-4, top-route-2 |
 | top hold buffers | 10% of cell area | 6.46% after the tree | top-cts-4 |
 | Gray bit-to-bit skew | 700 ps | 187.0 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-2 |
@@ -136,11 +134,9 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-- Partition (port-route-3): one shift-mode hold path at -4.7 ps at FF, the
-  scan_en slew of the cloned clock gates (341.5 ps against 320 ps) and the
-  missing buffer on `scan_in[0]`. The ECO mends all three, but routing only
-  its changed nets made the router mark about a million violations on
-  untouched nets, so it needs a whole detailed route (record 13).
+- The signed-off partition (port-eco-3) was made in a flow variant of its
+  own on 5 threads. The committed flow makes the same ECO in the default
+  variant, which has not been rebuilt yet.
 - Partition utilization is 61.7% against the 58% planned. The outline that
   58% gives (123.82 x 63.18 um, top 541.94 x 215.19 um) needs a new
   floorplan of both levels.
