@@ -93,7 +93,10 @@ for {set port 0} {$port < 8} {incr port} {
 # them are scan flops, which take SI in shift, so nothing is captured at
 # their D pins. Their hold would otherwise buy buffers across the two trees
 # on paths whose functional bound they then break.
-set request_capture [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_control.*] -filter "name == D"]
-set response_capture [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_ahb.*] -filter "name == D"]
-set_false_path -hold -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to $request_capture
-set_false_path -hold -from [get_cells *u_control*response_*] -to $response_capture
+set request_capture [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" u_control.*] -filter "name == D"]
+set response_capture [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" u_ahb.*] -filter "name == D"]
+# Before the flow swaps in the scan flops, there are none to name.
+if {[llength $request_capture] && [llength $response_capture]} {
+    set_false_path -hold -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to $request_capture
+    set_false_path -hold -from [get_cells *u_control*response_*] -to $response_capture
+}
