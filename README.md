@@ -81,8 +81,8 @@ design to the floorplan and scan targets and its early sign-off), the early
 sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
-checks the tools, installs pytest and calls it. It passed in a clean clone
-in 19 minutes on 4 threads at commit 1b3db3f.
+checks the tools, installs pytest and calls it. It passed in a clean clone with an empty HOME in 18 minutes on 4 threads at
+commit 91c07de.
 
 ## Building
 
