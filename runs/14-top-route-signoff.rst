@@ -80,3 +80,18 @@ straps, and then mended about two a pass at three minutes each. That run
 was stopped; the flow now ends the detailed route after 20 passes, and the
 rebuild was started again from synthesis with the SDC changes above. It
 had not finished at the time of this record.
+
+Second whole run
+----------------
+
+``signoff run signoff/cocoa_trb.toml -D variant=lead`` with the views and
+layout of the signed-off partition (port-eco-3, record 15), the current
+SDCs and ``--record``, on top-route-2 re-streamed with that partition's GDS:
+22 checks pass, among them exceptions, levels and DRC. The only failures
+outside the pending list were the rows for levels and record, which are
+removed. Open, each under its pending row: the RTL match, the timestamp
+crossing into a lockup latch, supply drop (VSS 7.91%, VDD 4.11%), slack
+(setup -128.0 ps at the request crossing; the source ports' tool rows;
+shift hold -451 ps at FF from ``scan_in`` into the partitions and -61 ps at
+SS into ``scan_lockup_8_4``), clock slew on 2 pins and electrical.
+``runs/signoff.csv`` holds its figures.

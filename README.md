@@ -12,9 +12,10 @@ controls it over AHB-Lite.
 
 The partition `trb_port` is **signed off**: its whole `signoff run` ends
 in SIGNOFF PASS (run port-eco-3, record 15). The top `cocoa_trb` is **not
-signed off**. Its whole run (top-route-2, record 14) passes the function,
-equivalence, gate-level, layout and deck groups, DRC and LVS, and misses in
-timing, electrical, supply drop, one crossing and the RTL match. Its
+signed off**. Its whole run (top-route-2 with the signed-off partition,
+record 14) passes 22 checks, the function, equivalence, gate-level, layout
+and deck groups, DRC, LVS and levels among them, and misses in timing,
+electrical, supply drop, one crossing and the RTL match. Its
 rebuild with the redesigned clock tree and the repair in both modes
 (top-route-3) was still running. What is open is listed below and, item by
 item, in `signoff/pending`.
