@@ -95,3 +95,45 @@ crossing into a lockup latch, supply drop (VSS 7.91%, VDD 4.11%), slack
 shift hold -451 ps at FF from ``scan_in`` into the partitions and -61 ps at
 SS into ``scan_lockup_8_4``), clock slew on 2 pins and electrical.
 ``runs/signoff.csv`` holds its figures.
+
+The rebuild finished
+--------------------
+
+The second start of top-route-3 ran from synthesis with the views of
+port-route-3. Its router went from 14,335 violations through 2,579, 1,946
+and 319 to about 185 by pass 16, and to 17 at pass 20, where the flow stops
+it. All 17 are M5 spacing between source pins on the die's north and south
+edges and the ends of the M5 supply straps. The final stage and the GDS
+were made with the signed-off partition's layout. The picture is
+``runs/images/top-route-3.png``.
+
+``signoff run --only routing,slack,clocks,electrical`` with the views of
+port-eco-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-route-2
+     - top-route-3
+   * - router violations
+     - 0
+     - 17 (M5 spacing at the source pins)
+   * - setup at SS
+     - -128.0 ps (request crossing)
+     - -94.1 ps (inside the arbiter)
+   * - shift hold
+     - -451 ps at FF (scan_in into the partitions)
+     - -29.3 ps at SS (drain_ready to the drain's credit register)
+   * - clock pin slew at TT
+     - 69.1 ps on 2 pins
+     - 97.7 ps on 32 pins (limit 60)
+   * - electrical
+     - enable slew 0.97 ns on 411 pins
+     - 0.80 ns at the clock muxes' scan_clk inputs on 29 pins; scan_clk unbuffered
+
+Flat, with the signed-off partition (``make clock-tree``): trc_clk insertion
+578.3 ps (limit 595) and skew 131.2 ps (limit 100) at SS over 7,717 sinks;
+src_clk 302 to 306 ps and 35.8 ps per partition; Gray skew of 41 buses
+within 700 ps. Supply drop, the RTL match, crossings, DRC and the function
+groups were not run on top-route-3.

@@ -17,7 +17,8 @@ record 14) passes 22 checks, the function, equivalence, gate-level, layout
 and deck groups, DRC, LVS and levels among them, and misses in timing,
 electrical, supply drop, one crossing and the RTL match. Its
 rebuild with the redesigned clock tree and the repair in both modes
-(top-route-3) was still running. What is open is listed below and, item by
+(top-route-3) is routed; it was judged on routing, timing and electrical
+only. What is open is listed below and, item by
 item, in `signoff/pending`.
 
 The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
@@ -54,7 +55,7 @@ row says otherwise.
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
 | src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
 | partition hold buffers | 8% of cell area | 4.4% (own hold report) | port-eco-3 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 581.6 ps and 90.3 ps at SS on placement parasitics; 647.7 ps and 133.0 ps routed with the earlier tree (own flat check) | top-cts-4, top-route-2 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 578.3 ps and 131.2 ps at SS routed (own flat check): skew missed | top-route-3 |
 | top hold buffers | 10% of cell area | 6.46% after the tree | top-cts-4 |
 | Gray bit-to-bit skew | 700 ps | 187.0 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-2 |
 | scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 flops (one of 3,351), 4 of 1,500 and 1,501; every chain shifts (own simulation) | top-route-2, port-route-2 |
@@ -150,12 +151,11 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 - Top supply drop: VSS 7.90% and VDD 4.11% against 2%, in the spine, where
   the cell rails reach M7 only through M2 to M7 via stacks. It needs a grid
   change at the floorplan.
-- Top trc_clk insertion is 581.6 ps against 595 ps on placement parasitics,
-  13 ps in hand; it has not been measured routed with this tree.
-- Top-route-3 (the tree of top-cts-4, the repair in both modes) is in
-  detailed routing with about 200 violations left at the die's north and
-  south edges, between the source pins on M5 and the ends of the M5
-  supply straps.
+- Top-route-3 (the tree of top-cts-4, the repair in both modes) is routed
+  with 17 M5 spacing violations at the source pins on the die's edges,
+  setup -94.1 ps inside the arbiter, trc_clk skew 131.2 ps against 100 ps
+  and clock pin slew 97.7 ps against 60 ps; only its routing, timing and
+  electrical groups have been signed off (record 14).
 - In shift mode scan_clk reaches the partitions over a microsecond after
   the top's registers, and hold repair put about 3 ns of buffers between
   `scan_in` and the partitions. A lockup latch at each chain's input would
