@@ -169,6 +169,7 @@ Runs
      - pass 0 took 36 minutes on 4 threads; the run ended with its session and was started again
    * - top-route-2
      - top
+     - 2026-12-25
      - detailed route, final and GDS; sign-off of layout, decks and timing
      - -128.0
      - -4,807
@@ -180,6 +181,7 @@ Runs
      - routed clean from top-cts-3; source-port budgets, enable slew, scan capture hold buffers and supply drop (6.27%) found
    * - top-cts-4
      - top
+     - 2026-12-25
      - clock tree (copy of top-cts-3's placement)
      - -111.7
      - not kept
@@ -191,6 +193,7 @@ Runs
      - SLVT tree, partition pins tapped early, early leaves delayed: 581.6 ps insertion, 90.3 ps skew at SS
    * - port-route-3
      - port
+     - 2026-12-25
      - final (renaming ECO), GDS, abstract; whole sign-off
      - +7.5
      - 0.0
@@ -202,6 +205,7 @@ Runs
      - 19 checks pass; shift hold, scan_en slew and one port buffer open
    * - port-eco-1
      - port
+     - 2026-12-25
      - ECO trial on port-route-2
      - n/a
      - n/a
@@ -213,6 +217,7 @@ Runs
      - routing only the changed nets after a new global route fails
    * - port-eco-2
      - port
+     - 2026-12-25
      - ECO on port-route-3, guides read back
      - n/a
      - n/a
@@ -236,15 +241,16 @@ Runs
      - SIGNOFF PASS trb_port, 27 checks
    * - top-route-3
      - top
-     - detailed route
-     - see record 14
-     - see record 14
-     - see record 14
+     - 2026-12-25
+     - final and GDS; sign-off of routing, slack, clocks and electrical
+     - -94.1
+     - -3,312
+     - -29.3 (shift), source ports as top-route-2
      - 0
-     - about 200 after pass 10
-     - see record 14
+     - 17 router violations after pass 20
+     - n/a
      - 14
-     - tree of top-cts-4, repair at global route in both modes
+     - tree of top-cts-4 routed: trc_clk insertion 578.3 ps meets 595, skew 131.2 ps misses 100
    * - port-place-4
      - port
      - 2026-12-25
