@@ -86,17 +86,15 @@ for {set port 0} {$port < 8} {incr port} {
 # their views carry no scan-clock check there, so in shift these pins end no
 # path and need no bound.
 
-# REGISTER HANDSHAKE
+# SCAN CAPTURE
 
-# The held request and response registers cross between the hclk and
-# trc_clk trees, which both run on scan_clk here. The registers that read
-# them are scan flops, which take SI in shift, so nothing is captured at
-# their D pins. Their hold would otherwise buy buffers across the two trees
-# on paths whose functional bound they then break.
-set request_capture [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" u_control.*] -filter "name == D"]
-set response_capture [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" u_ahb.*] -filter "name == D"]
+# Every scan flop takes SI in shift, so no D pin captures in this mode. The
+# hclk, ts_clk and trc_clk trees all run on scan_clk here, and hold at the D
+# pins would buy buffers across them on crossings whose functional bound they
+# then break (30 buffers and -50 ps at the hclk reset's synchronizer). Paths
+# from the ports keep their hold check.
+set scan_capture [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == D"]
 # Before the flow swaps in the scan flops, there are none to name.
-if {[llength $request_capture] && [llength $response_capture]} {
-    set_false_path -hold -from [get_cells {*u_ahb*request_write* *u_ahb*request_index* *u_ahb*request_wdata*}] -to $request_capture
-    set_false_path -hold -from [get_cells *u_control*response_*] -to $response_capture
+if {[llength $scan_capture]} {
+    set_false_path -hold -from [all_registers] -to $scan_capture
 }

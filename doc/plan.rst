@@ -901,13 +901,13 @@ text and fails on any false or multicycle path that it does not know.
      - functional
      - as above, for the partition's own latch
      - ``make exception-proof``
-   * - top shift SDC, register handshake, hold from the held request and
-       response registers to the D pins of the scan flops in ``u_control``
-       and ``u_ahb``
+   * - top shift SDC, scan capture, hold to the D pins of every scan flop
      - shift
      - The paths end at D pins of SDFH cells, and every scan flop takes SE
        from ``scan_en``, which is held at 1, so no D pin captures in shift.
-       Both ends run on scan_clk through the hclk and trc_clk trees.
+       The hclk, ts_clk and trc_clk trees all run on scan_clk there, and the
+       partition's views carry no scan-clock check at D pins for the same
+       reason.
      - ``make exception-proof``
    * - partition shift SDC, timestamp, hold from ``ts_gray``
      - shift

@@ -29,8 +29,7 @@ EXCEPTIONS = {
         ("func", r"set_false_path -hold -from \$lockups -to \$scan_inputs", "lockup"),
         ("func", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
         ("shift", r"set_false_path -hold -to \[get_pins \{u_port\*/trc_rst_n u_port\*/src_rst_n\}\]", "reset_pins"),
-        ("shift", r"set_false_path -hold -from \[get_cells \{\*u_ahb\*request_write.*-to \$request_capture", "scan_capture"),
-        ("shift", r"set_false_path -hold -from \[get_cells \*u_control\*response_\*\] -to \$response_capture", "scan_capture"),
+        ("shift", r"set_false_path -hold -from \[all_registers\] -to \$scan_capture", "scan_capture"),
     ],
     "trb_port": [
         ("func", r"set_max_delay 889 .*-from \$lockups -to \[get_clocks \{src_clk trc_clk\}\]", "lockup"),

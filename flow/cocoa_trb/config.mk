@@ -69,6 +69,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pin_access.tcl
 export SCAN_TCL = $(COMMON_DIR)/scan.tcl
 export SCAN_ENABLE_PORT = scan_en
 export CONSTRAINTS_SDC = $(SDC_FILE)
@@ -120,9 +121,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # after an ECO on the routed database would take longer than the first.
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco_ports.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
-# The router reached about 200 violations by its tenth pass, at the source
-# pins on the die's edges, and then mended about two a pass at three
-# minutes each. It stops after 20 passes.
+# The router stops after 20 passes. Before the source pins were moved clear
+# of the supply stacks (pin_access.tcl), it reached about 200 violations by
+# its tenth pass and then mended about two a pass at three minutes each.
 export DETAILED_ROUTE_END_ITERATION = 20
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
@@ -132,6 +133,8 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 # see it after their own tree. Flat timing judges their hold, and the repair
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
+export ECO_SETUP_EXCLUDE = src_ready*
+export ECO_SETUP_MARGIN = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

@@ -150,6 +150,58 @@ foreach inst [$block getInsts] {
     set trace_mux $inst
   }
 }
+
+# SCAN CLOCK
+# scan_clk runs from its west pin to the three clock muxes and to each
+# partition's scan_clk pin, and the tree builder gives these mux inputs and
+# block pins no tree. On the port's own driver the net measured 235 fF and
+# 0.8 ns of slew at SS. It gets a buffer at the port, a trunk along the
+# spine with a tap between the two partition pins of each column, repeaters
+# every 100 um and a buffer at each pin.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_loads [lmap iterm [$scan_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+set pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+set scan_root [list [ord::dbu_to_microns [[$block getCoreArea] xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+set root_net [clock_buffer scan_clock_port $::env(CTS_ROOT_BUFFER) $scan_net $scan_root]
+
+set columns {}
+set branch 0
+foreach iterm $scan_loads {
+  lassign [$iterm getAvgXY] found x y
+  set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if { [master_name [$iterm getInst]] == "trb_port" } {
+    dict lappend columns [expr { round([lindex $point 0]) }] [list $iterm $point]
+  } else {
+    $iterm connect [clock_buffer scan_clock_pin_$branch $::env(CTS_ROOT_BUFFER) \
+      [clock_route scan_clock_mux_$branch $root_net $scan_root $point] $point]
+    incr branch
+  }
+}
+
+set from $scan_root
+set trunk_net $root_net
+set tap 0
+foreach column [lsort -integer [dict keys $columns]] {
+  set pins [dict get $columns $column]
+  set ys [lmap item $pins { lindex $item 1 1 }]
+  set point [list [lindex $pins 0 1 0] [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+  set trunk_net [clock_buffer scan_clock_tap_$tap $::env(CTS_ROOT_BUFFER) \
+    [clock_route scan_clock_trunk_$tap $trunk_net $from $point] $point]
+  foreach item $pins {
+    lassign $item iterm pin_point
+    $iterm connect [clock_buffer scan_clock_pin_$branch $::env(CTS_ROOT_BUFFER) \
+      [clock_route scan_clock_branch_$branch $trunk_net $point $pin_point] $pin_point]
+    incr branch
+  }
+  set from $point
+  incr tap
+}
+utl::info FLW 963 "Buffered scan_clk to [llength $scan_loads] pins through $tap spine taps."
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -320,8 +372,10 @@ foreach pin $partition_pins {
 # The far partitions' last flops set the latest arrival, about 600 um of
 # wire from the pin, and the leaves nearest the pin run up to 110 ps ahead of
 # them. A leaf net whose registers arrive more than CLOCK_SKEW_WINDOW ahead
-# gets a delay buffer at its driver a round, as long as its latest register
-# stays ahead of the partitions.
+# gets a delay buffer a round ahead of its driver, as long as its latest
+# register stays ahead of the partitions. The leaf buffer still drives the
+# registers, since a small delay buffer on the leaf net itself gave clock
+# pins up to 98 ps of slew at TT.
 lassign [dict get $::env(PARTITION_TRACE_LATENCY) slow] first last
 set latest 0.0
 foreach pin $partition_pins {
@@ -329,7 +383,7 @@ foreach pin $partition_pins {
 }
 set leaf_master BUFx4f_ASAP7_75t_L
 set delays 0
-for { set round 0 } { $round < 6 } { incr round } {
+for { set round 0 } { $round < 10 } { incr round } {
   set leaves {}
   set top_latest 0.0
   foreach pin [register_clock_pins] {
@@ -358,12 +412,14 @@ for { set round 0 } { $round < 6 } { incr round } {
     if { $driver == "" || ![is_buffer [$driver getInst]] } {
       continue
     }
-    set loads [lmap iterm [$db_net getITerms] {
-      if { ![$iterm isInputSignal] } { continue }
-      sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      continue
+    }
+    set input_net [$input getNet]
+    set loads [list [sta::find_pin [[$driver getInst] getName]/A]]
     lassign [[$driver getInst] getLocation] x y
-    insert_buffer -buffer_cell $leaf_master -net $net -load_pins $loads \
+    insert_buffer -buffer_cell $leaf_master -net [$input_net getName] -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name leaf_delay_${round}_$added -net_name leaf_delayed_clock
     incr added

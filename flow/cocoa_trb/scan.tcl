@@ -68,16 +68,17 @@ proc stitch_top_segments { out_bus } {
 
   set lockups 0
   dict for {c members} $chains {
-    # Flops of one tree after the other, each tree in a snake of 5 um bands
+    # Flops of one tree after the other, each tree in a snake of 5 um bands.
+    # A lockup latch follows each tree's last flop, so that flop must not be a
+    # synchronizer's first stage either.
     set by_tree {}
     foreach flop $members {
       dict lappend by_tree [dict get $tree_of [$flop getName]] $flop
     }
     set chain {}
     foreach root [lsort [dict keys $by_tree]] {
-      lappend chain {*}[snake_order [dict get $by_tree $root] $band]
+      lappend chain {*}[end_off_first_stage [snake_order [dict get $by_tree $root] $band] $first_stage_pattern]
     }
-    set chain [end_off_first_stage $chain $first_stage_pattern]
 
     # The partition's flops sit on its own tree, so every segment starts with
     # a lockup latch on the trace clock that the partition receives.

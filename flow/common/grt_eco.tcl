@@ -12,6 +12,19 @@ set before [eco_cells]
 # route (grt_eco_ports.tcl).
 estimate_parasitics -global_routing
 repair_design -verbose
+
+# Setup in the main mode. The arbiter met its paths on placement parasitics
+# after the tree and missed by 94 ps at SS once routed. Ports whose budget
+# sign-off counts from the port's edge (ECO_SETUP_EXCLUDE) are met in flat
+# timing and are left to it.
+eco_read_mode [lindex $::env(ECO_MODES) 0] { estimate_parasitics -global_routing }
+if { [env_var_exists_and_non_empty ECO_SETUP_EXCLUDE] } {
+  set_false_path -setup -to [get_ports $::env(ECO_SETUP_EXCLUDE)]
+}
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_worst_slack -max
+
 eco_hold { estimate_parasitics -global_routing }
 global_route -start_incremental
 eco_legalize $before
