@@ -86,9 +86,9 @@ reason = "asynchronous reset pins into the partitions' reset synchronizers, whic
 
 [[crossing]]
 scheme = "other"
-from = ["u_timestamp.ts_gray*", "u_timestamp.count[1]"]
+from = ["u_timestamp.ts_gray*"]
 to = ["u_port*.ts_gray"]
-reason = "Gray timestamp from ts_clk into each partition's two-flop synchronizers, which the partition's own crossings check verifies; synthesis shares bit 0 with the binary count's bit 1"
+reason = "Gray timestamp from ts_clk into each partition's two-flop synchronizers, which the partition's own crossings check verifies"
 
 [[crossing]]
 scheme = "static"
@@ -109,8 +109,8 @@ reason = "the tester holds the resets inactive while the chains shift, and the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timestamp.ts_gray*", "u_timestamp.count[1]"]
-reason = "Gray timestamp from ts_clk into the hclk sample, taken only after two equal samples; synthesis shares bit 0 with the binary count's bit 1"
+from = ["u_timestamp.ts_gray*"]
+reason = "Gray timestamp from ts_clk into the hclk sample, taken only after two equal samples"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -29,6 +29,8 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_VIEWS)/trb_port.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(PARTITION_VIEWS)/trb_port_slow.lib
 
 export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+# Register names as the RTL gives them, for the comparison with the RTL
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_names.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
