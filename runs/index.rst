@@ -27,6 +27,7 @@ Records
 * 13 Port route and first whole sign-off
 * 14 Top route and sign-off
 * 15 Port ECO and sign-off pass
+* 16 First make signoff
 
 Runs
 ----
@@ -251,6 +252,30 @@ Runs
      - n/a
      - 14
      - tree of top-cts-4 routed: trc_clk insertion 578.3 ps meets 595, skew 131.2 ps misses 100
+   * - port-eco-4
+     - port
+     - 2026-12-25
+     - the committed final stage and views in the default variant; whole sign-off in make signoff
+     - +2.7
+     - 0.0
+     - +6.0 (flat), sign-off pass
+     - 0
+     - 0
+     - 24,721 cells
+     - 16
+     - SIGNOFF PASS trb_port, 28 checks, from make signoff
+   * - top-route-4
+     - top
+     - 2026-12-25
+     - make signoff at 3c5ed11 to its end: every level, sign-off and own checks
+     - -50.9
+     - -1,582
+     - -23.3 (shift), source ports as top-route-2
+     - 0
+     - 14 router violations after pass 20
+     - 30,769 cells
+     - 16
+     - RTL match and crossings pass; edge-rail stacks, channel straps, shift clock balance and leaf size follow
    * - port-place-4
      - port
      - 2026-12-25

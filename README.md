@@ -11,15 +11,17 @@ controls it over AHB-Lite.
 ![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-2.png)
 
 The partition `trb_port` is **signed off**: its whole `signoff run` ends
-in SIGNOFF PASS (run port-eco-3, record 15). The top `cocoa_trb` is **not
-signed off**. Its whole run (top-route-2 with the signed-off partition,
-record 14) passes 22 checks, the function, equivalence, gate-level, layout
-and deck groups, DRC, LVS and levels among them, and misses in timing,
-electrical, supply drop, one crossing and the RTL match. Its
-rebuild with the redesigned clock tree and the repair in both modes
-(top-route-3) is routed; it was judged on routing, timing and electrical
-only. What is open is listed below and, item by
-item, in `signoff/pending`.
+in SIGNOFF PASS, in `make signoff` at commit 3c5ed11 (run port-eco-4,
+record 16) as in its own variant before (port-eco-3, record 15). The top
+`cocoa_trb` is **not signed off**. That `make signoff` ran to its end: it
+rebuilt the top from synthesis (top-route-4), ran `signoff run` on both
+levels and then every own check. The top passes 22 checks, the function,
+equivalence, gate-level, layout and deck groups, DRC, LVS and levels among
+them. The RTL match and crossings failed only on their pending rows, which
+no longer had a miss to cover and are removed. It misses in timing, clocks,
+electrical, supply drop and routing (14 violations), and its figures were
+not recorded. What is open is listed below and, item
+by item, in `signoff/pending`.
 
 The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
 an RTL change needs a reason from a report, a review or a failing test,
@@ -41,24 +43,24 @@ row says otherwise.
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +2.7 ps worst of both modes | port-eco-3 |
 | partition hold | 0 ps | +7.7 ps worst of both modes and corners | port-eco-3 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-eco-3 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in make signoff | port-eco-4 |
 | partition power and drop | drop 1% | pass, 13.7 mW | port-eco-3 |
-| top setup, trc_clk 889 ps | 0 ps | -128.0 ps (hclk to trc_clk crossing bound, through scan capture hold buffers since removed from the flow) | top-route-2 |
-| top hold | 0 ps | -112.1 ps functional and -842 ps shift at the partitions' source pins (see Open) | top-route-2 |
-| top DRC, LVS, routing, equivalence, gate-level bench | clean | all pass (172,304 stock markers not judged) | top-route-2 |
-| top supply drop | 2% | VSS 7.90%, VDD 4.11% with the bench's activity: missed | top-route-2 |
+| top setup, trc_clk 889 ps | 0 ps | -50.9 ps (a partition's word count to the arbiter, 200 um apart) | top-route-4 |
+| top hold | 0 ps | -149.8 ps functional at the partitions' source pins (see Open), -23.3 ps shift at lockup latches, -40.0 ps shift at `src_ready0` | top-route-4 |
+| top DRC, LVS, routing, equivalence, gate-level bench | clean | DRC, LVS, equivalence and gate level pass (172,420 stock markers not judged); 14 router violations | top-route-4 |
+| top supply drop | 2% | VSS 8.24%, VDD 4.89% with the bench's activity: missed | top-route-4 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
-| top cells of its own | about 17,000 (estimate) | 21,502 after synthesis, 30,466 routed | top-route-2 |
-| placed cells in all | about 209,000 | 228,234 (8 x 24,721 + 30,466) | port-route-3, top-route-2 |
-| SLVT share | 32% | partition 0%, top 6.0% after the tree | port-route-3, top-cts-4 |
+| top cells of its own | about 17,000 (estimate) | 21,892 after synthesis, 30,769 routed | top-route-4 |
+| placed cells in all | about 209,000 | 228,537 (8 x 24,721 + 30,769) | port-eco-4, top-route-4 |
+| SLVT share | 32% | partition 0.75%, top 5.75% (own check, final databases) | port-eco-4, top-route-4 |
 | partition utilization and aspect | 58%, about 2:1 | 61.7%, 1.96:1 (120.42 x 61.29 um); the outline that 58% gives is in the specification | port-route-3 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
 | src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
 | partition hold buffers | 8% of cell area | 4.4% (own hold report) | port-eco-3 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 578.3 ps and 131.2 ps at SS routed (own flat check): skew missed | top-route-3 |
-| top hold buffers | 10% of cell area | 6.46% after the tree | top-cts-4 |
-| Gray bit-to-bit skew | 700 ps | 187.0 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-2 |
-| scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 flops (one of 3,351), 4 of 1,500 and 1,501; every chain shifts (own simulation) | top-route-2, port-route-2 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 590.2 ps and 140.7 ps at SS routed (own flat check): skew missed | top-route-4 |
+| top hold buffers | 10% of cell area | 7.1% (own hold report) | top-route-4 |
+| Gray bit-to-bit skew | 700 ps | 168.7 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-4 |
+| scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 or 3,353 flops with the partitions' (top segments of 351 and 352), 4 of 1,500 and 1,501; all 53,644 scan flops shift (own simulation) | top-route-4, port-eco-4 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off in make ci, commit 9127499 |
 | mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off in make ci, commit 9127499 |
 
@@ -136,9 +138,6 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-- The signed-off partition (port-eco-3) was made in a flow variant of its
-  own on 5 threads. The committed flow makes the same ECO in the default
-  variant, which has not been rebuilt yet.
 - Partition utilization is 61.7% against the 58% planned. The outline that
   58% gives (123.82 x 63.18 um, top 541.94 x 215.19 um) needs a new
   floorplan of both levels.
@@ -146,19 +145,17 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition, so the partitions' port registers sit 254 ps (SS) and 148 ps
   (FF) later. The source inputs' hold and `src_ready`'s output setup then
-  miss at the top, while they meet their budgets in the partition and in
-  flat timing. This stands as a `tool:` row, with flat timing in its place.
-- Top supply drop: VSS 7.90% and VDD 4.11% against 2%, in the spine, where
-  the cell rails reach M7 only through M2 to M7 via stacks. It needs a grid
-  change at the floorplan.
-- Top-route-3 (the tree of top-cts-4, the repair in both modes) is routed
-  with 17 M5 spacing violations at the source pins on the die's edges,
-  setup -94.1 ps inside the arbiter, trc_clk skew 131.2 ps against 100 ps
-  and clock pin slew 97.7 ps against 60 ps; only its routing, timing and
-  electrical groups have been signed off (record 14).
-- In shift mode scan_clk reaches the partitions over a microsecond after
-  the top's registers, and hold repair put about 3 ns of buffers between
-  `scan_in` and the partitions. A lockup latch at each chain's input would
-  remove them.
+  miss at the top, while they meet their budgets in the partition's run.
+  This stands as a `tool:` row, and flat timing (`make flat-timing`)
+  judges these paths in its place.
+- Top-route-4 (record 16) misses setup by 50.9 ps at SS between the
+  partitions' word counts and the arbiter, shift hold at the lockup latches
+  after the partitions and at `src_ready` (the partitions' `scan_clk` pins
+  arrive about 300 ps before their `trc_clk` pins), clock pin slew (85.2 ps
+  at TT on a 118 um leaf), signal slew (0.38 ns on 53 pins), supply drop
+  (VSS 8.24%, VDD 4.89%) and routing (14 M5 spacing violations at the
+  south edge rail's via stacks). Flat timing reads setup -57.9 ps and hold
+  -102.7 ps, trc_clk skew across the hierarchy 140.7 ps against 100 ps.
+  The flow changes that follow from these causes are in record 16.
 - The top bench catches exactly 26 of 30 mutants in the general draw, with
   no margin; the partition leaves 4 survivors of the control draw.
