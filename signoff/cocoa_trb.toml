@@ -130,8 +130,9 @@ reason = "held request and response data, read only after the synchronized toggl
 # POWER
 
 # Flip-chip bumps on a 50 um checkerboard, 11 columns by 4 rows. Every bump
-# column lies on a VDD strap of M9 (centres 5 um plus a multiple of 10 um), so
-# each VSS bump moves 5 um west onto the nearest VSS strap.
+# lies on a crossing of VDD straps of M8 and M9 (centres 5 um plus a multiple
+# of 10 um), so each VSS bump moves 5 um west and 5 um south onto the nearest
+# crossing of VSS straps.
 [power]
 sources.VDD = [
     ["M9", 25.0, 25.0], ["M9", 25.0, 125.0], ["M9", 75.0, 75.0], ["M9", 75.0, 175.0],
@@ -142,10 +143,10 @@ sources.VDD = [
     ["M9", 525.0, 25.0], ["M9", 525.0, 125.0],
 ]
 sources.VSS = [
-    ["M9", 20.0, 75.0], ["M9", 20.0, 175.0], ["M9", 70.0, 25.0], ["M9", 70.0, 125.0],
-    ["M9", 120.0, 75.0], ["M9", 120.0, 175.0], ["M9", 170.0, 25.0], ["M9", 170.0, 125.0],
-    ["M9", 220.0, 75.0], ["M9", 220.0, 175.0], ["M9", 270.0, 25.0], ["M9", 270.0, 125.0],
-    ["M9", 320.0, 75.0], ["M9", 320.0, 175.0], ["M9", 370.0, 25.0], ["M9", 370.0, 125.0],
-    ["M9", 420.0, 75.0], ["M9", 420.0, 175.0], ["M9", 470.0, 25.0], ["M9", 470.0, 125.0],
-    ["M9", 520.0, 75.0], ["M9", 520.0, 175.0],
+    ["M9", 20.0, 70.0], ["M9", 20.0, 170.0], ["M9", 70.0, 20.0], ["M9", 70.0, 120.0],
+    ["M9", 120.0, 70.0], ["M9", 120.0, 170.0], ["M9", 170.0, 20.0], ["M9", 170.0, 120.0],
+    ["M9", 220.0, 70.0], ["M9", 220.0, 170.0], ["M9", 270.0, 20.0], ["M9", 270.0, 120.0],
+    ["M9", 320.0, 70.0], ["M9", 320.0, 170.0], ["M9", 370.0, 20.0], ["M9", 370.0, 120.0],
+    ["M9", 420.0, 70.0], ["M9", 420.0, 170.0], ["M9", 470.0, 20.0], ["M9", 470.0, 120.0],
+    ["M9", 520.0, 70.0], ["M9", 520.0, 170.0],
 ]

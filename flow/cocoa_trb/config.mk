@@ -71,6 +71,11 @@ export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+# The M7 straps, VSS centred on the offset and VDD half a pitch east. The
+# bank channels are sized on them too.
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_PITCH = 10.8
+export M7_STRAP_OFFSET = 2.0
 export POST_PDN_TCL = $(BLOCK_DIR)/pin_access.tcl
 export SCAN_TCL = $(COMMON_DIR)/scan.tcl
 export SCAN_ENABLE_PORT = scan_en

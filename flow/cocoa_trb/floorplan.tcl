@@ -129,32 +129,63 @@ if { $row_west < $west_margin } {
   utl::error FLW 924 "The SRAM row is wider than the spine."
 }
 
-# Macros go west to east, each on the site grid and clear of the one before.
-set wanted {}
+set banks {}
 foreach inst $macros {
   if { ![regexp {u_bank(\d+)\.u_sram_(low|high)} [$inst getName] -> bank half] } {
     utl::error FLW 925 "SRAM [$inst getName] has no bank and half in its name."
   }
-  set x [expr { [lindex $pair_x [expr { $bank % 4 }]] + ($bank / 4) * ($bank_width + $pair_gap) }]
-  if { $half == "low" } {
-    set orientation MY
-  } else {
-    set x [expr { $x + $macro_width + $bank_channel }]
-    set orientation R0
-  }
-  lappend wanted [list $x [$inst getName] $orientation]
+  dict set banks $bank $half [$inst getName]
 }
-if { [llength $wanted] != 16 } {
-  utl::error FLW 926 "Found [llength $wanted] SRAM macros instead of 16."
+if { [llength $macros] != 16 || [dict size $banks] != 8 } {
+  utl::error FLW 926 "Found [llength $macros] SRAM macros in [dict size $banks] banks instead of 16 in 8."
 }
 
-set previous_end 0
-foreach item [lsort -real -index 0 $wanted] {
-  lassign $item x name orientation
-  set x [expr { ceil(max($x, $previous_end) / $site_width - 1e-6) * $site_width }]
-  place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation -exact
-  set previous_end [expr { $x + $macro_width }]
+# BANK CHANNELS ON THE STRAP GRID
+# A channel's rows hold the bank input registers, and their rails reach M7
+# only through the via stacks under the M7 straps that cross them. With 10 um
+# channels at arbitrary places, half of them had one rail's strap inside the
+# macros' halo, and that rail's current ran up to 21 um along the M5 straps
+# to the next rows (VSS drop 55 mV there). Each channel is therefore widened
+# until a strap of each rail crosses its rows, and the banks east of it move
+# along. The gaps between banks keep their width, so they hold no rows.
+set halo $::env(MACRO_ROWS_HALO_X)
+set strap_offset $::env(M7_STRAP_OFFSET)
+set strap_step [expr { $::env(M7_STRAP_PITCH) / 2.0 }]
+set strap_reach [expr { $::env(M7_STRAP_WIDTH) / 2.0 + 0.1 }]
+
+# Centre of the first strap of either rail that fits inside a row from first
+proc first_strap { first offset step reach } {
+  return [expr { $offset + ceil(($first + $reach - $offset) / $step - 1e-9) * $step }]
 }
+
+# Banks go west to east, each macro on the site grid.
+set order [lsort -real -index 0 [lmap bank [dict keys $banks] {
+  list [expr { [lindex $pair_x [expr { $bank % 4 }]] + ($bank / 4) * ($bank_width + $pair_gap) }] $bank
+}]]
+set push 0.0
+set widest 0.0
+foreach item $order {
+  lassign $item nominal bank
+  set low_x [expr { ceil(($nominal + $push) / $site_width - 1e-6) * $site_width }]
+  set rows_start [expr { $low_x + $macro_width + $halo }]
+  set strap [first_strap $rows_start $strap_offset $strap_step $strap_reach]
+  set channel [expr { max($bank_channel, $strap - $rows_start + $strap_step + $strap_reach + 2 * $halo) }]
+  set high_x [expr { ceil(($low_x + $macro_width + $channel) / $site_width - 1e-6) * $site_width }]
+  if { $strap + $strap_step + $strap_reach > $high_x - $halo } {
+    utl::error FLW 928 "Bank $bank: no strap of each rail crosses its channel."
+  }
+  set push [expr { $high_x - $macro_width - $bank_channel - $nominal }]
+  set widest [expr { max($widest, $high_x - $low_x - $macro_width) }]
+  place_macro -macro_name [dict get $banks $bank low] -location [list $low_x $macro_y] -orientation MY -exact
+  place_macro -macro_name [dict get $banks $bank high] -location [list $high_x $macro_y] -orientation R0 -exact
+}
+set row_end [expr { [lindex $order end 0] + $bank_width + $push }]
+if { $row_end > $east_end } {
+  utl::error FLW 929 "The SRAM row ends at $row_end um, beyond the partitions' east end."
+}
+utl::info FLW 938 [format "Bank channels of 10.0 to %.2f um, the row %.2f um longer, with a strap of each rail in every channel." \
+  $widest $push]
+set wanted $macros
 
 # CLOCK TRUNK MARGIN
 # Only the trc_clk trunk and the west edge's port buffers belong here.

@@ -18,7 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) \
+  -spacing [format %.3f [expr { $::env(M7_STRAP_PITCH) / 2 - $::env(M7_STRAP_WIDTH) }]] \
+  -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.73 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
