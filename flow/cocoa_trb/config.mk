@@ -141,7 +141,8 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
 export ECO_SETUP_EXCLUDE = src_ready*
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 30
+export ECO_SLEW_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

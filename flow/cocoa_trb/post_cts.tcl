@@ -28,12 +28,12 @@ proc view_insertion { view pin_name } {
   return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
-# Latest rising trc_clk arrival at a pin at SS, in ps
-proc trace_arrival { pin } {
+# Latest rising arrival of a clock (trc_clk unless named) at a pin at SS, in ps
+proc trace_arrival { pin { clock trc_clk } } {
   sta::redirect_string_begin
   report_arrival -scene slow $pin
   set text [sta::redirect_string_end]
-  if { [regexp {\(trc_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival] } {
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival] } {
     return $arrival
   }
   return ""
@@ -368,6 +368,47 @@ foreach pin $partition_pins {
   utl::info FLW 957 [format "%s at %.1f ps." [get_full_name $pin] [trace_arrival $pin]]
 }
 
+# PARTITION SCAN CLOCK PINS
+# In shift the partitions' flops run on their scan_clk pins, and the top's on
+# scan_clk through the trace clock mux and the trc_clk tree. Each partition's
+# scan_clk pin gets delay buffers until scan_clk reaches it no earlier than
+# its trc_clk pin, which the tree puts one partition insertion ahead of the
+# top's registers. With the scan_clk tree alone, the partitions shifted about
+# 300 ps ahead of the top, and the chains out of them missed hold at the
+# lockup latches, as src_ready did at its port (-40 ps at FF).
+set scan_delays 0
+for { set round 0 } { $round < 30 } { incr round } {
+  set added 0
+  foreach pin [get_pins u_port*/scan_clk] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set target [trace_arrival [get_pins $name/trc_clk] scan_clk]
+    set arrival [trace_arrival $pin scan_clk]
+    if { $target == "" || $arrival == "" || $target - $arrival <= 10.0 } {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm scan_clk]
+    lassign [$iterm getAvgXY] found x y
+    # delay cells of about 100 ps at SS for the bulk, buffers for the rest
+    set master [expr { $target - $arrival > 60.0 ? "HB4xp67_ASAP7_75t_R" : [$delay_master getName] }]
+    insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_scan_clock_delay_$round -net_name ${name}_scan_clock
+    incr added
+  }
+  if { $added == 0 } {
+    break
+  }
+  incr scan_delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach pin [get_pins u_port*/scan_clk] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  utl::info FLW 964 [format "%s/scan_clk at %.1f ps, its trc_clk pin at %.1f ps, on scan_clk at SS." $name \
+    [trace_arrival $pin scan_clk] [trace_arrival [get_pins $name/trc_clk] scan_clk]]
+}
+utl::info FLW 965 "Gave the partitions' scan_clk pins $scan_delays delay buffers."
+
 # EARLY LEAVES
 # The far partitions' last flops set the latest arrival, about 600 um of
 # wire from the pin, and the leaves nearest the pin run up to 110 ps ahead of
@@ -432,6 +473,57 @@ for { set round 0 } { $round < 10 } { incr round } {
   estimate_parasitics -placement
 }
 utl::info FLW 962 [format "Gave early leaves %d delay buffers, window %.1f to %.1f ps at SS." $delays $floor $limit]
+
+# SHIFT ARRIVAL OF THE HCLK AND TS_CLK TREES
+# In shift the hclk and ts_clk trees take scan_clk through their muxes and
+# are far shorter than the trc_clk tree, so their registers shifted about
+# 400 ps ahead of the mean that the port budgets count from. Hold repair then
+# strung 0.7 ns of buffers on hreadyout and hrdata, which broke their
+# functional budget. Delay cells on each mux's scan_clk input bring the
+# tree's mean on scan_clk within 20 ps of the mean of all registers.
+set hold_delay_master HB4xp67_ASAP7_75t_R
+set all_pins [register_clock_pins]
+set scan_mean 0.0
+set counted 0
+foreach pin $all_pins {
+  set arrival [trace_arrival $pin scan_clk]
+  if { $arrival != "" } {
+    set scan_mean [expr { $scan_mean + $arrival }]
+    incr counted
+  }
+}
+set scan_mean [expr { $scan_mean / max($counted, 1) }]
+foreach {clock mux_pattern} {hclk *ahb_clock_mux* ts_clk *time_clock_mux*} {
+  set tree_pins [lmap pin $all_pins { expr { [trace_arrival $pin $clock] != "" ? $pin : [continue] } }]
+  set mux ""
+  foreach inst [$block getInsts] {
+    if { [string match AO22* [master_name $inst]] && [string match $mux_pattern [$inst getName]] } {
+      set mux $inst
+    }
+  }
+  set added 0
+  for { set round 0 } { $round < 12 } { incr round } {
+    set tree_mean 0.0
+    foreach pin $tree_pins {
+      set tree_mean [expr { $tree_mean + [trace_arrival $pin scan_clk] }]
+    }
+    set tree_mean [expr { $tree_mean / max([llength $tree_pins], 1) }]
+    if { $mux == "" || $scan_mean - $tree_mean <= 20.0 } {
+      break
+    }
+    set input [$mux findITerm B1]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_delay_master -net [[$input getNet] getName] \
+      -load_pins [sta::find_pin [$mux getName]/B1] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${clock}_scan_delay_$round -net_name ${clock}_scan_delayed
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 966 [format "%s tree at %.1f ps on scan_clk at SS after %d delay cells, all registers' mean %.1f ps." \
+    $clock $tree_mean $added $scan_mean]
+}
 
 # SOURCE INPUTS
 # A source input runs from its port through a buffer to a register at the

@@ -11,12 +11,16 @@ set before [eco_cells]
 # is routed as the flow does it. The ports were buffered before the global
 # route (grt_eco_ports.tcl).
 estimate_parasitics -global_routing
-repair_design -verbose
+
+# Slew and capacitance with a margin, since detailed routing raised slews
+# by up to 19% over global route's estimate (0.38 ns against 0.32 at SS).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # Setup in the main mode. The arbiter met its paths on placement parasitics
-# after the tree and missed by 94 ps at SS once routed. Ports whose budget
-# sign-off counts from the port's edge (ECO_SETUP_EXCLUDE) are met in flat
-# timing and are left to it.
+# after the tree and missed by 94 ps at SS once routed. The margin covers the
+# 19 ps by which detailed routing read worse than global route. Ports whose
+# budget sign-off counts from the port's edge (ECO_SETUP_EXCLUDE) are met in
+# flat timing and are left to it.
 eco_read_mode [lindex $::env(ECO_MODES) 0] { estimate_parasitics -global_routing }
 if { [env_var_exists_and_non_empty ECO_SETUP_EXCLUDE] } {
   set_false_path -setup -to [get_ports $::env(ECO_SETUP_EXCLUDE)]
