@@ -100,8 +100,10 @@ export CLOCK_GATE_FANOUT = 48
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
+# Leaves of at most 50 um: clustered by buffer capacitance alone, a leaf of
+# the register tree spanned 118 um and gave its far pins 85 ps of slew at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+	-repair_clock_nets -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
 export CTS_BRANCH_ARGS = $(CTS_ARGS)
 # The partition's views carry no max_clock_tree_path on trc_clk, because
 # its SDC puts a second clock on that pin. Its own trc_clk tree measured

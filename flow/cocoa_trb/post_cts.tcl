@@ -33,7 +33,8 @@ proc trace_arrival { pin { clock trc_clk } } {
   sta::redirect_string_begin
   report_arrival -scene slow $pin
   set text [sta::redirect_string_end]
-  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival] } {
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival]
+       && [string is double -strict $arrival] } {
     return $arrival
   }
   return ""
@@ -376,6 +377,13 @@ foreach pin $partition_pins {
 # top's registers. With the scan_clk tree alone, the partitions shifted about
 # 300 ps ahead of the top, and the chains out of them missed hold at the
 # lockup latches, as src_ready did at its port (-40 ps at FF).
+# scan_clk is off the timer while the tree is built (pre_cts.tcl), so it is
+# created again for these measurements. The repair below reads the whole
+# constraints afresh.
+if { [llength [get_clocks -quiet scan_clk]] == 0 } {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+}
 set scan_delays 0
 for { set round 0 } { $round < 30 } { incr round } {
   set added 0
@@ -383,7 +391,10 @@ for { set round 0 } { $round < 30 } { incr round } {
     set name [get_full_name [get_cells -of_objects $pin]]
     set target [trace_arrival [get_pins $name/trc_clk] scan_clk]
     set arrival [trace_arrival $pin scan_clk]
-    if { $target == "" || $arrival == "" || $target - $arrival <= 10.0 } {
+    if { $target == "" || $arrival == "" } {
+      utl::error FLW 967 "No scan_clk arrival at $name/scan_clk or $name/trc_clk."
+    }
+    if { $target - $arrival <= 10.0 } {
       continue
     }
     set iterm [[$block findInst $name] findITerm scan_clk]
@@ -504,11 +515,19 @@ foreach {clock mux_pattern} {hclk *ahb_clock_mux* ts_clk *time_clock_mux*} {
   set added 0
   for { set round 0 } { $round < 12 } { incr round } {
     set tree_mean 0.0
+    set tree_count 0
     foreach pin $tree_pins {
-      set tree_mean [expr { $tree_mean + [trace_arrival $pin scan_clk] }]
+      set arrival [trace_arrival $pin scan_clk]
+      if { $arrival != "" } {
+        set tree_mean [expr { $tree_mean + $arrival }]
+        incr tree_count
+      }
     }
-    set tree_mean [expr { $tree_mean / max([llength $tree_pins], 1) }]
-    if { $mux == "" || $scan_mean - $tree_mean <= 20.0 } {
+    if { $mux == "" || $tree_count == 0 || $counted == 0 } {
+      utl::error FLW 968 "No $clock registers on scan_clk, or no mux for them."
+    }
+    set tree_mean [expr { $tree_mean / $tree_count }]
+    if { $scan_mean - $tree_mean <= 20.0 } {
       break
     }
     set input [$mux findITerm B1]
