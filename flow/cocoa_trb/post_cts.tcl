@@ -399,8 +399,8 @@ for { set round 0 } { $round < 30 } { incr round } {
     }
     set iterm [[$block findInst $name] findITerm scan_clk]
     lassign [$iterm getAvgXY] found x y
-    # delay cells of about 100 ps at SS for the bulk, buffers for the rest
-    set master [expr { $target - $arrival > 60.0 ? "HB4xp67_ASAP7_75t_R" : [$delay_master getName] }]
+    # A delay cell at the pin gave up to 130 ps at SS, so buffers do the rest.
+    set master [expr { $target - $arrival > 160.0 ? "HB4xp67_ASAP7_75t_R" : [$delay_master getName] }]
     insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_scan_clock_delay_$round -net_name ${name}_scan_clock
