@@ -1114,8 +1114,8 @@ The spine runs from x = 10.80 um to the east edge and from y = 66.69 to
 144.72 um. It holds the 16 macros (16.72 by 42.0 um) in one row from
 y = 84.24 to 126.24 um, with bands of 17.55 um below and 18.48 um above for
 the word buses, the write lanes and their logic. Macros are MY or R0, and
-their M4 pins, all on one side, face the 10 um bank channel between the two
-macros of a bank. The channel holds the bank input registers and their hold
+their M4 pins, all on one side, face the bank channel between the two
+macros of a bank, 10 um or a little wider (see below). The channel holds the bank input registers and their hold
 buffers. Banks l and l+4 sit side by side because lane l only ever writes
 those two, and the read select between them sits in bank l's channel.
 
@@ -1147,10 +1147,18 @@ east end.
 
 Within a pair that starts at x = X, the macros are placed at X (bank l, low,
 MY), X + 26.72 (bank l, high, R0), X + 45.44 (bank l+4, low, MY) and
-X + 72.16 (bank l+4, high, R0), each moved up to the 0.054 um site grid and
-clear of the macro before it, which shifts it by less than 0.1 um. No cell
-can sit over a macro, so the trunk buffers and the repeaters of the read
-buses use the bank channels.
+X + 72.16 (bank l+4, high, R0), each moved up to the 0.054 um site grid.
+No cell can sit over a macro, so the trunk buffers and the repeaters of the
+read buses use the bank channels.
+
+The rows of a channel start and end 1.08 um inside it, and their rails
+reach M7 only through the via stacks under the M7 straps that cross them
+(see Power grid). A 10 um channel leaves 7.84 um of rows, and whether both
+rails' straps, 5.4 um apart, fall inside depends on where the channel lies.
+Each channel is therefore widened until a strap of each rail crosses its
+rows, and the banks east of it move along. On the floorplan of commit
+a3ba23c the channels measure 10.0 to 13.14 um and the row is 14.87 um longer
+than the 395.52 um above.
 
 Spine cut
 ---------
@@ -1250,23 +1258,33 @@ cells and macros.
    * - top
      - M6
      - horizontal
-     - via stacks only in the spine, straps in the strips and margins
+     - none; M2 to M7 via stacks under every M7 strap
      - keeps M6 for the read buses
    * - top
      - M7
      - vertical
-     - 0.576 um every 10.8 um
-     - down to the partitions' M6 pins
+     - 0.544 um every 10.8 um, VSS centred on 2.0 um and VDD 5.4 um east
+     - down to the partitions' M6 pins and the cell rails
    * - top
      - M8, M9
      - horizontal, vertical
-     - 3.0 um every 10 um
+     - 1.6 um every 10 um, VDD centred on 5 um and VSS 5 um further
      - mesh from the bumps
 
 We assume that the chip feeds the block from flip-chip bumps on a 50 um
 grid over it, VDD and VSS alternating in a checkerboard. Each VDD bump then
 serves 5,000 um2. The chip team must confirm this pitch (the integration
-notes, section Power).
+notes, section Power). The sign-off's bump model puts each VDD bump on a
+crossing of VDD straps of M8 and M9 and each VSS bump 5 um west and 5 um
+south of its grid point, on a crossing of VSS straps. With the VSS bumps
+moved only west, onto a VSS M9 strap 5 um from the nearest VSS M8 strap,
+the same layout read VSS at 8.24% against 6.38% (top-route-4, record 16).
+
+The rails along the die's north and south edges lie 0.08 um inside the
+source pins. Their M2 to M7 stacks put M5 landings beside the pins, which
+the router could not clear, so those stacks are removed after the grid is
+built. The edge rails reach the next rail of their net through the M5
+straps, 0.54 um away.
 
 For the estimate we assume about 10 mW per partition, 15 mW for the top's
 logic and 2 mW per macro (32 mW), about 127 mW or 202 mA in all, until the
@@ -1277,14 +1295,15 @@ table stops at M7, and we take M8 and M9 at the sheet resistance of M7
 * Partition, at 2.44 uA/um2: rail segments and the rail-to-M5 via stacks
   0.3 mV, M5 straps 0.2 mV, M5-to-M6 vias 0.2 mV, M6 straps between M7
   landings 0.25 mV, about 1 mV of the 6.3 mV.
-* Top mesh, at 1.90 uA/um2 with an effective sheet of 0.40 x 10 / 3 =
-  1.34 ohm per square and a disc of 40 um radius around each bump: about
-  1.5 mV. M7 straps and the M6 landings add about 0.4 mV, about 2 mV of the
-  12.6 mV.
+* Top mesh, at 1.90 uA/um2 with an effective sheet of 0.40 x 10 / 1.6 =
+  2.5 ohm per square and a disc of 40 um radius around each bump: about
+  3 mV with 1.6 um straps. M7 straps and the via stacks add about 0.4 mV.
 
-The grid is thus set by routing and pin access rather than by IR drop, and the
-margin absorbs a higher power or a higher M8 and M9 resistance. Static IR
-analysis at both levels checks it.
+This estimate fell far short of the analysis. The routed top draws 211 mW
+(record 16), not 127, and the analysis feeds each bump through a single
+1.6 um square, so the spreading is far larger than the disc above assumes.
+Static IR analysis at both levels checks the grid, and the top misses its
+2% (see the run records).
 
 Scan and clock gating
 =====================
