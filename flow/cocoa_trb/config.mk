@@ -71,7 +71,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
-export POST_PDN_TCL = $(BLOCK_DIR)/pin_access.tcl
+# The M7 straps, VSS centred on the offset and VDD half a pitch east. The
+# bank channels are sized on them too.
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_PITCH = 10.8
+export M7_STRAP_OFFSET = 2.0
+export POST_PDN_TCL = $(BLOCK_DIR)/edge_stacks.tcl
 export SCAN_TCL = $(COMMON_DIR)/scan.tcl
 export SCAN_ENABLE_PORT = scan_en
 export CONSTRAINTS_SDC = $(SDC_FILE)
@@ -95,8 +100,10 @@ export CLOCK_GATE_FANOUT = 48
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
+# Leaves of at most 50 um: clustered by buffer capacitance alone, a leaf of
+# the register tree spanned 118 um and gave its far pins 85 ps of slew at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+	-repair_clock_nets -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
 export CTS_BRANCH_ARGS = $(CTS_ARGS)
 # The partition's views carry no max_clock_tree_path on trc_clk, because
 # its SDC puts a second clock on that pin. Its own trc_clk tree measured
@@ -136,7 +143,8 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
 export ECO_SETUP_EXCLUDE = src_ready*
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 30
+export ECO_SLEW_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
