@@ -28,6 +28,7 @@ Records
 * 14 Top route and sign-off
 * 15 Port ECO and sign-off pass
 * 16 First make signoff
+* 17 Top rebuild with the causes of record 16 fixed
 
 Runs
 ----
@@ -276,6 +277,18 @@ Runs
      - 30,769 cells
      - 16
      - RTL match and crossings pass; edge-rail stacks, channel straps, shift clock balance and leaf size follow
+   * - top-route-5
+     - top
+     - 2026-12-25
+     - final and GDS by the flow of 0bb998b; whole sign-off with --record and make own-signoff
+     - -41.3
+     - -974
+     - -9.3 (shift), source ports as top-route-2
+     - 0
+     - 1 router violation after pass 20
+     - 31,240 cells
+     - 17
+     - 24 checks pass; routing, VSS drop and shift hold mended, clock leaves worse
    * - port-place-4
      - port
      - 2026-12-25

@@ -8,20 +8,21 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-2.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-5.png)
 
 The partition `trb_port` is **signed off**: its whole `signoff run` ends
 in SIGNOFF PASS, in `make signoff` at commit 3c5ed11 (run port-eco-4,
 record 16) as in its own variant before (port-eco-3, record 15). The top
 `cocoa_trb` is **not signed off**. That `make signoff` ran to its end: it
 rebuilt the top from synthesis (top-route-4), ran `signoff run` on both
-levels and then every own check. The top passes 22 checks, the function,
-equivalence, gate-level, layout and deck groups, DRC, LVS and levels among
-them. The RTL match and crossings failed only on their pending rows, which
-no longer had a miss to cover and are removed. It misses in timing, clocks,
-electrical, supply drop and routing (14 violations), and its figures were
-not recorded. What is open is listed below and, item
-by item, in `signoff/pending`.
+levels and then every own check. The top was rebuilt once more with the
+causes found there mended (top-route-5, record 17), and its whole sign-off
+run, with `--record`, passes 24 checks: the function, equivalence,
+gate-level, RTL match, crossings, layout and deck groups, DRC, LVS and
+levels among them. It misses in timing, clocks, electrical, supply drop and
+routing (1 violation). That database was built by the committed flow in a
+second worktree and has not been through a `make signoff` of its own. What
+is open is listed below and, item by item, in `signoff/pending`.
 
 The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
 an RTL change needs a reason from a report, a review or a failing test,
@@ -45,20 +46,20 @@ row says otherwise.
 | partition hold | 0 ps | +7.7 ps worst of both modes and corners | port-eco-3 |
 | partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in make signoff | port-eco-4 |
 | partition power and drop | drop 1% | pass, 13.7 mW | port-eco-3 |
-| top setup, trc_clk 889 ps | 0 ps | -50.9 ps (a partition's word count to the arbiter, 200 um apart) | top-route-4 |
-| top hold | 0 ps | -149.8 ps functional at the partitions' source pins (see Open), -23.3 ps shift at lockup latches, -40.0 ps shift at `src_ready0` | top-route-4 |
-| top DRC, LVS, routing, equivalence, gate-level bench | clean | DRC, LVS, equivalence and gate level pass (172,420 stock markers not judged); 14 router violations | top-route-4 |
-| top supply drop | 2% | VSS 8.24%, VDD 4.89% with the bench's activity: missed | top-route-4 |
+| top setup, trc_clk 889 ps | 0 ps | -41.3 ps (a partition's word count to the arbiter, 200 um apart) | top-route-5 |
+| top hold | 0 ps | -149.8 ps functional at the partitions' source pins (see Open), -9.3 ps shift at one SI pin | top-route-5 |
+| top DRC, LVS, routing, equivalence, gate-level bench | clean | DRC, LVS, equivalence and gate level pass (172,826 stock markers not judged); 1 router violation | top-route-5 |
+| top supply drop | 2% | VSS 3.94%, VDD 6.19% with the bench's activity: missed | top-route-5 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
-| top cells of its own | about 17,000 (estimate) | 21,892 after synthesis, 30,769 routed | top-route-4 |
-| placed cells in all | about 209,000 | 228,537 (8 x 24,721 + 30,769) | port-eco-4, top-route-4 |
-| SLVT share | 32% | partition 0.75%, top 5.75% (own check, final databases) | port-eco-4, top-route-4 |
+| top cells of its own | about 17,000 (estimate) | 21,892 after synthesis, 31,240 routed | top-route-5 |
+| placed cells in all | about 209,000 | 229,008 (8 x 24,721 + 31,240) | port-eco-4, top-route-5 |
+| SLVT share | 32% | partition 0.75%, top 5.88% (own check, final databases) | port-eco-4, top-route-5 |
 | partition utilization and aspect | 58%, about 2:1 | 61.7%, 1.96:1 (120.42 x 61.29 um); the outline that 58% gives is in the specification | port-route-3 |
 | top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
 | src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
 | partition hold buffers | 8% of cell area | 4.4% (own hold report) | port-eco-3 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 590.2 ps and 140.7 ps at SS routed (own flat check): skew missed | top-route-4 |
-| top hold buffers | 10% of cell area | 7.1% (own hold report) | top-route-4 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 660.2 ps and 181.4 ps at SS routed (own flat check): both missed; 590.2 ps and 140.7 ps in top-route-4 | top-route-5 |
+| top hold buffers | 10% of cell area | 7.7% (own hold report, pass) | top-route-5 |
 | Gray bit-to-bit skew | 700 ps | 168.7 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-4 |
 | scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 or 3,353 flops with the partitions' (top segments of 351 and 352), 4 of 1,500 and 1,501; all 53,644 scan flops shift (own simulation) | top-route-4, port-eco-4 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off in make ci, commit 9127499 |
@@ -148,14 +149,17 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
   miss at the top, while they meet their budgets in the partition's run.
   This stands as a `tool:` row, and flat timing (`make flat-timing`)
   judges these paths in its place.
-- Top-route-4 (record 16) misses setup by 50.9 ps at SS between the
-  partitions' word counts and the arbiter, shift hold at the lockup latches
-  after the partitions and at `src_ready` (the partitions' `scan_clk` pins
-  arrive about 300 ps before their `trc_clk` pins), clock pin slew (85.2 ps
-  at TT on a 118 um leaf), signal slew (0.38 ns on 53 pins), supply drop
-  (VSS 8.24%, VDD 4.89%) and routing (14 M5 spacing violations at the
-  south edge rail's via stacks). Flat timing reads setup -57.9 ps and hold
-  -102.7 ps, trc_clk skew across the hierarchy 140.7 ps against 100 ps.
-  The flow changes that follow from these causes are in record 16.
+- Top-route-5 (record 17) misses setup by 41.3 ps at SS between the
+  partitions' word counts and the arbiter, shift hold by 9.3 ps at one SI
+  pin, clock pin slew (284.2 ps at TT at lockup latches on leaves of up to
+  173 um), signal slew at three delay buffers before the partitions'
+  `scan_clk` pins, supply drop (VSS 3.94%, VDD 6.19%) and routing (1 M3
+  spacing violation). Flat timing reads setup -56.1 ps and hold -73.5 ps,
+  and trc_clk across the hierarchy 660.2 ps of insertion and 181.4 ps of
+  skew, both worse than top-route-4's, since the tree builder's leaves grew.
+- `make signoff` in this checkout would find the top's stages up to date
+  only because their hashes were computed again for it (record 17);
+  stage.py hashes the checkout's path, so a checkout elsewhere rebuilds the
+  top.
 - The top bench catches exactly 26 of 30 mutants in the general draw, with
   no margin; the partition leaves 4 survivors of the control draw.
