@@ -86,8 +86,8 @@ design to the floorplan and scan targets and its early sign-off), the early
 sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
-checks the tools, installs pytest and calls it. It passed in a clean clone with an empty HOME in 18 minutes on 4 threads at
-commit 91c07de.
+checks the tools, installs pytest and calls it. It passed in a clean clone
+with an empty HOME in 15 minutes on 4 threads at commit 98a1df0.
 
 ## Building
 
