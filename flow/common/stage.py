@@ -69,14 +69,20 @@ def file_digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
-def describe(value):
+# Paths count from the checkout, so that another checkout of the same
+# commit finds its stages up to date.
+def relative(text, root):
+    return text.replace(str(root), ".")
+
+
+def describe(value, root):
     words = []
     for word in value.split():
         path = Path(word)
         if path.is_file():
             words.append(f"{path.name}:{file_digest(path)}")
         else:
-            words.append(word)
+            words.append(relative(word, root))
     return " ".join(words)
 
 
@@ -133,11 +139,12 @@ def main():
     else:
         for tool in (["yosys", "-V"], ["openroad", "-version"]):
             digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
-    digest.update(repr(args.run).encode())
+    root = Path.cwd().resolve()
+    digest.update(relative(repr(args.run), root).encode())
     for section in section_names:
         digest.update("\n".join(sections.get(section, [])).encode())
     for name in names:
-        digest.update(f"{name}={describe(values.get(name, ''))}\n".encode())
+        digest.update(f"{name}={describe(values.get(name, ''), root)}\n".encode())
     stage_hash = digest.hexdigest() + "\n"
 
     hash_file = results / f"{args.stage}.hash"
