@@ -38,10 +38,10 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
-# Core from the first synthesis: 3,623 um2 of cells with scan flops, 12% more
-# for the tree and repair, at 58% utilization and 2:1.
-export CORE_AREA = 1.08 1.08 119.34 60.21
-export DIE_AREA = 0 0 120.42 61.29
+# Core at 58% of the routed cell area of the first outline (4,288.8 um2),
+# 2,253 sites by 226 rows, and four rows of margin for pin access.
+export CORE_AREA = 1.08 1.08 122.742 62.10
+export DIE_AREA = 0 0 123.822 63.18
 export PLANNED_UTILIZATION = 0.58
 export MAX_ROUTING_LAYER = M6
 export NORTH_PINS = src_*
@@ -66,9 +66,10 @@ export COMMON_PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export SHIFT_CLOCKS = scan_clk*
 export CLOCK_GATE_FANOUT = 32
 # The stock tree takes BUFx24, whose own delay sets the insertion. The fast
-# x12 and x16 buffers keep it within the 350 ps of src_clk.
+# x12 and x16 buffers keep it within the 350 ps of src_clk, and in SLVT they
+# shorten the trc_clk share of the insertion across the hierarchy.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
