@@ -114,13 +114,15 @@ LEVELS := $(BLOCKS)
 
 # SIGN-OFF
 # Both levels are built to their final stage and views, then signoff runs on
-# the partition and the top, and the own checks on their final results. Every
-# part runs, and the target fails if any part failed.
+# the partition and the top, the own checks on their final results, and the
+# hand-off views are gathered. Every part runs, and the target fails if any
+# part failed.
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abstract-$(block))
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory -k own-signoff || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # TEST COMMAND
@@ -222,6 +224,9 @@ include scripts/sim.mk
 
 # Structural proofs of the false and relaxed paths inside one clock
 include scripts/proof.mk
+
+# Hand-off views of both levels, with their manifests
+include scripts/handoff.mk
 
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
