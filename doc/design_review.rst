@@ -6,6 +6,9 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings DR-1 to DR-14 came from that review and
 DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
 stood, and each is fixed in the specification without easing a requirement.
+DR-21 and DR-22 are reviews of two timing changes made after layout run
+top-route-5 (record 17), each read by a reviewer who had no part in it from the
+requirements and the changed plan alone, before the RTL was written.
 
 Top testbench runs are named by their plusarg (``test=workload``), and
 partition testbench runs by ``port test=``. The runs ``test=reset_min``,
@@ -162,10 +165,12 @@ Flow checks that do not exist yet are marked planned.
        ports supply only 0.91 words per cycle each, so the top wrote 3.6
        words per cycle instead of 4.
      - moderate
-     - ``FIFO_DEPTH`` stays at 12 or more. The trial synthesis kept it at
-       16.
-     - No run has four ports bursting. ``test=workload`` measures the write
-       rate with eight ports backlogged at depth 16.
+     - ``FIFO_DEPTH`` stays at 16. With the count register of DR-21 the
+       count loop is one cycle longer, and depths below 14 cost throughput.
+     - ``test=workload`` with exactly four ports backlogged on full-address
+       events at depth 16, which must write 4.00 words per cycle: 4.00 in
+       wrap mode over 6,400 cycles and 0.998 words per cycle for each port
+       in a stop-mode window of 800 cycles (top-bench-3)
    * - DR-15
      - The asynchronous reset output drove the synchronous resets and the
        crossing freezes. A write pointer stepping from 0111 to 1000 as
@@ -231,3 +236,39 @@ Flow checks that do not exist yet are marked planned.
        packet the packer closes the word, and the decoder skips those bits.
      - ``port test=packer`` with this sequence, and ``test=flush`` with the
        same sequence through the top
+   * - DR-21
+     - Review of the word count register beside the arbiter (count and reset
+       flag one cycle late). The plan gave too narrow a padding window (the
+       grants of cycles r-3 to r+1 return padding, up to five a reset), said
+       a port in reset is not eligible where it still is for two cycles, and
+       let the flush mix pin values with the late copies, so that a port
+       whose reset rose in the cycle of the FLUSH write was never counted
+       done. Depths of 12 or less lose throughput with the longer loop.
+     - moderate
+     - The plan states the exact grant and padding windows. The flush
+       registers ``cfg_flush_ack`` with the arbiter's copies, takes record,
+       acknowledge and reset from them, and its done flag is a level.
+       ``FIFO_DEPTH`` stays at 16.
+     - ``test=workload`` (4.00 words per cycle with eight ports and with four
+       ports backlogged), the arbiter's assertion that no grant leaves from
+       the second cycle of the reset flag to the cycle after it falls, in
+       every top run. No top run resets a port within three cycles of a
+       FLUSH write, which a unit bench of the flush showed the level rule
+       needs.
+   * - DR-22
+     - Review of the copies of ``cfg_ack``, ``cfg_rdata`` and ``word_reset``
+       beside the control unit. The plan still said the top copies each
+       ``cfg_ack`` back into ``cfg_req`` in a source reset, which with the
+       one-cycle-late copy lets a partition perform an access already
+       answered with ERROR when ``word_reset`` lasts 4 cycles. The first
+       access forwarded after each reset was not in the reset table.
+     - serious
+     - No copy back: both ends detect a change of level, and the partition
+       acknowledges once per performed access. The reset table gives the
+       first forwarded access (trc edge 9 after a source reset, 12 after a
+       trace reset). The read data is muxed before its copy, 80 flops in
+       place of 272.
+     - ``test=ahb``, ``test=reset_min`` and ``test=resets``, and the control
+       unit's assertion that an acknowledge comes only while the top waits
+       on that port, in every top run. No run sweeps a 4-cycle
+       ``word_reset`` across a request.

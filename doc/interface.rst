@@ -277,23 +277,29 @@ n + 1.
 
 * The top drives ``word_pop`` high for one cycle per word it wants, at most
   one per cycle, and only while ``word_count`` minus its granted pops, modulo
-  64, is above zero.
+  64, is above zero. The top registers ``word_count`` before it decides, so
+  a word first counted in cycle n is popped in cycle n + 3 at the earliest.
 * A pop in cycle n is sampled at the edge that ends cycle n. The read
   register loads at the next edge, so ``word_valid`` and ``word_data`` show
   the word in cycle n + 2. The top captures them at the edge that ends cycle
   n + 2.
 * ``word_valid`` is high for exactly one cycle per pop. Pops in consecutive
-  cycles give words in consecutive cycles. A pop that finds no word, because
-  the FIFO was realigned after a source reset, gives ``word_valid`` low in
-  cycle n + 2.
+  cycles give words in consecutive cycles. A pop finds no word and gives
+  ``word_valid`` low in cycle n + 2 when ``word_reset`` is high in that
+  cycle (the read side is stopped), or when the FIFO was realigned after a
+  source reset and holds no word yet.
 * ``word_count`` counts the words written into the FIFO. It advances by zero
   or more per cycle and never goes back. In a realignment it jumps forward
   over the dropped words.
 * When ``cfg_flush_ack`` toggles, ``word_count`` in that cycle already
   includes the flush word and all earlier words.
-* While ``word_reset`` is high, the top copies ``word_count`` into its
-  granted count and grants the port nothing after the first cycle. A pop
-  granted in the first cycle returns no word.
+* The top registers ``word_reset`` together with ``word_count``. Let r be
+  the first cycle with ``word_reset`` high and e the first with it low
+  again. The top can still pop in cycles r + 1 and r + 2, pops nothing from
+  r + 3 to e + 2 and can pop again from e + 3. From r + 1 to e it copies the
+  registered count into its granted count.
+* The pops of cycles r - 2 to r + 2 return no word, at most five per source
+  reset. All other pops return a word.
 
 Configuration interface
 =======================
@@ -306,20 +312,32 @@ A register access of a partition is one toggle handshake on ``cfg_*``.
 #. The partition performs the access at one src_clk edge and toggles
    ``cfg_ack`` once. After a read, ``cfg_rdata`` holds the value read at that
    edge from the cycle in which ``cfg_ack`` toggles until the next request.
-#. The top starts the next access only after ``cfg_ack`` has toggled.
+#. The top starts the next access only after ``cfg_ack`` has toggled, or
+   after a reset of the port has ended the access with ERROR.
 
 The flush handshake is the same on ``cfg_flush_req`` and ``cfg_flush_ack``.
 A port that holds no open word acknowledges without writing a word. A port
 that holds one closes it with padding, writes it into the FIFO and then
 acknowledges.
 
-A request pending when the source side enters reset is dropped and gets no
-acknowledge. While ``word_reset`` is high the top ignores both acknowledges,
-starts no request and copies ``cfg_ack`` into ``cfg_req`` and
-``cfg_flush_ack`` into ``cfg_flush_req``. A trc_clk reset clears
-``cfg_req``, ``cfg_flush_req``, ``cfg_ack`` and ``cfg_flush_ack``, and the
-src side then realigns its acknowledges to zero. After either reset has ended, ``cfg_ack`` equals
-``cfg_req`` and ``cfg_flush_ack`` equals ``cfg_flush_req``.
+Both ends take each toggle as a change of level, and the top never writes a
+request toggle from an acknowledge. A request pending when the source side
+enters reset is dropped and gets no acknowledge, and no acknowledge shows a
+new value in a cycle with ``word_reset`` high. After a source reset that
+dropped a request, the request toggle and its acknowledge differ, which is
+harmless.
+
+The top decides an access in the trc_clk cycle in which the request leaves
+its synchronizer, and forwards it only while its registered copy of
+``word_reset`` is low. A request can therefore still leave in the first two
+cycles of ``word_reset``. It reaches the partition while the trc side is
+stopped and is dropped, and the top answers the access with ERROR. After
+``word_reset`` falls, an access decided in the second trc_clk cycle with
+``word_reset`` low or later is forwarded, and one decided earlier gets ERROR
+without effect. A FLUSH write toggles ``cfg_flush_req`` of every port, and a
+port in reset drops it. A trc_clk reset clears ``cfg_req``,
+``cfg_flush_req``, ``cfg_ack`` and ``cfg_flush_ack``, and the src side then
+realigns its acknowledges to zero.
 
 Timestamp input
 ===============
@@ -370,7 +388,7 @@ overwrite held data, and a transfer that follows a write sees its result.
    * - partition registers
      - OKAY, or ERROR while the trc_clk side or the port's source side is in
        reset
-     - 9 measured
+     - 9 to 10 measured
      - 16
 
 The ERROR response is the usual two cycles, ``hresp`` high with
@@ -382,8 +400,10 @@ A top register access takes one hclk edge to send, two trc_clk edges to
 synchronize the request and one to answer, two hclk edges to synchronize the
 answer and one to respond. The count varies with the phase between the
 clocks, so a testbench checks the limit and not an exact count. A partition
-access adds the ``cfg_*`` round trip to src_clk with its pin registers. The
-limits keep about a factor of 1.5 over the measured counts.
+access adds the ``cfg_*`` round trip to src_clk with its pin registers, and
+one trc_clk edge for the top's registers on the partition outputs. The
+measured counts come from the top testbench (``test=ahb``). The limits keep
+about a factor of 1.5 over them.
 
 Top registers
 =============

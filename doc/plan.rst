@@ -248,9 +248,34 @@ when two words are written in one cycle. Without the halves, a burst of full
 packets (139 bits, more than one word per event) would stall the port.
 
 ``FIFO_DEPTH`` is 16, the largest allowed (section Floorplan). It must
-not fall below 12, because the count loop (synchronizer, output register,
-grant, pop) takes about 7 ns. The room check counts the words of a stalled
-cycle as written, so it is one word conservative in each half.
+not fall below 14, because of the count loop. The room check counts the
+words of a stalled cycle as written, so it is one word conservative in each
+half.
+
+The count loop is the time from the write of a word until its entry can
+take the next word, for a port that is granted in every cycle. It runs
+through these edges, the first of each clock up to one period after the
+last edge of the other clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - edges
+     - time
+   * - trc_clk
+     - two synchronizer stages, ``word_count``, the arbiter's count
+       register, the eligible flag, the grant register, the pop register,
+       the read pointer
+     - 8 edges, 7 to 8 periods, 6.22 to 7.11 ns
+   * - src_clk
+     - two synchronizer stages, the advance register, the next write
+     - 4 edges, 3 to 4 periods, 2.50 to 3.33 ns
+
+The loop takes 8.72 to 10.45 ns, which is 9.8 to 11.8 trc_clk cycles. A
+port granted in every cycle has one word in the loop per cycle, at most 12,
+and with the conservative word of each half it needs 14 entries. At 16, two
+entries are spare at the worst phase.
 
 Read side
 ---------
@@ -331,18 +356,101 @@ its group, which is at most one cycle. Two consecutive grant cycles cover at
 most eight consecutive addresses, so a held word never meets the next
 cycle's word for the same bank.
 
+Each port's ``word_count`` and ``word_reset`` are registered beside the
+arbiter before any logic uses them, because the wire from the partitions
+takes a large part of the cycle (section Timing budgets). With the
+eligibility logic behind that wire, top-route-5 missed setup by 41.3 ps at
+SS. The two are registered together, so the arbiter sees each pair exactly
+as the partition sent it, one cycle late. The count copy has no reset, and
+the reset flag copy is set in a trc_clk reset. Below, the count and the
+reset flag of a port are these registered copies.
+
 Eligibility is a flag per port, registered from the counts of the previous
 cycle, so no grant feeds back within a cycle.
 
-* The outstanding words of a port are ``(word_count - granted) mod 64``,
-  before the grant of the cycle.
+* The outstanding words of a port are ``(count - granted) mod 64``, where
+  granted counts the pops granted before the cycle.
 * A port is eligible with two or more words outstanding, or with one word if
   it was not eligible in the previous cycle.
 * A port is never granted without an outstanding word, and a port down to
   its last word is granted at most every other cycle.
-* A port whose ``word_reset`` is high is not eligible, and its granted count
-  follows ``word_count``. A grant can still leave in the first cycle of
-  ``word_reset``, and its pop returns a padding word.
+* The count is one cycle older than ``word_count``. A word leaves the FIFO
+  only by a pop, which granted already holds, or by a realignment, which
+  raises ``word_reset``. A late count can therefore hide words that the FIFO
+  holds but never shows a word that it does not, and the granted count is
+  the only record of grants in flight.
+* A port is not eligible in the cycle after one in which its reset flag is
+  high. While the flag is high, its granted count takes the count. When the
+  flag falls, granted equals ``word_count`` of the last cycle of
+  ``word_reset``, which counts exactly the words up to the realigned read
+  pointer.
+
+For a source reset, let r be the first cycle with ``word_reset`` high and e
+the first cycle with it low again. The reset flag is high from r + 1 to e.
+Grants to the port can therefore still leave in cycles r and r + 1, none
+leaves from r + 2 to e + 1, and the first grant after the reset is in cycle
+e + 2. An assertion in the arbiter checks the gap.
+
+We do not mask the grant with the current reset flag, although that would
+save the grant of r + 1. The grant count and the slot order come from the
+registered eligible flags, and a mask would have to reach them as well,
+which puts the count of eligible ports back into the pointer loop. The
+grant of r + 1 costs one padding word.
+
+A pop that reaches the partition's read side while it is stopped returns no
+word, and the lanes write a padding word in its slot. The partition
+registers ``word_reset`` from the stopped state of its read side, so the
+read side stops in cycle r - 1 and runs again from e - 1. A grant of cycle g
+reaches it in cycle g + 2.
+
+* Exactly the grants of cycles r - 3 to r + 1 return padding, at most five
+  per port and source reset. All other grants return a word.
+* At the minimum reset lengths ``word_reset`` lasts at least 14 cycles, so
+  all five pops find the read side stopped.
+* After a shorter src reset ``word_reset`` still lasts at least four cycles.
+  The pop of r + 1 may then find the read side running, but the realigned
+  FIFO holds no word until the src side has restarted and written again.
+
+The count register adds one cycle between a word's arrival in the FIFO and
+its grant. It lies ahead of the grant, so the write pipeline below and the
+interface document's bound of two cycles from eligible to granted do not
+depend on it.
+
+A port is granted at most once per cycle and the buffer takes four words per
+cycle. The table gives the rates with free space for the event packets
+alone. A hit event is 94 bits and offers 94 / 119 x 1.2 / 1.125 = 0.84 words
+per trc_clk cycle, and a full-address event offers 139 / 119 x 1.2 / 1.125 =
+1.25. In a hit burst, the sync packet of every 256th event, the word closed
+ahead of it and the history refills add about 1 to 2%, and one port then
+writes 0.85 words per cycle (top testbench, test=workload). These additions
+change none of the conclusions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports bursting
+     - hit events, words per cycle
+     - full-address events, words per cycle
+   * - 1
+     - 0.84
+     - 1.00
+   * - 2
+     - 1.69
+     - 2.00
+   * - 4
+     - 3.37
+     - 4.00
+   * - 8
+     - 4.00
+     - 4.00
+
+A port granted in every cycle has two words outstanding at each decision,
+the one granted in that cycle and the one counted in it, so the rule for the
+last word costs it nothing. A port bursting hit events now and then falls to
+one word and waits one extra cycle, which its FIFO absorbs. Eight
+backlogged ports at half a word per cycle each have about 6 words in the
+count loop and at least 8 outstanding, so all eight stay eligible and four
+are granted in every cycle.
 
 Priority runs upward from a start port and wraps. The start moves past the
 last port in the grant register, one cycle late, so even and odd cycles form
@@ -474,18 +582,32 @@ Events still in the partition's input stages when the request arrives may
 land after the padding, because the close mark travels down the pipeline.
 
 #. A FLUSH write while no flush runs sets flush busy, clears flush done and
-   toggles ``cfg_flush_req`` to all eight ports. Ports already in reset count
-   as done.
+   toggles ``cfg_flush_req`` to all eight ports.
 #. Each port closes its open word, writes it into the FIFO and toggles
    ``cfg_flush_ack``.
-#. The top records each port's ``word_count`` in the cycle its acknowledge
-   toggles. The port is done when its granted count equals that record, or
-   when its ``word_reset`` rises.
+#. The top records each port's count in the cycle in which its acknowledge
+   toggles, and the port is done when its granted count equals that record.
+   The flush registers ``cfg_flush_ack`` at the same edge as the arbiter's
+   count and reset copies (section Write arbiter), and the sequence uses
+   only these copies. The record is therefore ``word_count`` of the toggle cycle at the
+   pins, which already includes the flush word (section Configuration
+   crossing). Only the clear of ``cfg_flush_req`` in a trc_clk reset reads
+   ``word_reset`` at the pins, because it must wait until the partition
+   itself is in reset.
 #. When all ports are done and capture is 1, one cycle grants only padding
    slots up to the end of the open line (padding words with tag 0, none when
    the pointer is at a line boundary).
 #. The target is the write pointer after that cycle. Flush done is set and
    flush busy cleared when the committed pointer equals the target.
+
+A port also counts as done in every cycle of the flush, from the cycle of
+the FLUSH write on, in which its reset flag is high. The rule is on the
+level and not on the rising edge, because a port whose reset begins close to
+the FLUSH write drops the request and never acknowledges, and its flag may
+already be high in the cycle of the write. A port whose flag rises in cycle
+r + 1 (r as in section Write arbiter) is done from cycle r + 2, and the
+padding cycle is r + 4 at the earliest. The grant of r + 1 has moved the
+write pointer by then, so its slot lies below the target.
 
 Traffic may continue during a flush. A flush makes progress only while
 capture is 1, because the grants and the padding both wait for it, so a
@@ -499,6 +621,93 @@ the interface document, sections AHB-Lite slave, Top registers and Partition
 registers. Configuration and control writes cross to trc_clk by handshake
 with held data, and ``hreadyout`` stays low until the final destination has
 acknowledged the access. Status crosses back as a handshaked snapshot.
+
+The control unit registers each port's ``cfg_ack`` and ``word_reset``, and
+the read data of the active port, before any logic uses them, because the
+wire from the far partitions takes most of the top's share of the cycle.
+With the access decode and the answer logic behind that wire, 65 endpoints
+of the control unit missed setup at SS in top-route-5, by up to 24.7 ps from
+``u_port7/word_reset`` and 21.9 ps from ``u_port7/cfg_ack``. The copies load
+at every edge and have no reset, so the control unit sees these outputs one
+cycle late. Below, the acknowledge, the read data and the reset flag of a
+port are these copies.
+
+The control unit decides an access in the trc_clk cycle in which its request
+leaves the two-flop synchronizer, and "decided at edge n" means in the cycle
+that starts at edge n. A top register access is answered in that cycle. A
+partition access gets ERROR if the port's reset flag is high and is
+forwarded otherwise.
+
+* The control unit takes an acknowledge as a change of level between two
+  cycles, and the answer takes the read data of the cycle that shows the
+  change. A partition loads ``cfg_rdata`` at the edge that toggles
+  ``cfg_ack``, and both copies load at the next edge, which keeps the read
+  data with its acknowledge.
+* The handshake waits for the acknowledge however long it takes, and the
+  request data is held until the answer. The copies add one trc_clk edge to
+  each partition access, and the resulting data phase is given in the
+  interface document, section AHB-Lite slave.
+* A partition never shows a new ``cfg_ack`` in a cycle with ``word_reset``
+  high, and the copies keep that order because both are one cycle late. A
+  forwarded access that meets a source reset ends with its acknowledge if
+  the acknowledge shows first, and with ERROR once the reset flag is high.
+* An access is forwarded only while the reset flag is low. Because the flag
+  is one cycle late, a request can still leave in the first two cycles of
+  ``word_reset``. It reaches the partition's pin register at the latest in
+  the third cycle, while the partition's trc side is still stopped, because
+  ``word_reset`` lasts at least four cycles after any src reset. The
+  partition drops the request and the access ends with ERROR. After
+  ``word_reset`` falls, an access is forwarded when it is decided in the
+  second cycle with ``word_reset`` low or later, and one decided earlier
+  gets ERROR without effect. The reset table in section Resets gives these
+  edges for each reset.
+* In a trc_clk reset, ``cfg_req`` of a port is cleared at the edge after its
+  reset flag shows high, and the held request data once all eight flags do.
+  ``word_reset`` rises at trc edge 4 after ``trc_rst_n`` falls (3 to 5 when
+  the partition's reset synchronizer resolves one edge apart from the
+  top's), so ``cfg_req`` clears at edge 6 (5 to 7) and the held data at
+  edge 7 at the latest. A port already in src reset clears at edge 3. The
+  copies have no reset, because ``cfg_req`` may only be cleared once the
+  partition's ``word_reset`` shows that it is in reset too (section Resets).
+
+The acknowledge and reset copies sit beside the control unit. The read data
+passes two 4:1 multiplexers, each followed by one 32-bit copy. The one for
+ports 0, 1, 4 and 5 sits beside the control unit, and the one for ports 2,
+3, 6 and 7 east of the arbiter, so the spine cut still carries one 32-bit
+read bus (section Spine cut). Both select the active port, which loads at
+the edge that forwards an access and holds until its answer. The port's
+``cfg_ack`` cannot change before the request has been to src_clk and back,
+so in the cycle of the acknowledge the copy holds the active port's read
+data, as a copy of every port would. We keep the multiplexers ahead of the
+copies because this saves 192 of 256 read data flops at a cost of one
+multiplexer in a path with margin (below), and the copies add 80 flops in
+all (8 + 64 + 8).
+
+An assertion in the control unit checks that an acknowledge shows only while
+its own access waits, and never in the first cycle of the wait, when the
+read data copy may still hold the previous port's data. An access that the
+top has already answered and that a partition still performs also fails it,
+unless the top is by then waiting on a new access to the same port.
+
+From partition 7's inward pins to the west edge of the control unit's strip
+is about 510 um of wire. At the figures of section Timing budgets the
+acknowledge and reset copies need (357 + 25) x 1.05 = 401 ps of the top's
+445 ps, for wire and setup. Partition 7's read data has about 220 um to the
+east multiplexer, (154 + 60 + 25) x 1.05 = 251 ps with the multiplexer, and
+ports 1 and 5 have about 225 um to the west one, 255 ps. If the east copy
+were placed beside the control unit instead, that path would take about
+(336 + 60 + 25) x 1.05 = 442 ps, which leaves no margin, so its place is
+checked in the next layout. The select runs from the active port register to
+the east multiplexer, a path inside the top with the whole cycle, about
+(50 + 210 + 60 + 25) x 1.05 = 362 ps of 862 ps. The logic behind the copies
+starts from a local register with the whole cycle. On top-route-5 that logic
+took 0.30 ns from the last repeater of the ``word_reset`` wire to the held
+data.
+
+The arbiter keeps its own copies of ``word_count`` and ``word_reset``
+(section Write arbiter), and the flush registers ``cfg_flush_ack`` at the
+same edge and works from those copies (section Flush). The control unit's
+copies are separate from them. The drain uses no partition output.
 
 The timestamp is a 56-bit binary counter on the muxed ts_clk, reset by
 ``ts_rst_n``. Its Gray register fans out to the eight partitions and to the
@@ -625,14 +834,26 @@ Two more rules apply in the partition.
 
 The configuration and flush toggles are the exception, because both ends of
 each pair sit in one partition's crossing but the request end is a top
-register on trc_clk. A trc_clk reset clears ``cfg_req`` and ``cfg_flush_req``
-in the top and the synchronized acknowledges in the partition. The src side
-sees the trc_clk reset flag two src_clk cycles before the cleared request can
-reach it, ignores the request toggles while the flag is high, and sets its
-acknowledge toggles to zero when it realigns. During a src_clk reset the top
-copies each acknowledge into its request toggle for as long as
-``word_reset`` is high, which drops a pending request. After either reset
-each acknowledge equals its request.
+register on trc_clk. Both ends take a toggle as a change of level and never
+compare a request with its acknowledge.
+
+* The top toggles ``cfg_req`` once for each access that it forwards and
+  ``cfg_flush_req`` once for each flush, and never writes either from an
+  acknowledge.
+* The partition's trc side takes a change of its request pin as a request
+  only while it runs and no access is open, and drops any other change. It
+  toggles ``cfg_ack`` or ``cfg_flush_ack`` once for each request that its src
+  side performed, and an acknowledge that arrives during a restart is
+  dropped.
+* A src_clk reset drops a pending request. A request toggle and its
+  acknowledge may then differ, which is harmless because neither end compares
+  them.
+* A trc_clk reset clears ``cfg_req`` and ``cfg_flush_req`` in the top once
+  the partition's ``word_reset`` shows that it is in reset too, and the
+  acknowledges in the partition, so afterwards both ends of each pair are 0.
+  The src side sees the trc_clk reset flag two src_clk cycles before the
+  cleared request can reach it, ignores the request toggles while the flag is
+  high, and sets its acknowledge toggles to zero when it realigns.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +867,9 @@ each acknowledge equals its request.
      - The partition's trc side drops the words not yet popped and any
        pending request, ``word_count`` steps over the dropped words and
        ``word_reset`` is high. The top grants the port nothing after the
-       first cycle, its granted count follows ``word_count``, accesses to the
-       port get ERROR and a running flush counts the port as done.
+       second cycle, its granted count follows ``word_count`` one cycle late,
+       accesses to the port get ERROR and a running flush counts the port as
+       done.
    * - ``trc_rst_n``
      - the top's trc_clk logic (arbiter, pointers, sequences, lanes, drain,
        flush, CTRL) and the read side of each partition
@@ -679,7 +901,9 @@ brackets, with all clocks running.
        the src side of each crossing freezes. ``word_reset`` high, unread
        words and pending requests dropped at edges 4 to 6 [trc].
      - ``word_reset`` low at edge 8 [trc], ``src_ready`` high at edge 11
-       [src]
+       [src]. Partition accesses decided from trc edge 9 on are forwarded,
+       and those decided up to the edge at which ``word_reset`` falls get
+       ERROR without effect.
    * - ``trc_rst_n`` alone
      - Top and partition trc registers clear at edge 3, ``word_reset`` rises
        at edge 4 [trc]. ``src_ready`` low, src pipeline emptied and write
@@ -688,6 +912,9 @@ brackets, with all clocks running.
      - Logic runs from edge 5 [trc]. ``src_ready`` high at edges 8 to 9
        [src], ``word_reset`` low at edges 10 to 11 [trc]. Accesses are
        accepted 2 to 3 hclk edges after trc edge 5 and get ERROR until then.
+       An accepted partition access is forwarded if it is decided from trc
+       edge 12 on, and gets ERROR without effect if it is decided up to the
+       edge at which ``word_reset`` falls.
    * - ``src_rst_nN`` and ``trc_rst_n`` together
      - Crossing registers clear when the overlap lasts at least 2 trc_clk
        cycles.
@@ -863,6 +1090,9 @@ generous for both levels. The top's worst path is the grant register at the
 spine center to partition 0's inward pins, about 235 um. At an assumed 70 ps
 per 100 um for repeated signal wire on M4 and M6, plus a 50 ps clock-to-q and
 25 ps setup, that is (165 + 50 + 25) x 1.05 = 252 ps of the top's 445 ps.
+The inputs ``word_count`` and ``word_reset`` cross the same kind of wire, up
+to about 250 um, and end at registers beside the arbiter, which is
+(175 + 25) x 1.05 = 210 ps of the top's 445 ps.
 
 Timing exceptions inside one clock
 ----------------------------------

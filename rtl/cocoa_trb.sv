@@ -112,6 +112,8 @@ module cocoa_trb
   logic                    slot_pad;
   logic [BUF_ADDR_W-1:0]   slot_base;
   logic [COUNT_W-1:0]      granted [NUM_PORTS];
+  logic [COUNT_W-1:0]      count_late [NUM_PORTS];
+  logic [NUM_PORTS-1:0]    reset_late;
   logic [WORD_PTR_W-1:0]   write_pointer;
   logic [WORD_PTR_W-1:0]   commit_pointer;
   logic [LINE_PTR_W-1:0]   drain_line;
@@ -472,7 +474,9 @@ module cocoa_trb
     .slot_order    (slot_order),
     .slot_pad      (slot_pad),
     .slot_base     (slot_base),
-    .granted       (granted)
+    .granted       (granted),
+    .count_late    (count_late),
+    .reset_late    (reset_late)
   );
 
   trb_top_write_pointer u_write_pointer (
@@ -577,7 +581,8 @@ module cocoa_trb
     .rst_n          (trace_rst_sync_n),
     .start          (flush_start),
     .word_reset     (word_reset),
-    .word_count     (word_count),
+    .reset_late     (reset_late),
+    .count_late     (count_late),
     .granted        (granted),
     .cfg_flush_ack  (cfg_flush_ack),
     .cfg_flush_req  (cfg_flush_req),

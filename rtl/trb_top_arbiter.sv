@@ -18,7 +18,9 @@ module trb_top_arbiter
   output logic [1:0]             slot_order [NUM_PORTS],  // slot of each granted port
   output logic                   slot_pad,
   output logic [BUF_ADDR_W-1:0]  slot_base,
-  output logic [COUNT_W-1:0]     granted [NUM_PORTS]
+  output logic [COUNT_W-1:0]     granted [NUM_PORTS],
+  output logic [COUNT_W-1:0]     count_late [NUM_PORTS],   // word_count one cycle late
+  output logic [NUM_PORTS-1:0]   reset_late                // word_reset one cycle late
 );
 
   // A count is kept as a thermometer: bit k is set when at least k ports
@@ -69,6 +71,24 @@ module trb_top_arbiter
   logic [NUM_LANES:0]   space_fit;   // bit k: the buffer can take k words
   logic [COUNT_W-1:0]   granted_sum [NUM_PORTS];       // with the grant register
   logic [COUNT_W-1:0]   granted_sum_one [NUM_PORTS];   // plus one
+
+  // PORT COUNTS
+  // The wire from the partitions takes much of the cycle, so the count and
+  // the reset flag are registered here before any logic. They move together,
+  // which keeps each count with its own reset flag.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      count_late[p] <= word_count[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_late <= '1;
+    end else begin
+      reset_late <= word_reset;
+    end
+  end
 
   // ENABLE
   // retimed beside the arbiter
@@ -226,16 +246,18 @@ module trb_top_arbiter
   // The count does not yet hold the grant of this cycle. A port stays
   // eligible with two words outstanding, or with one word if it was not
   // eligible in this cycle, so the flag never waits for the grant. A port
-  // down to its last word is granted at most every other cycle.
+  // down to its last word is granted at most every other cycle. The late
+  // count can only hide words, because a word leaves the FIFO only by a
+  // granted pop or in a reset.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       logic some;
       logic several;
       granted_sum[p] = granted[p] + COUNT_W'(word_pop[p]);
       granted_sum_one[p] = granted[p] + COUNT_W'(word_pop[p]) + COUNT_W'(1);
-      some = word_count[p] != granted_sum[p];
-      several = some && word_count[p] != granted_sum_one[p];
-      eligible_next[p] = !word_reset[p] && (several || (some && !eligible[p]));
+      some = count_late[p] != granted_sum[p];
+      several = some && count_late[p] != granted_sum_one[p];
+      eligible_next[p] = !reset_late[p] && (several || (some && !eligible[p]));
     end
   end
 
@@ -255,8 +277,8 @@ module trb_top_arbiter
   // no adder follows the grant. The flush sees the count one cycle late.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!rst_n || word_reset[p]) begin
-        granted[p] <= word_count[p];
+      if (!rst_n || reset_late[p]) begin
+        granted[p] <= count_late[p];
       end else begin
         granted[p] <= granted_sum[p];
       end
@@ -264,11 +286,15 @@ module trb_top_arbiter
   end
 
   // CHECKS
-  // In the first cycle of word_reset a grant can still go out. The pop then
+  // A grant can still go out in the first cycle of the reset flag, when the
+  // count may already have stepped over the dropped words. The pop then
   // returns no word and the lanes write a padding word in its slot.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(grant[p] && !word_reset[p]) || word_count[p] != granted_sum[p]);
+      !(grant[p] && !reset_late[p]) || count_late[p] != granted_sum[p]);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(grant[p] && $past(reset_late[p])));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

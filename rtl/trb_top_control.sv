@@ -49,6 +49,11 @@ module trb_top_control
   logic [PORT_ID_W-1:0]    port_index;
   logic [PORT_ID_W-1:0]    active_port;
   logic [31:0]             register_rdata;
+  logic [NUM_PORTS-1:0]    ack_late;           // partition outputs one cycle late
+  logic [NUM_PORTS-1:0]    reset_late;
+  logic [CFG_DATA_W-1:0]   rdata_west_late;    // ports 0, 1, 4 and 5
+  logic [CFG_DATA_W-1:0]   rdata_east_late;    // ports 2, 3, 6 and 7
+  logic [CFG_DATA_W-1:0]   port_rdata;
   logic [NUM_PORTS-1:0]    cfg_ack_last;
   logic [NUM_PORTS-1:0]    cfg_ack_event;
   logic                    answer;
@@ -99,14 +104,30 @@ module trb_top_control
     endcase
   end
 
+  // PARTITION OUTPUTS
+  // Registered before any logic, because the wire from the far partitions
+  // takes most of the cycle. The copies have no reset, since cfg_req may
+  // only be cleared once the partition shows its own word_reset. The read
+  // data passes a 4:1 mux ahead of each copy, which still holds the active
+  // port's value at its acknowledge because the select is steady from the
+  // forward on.
+  always_ff @(posedge clk) begin
+    ack_late <= cfg_ack;
+    reset_late <= word_reset;
+    rdata_west_late <= cfg_rdata[{active_port[2], 1'b0, active_port[0]}];
+    rdata_east_late <= cfg_rdata[{active_port[2], 1'b1, active_port[0]}];
+  end
+
+  assign port_rdata = active_port[1] ? rdata_east_late : rdata_west_late;
+
   // PARTITION ACKNOWLEDGE
   // The acknowledge is taken as a change of level, so a request that a
   // partition dropped in its own reset leaves no offset behind.
   always_ff @(posedge clk) begin
-    cfg_ack_last <= cfg_ack;
+    cfg_ack_last <= ack_late;
   end
 
-  assign cfg_ack_event = cfg_ack ^ cfg_ack_last;
+  assign cfg_ack_event = ack_late ^ cfg_ack_last;
 
   // ACCESS SEQUENCE
   assign top_write = state == IDLE && pending && ahb_ready && top_access && request_write;
@@ -121,15 +142,15 @@ module trb_top_control
         answer_rdata = request_write ? 32'd0 : register_rdata;
       end else if (!port_access) begin
         answer = 1'b1;
-      end else if (word_reset[port_index]) begin
+      end else if (reset_late[port_index]) begin
         answer = 1'b1;
         answer_error = 1'b1;
       end
     end else if (state == PORT_WAIT) begin
       if (cfg_ack_event[active_port]) begin
         answer = 1'b1;
-        answer_rdata = cfg_rdata[active_port];
-      end else if (word_reset[active_port]) begin
+        answer_rdata = port_rdata;
+      end else if (reset_late[active_port]) begin
         answer = 1'b1;
         answer_error = 1'b1;
       end
@@ -142,7 +163,7 @@ module trb_top_control
       state <= IDLE;
       active_port <= '0;
     end else if (state == IDLE) begin
-      if (pending && ahb_ready && port_access && !word_reset[port_index]) begin
+      if (pending && ahb_ready && port_access && !reset_late[port_index]) begin
         state <= PORT_WAIT;
         active_port <= port_index;
       end
@@ -173,9 +194,9 @@ module trb_top_control
   // PARTITION REQUEST CROSSING
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!rst_n && word_reset[p]) begin
+      if (!rst_n && reset_late[p]) begin
         cfg_req[p] <= 1'b0;
-      end else if (rst_n && state == IDLE && pending && ahb_ready && port_access && !word_reset[p] && port_index == PORT_ID_W'(p)) begin
+      end else if (rst_n && state == IDLE && pending && ahb_ready && port_access && !reset_late[p] && port_index == PORT_ID_W'(p)) begin
         cfg_req[p] <= !cfg_req[p];
       end
     end
@@ -183,11 +204,11 @@ module trb_top_control
 
   // held configuration data
   always_ff @(posedge clk) begin
-    if (!rst_n && &word_reset) begin
+    if (!rst_n && &reset_late) begin
       cfg_write <= 1'b0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
-    end else if (rst_n && state == IDLE && pending && ahb_ready && port_access && !word_reset[port_index]) begin
+    end else if (rst_n && state == IDLE && pending && ahb_ready && port_access && !reset_late[port_index]) begin
       cfg_write <= request_write;
       cfg_addr <= request_index[CFG_ADDR_W-1:0];
       cfg_wdata <= request_wdata;
@@ -223,6 +244,16 @@ module trb_top_control
         endcase
       end
     end
+  end
+
+  // CHECKS
+  // An acknowledge shows only while its own access waits, and never in the
+  // first cycle of the wait, when the read data copy still follows the
+  // previous port. A request that the top had already answered would show
+  // here as a stray acknowledge once the partition performed it.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !cfg_ack_event[p] || (state == PORT_WAIT && $past(state) == PORT_WAIT && active_port == PORT_ID_W'(p)));
   end
 
 endmodule

@@ -6,7 +6,8 @@ module trb_top_flush
   input  logic                   rst_n,
   input  logic                   start,
   input  logic [NUM_PORTS-1:0]   word_reset,
-  input  logic [COUNT_W-1:0]     word_count [NUM_PORTS],
+  input  logic [NUM_PORTS-1:0]   reset_late,   // arbiter's copies, one cycle late
+  input  logic [COUNT_W-1:0]     count_late [NUM_PORTS],
   input  logic [COUNT_W-1:0]     granted [NUM_PORTS],
   input  logic [NUM_PORTS-1:0]   cfg_flush_ack,
   output logic [NUM_PORTS-1:0]   cfg_flush_req,
@@ -35,6 +36,7 @@ module trb_top_flush
   state_t               state;
   port_state_t          port_state [NUM_PORTS];
   logic [COUNT_W-1:0]   recorded [NUM_PORTS];
+  logic [NUM_PORTS-1:0] flush_ack_late;   // cfg_flush_ack with the arbiter's copies
   logic [NUM_PORTS-1:0] flush_ack_last;
   logic [NUM_PORTS-1:0] flush_ack_event;
   logic [NUM_PORTS-1:0] port_finished;
@@ -42,24 +44,28 @@ module trb_top_flush
   logic [WORD_PTR_W-1:0] target;
 
   // PARTITION ACKNOWLEDGE
-  // word_count already holds the flush word in the cycle of the toggle.
+  // Registered at the same edge as the arbiter's count and reset copies, so
+  // the count copy holds the flush word in the cycle of the copied toggle.
   always_ff @(posedge clk) begin
-    flush_ack_last <= cfg_flush_ack;
+    flush_ack_late <= cfg_flush_ack;
+    flush_ack_last <= flush_ack_late;
   end
 
-  assign flush_ack_event = cfg_flush_ack ^ flush_ack_last;
+  assign flush_ack_event = flush_ack_late ^ flush_ack_last;
 
   // PER PORT PROGRESS
-  // A port in reset has nothing outstanding, so it counts as finished. A
-  // port that is still busy is finished once its grants reach the count it
-  // had at its acknowledge, whatever it writes after that.
+  // A port in reset has nothing outstanding, so it counts as finished in any
+  // cycle with its reset flag high. The level matters, because a port whose
+  // reset begins close to the FLUSH write drops the request and never
+  // acknowledges. A port that is still busy is finished once its grants
+  // reach the count it had at its acknowledge, whatever it writes after that.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!rst_n) begin
         port_state[p] <= PORT_DONE;
-      end else if (state == IDLE && start && !word_reset[p]) begin
+      end else if (state == IDLE && start && !reset_late[p]) begin
         port_state[p] <= PORT_ACK;
-      end else if (word_reset[p]) begin
+      end else if (reset_late[p]) begin
         port_state[p] <= PORT_DONE;
       end else if (port_state[p] == PORT_ACK && flush_ack_event[p]) begin
         port_state[p] <= PORT_GRANT;
@@ -73,7 +79,7 @@ module trb_top_flush
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (port_state[p] == PORT_ACK && flush_ack_event[p]) begin
-        recorded[p] <= word_count[p];
+        recorded[p] <= count_late[p];
       end
     end
   end
@@ -97,6 +103,8 @@ module trb_top_flush
   end
 
   // FLUSH REQUEST CROSSING
+  // The clear in a trc_clk reset waits for the pin's word_reset, because the
+  // partition must be in reset before its request toggle may change.
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!rst_n && word_reset[p]) begin
