@@ -393,6 +393,17 @@ module cocoa_trb_tb;
     cfg_pending[p] = 1'b0;
   endfunction
 
+  // BUFFER POSITIONS
+  // The position follows every drained word from a value read while the drain
+  // is idle, because in wrap mode the drain skips lines.
+  logic [11:0] drain_position = 0;
+
+  // Real words of each source at buffer positions [window_start, window_end)
+  bit window_on = 0;
+  logic [11:0] window_start = 0;
+  logic [11:0] window_end = 0;
+  longint window_words [NUM_PORTS] = '{default: 0};
+
   // SCOREBOARD
   typedef struct {
     logic [127:0] bits;
@@ -873,11 +884,14 @@ module cocoa_trb_tb;
   function automatic void drain_word(logic [127:0] buffer_word);
     logic [7:0] tag;
     logic [119:0] word;
+    logic [11:0] position;
     int s;
 
     tag = buffer_word[127:120];
     word = buffer_word[119:0];
     s = int'(tag[7:5]);
+    position = drain_position;
+    drain_position++;
 
     if (word[119] && word[118:116] == KIND_PAD) begin
       padding_words++;
@@ -919,6 +933,10 @@ module cocoa_trb_tb;
     end
 
     gap_run = 0;
+
+    if (window_on && 12'(position - window_start) < 12'(window_end - window_start)) begin
+      window_words[s]++;
+    end
 
     if (!decode_started[s]) begin
       decode_started[s] = 1'b1;
@@ -1873,22 +1891,128 @@ module cocoa_trb_tb;
     stop_traffic_all();
   endtask
 
+  // Full-address events offer 139 bits per src_clk cycle, about 1.25 words
+  // per trc_clk cycle, against one grant per port and cycle, so every port
+  // that bursts them stays backlogged.
+  localparam int BURST_PORTS = 4;
+
+  // Words written per trc_clk cycle in wrap mode, where the writer never waits
+  // for the drain. The pointer is read every 800 cycles, inside its wrap of
+  // 4096 words. Cycles are counted at the clock, because the simulator rounds
+  // each half period to 1 ps. The latency of a read varies by about three
+  // cycles, so a window of 3200 cycles can be 0.1% off and one of 6400 cycles
+  // 0.05%.
+  task automatic wrap_write_rate(int intervals, output real written_per_cycle, output longint events [NUM_PORTS]);
+    logic [11:0] pointer_start;
+    logic [11:0] pointer_end;
+    realtime read_at;
+    longint first_cycle;
+    longint first_accepted [NUM_PORTS];
+    longint written;
+
+    repeat (200) @(posedge trc_clk);
+    read_write_pointer(pointer_start, read_at);
+    first_cycle = trc_cycles;
+    written = 0;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_accepted[p] = accepted[p];
+    end
+
+    for (int interval = 0; interval < intervals; interval++) begin
+      repeat (800) @(posedge trc_clk);
+      read_write_pointer(pointer_end, read_at);
+      written += longint'(12'(pointer_end - pointer_start));
+      pointer_start = pointer_end;
+    end
+
+    written_per_cycle = real'(written) / real'(trc_cycles - first_cycle);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      events[p] = accepted[p] - first_accepted[p];
+    end
+  endtask
+
+  // Each port's words in a stop-mode window, counted at the drain by their
+  // buffer positions. The window starts from a drained buffer and ends before
+  // it fills, and the traffic runs on until the drain has passed the window.
+  task automatic port_write_rates(int ports, output real port_rate [NUM_PORTS]);
+    logic [11:0] pointer_start;
+    logic [11:0] pointer_end;
+    realtime read_at;
+    realtime wait_start;
+    longint first_cycle;
+    longint ready_low_start [NUM_PORTS];
+    real cycles;
+    logic [31:0] drain_line;
+
+    reg_read(TOP_DRAIN_PTR, drain_line);
+    drain_position = {drain_line[9:0], 2'b00};
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < ports; p++) begin
+      start_traffic(p, TRAFFIC_FULL, -1, 0);
+    end
+
+    repeat (200) @(posedge trc_clk);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      window_words[p] = 0;
+      ready_low_start[p] = ready_low_cycles[p];
+    end
+
+    // The drain is still behind the start, and the buffer holds at most 2048
+    // words, so the open end cannot take in earlier words.
+    read_write_pointer(pointer_start, read_at);
+    first_cycle = trc_cycles;
+    window_start = pointer_start;
+    window_end = pointer_start + 12'd2048;
+    window_on = 1'b1;
+    repeat (800) @(posedge trc_clk);
+    read_write_pointer(pointer_end, read_at);
+    window_end = pointer_end;
+    cycles = real'(trc_cycles - first_cycle);
+
+    for (int p = 0; p < ports; p++) begin
+      if (ready_low_cycles[p] == ready_low_start[p]) begin
+        fail($sformatf("port %0d never back-pressured, so it was not backlogged", p));
+      end
+    end
+
+    wait_start = $realtime;
+
+    while (12'(drain_position - pointer_start) < 12'(pointer_end - pointer_start)) begin
+      @(posedge trc_clk);
+
+      if ($realtime - wait_start > 10000ns) begin
+        fail("the drain did not pass the measured window");
+        break;
+      end
+    end
+
+    window_on = 1'b0;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_rate[p] = real'(window_words[p]) / cycles;
+    end
+
+    stop_traffic_all();
+  endtask
+
   // TESTS
   task automatic test_workload();
     real events_per_cycle;
     real written_per_cycle;
     real offered_per_cycle;
     real port_figure;
-    logic [11:0] pointer_start;
-    logic [11:0] pointer_end;
     realtime start_at;
-    realtime end_at;
     longint beats_start;
-    real cycles;
     real write_figure;
     real drain_figure;
-    longint written;
-    longint first_accepted [NUM_PORTS];
+    real four_figure;
+    real port_rate [NUM_PORTS];
+    longint events [NUM_PORTS];
+    longint total;
     longint share_min;
     longint share_max;
 
@@ -1940,8 +2064,7 @@ module cocoa_trb_tb;
     settle();
     check_delivered($realtime, "stop mode under full load");
 
-    // The write rate in wrap mode, where the writer never waits for the drain.
-    // The pointer is read every 800 cycles, inside its wrap of 4096 words.
+    // Wrap mode loses lines, so every stream may show gaps from here
     for (int p = 0; p < NUM_PORTS; p++) begin
       lossy_begin(p);
     end
@@ -1949,37 +2072,23 @@ module cocoa_trb_tb;
     sequence_gaps_allowed = 1'b1;
     gap_words_allowed = 1'b1;
     reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN | CTRL_WRAP);
+
+    // Eight ports backlogged in wrap mode
     start_traffic_all(TRAFFIC_FULL, -1, 0);
-    repeat (200) @(posedge trc_clk);
-    read_write_pointer(pointer_start, start_at);
-    written = 0;
-
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      first_accepted[p] = accepted[p];
-    end
-
-    for (int interval = 0; interval < 4; interval++) begin
-      repeat (800) @(posedge trc_clk);
-      read_write_pointer(pointer_end, end_at);
-      written += longint'(12'(pointer_end - pointer_start));
-      pointer_start = pointer_end;
-    end
-
-    cycles = (end_at - start_at) / (trc_period_ns * 1ns);
-    write_figure = real'(written) / cycles;
+    wrap_write_rate(4, write_figure, events);
 
     // Every backlogged port is granted within two cycles, so the eight share
     // the writer evenly.
-    share_min = accepted[0] - first_accepted[0];
+    share_min = events[0];
     share_max = share_min;
 
     for (int p = 1; p < NUM_PORTS; p++) begin
-      if (accepted[p] - first_accepted[p] < share_min) begin
-        share_min = accepted[p] - first_accepted[p];
+      if (events[p] < share_min) begin
+        share_min = events[p];
       end
 
-      if (accepted[p] - first_accepted[p] > share_max) begin
-        share_max = accepted[p] - first_accepted[p];
+      if (events[p] > share_max) begin
+        share_max = events[p];
       end
     end
 
@@ -1993,6 +2102,37 @@ module cocoa_trb_tb;
 
     stop_traffic_all();
     wait_drain_empty();
+
+    // Four ports backlogged in wrap mode
+    // The other ports stay quiet from an empty buffer on. A port whose lines
+    // the drain skips in many short runs can lose a multiple of 32 words
+    // without a gap line, and the decoder cannot see that.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      start_traffic(p, TRAFFIC_FULL, -1, 0);
+    end
+
+    wrap_write_rate(8, four_figure, events);
+    total = 0;
+
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      total += events[p];
+    end
+
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      note($sformatf("four ports backlogged in wrap mode: port %0d took %0.1f%% of the events", p,
+                     100.0 * real'(events[p]) / real'(total)));
+    end
+
+    note($sformatf("four ports backlogged in wrap mode: %0.3f words written per cycle", four_figure));
+    print_figure("four_port_words_per_cycle", four_figure, 4.0);
+
+    if (real'(longint'(four_figure * 100.0)) / 100.0 < 4.0) begin
+      fail($sformatf("four backlogged ports wrote %0.3f words per cycle, not 4.00", four_figure));
+    end
+
+    stop_traffic_all();
+    wait_drain_empty();
     reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN);
     reg_write(TOP_CLEAR, 32'h1);
 
@@ -2002,6 +2142,27 @@ module cocoa_trb_tb;
 
     sequence_gaps_allowed = 1'b0;
     gap_words_allowed = 1'b0;
+
+    // Four ports backlogged in stop mode, each port's words
+    port_write_rates(BURST_PORTS, port_rate);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p < BURST_PORTS) begin
+        note($sformatf("four ports backlogged: port %0d writes %0.3f words per cycle", p, port_rate[p]));
+      end
+
+      // One grant per port and cycle at most, so four words per cycle need
+      // every port at one. The reads of the window pointers leave about 0.3%.
+      if (p < BURST_PORTS && port_rate[p] < 0.99) begin
+        fail($sformatf("port %0d of four backlogged ports wrote %0.3f words per cycle", p, port_rate[p]));
+      end
+
+      if (p >= BURST_PORTS && port_rate[p] != 0.0) begin
+        fail($sformatf("idle port %0d has words in the four-port window", p));
+      end
+    end
+
+    wait_drain_empty();
     start_traffic_all(TRAFFIC_MIXED, 60, 2);
     wait_sources_done();
     final_checks(1'b0);
@@ -2142,20 +2303,53 @@ module cocoa_trb_tb;
     src_release_at[p] = $realtime;
     reset_activity_at = $realtime;
     lossy[p] = 1'b0;
-
-    fork
-      check_ready_after_release(p, src_release_at[p]);
-    join_none
+    queue_ready_check(p, src_release_at[p]);
   endtask
 
-  task automatic check_ready_after_release(int p, realtime released);
-    repeat (RELEASE_READY_CYCLES) @(posedge src_clk[p]);
-    #(0.1ns);
+  // RELEASE CHECKS
+  // The simulator (Verilator 5.046) keeps a variable that an event control
+  // reads in one static copy, even an automatic one inside a fork, so forked
+  // waits on src_clk[p] all followed the last port and shared one cycle count.
+  // Each port counts its own edges instead, and a release only queues the
+  // edge by which src_ready must have risen.
+  typedef struct {
+    longint due_edge;
+    realtime released;
+  } ready_check_t;
 
+  longint src_edges [NUM_PORTS] = '{default: 0};
+  ready_check_t ready_checks [NUM_PORTS][$];
+
+  function automatic void queue_ready_check(int p, realtime released);
+    ready_check_t check;
+
+    check.due_edge = src_edges[p] + RELEASE_READY_CYCLES;
+    check.released = released;
+    ready_checks[p].push_back(check);
+  endfunction
+
+  function automatic void check_ready_after_release(int p, realtime released);
     if (ready_seen_at[p] <= released && src_rst_n[p] && !trc_in_reset) begin
       fail($sformatf("src_ready%0d did not rise within %0d src_clk cycles after a reset", p, RELEASE_READY_CYCLES));
     end
-  endtask
+  endfunction
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ready_check
+    ready_check_t due;
+
+    always @(posedge src_clk[p]) begin
+      src_edges[p]++;
+
+      if (ready_checks[p].size() != 0 && ready_checks[p][0].due_edge <= src_edges[p]) begin
+        #(0.1ns);
+
+        while (ready_checks[p].size() != 0 && ready_checks[p][0].due_edge <= src_edges[p]) begin
+          due = ready_checks[p].pop_front();
+          check_ready_after_release(p, due.released);
+        end
+      end
+    end
+  end
 
   // Events inside a port pipeline that the trc reset empties may or may not
   // be counted as kept.
@@ -2186,10 +2380,7 @@ module cocoa_trb_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (!src_in_reset[p]) begin
         lossy[p] = 1'b0;
-
-        fork
-          check_ready_after_release(p, trc_release_at);
-        join_none
+        queue_ready_check(p, trc_release_at);
       end
     end
   endtask

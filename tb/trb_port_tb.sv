@@ -49,6 +49,7 @@ module trb_port_tb;
   localparam real SRC_READY_FALL_NS = 0.3;
   localparam real TRC_RESET_READY_NS = 8.0;
   localparam int READY_RISE_CYCLES = 20;
+  localparam int READY_FIRST_EDGE = 11;       // src_ready after a source reset alone
   localparam real SRC_RESET_MIN_NS = 11.0;
   localparam real TRC_RESET_MIN_NS = 17.0;
   localparam real POWER_ON_RESET_NS = 50.0;
@@ -368,6 +369,37 @@ module trb_port_tb;
   always @(posedge src_rst_n or posedge trc_rst_n) begin
     if (src_rst_n && trc_rst_n) begin
       ready_deadline = READY_RISE_CYCLES + 1;
+    end
+  end
+
+  // earliest release of a source reset alone
+  // The edges are counted from the pin, and the bench sees src_ready one edge
+  // after the edge that sets it.
+  int release_edges = -1;
+  bit trc_steady_at_fall = 1'b0;
+
+  always @(negedge src_rst_n) begin
+    trc_steady_at_fall = trc_rst_n && word_reset === 1'b0 && top_active;
+  end
+
+  always @(posedge src_rst_n) begin
+    if (trc_steady_at_fall && trc_rst_n && trc_reset_fall < src_reset_fall) begin
+      release_edges = 0;
+    end
+  end
+
+  always @(posedge src_clk) begin
+    if (release_edges >= 0) begin
+      release_edges++;
+      if (!src_rst_n || !trc_rst_n) begin
+        release_edges = -1;
+      end else if (src_ready) begin
+        if (release_edges <= READY_FIRST_EDGE) begin
+          steps::fail($sformatf("src_ready is high at src_clk edge %0d after a source reset alone, before edge %0d",
+                                release_edges - 1, READY_FIRST_EDGE));
+        end
+        release_edges = -1;
+      end
     end
   end
 
@@ -1959,6 +1991,10 @@ module trb_port_tb;
       stop_traffic();
       wait_src(8);
 
+      // counters past the carry out of their low byte
+      check_register(REG_EVENTS);
+      check_register(REG_KEPT);
+
       // idle gaps just under and over the 8-bit delta
       gaps = '{200, 270, 250, 300};
       overflow = '{1'b0, 1'b1, 1'b0, 1'b1};
@@ -2122,6 +2158,15 @@ module trb_port_tb;
       end
     endtask
 
+    static task wait_flush_idle();
+      for (int cycle = 0; cycle < 2000 && (flush_busy || flush_requests > 0); cycle++) begin
+        @(posedge trc_clk);
+      end
+      if (flush_busy || flush_requests > 0) begin
+        fail("a flush request is still open");
+      end
+    endtask
+
     static task wait_grant();
       int cycles;
       cycles = 0;
@@ -2170,6 +2215,22 @@ module trb_port_tb;
         recover(32'h0000_0001);
         wait_src(100);
       end
+
+      // both together after one more access and flush, releases stepped across each other
+      stop_traffic();
+      for (int k = 0; k < 16; k++) begin
+        cfg_submit(1'b0, REG_CTRL, '0);
+        flush_requests++;
+        cfg_wait_idle();
+        wait_flush_idle();
+        both_reset_pulse(trc_reset_min + 1.0ns + real'(k - 8) * 0.4ns, trc_reset_min, 1.0ns);
+        recover(32'h0000_0001);
+        check_register(REG_CTRL);
+        flush_requests++;
+        wait_flush_idle();
+        wait_src(40);
+      end
+      traffic_on = 1'b1;
 
       // source reset during a pop
       for (int k = 0; k < 12; k++) begin
