@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 if { [string match 6_* $::env(REPORT_STAGE)] } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 }
 
@@ -65,4 +65,25 @@ window "partition flops, first and last" $partition_flops
 set all [lsort -real [concat $registers $srams $partition_flops]]
 puts [format "insertion %.1f ps, skew across the hierarchy %.1f ps" [lindex $all end] \
   [expr { [lindex $all end] - [lindex $all 0] }]]
+# TRUNK SEGMENTS
+# Latest arrival at the output of each stage of the designed trunk
+proc stage_window { label pattern } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      set arrival [clock_arrival [sta::find_pin [$inst getName]/Y] trc_clk]
+      if { $arrival != "" } {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if { $arrivals != {} } {
+    window $label $arrivals
+  }
+}
+stage_window "trace clock mux" u_trace_clock_mux.u_mux
+stage_window "trunk buffers" clock_trunk_*
+stage_window "first split" clock_split_1_*
+stage_window "second split" clock_split_2_*
+stage_window "taps" clock_tap_*
 report_clock_latency -clock trc_clk -digits 1

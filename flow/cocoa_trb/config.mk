@@ -66,6 +66,10 @@ CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) - 0.27 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0.27 $(DIE_WIDTH) $(CORE_TOP)
 export MAX_ROUTING_LAYER = M7
+# Clock nets route on M6 and M7, whose resistance is about a third of M4's
+# and M5's. On the tree of 4_cts, global routing so gave the top's registers
+# 96 ps less insertion at SS than on M4 to M7, with no overflow.
+export MIN_CLK_ROUTING_LAYER = M6
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
@@ -76,6 +80,7 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export M7_STRAP_WIDTH = 0.544
 export M7_STRAP_PITCH = 10.8
 export M7_STRAP_OFFSET = 2.0
+export CHANNEL_STRAPS = 2
 export POST_PDN_TCL = $(BLOCK_DIR)/edge_stacks.tcl
 export SCAN_TCL = $(COMMON_DIR)/scan.tcl
 export SCAN_ENABLE_PORT = scan_en
@@ -100,24 +105,28 @@ export CLOCK_GATE_FANOUT = 48
 export CLOCK_GATE_TREE_CELL = ICGx2_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-# Leaves of at most 50 um: clustered by buffer capacitance alone, a leaf of
-# the register tree spanned 118 um and gave its far pins 85 ps of slew at TT.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-	-repair_clock_nets -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
 export CTS_BRANCH_ARGS = $(CTS_ARGS)
 # The partition's views carry no max_clock_tree_path on trc_clk, because
 # its SDC puts a second clock on that pin. Its own trc_clk tree measured
 # these first and last flop arrivals after its CTS.
-export PARTITION_TRACE_LATENCY = slow {140 185} fast {84 113}
-# Early leaves are delayed into a window 8 ps inside the specification's
-# 100 ps, which leaves room for the repair after the tree.
-export CLOCK_SKEW_WINDOW = 92
+export PARTITION_TRACE_LATENCY = slow {117 154} fast {72 96}
+# Global routing with clocks on M6 and M7 put the partitions' flops 44 and
+# 49 ps behind the top's register mean at SS on two trees balanced at 4_cts,
+# whose taps to the partition pins had narrow wire. The taps now take the
+# trunk's wide rule too, which should win back about half of that.
+export PARTITION_TAP_LEAD = 25
+# Early leaves are delayed into a window of 60 ps at the placement estimate.
+# At global routing the ungated registers under the taps came out 95 ps
+# ahead of the gated ones on a tree whose estimate put them within 92 ps.
+export CLOCK_SKEW_WINDOW = 60
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
-# The designed trunk (CLOCK_TRUNK = 1) measured 750 ps of insertion at SS,
-# against 676 ps for the tree builder's own root, because the builder still
-# puts four or five levels below its tap. It stays off.
-export CLOCK_TRUNK = 0
+# The trc_clk trunk and its balanced split to the bank channels are placed
+# by script, and the tree builder grows only the trees under the eight taps.
+export CLOCK_TRUNK = 1
+export CLOCK_TRUNK_X = 5.4
+export CLOCK_TRUNK_SEGMENT = 80
 export CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
 export HOLD_SLACK_MARGIN = 10
 

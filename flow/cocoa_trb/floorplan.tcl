@@ -120,10 +120,6 @@ set pair_width [expr { 2 * $bank_width + $pair_gap }]
 # The row is centred between the west margin and the partitions' east end.
 set row_width [expr { 4 * $pair_width + $centre_gap }]
 set row_west [expr { ($west_margin + $east_end - $row_width) / 2 }]
-set pair_x {}
-foreach pair {0 1 2 3} {
-  lappend pair_x [expr { $row_west + $pair * $pair_width + ($pair >= 2 ? $centre_gap : 0) }]
-}
 
 if { $row_west < $west_margin } {
   utl::error FLW 924 "The SRAM row is wider than the spine."
@@ -146,8 +142,11 @@ if { [llength $macros] != 16 || [dict size $banks] != 8 } {
 # channels at arbitrary places, half of them had one rail's strap inside the
 # macros' halo, and that rail's current ran up to 21 um along the M5 straps
 # to the next rows (VSS drop 55 mV there). Each channel is therefore widened
-# until a strap of each rail crosses its rows, and the banks east of it move
-# along. The gaps between banks keep their width, so they hold no rows.
+# until CHANNEL_STRAPS straps of each rail cross its rows, and the banks east
+# of it move along. The gaps between banks keep their width, so they hold no
+# rows. With one strap of each rail, a clock buffer at a row's far end drew
+# its current through up to 8 um of M1 and M2 rail (VSS drop 3.94% in
+# top-route-5).
 set halo $::env(MACRO_ROWS_HALO_X)
 set strap_offset $::env(M7_STRAP_OFFSET)
 set strap_step [expr { $::env(M7_STRAP_PITCH) / 2.0 }]
@@ -158,33 +157,48 @@ proc first_strap { first offset step reach } {
   return [expr { $offset + ceil(($first + $reach - $offset) / $step - 1e-9) * $step }]
 }
 
-# Banks go west to east, each macro on the site grid.
-set order [lsort -real -index 0 [lmap bank [dict keys $banks] {
-  list [expr { [lindex $pair_x [expr { $bank % 4 }]] + ($bank / 4) * ($bank_width + $pair_gap) }] $bank
-}]]
-set push 0.0
-set widest 0.0
-foreach item $order {
-  lassign $item nominal bank
-  set low_x [expr { ceil(($nominal + $push) / $site_width - 1e-6) * $site_width }]
-  set rows_start [expr { $low_x + $macro_width + $halo }]
-  set strap [first_strap $rows_start $strap_offset $strap_step $strap_reach]
-  set channel [expr { max($bank_channel, $strap - $rows_start + $strap_step + $strap_reach + 2 * $halo) }]
-  set high_x [expr { ceil(($low_x + $macro_width + $channel) / $site_width - 1e-6) * $site_width }]
-  if { $strap + $strap_step + $strap_reach > $high_x - $halo } {
-    utl::error FLW 928 "Bank $bank: no strap of each rail crosses its channel."
+# Banks go west to east, each macro on the site grid. A first pass finds how
+# much the channels lengthen the row, and the second centres the longer row.
+foreach pass {measure place} {
+  set pair_x [lmap pair {0 1 2 3} {
+    expr { $row_west + $pair * $pair_width + ($pair >= 2 ? $centre_gap : 0) }
+  }]
+  set order [lsort -real -index 0 [lmap bank [dict keys $banks] {
+    list [expr { [lindex $pair_x [expr { $bank % 4 }]] + ($bank / 4) * ($bank_width + $pair_gap) }] $bank
+  }]]
+  set push 0.0
+  set widest 0.0
+  foreach item $order {
+    lassign $item nominal bank
+    set low_x [expr { ceil(($nominal + $push) / $site_width - 1e-6) * $site_width }]
+    set rows_start [expr { $low_x + $macro_width + $halo }]
+    set strap [first_strap $rows_start $strap_offset $strap_step $strap_reach]
+    set last_strap [expr { $strap + (2 * $::env(CHANNEL_STRAPS) - 1) * $strap_step }]
+    set channel [expr { max($bank_channel, $last_strap - $rows_start + $strap_reach + 2 * $halo) }]
+    set high_x [expr { ceil(($low_x + $macro_width + $channel) / $site_width - 1e-6) * $site_width }]
+    if { $last_strap + $strap_reach > $high_x - $halo } {
+      utl::error FLW 928 "Bank $bank: its channel misses a strap."
+    }
+    set push [expr { $high_x - $macro_width - $bank_channel - $nominal }]
+    set widest [expr { max($widest, $high_x - $low_x - $macro_width) }]
+    if { $pass == "place" } {
+      place_macro -macro_name [dict get $banks $bank low] -location [list $low_x $macro_y] -orientation MY -exact
+      place_macro -macro_name [dict get $banks $bank high] -location [list $high_x $macro_y] -orientation R0 -exact
+    }
   }
-  set push [expr { $high_x - $macro_width - $bank_channel - $nominal }]
-  set widest [expr { max($widest, $high_x - $low_x - $macro_width) }]
-  place_macro -macro_name [dict get $banks $bank low] -location [list $low_x $macro_y] -orientation MY -exact
-  place_macro -macro_name [dict get $banks $bank high] -location [list $high_x $macro_y] -orientation R0 -exact
+  if { $pass == "measure" } {
+    set row_west [expr { $row_west - $push / 2 }]
+    if { $row_west < $west_margin } {
+      utl::error FLW 924 "The SRAM row is wider than the spine."
+    }
+  }
 }
 set row_end [expr { [lindex $order end 0] + $bank_width + $push }]
 if { $row_end > $east_end } {
   utl::error FLW 929 "The SRAM row ends at $row_end um, beyond the partitions' east end."
 }
-utl::info FLW 938 [format "Bank channels of 10.0 to %.2f um, the row %.2f um longer, with a strap of each rail in every channel." \
-  $widest $push]
+utl::info FLW 938 [format "Bank channels of 10.0 to %.2f um, the row %.2f um longer, with %d straps of each rail in every channel." \
+  $widest $push $::env(CHANNEL_STRAPS)]
 set wanted $macros
 
 # CLOCK TRUNK MARGIN

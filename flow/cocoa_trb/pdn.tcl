@@ -30,8 +30,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
+# The halo above and below the macros is one row. With two, the rail of the
+# row next to a macro lay on the halo's edge and got no via stack, so its
+# cells drew their current along M1 and M2 (VDD drop 6.2% at a clock buffer
+# there in top-route-5).
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
-  -halo {1.08 0.54 1.08 0.54}
+  -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch {0.34 0.08}
 

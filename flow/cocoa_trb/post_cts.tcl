@@ -63,12 +63,17 @@ proc register_clock_pins { } {
   return $pins
 }
 
+# The nets get the trunk's wide rule, so that the long taps to the partition
+# pins gain as much as the trunk once routed.
 proc clock_buffer { name master input_net location } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_clock]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
+  if { [$block findNonDefaultRule clock_trunk] != "NULL" } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
   $buffer setLocation {*}[lmap value $location { ord::microns_to_dbu $value }]
   $buffer setPlacementStatus PLACED
   return $net
@@ -151,6 +156,37 @@ foreach inst [$block getInsts] {
     set trace_mux $inst
   }
 }
+
+# LOCKUP LATCHES AMONG THEIR LEAF
+# Scan stitching puts a lockup latch beside the first flop of its segment,
+# which can be the far end of the leaf that clocks it. Each latch moves to
+# the centre of its leaf's other sinks, since its scan wires are timed only
+# in shift.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm getInst] == $inst || ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr count
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr { $x / $count }] [expr { $y / $count }]
+    incr moved
+  }
+}
+detailed_placement
+utl::info FLW 971 "Moved $moved lockup latches to the centre of their leaves."
 
 # SCAN CLOCK
 # scan_clk runs from its west pin to the three clock muxes and to each
@@ -293,6 +329,10 @@ if { $insertion == 0.0 } {
   lassign [dict get $::env(PARTITION_TRACE_LATENCY) slow] first last
   set insertion [expr { ($first + $last) / 2.0 }]
 }
+# The trunk's wide M6 and M7 wire is faster once routed than the placement
+# estimate says, more so than the narrow taps to the partition pins, so the
+# pins are aimed PARTITION_TAP_LEAD ahead of the balance point.
+set insertion [expr { $insertion + $::env(PARTITION_TAP_LEAD) }]
 set target [expr { [mean_arrival [register_clock_pins]] - $insertion }]
 
 set loads [lsearch -all -inline -index 4 [ungated_clock_loads $trace_mux] 1]
@@ -364,7 +404,7 @@ for { set round 0 } { $round < 20 } { incr round } {
   estimate_parasitics -placement
 }
 utl::info FLW 956 [format "Partition trc_clk pins at %.1f ps mean at SS after %d delay buffers, target %.1f ps\
-  (register mean less %.1f ps of partition insertion)." [mean_arrival $partition_pins] $delays $target $insertion]
+  (register mean less %.1f ps of partition insertion and lead)." [mean_arrival $partition_pins] $delays $target $insertion]
 foreach pin $partition_pins {
   utl::info FLW 957 [format "%s at %.1f ps." [get_full_name $pin] [trace_arrival $pin]]
 }
@@ -384,7 +424,10 @@ if { [llength [get_clocks -quiet scan_clk]] == 0 } {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_clk]
 }
+# The pin keeps a BUFx4f of its own, and the delay cells go ahead of it. A
+# BUFx2 delay buffer at the pin gave 0.359 ns of slew at SS in top-route-5.
 set scan_delays 0
+set pin_buffers {}
 for { set round 0 } { $round < 30 } { incr round } {
   set added 0
   foreach pin [get_pins u_port*/scan_clk] {
@@ -399,9 +442,19 @@ for { set round 0 } { $round < 30 } { incr round } {
     }
     set iterm [[$block findInst $name] findITerm scan_clk]
     lassign [$iterm getAvgXY] found x y
-    # A delay cell at the pin gave up to 130 ps at SS, so buffers do the rest.
+    if { ![dict exists $pin_buffers $name] } {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_scan_clock_pin -net_name ${name}_scan_clock
+      dict set pin_buffers $name 1
+      incr added
+      continue
+    }
+    set pin_buffer [[signal_driver [$iterm getNet]] getInst]
+    set loads [get_pins [$pin_buffer getName]/A]
+    # A delay cell gave up to 130 ps at SS, so buffers do the rest.
     set master [expr { $target - $arrival > 160.0 ? "HB4xp67_ASAP7_75t_R" : [$delay_master getName] }]
-    insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] -load_pins $pin \
+    insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $loads]] -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_scan_clock_delay_$round -net_name ${name}_scan_clock
     incr added

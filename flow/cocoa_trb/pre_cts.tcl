@@ -3,8 +3,8 @@ source $::env(SCAN_TCL)
 
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um, about M2. The tree is
-# routed on M4 to M6, so it is built and timed with M5's resistance.
-set_wire_rc -clock -layer M5
+# routed on M6 and M7, so it is built and timed with M6's resistance.
+set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
 set db [ord::get_db]
