@@ -2,7 +2,9 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
+from collections import Counter
 
 # The specification's limits, insertion and skew in ps, stated at SS
 TREE_LIMITS = {
@@ -10,6 +12,11 @@ TREE_LIMITS = {
     "port": {"src_clk": (350.0, 80.0)},
 }
 GRAY_LIMIT = 700.0
+
+# The specification's source input delay and src_ready output delay by
+# check, ps, counted from the mean src_clkN arrival at the registers
+SOURCE_DELAY = {"setup": 375.0, "hold": 0.0}
+SOURCE_CLASSES = ("valid", "data", "ready")
 
 # Registers that may launch each bus. Synthesis merges a Gray bit with the
 # counter or pointer bit that holds the same value, so those count too.
@@ -36,10 +43,12 @@ def lines(directory, name):
 
 
 def session(directory):
-    record = {}
+    record = {"instances": []}
     for words in lines(directory, "session.txt"):
         if words[0] in ("level", "mode", "corner", "spef", "port_spef"):
             record[words[0]] = words[1]
+        elif words[0] == "exceptions":
+            record["instances"].append(words[1])
     return record
 
 
@@ -55,15 +64,153 @@ def show(value):
     return "none" if value is None else f"{value:.1f}"
 
 
+# SOURCE BUDGETS
+def bit_order(pin):
+    found = re.search(r"\[(\d+)\]$", pin)
+    return int(found.group(1)) if found else -1
+
+
+def source_budgets(directory, record, label):
+    references = {}
+    figures = {}
+    missing = []
+    for words in lines(directory, "source_budgets.txt"):
+        kind = words[0]
+        if kind == "reference" and len(words) == 6:
+            references[words[1]] = (words[2], float(words[3]), float(words[4]), words[5])
+        elif kind == "reference" and words[3:] == ["none"]:
+            references[words[1]] = (words[2], None, None, "none")
+        elif kind == "budget" and len(words) == 14:
+            instance, group, pin, check, role, launch, capture = words[1:8]
+            entry = {"role": role, "launch": launch, "capture": capture, "delay": number(words[8]),
+                     "latency": number(words[9]), "arrival": float(words[10]), "required": float(words[11]),
+                     "slack": float(words[12]), "register": words[13]}
+            figures.setdefault((instance, group, pin), {})[check] = entry
+        elif kind == "unconstrained" and len(words) == 5:
+            figures.setdefault((words[1], words[2], words[3]), {})[words[4]] = None
+        elif kind == "missing" and len(words) == 4:
+            missing.append((words[1], words[2], words[3]))
+        else:
+            raise Broken(f"{directory}/source_budgets.txt: unread line {' '.join(words)}")
+
+    instances = record["instances"]
+    if not instances:
+        raise Broken(f"{directory}/session.txt names no partition instance")
+    problems = []
+    for instance, group, pin in missing:
+        problems.append(f"{instance} {group} pin {pin} missing")
+    strangers = sorted({key[0] for key in figures} - set(instances))
+    if strangers:
+        raise Broken(f"{directory}/source_budgets.txt: {' '.join(strangers)} not among the session's instances")
+
+    rows = []
+    ports = []
+    widths = {}
+    for instance in instances:
+        clock, late, early, reference = references.get(instance, (None, None, None, "none"))
+        if late is None:
+            problems.append(f"{instance} has no reference register")
+        elif not reference.startswith(instance + "/"):
+            problems.append(f"{instance} reference {reference} lies outside the partition")
+        worst = {}
+        for group in SOURCE_CLASSES:
+            pins = sorted((pin for owner, kind, pin in figures if (owner, kind) == (instance, group)), key=bit_order)
+            if group == "data":
+                widths[instance] = len(pins)
+            if not pins and not any((owner, kind) == (instance, group) for owner, kind, _ in missing):
+                problems.append(f"{instance} has no {group} pin")
+            for pin in pins:
+                for check in SOURCE_DELAY:
+                    entry = figures[(instance, group, pin)].get(check, "absent")
+                    reference_latency = late if check == "setup" else early
+                    if entry == "absent":
+                        problems.append(f"{pin} has no {check} figure")
+                        continue
+                    if entry is None:
+                        problems.append(f"{pin} {check} unconstrained")
+                        rows.append((label, instance, group, pin, check, None, reference_latency, "unconstrained"))
+                        continue
+                    expected_role = ("output_" if group == "ready" else "") + check
+                    notes = []
+                    if entry["role"] != expected_role:
+                        notes.append(f"checked as {entry['role']}")
+                    if entry["launch"] != clock or entry["capture"] != clock:
+                        notes.append(f"clocked {entry['launch']} to {entry['capture']}")
+                    if entry["delay"] is None or abs(entry["delay"] - SOURCE_DELAY[check]) > 0.1:
+                        notes.append(f"delay {show(entry['delay'])} ps against {SOURCE_DELAY[check]:.0f}")
+                    if not entry["register"].startswith(instance + "/"):
+                        notes.append("register outside the partition")
+                    if entry["slack"] < 0:
+                        notes.append("fails")
+                    for note in notes:
+                        problems.append(f"{pin} {check} {note}")
+                    rows.append((label, instance, group, pin, check, entry, reference_latency, ", ".join(notes)))
+                    key = (group, check)
+                    if key not in worst or entry["slack"] < worst[key][0]:
+                        worst[key] = (entry["slack"], pin)
+        ports.append((instance, late, early, worst))
+    if len(set(widths.values())) > 1:
+        problems.append("src_data widths differ: " + ", ".join(f"{instance} {width}" for instance, width in widths.items()))
+    return ports, rows, problems
+
+
+def show_source_budgets(ports):
+    print(f"  {'':9} source budgets from the partitions' registers, worst slack setup/hold ps:")
+    for instance, late, early, worst in ports:
+        parts = []
+        for group in SOURCE_CLASSES:
+            setup = worst.get((group, "setup"), (None, ""))[0]
+            hold = worst.get((group, "hold"), (None, ""))[0]
+            parts.append(f"{group} {show(setup):>6}/{show(hold):>6}")
+        port_setup = min((entry for key, entry in worst.items() if key[1] == "setup"), default=(None, "none"))
+        port_hold = min((entry for key, entry in worst.items() if key[1] == "hold"), default=(None, "none"))
+        print(f"  {'':9} {instance:8} {'  '.join(parts)}  worst {show(port_setup[0])} ({port_setup[1]})"
+              f"/{show(port_hold[0])} ({port_hold[1]})  reference {show(late)}/{show(early)} ps")
+
+
+def write_table(path, rows):
+    def signed(value):
+        return "none" if value is None else f"{0.0 if value == 0 else value:.1f}"
+
+    order = {group: index for index, group in enumerate(SOURCE_CLASSES)}
+    checks = list(SOURCE_DELAY)
+    rows = sorted(rows, key=lambda row: (row[0], row[1], order[row[2]], bit_order(row[3]), checks.index(row[4])))
+    with open(path, "w") as handle:
+        handle.write("Source budgets of the flat timing sessions, written by scripts/flat_summary.py. Times in ps. "
+                     "Delay is the input or output delay from the reference register's clock arrival (reference), "
+                     "clock the clock arrival at the partition's own register.\n")
+        handle.write(f"{'mode':5} {'corner':6} {'port':8} {'class':5} {'pin':16} {'check':5} {'delay':>6} "
+                     f"{'reference':>9} {'clock':>6} {'arrival':>8} {'required':>8} {'slack':>7}  register  note\n")
+        for label, instance, group, pin, check, entry, reference, note in rows:
+            mode, corner = label.split()
+            if entry is None:
+                values = ["none", signed(reference)] + ["none"] * 4
+                register = "none"
+            else:
+                values = [signed(entry["delay"]), signed(reference)] + \
+                         [signed(entry[key]) for key in ("latency", "arrival", "required", "slack")]
+                register = entry["register"]
+            handle.write(f"{mode:5} {corner:6} {instance:8} {group:5} {pin:16} {check:5} {values[0]:>6} {values[1]:>9} "
+                         f"{values[2]:>6} {values[3]:>8} {values[4]:>8} {values[5]:>7}  {register}  {note}\n".rstrip() + "\n")
+
+
 # SLACK
-def timing(directories, name):
+def endpoint_classes(entries):
+    counts = Counter(f"{start} to {end}" for _, start, end, _, _ in entries)
+    return ", ".join(f"{kind} {count}" for kind, count in counts.most_common())
+
+
+def timing(directories, name, table=None):
     failures = []
+    passing = []
+    rows = []
     worst_setup = worst_hold = None
     for directory in directories:
         record = session(directory)
         label = f"{record['mode']} {record['corner']}"
         figures = {}
         pins = []
+        failing = {"setup": [], "hold": []}
         for words in lines(directory, "timing.txt"):
             if words[0] in ("setup", "hold"):
                 figures[(words[0], words[1])] = words[2]
@@ -71,11 +218,17 @@ def timing(directories, name):
                 pins.append((words[1], words[2], number(words[3])))
             elif words[0] == "pins" and words[2] == "none":
                 pins.append((words[1], "none", None))
+            elif words[0] == "failing" and len(words) == 7 and words[1] in failing:
+                failing[words[1]].append((float(words[2]), words[3], words[4], words[5], words[6]))
             else:
                 raise Broken(f"{directory}/timing.txt: unread line {' '.join(words)}")
         try:
             setup = number(figures[("setup", "wns")])
             hold = number(figures[("hold", "wns")])
+            for check, entries in failing.items():
+                if len(entries) != int(figures[(check, "endpoints")]):
+                    raise Broken(f"{directory}/timing.txt lists {len(entries)} failing {check} endpoints "
+                                 f"against the timer's {figures[(check, 'endpoints')]}")
         except KeyError as missing:
             raise Broken(f"{directory}/timing.txt has no {missing}")
         bad = [figure for figure in (setup, hold) if figure is not None and figure < 0]
@@ -98,10 +251,36 @@ def timing(directories, name):
         for group, checks in by_group.items():
             if any(slack is not None and slack < 0 for slack in checks.values()):
                 failures.append(f"{label} {group} pins")
+
+        count = sum(len(entries) for entries in failing.values())
+        passing.append((label, count))
+        parts = [f"{check} {len(entries)}" + (f" ({endpoint_classes(entries)})" if entries else "")
+                 for check, entries in failing.items()]
+        print(f"  {'':9} failing endpoints {count}: {', '.join(parts)}; "
+              f"{'every endpoint passes' if count == 0 else 'not every endpoint passes'}")
+
+        if record["level"] == "flat" and record["mode"] == "func":
+            ports, found, problems = source_budgets(directory, record, label)
+            rows += found
+            show_source_budgets(ports)
+            for problem in problems[:20]:
+                print(f"  {'':9} {problem}")
+            if len(problems) > 20:
+                print(f"  {'':9} and {len(problems) - 20} more")
+            if problems:
+                failures.append(f"{label} source budgets ({len(problems)} issues: {'; '.join(problems[:3])})")
         if setup is not None:
             worst_setup = setup if worst_setup is None else min(worst_setup, setup)
         if hold is not None:
             worst_hold = hold if worst_hold is None else min(worst_hold, hold)
+
+    if table and rows:
+        write_table(table, rows)
+        print(f"  source budget table: {table}")
+    everywhere = all(count == 0 for _, count in passing)
+    counts = ", ".join(f"{label} {count}" for label, count in passing)
+    print(f"  every endpoint passes in {', '.join(label for label, _ in passing)}: "
+          f"{'yes' if everywhere else 'no'} (failing endpoints: {counts})")
     figures = f"worst setup {show(worst_setup)} ps, worst hold {show(worst_hold)} ps over {len(directories)} mode-corners"
     if failures:
         print(f"FAIL {name}: {figures}; failing: {', '.join(failures)}")
@@ -220,6 +399,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--level", choices=["flat", "port"], default="flat")
     parser.add_argument("--inputs", nargs="*", default=[])
+    parser.add_argument("--table")
     arguments = parser.parse_args()
     missing = [path for path in arguments.inputs if not os.path.exists(path)]
     if missing:
@@ -227,7 +407,7 @@ def main():
         return 1
     try:
         if arguments.check == "timing":
-            return timing(arguments.directories, arguments.name)
+            return timing(arguments.directories, arguments.name, arguments.table)
         if arguments.check == "clock":
             return clock_tree(arguments.directories, arguments.name, arguments.level)
         return gray_skew(arguments.directories, arguments.name)

@@ -168,6 +168,16 @@ proc path_slack {args} {
     return [slack_or_none $worst]
 }
 
+# A port by its bus name, else the partition or the level around it
+proc place {pin} {
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} { return [regsub {\d*(\[\d+\])?$} $name ""] }
+    foreach instance $::instances {
+        if {[string match $instance/* $name]} { return partition }
+    }
+    return [expr {[llength $::instances] ? "top" : "partition"}]
+}
+
 if {"timing" in $checks} {
     set timing [open $out/timing.txt w]
     foreach side {max min} check {setup hold} {
@@ -213,6 +223,22 @@ if {"timing" in $checks} {
                 set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
                 puts $timing "pins $interface $check $worst"
             }
+        }
+    }
+
+    # Failing endpoints, each with where its worst path starts and ends
+    foreach side {max min} check {setup hold} {
+        set failing {}
+        foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$slack >= 0} continue
+            set endpoint [get_full_name [get_property $end endpoint]]
+            if {[dict exists $failing $endpoint] && [lindex [dict get $failing $endpoint] 0] <= $slack} continue
+            dict set failing $endpoint [list $slack [get_property $end startpoint] [get_property $end endpoint]]
+        }
+        dict for {endpoint entry} $failing {
+            lassign $entry slack start end
+            puts $timing [format "failing %s %.1f %s %s %s %s" $check $slack [place $start] [place $end] [get_full_name $start] $endpoint]
         }
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
@@ -273,6 +299,155 @@ if {"clock" in $checks && $mode eq "func"} {
     close $arrivals
     report_clock_latency -digits 1 > $out/clock_latency.rpt
     elapsed clock
+}
+
+# SOURCE BUDGETS
+# Each port's source interface, from the top's pins into the partition's
+# first registers and from its src_ready register out. The SDC's input and
+# output delays count from the reference pin that it took for src_clkN, the
+# register nearest the mean arrival, which lies in the partition here. One
+# search over every pin gives the worst path to each endpoint, and a pin
+# whose own slack is worse than its path there gets a search of its own.
+proc clock_name {clock} {
+    return [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
+}
+
+# The figures of a path end, taken at once because the next search frees it
+proc end_figures {end output side} {
+    set start [get_property $end startpoint]
+    set launch [clock_name [get_property $end startpoint_clock]]
+    if {$output} {
+        # Output delay, and the launching register's own clock arrival
+        set offset [expr {[$end margin] * 1e12}]
+        set register $start
+        set latency none
+        set clock_pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
+        if {[llength $clock_pin]} {
+            set arrivals [rise_arrivals $clock_pin $side]
+            if {[dict exists $arrivals $launch]} { set latency [format %.1f [dict get $arrivals $launch]] }
+        }
+    } else {
+        # Arrival at the input, and the capturing register's own clock arrival
+        set offset [expr {[[lindex [get_property $end points] 0] arrival] * 1e12}]
+        set register [get_property $end endpoint]
+        set latency [format %.1f [expr {[$end target_clk_delay] * 1e12}]]
+    }
+    return [dict create slack [get_property $end slack] role [string map {" " _} [$end check_role]] \
+        launch $launch capture [clock_name [get_property $end endpoint_clock]] offset $offset latency $latency \
+        arrival [expr {[$end data_arrival_time] * 1e12}] required [expr {[$end data_required_time] * 1e12}] \
+        register [get_full_name $register]]
+}
+
+# The worst of each start or end pin
+proc worst_ends {ends key output side} {
+    set worst {}
+    foreach end $ends {
+        set name [get_full_name [get_property $end $key]]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name slack]} {
+            dict set worst $name [end_figures $end $output $side]
+        }
+    }
+    return $worst
+}
+
+if {"timing" in $checks && $mode eq "func" && [llength $instances]} {
+    set budgets [open $out/source_budgets.txt w]
+
+    # Reference register and pin pairs of each port
+    set references {}
+    set pairs {}
+    foreach instance $instances {
+        set number [string range $instance end end]
+        set clock src_clk$number
+        dict set references $instance {none none}
+        set chosen [lindex [array names ::clock_arrival::chosen $clock,*] 0]
+        if {$chosen ne ""} {
+            set pin $::clock_arrival::chosen($chosen)
+            set late [rise_arrivals $pin max]
+            set early [rise_arrivals $pin min]
+        }
+        if {$chosen eq "" || ![dict exists $late $clock] || ![dict exists $early $clock]} {
+            puts $budgets "reference $instance $clock none"
+        } else {
+            dict set references $instance [list [dict get $late $clock] [dict get $early $clock]]
+            puts $budgets [format "reference %s %s %.1f %.1f %s" $instance $clock \
+                [dict get $late $clock] [dict get $early $clock] [get_full_name $pin]]
+        }
+
+        set bits {}
+        foreach pin [concat [get_ports -quiet src_data$number\[*\]] [get_pins -quiet $instance/src_data\[*\]]] {
+            if {[regexp {\[(\d+)\]$} [get_full_name $pin] -> bit]} { dict set bits $bit 1 }
+        }
+        if {![dict size $bits]} { puts $budgets "missing $instance data src_data$number" }
+        set entries [list [list valid src_valid$number $instance/src_valid]]
+        foreach bit [lsort -integer [dict keys $bits]] {
+            lappend entries [list data src_data$number\[$bit\] $instance/src_data\[$bit\]]
+        }
+        lappend entries [list ready src_ready$number $instance/src_ready]
+        foreach entry $entries {
+            lassign $entry class port pin
+            set found 1
+            if {![llength [get_ports -quiet $port]]} {
+                puts $budgets "missing $instance $class $port"
+                set found 0
+            }
+            if {![llength [get_pins -quiet $pin]]} {
+                puts $budgets "missing $instance $class $pin"
+                set found 0
+            }
+            if {$found} { lappend pairs [list $instance $class $port] }
+        }
+    }
+
+    set inputs {}
+    set outputs {}
+    foreach pair $pairs {
+        if {[lindex $pair 1] eq "ready"} { lappend outputs [lindex $pair 2] } else { lappend inputs [lindex $pair 2] }
+    }
+    foreach side {max min} check {setup hold} {
+        set from_inputs {}
+        if {[llength $inputs]} {
+            set from_inputs [worst_ends [find_timing_paths -from [get_ports $inputs] -path_delay $side \
+                -group_path_count 1000000 -endpoint_path_count 1] startpoint 0 $side]
+        }
+        set to_outputs {}
+        if {[llength $outputs] && [llength [get_clocks -quiet src_clk*]]} {
+            set to_outputs [worst_ends [find_timing_paths -from [get_clocks src_clk*] -to [get_ports $outputs] \
+                -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] endpoint 1 $side]
+        }
+        foreach pair $pairs {
+            lassign $pair instance class port
+            set found $from_inputs
+            if {$class eq "ready"} {
+                set found $to_outputs
+            } else {
+                set own [get_property [get_ports $port] slack_$side]
+                if {$own ne "INF" && (![dict exists $found $port] || $own < [dict get $found $port slack] - 0.05)} {
+                    set found [worst_ends [find_timing_paths -from [get_ports $port] -path_delay $side \
+                        -group_path_count 1000 -endpoint_path_count 1] startpoint 0 $side]
+                    puts $record "searched $port $check"
+                }
+            }
+            if {![dict exists $found $port]} {
+                puts $budgets "unconstrained $instance $class $port $check"
+                continue
+            }
+            set path [dict get $found $port]
+            # An input's delay is its arrival less the reference latency.
+            set delay [format %.1f [dict get $path offset]]
+            if {$class ne "ready"} {
+                set reference [lindex [dict get $references $instance] [expr {$side eq "max" ? 0 : 1}]]
+                set delay [expr {$reference eq "none" ? "none" : [format %.1f [expr {[dict get $path offset] - $reference}]]}]
+            }
+            puts $budgets [format "budget %s %s %s %s %s %s %s %s %s %.1f %.1f %.1f %s" $instance $class $port $check \
+                [dict get $path role] [dict get $path launch] [dict get $path capture] $delay [dict get $path latency] \
+                [dict get $path arrival] [dict get $path required] [dict get $path slack] [dict get $path register]]
+        }
+    }
+    puts $budgets "complete"
+    close $budgets
+    elapsed budgets
 }
 
 # GRAY CROSSINGS

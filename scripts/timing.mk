@@ -80,8 +80,8 @@ own-timing:
 # A failed session leaves its summary without figures, which fails the check.
 flat-timing:
 	@-$(TIMING_MAKE) $(call flat_sessions,$(FLAT_OUT),func_ss func_ff shift_ss shift_ff)
-	@$(flat_summary) timing --name flat-timing \
-		$(addprefix $(FLAT_OUT)/,func_ss func_ff shift_ss shift_ff) --inputs $(FLAT_INPUTS)
+	@$(flat_summary) timing --name flat-timing $(addprefix $(FLAT_OUT)/,func_ss func_ff shift_ss shift_ff) \
+		--table $(FLAT_OUT)/source_budgets.rpt --inputs $(FLAT_INPUTS)
 
 clock-tree:
 	@-$(TIMING_MAKE) $(call flat_sessions,$(FLAT_OUT),func_ss func_ff)
@@ -106,11 +106,12 @@ gray-skew-port:
 	@$(flat_summary) gray --name gray-skew-port $(addprefix $(FLAT_PORT_OUT)/,func_ss func_ff) --inputs $(PORT_INPUTS)
 
 # BAD INPUTS
-# Each case runs at SS without parasitics, through the partition-level session.
+# Each case runs at SS without parasitics, through the partition-level
+# session unless its variables name a flat one.
 case_session = rm -rf $(FLAT_CASE_OUT)/$(1); mkdir -p $(FLAT_CASE_OUT)/$(1); \
 	FLAT_LEVEL=port FLAT_MODE=func FLAT_CORNER=ss FLAT_OUT=$(FLAT_CASE_OUT)/$(1) FLAT_CHECKS=$(2) \
 	FLAT_LIBS="$(call corner_libs,ss)" FLAT_NETLISTS=tests/cases/$(1).v FLAT_TOP=$(3) FLAT_SPEF=none \
-	FLAT_SDC=tests/cases/$(1).sdc $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_CASE_OUT)/$(1)/func_ss.log 2>&1 || true
+	FLAT_SDC=tests/cases/$(1).sdc $(4) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_CASE_OUT)/$(1)/func_ss.log 2>&1 || true
 
 flat-timing-case:
 	@$(call case_session,flat_timing_long_path,timing,flat_case)
@@ -119,6 +120,14 @@ flat-timing-case:
 	@cat $(FLAT_CASE_OUT)/flat_timing_long_path.log
 	@grep -q "^FAIL flat-timing-case: worst setup -.*failing: func ss slack" $(FLAT_CASE_OUT)/flat_timing_long_path.log
 	@echo "flat-timing rejects tests/cases/flat_timing_long_path.v"
+	@$(call case_session,flat_source_budget,timing,source_case, \
+		FLAT_LEVEL=flat FLAT_INSTANCES=u_port0 FLAT_PORT_SPEF=none FLAT_PORT_SDC=tests/cases/flat_source_budget.sdc)
+	@-$(flat_summary) timing --name flat-timing-case $(FLAT_CASE_OUT)/flat_source_budget/func_ss \
+		--table $(FLAT_CASE_OUT)/flat_source_budget.rpt > $(FLAT_CASE_OUT)/flat_source_budget.log 2>&1
+	@cat $(FLAT_CASE_OUT)/flat_source_budget.log
+	@grep -q "^FAIL flat-timing-case: .*func ss source budgets .*src_data0\[0\] setup unconstrained.*src_data0\[1\] setup fails" \
+		$(FLAT_CASE_OUT)/flat_source_budget.log
+	@echo "flat-timing rejects tests/cases/flat_source_budget.v"
 
 clock-tree-case:
 	@$(call case_session,clock_tree_long_branch,clock,clock_case)
