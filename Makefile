@@ -228,6 +228,9 @@ include scripts/proof.mk
 # Hand-off views of both levels, with their manifests
 include scripts/handoff.mk
 
+# Generated tables of the integration notes
+include scripts/integration.mk
+
 # The own checks that need no layout of the top run in CI too, after the
 # top's synthesis.
 ci-own: ci-early-top
