@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings DR-1 to DR-14 came from that review and
 DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
 stood, and each is fixed in the specification without easing a requirement.
-DR-21 and DR-22 are reviews of two timing changes made after layout run
+DR-20 came from a probe of the top testbench in wrap mode and is open. DR-21 and DR-22 are reviews of two timing changes made after layout run
 top-route-5 (record 17), each read by a reviewer who had no part in it from the
 requirements and the changed plan alone, before the RTL was written.
 
@@ -236,6 +236,29 @@ Flow checks that do not exist yet are marked planned.
        packet the packer closes the word, and the decoder skips those bits.
      - ``port test=packer`` with this sequence, and ``test=flush`` with the
        same sequence through the top
+   * - DR-20
+     - Four ports are backlogged in wrap mode with the write pointer two
+       words into a line. The two round-robin sequences settle on the slot
+       orders 0, 1, 2, 3 and 2, 3, 0, 1, so ports 0 and 1 fill the lines of
+       one parity and ports 2 and 3 the other, and the drain reads every
+       other line. The ports whose lines are skipped lose two words each per
+       line in runs of one line, so the count since the last line read never
+       reaches 8 and no gap line is sent. At one phase end in 16 their loss
+       is a multiple of 32, the next drained word has sequence s + 1, and
+       the decoder reports false events. Eight backlogged ports lock the same
+       way.
+     - serious
+     - Open. The fix planned is to count the lines skipped since the last
+       gap line, so that a line read no longer clears the count. Between two
+       words of one source that the drain sends without a gap line between
+       them, at most 7 lines of four words are then lost. Under a saturated
+       writer one drained line in 7 becomes a gap line, and the drain sends
+       1.71 data words per cycle. The change needs its review before RTL.
+     - No committed run covers it. A copy of the top bench that starts the
+       other four ports 0 to 40 cycles after the first four failed at 8 of
+       41 offsets on the RTL of commit 4eae58d, and a trial of the planned
+       rule on a copy of the RTL passed all 41. ``test=workload`` passes at
+       its present phase only.
    * - DR-21
      - Review of the word count register beside the arbiter (count and reset
        flag one cycle late). The plan gave too narrow a padding window (the
