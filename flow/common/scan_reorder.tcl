@@ -87,6 +87,33 @@ proc chain_flops { in_port } {
   }
 }
 
+# The scan output port gets a net and a buffer of its own. Its old net can
+# also carry the functional loads of the flop that ended the chain before the
+# reorder, and moving that net's driver gave those loads the new last flop
+# (u_compress.stay_hit[4] in the partition read history[0][128] in place of
+# history[1][46], which sign-off's equivalence and gate-level runs found).
+proc port_from_chain { name net } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 917 "Port $name is missing."
+  }
+  set stem [regsub -all {[][]} $name _]
+  $bterm disconnect
+  set out_net [odb::dbNet_create $block ${stem}reordered]
+  $bterm connect $out_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)] ${stem}reorder_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 proc reorder_scan_chains { chains in_bus out_bus } {
   set block [ord::get_db_block]
   set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
@@ -156,7 +183,7 @@ proc reorder_scan_chains { chains in_bus out_bus } {
       set net [[$flop findITerm QN] getNet]
       set previous $flop
     }
-    drive_port "$out_bus\[$c\]" $net
+    port_from_chain "$out_bus\[$c\]" $net
     utl::info FLW 915 "Scan chain $c: [llength $chain] flops, $leaf_changes changes of leaf net."
   }
 
