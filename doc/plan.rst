@@ -1334,61 +1334,66 @@ The top built from it, with the same strips, margin, channels and spine:
   215.19 um,
 * aspect ratio 541.94 / 215.19 = 2.52.
 
-The present layouts keep the first outline, because a new one means a new
-floorplan of both levels. The utilization above 58% is listed as open.
+Both levels are built on this outline from commit 2f76655 on. The partition
+measures 123.822 by 63.18 um (7,823 um2), the top 541.944 by 215.19 um
+(116,621 um2). The channels between partitions measure 9.67 to 10.10 um.
 
 Spine
 -----
 
-The spine runs from x = 10.80 um to the east edge and from y = 66.69 to
-144.72 um. It holds the 16 macros (16.72 by 42.0 um) in one row from
-y = 84.24 to 126.24 um, with bands of 17.55 um below and 18.48 um above for
+The spine runs from x = 10.80 um to the east edge and from y = 68.58 to
+146.61 um. It holds the 16 macros (16.72 by 42.0 um) in one row from
+y = 86.40 to 128.40 um, with bands of 17.82 um below and 18.21 um above for
 the word buses, the write lanes and their logic. Macros are MY or R0, and
 their M4 pins, all on one side, face the bank channel between the two
-macros of a bank, 10 um or a little wider (see below). The channel holds the bank input registers and their hold
-buffers. Banks l and l+4 sit side by side because lane l only ever writes
-those two, and the read select between them sits in bank l's channel.
+macros of a bank, 20 to 24 um wide (see below). The channel holds the bank
+input registers and their hold buffers. Banks l and l+4 sit side by side
+because lane l only ever writes those two, and the read select between them
+sits in bank l's channel.
 
-A bank is 16.72 + 10 + 16.72 = 43.44 um wide, and a pair of banks with a
-2 um gap between them is 88.88 um. Pairs 0 and 1 abut, as do pairs 2 and 3,
-and the arbiter and pointer logic take a 40 um gap between pairs 1 and 2.
-The row of 395.52 um is centered between the west margin and the partitions'
-east end.
+A bank is two macros with their channel, and a pair of banks has a 2 um gap
+between them. Pairs 0 and 1 abut, as do pairs 2 and 3, and the arbiter and
+pointer logic take a 40 um gap between pairs 1 and 2. The row is centred
+between the west margin and the partitions' east end. The ranges below are
+those of the floorplan of commit f9f70a3.
 
 .. list-table::
    :header-rows: 1
 
    * - x range (um)
      - contents
-   * - 10.80 to 68.80
-     - AHB slave, control, flush, timestamp counter, hclk and ts_clk trees
-   * - 68.80 to 157.71
+   * - 10.80 to 25.70
+     - trc_clk trunk, hclk and ts_clk trees, port buffers of the west edge
+   * - 25.70 to 138.98
      - pair 0 (banks 0 and 4)
-   * - 157.73 to 246.54
+   * - 139.00 to 252.38
      - pair 1 (banks 1 and 5)
-   * - 246.54 to 286.58
+   * - 252.38 to 292.41
      - landing registers, arbiter, pointers, lane registers
-   * - 286.58 to 375.44
+   * - 292.41 to 408.98
      - pair 2 (banks 2 and 6)
-   * - 375.46 to 464.33
+   * - 409.00 to 522.38
      - pair 3 (banks 3 and 7)
-   * - 464.33 to 528.34
+   * - 522.38 to 541.94
      - drain holding registers, skid buffer and port registers
 
-Within a pair that starts at x = X, the macros are placed at X (bank l, low,
-MY), X + 26.72 (bank l, high, R0), X + 45.44 (bank l+4, low, MY) and
-X + 72.16 (bank l+4, high, R0), each moved up to the 0.054 um site grid.
-No cell can sit over a macro, so the trunk buffers and the repeaters of the
-read buses use the bank channels.
+The AHB slave, the control unit and the flush have no strip of their own
+and are placed in the bands. Each macro sits on the 0.054 um site grid, the
+low one of a bank in MY and the high one in R0. No cell can sit over a
+macro, so the trunk buffers and the repeaters of the read buses use the
+bank channels and the bands.
 
 The rows of a channel start and end 1.08 um inside it, and their rails
 reach M7 only through the via stacks under the M7 straps that cross them
 (see Power grid). A 10 um channel leaves 7.84 um of rows, and whether both
 rails' straps, 5.4 um apart, fall inside depends on where the channel lies.
-Each channel is therefore widened until a strap of each rail crosses its
-rows, and the banks east of it move along. On the floorplan of commit
-a3ba23c the channels measure 10.0 to 13.14 um and the row is 14.87 um longer
-than the 395.52 um above.
+Each channel is therefore widened until two straps of each rail cross its
+rows (``CHANNEL_STRAPS``), and the banks east of it move along. With one
+strap of each rail, a clock buffer at a row's far end drew its current
+through up to 8 um of M1 and M2 rail. The floorplan places the row once to
+measure how much longer it gets, and then again centred. On the floorplan of
+commit f9f70a3 the channels measure 20.43 to 23.94 um, and the row is
+101.2 um longer than with 10 um channels.
 
 Spine cut
 ---------
@@ -1509,6 +1514,12 @@ crossing of VDD straps of M8 and M9 and each VSS bump 5 um west and 5 um
 south of its grid point, on a crossing of VSS straps. With the VSS bumps
 moved only west, onto a VSS M9 strap 5 um from the nearest VSS M8 strap,
 the same layout read VSS at 8.24% against 6.38% (top-route-4, record 16).
+
+The SRAM grid keeps the core grid one row (0.27 um) clear of the macros'
+top and bottom edges. With two rows, the rail of the row next to a macro
+lay on the halo's edge and got no via stack, and a clock buffer in that row
+read 6.2% of VDD drop in top-route-5 (record 19). Each bank channel holds two
+M7 straps of each rail (section Spine).
 
 The rails along the die's north and south edges lie 0.08 um inside the
 source pins. Their M2 to M7 stacks put M5 landings beside the pins, which
