@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings DR-1 to DR-14 came from that review and
 DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
 stood, and each is fixed in the specification without easing a requirement.
-DR-20 came from a probe of the top testbench in wrap mode and is open. DR-21 and DR-22 are reviews of two timing changes made after layout run
+DR-20 came from a probe of the top testbench in wrap mode and DR-23 from a
+reading of the RTL against the interface document; both are open. DR-21 and DR-22 are reviews of two timing changes made after layout run
 top-route-5 (record 17), each read by a reviewer who had no part in it from the
 requirements and the changed plan alone, before the RTL was written.
 
@@ -295,3 +296,16 @@ Flow checks that do not exist yet are marked planned.
        unit's assertion that an acknowledge comes only while the top waits
        on that port, in every top run. No run sweeps a 4-cycle
        ``word_reset`` across a request.
+   * - DR-23
+     - In a ``trc_rst_n`` alone, a partition's source side keeps accepting
+       events until ``src_ready`` falls, up to 8 ns later, and the trace
+       side drops them. The requirements ask that no port accepts a
+       transfer while the logic behind it is in reset.
+     - moderate
+     - Open. Either the source side stops at once on the trace reset's
+       synchronized flag and the interface document states the bound, or
+       the specification records why the few events accepted and dropped
+       meet the requirement.
+     - No run checks it. ``port test=resets`` applies the trace reset alone
+       with ``src_valid`` high and checks only that ``src_ready`` falls
+       within the bound.
