@@ -56,7 +56,10 @@ proc site_point { x y } {
 }
 
 # Net names of the new buffers' outputs
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Three times the width: the deck forbids M6 and M7 wrong-way segments whose
+# width is an even multiple of the minimum (M6.W.3 and M7.W.3, 98 markers at
+# double width in top-route-6).
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 proc trunk_buffer { name input_net point } {
   upvar block block buffer_master buffer_master
   set buffer [odb::dbInst_create $block $buffer_master $name]
