@@ -3,7 +3,7 @@ Run records
 
 These are the runs of the partition (``trb_port``) and the top
 (``cocoa_trb``) that decided something, failed ones included. Every run was
-made on 2026-12-25 with the ASAP7 kit. Setup figures are at SS and hold
+made on 2026-12-25 or 2026-12-26 with the ASAP7 kit. Setup figures are at SS and hold
 figures at FF, both in ps. Placement-stage figures use ideal clocks. Global
 route overflow and DRC count exist only for runs that reached those stages,
 so the other rows show "n/a". Partition area is the cell area in um2, top
@@ -29,6 +29,11 @@ Records
 * 15 Port ECO and sign-off pass
 * 16 First make signoff
 * 17 Top rebuild with the causes of record 16 fixed
+* 18 Top trc_clk trunk from the corner pin
+* 19 Top supply drop near the SRAM row
+* 20 Benches: four ports bursting and the mutant survivors
+* 21 Partition on the 58% outline and a scan reorder fault
+* 22 Top on the 58% outline with the designed trunk
 
 Runs
 ----
@@ -421,6 +426,66 @@ Runs
      - n/a
      - 07
      - general mutant draw 20 of 30 against 85%, bench work continues
+   * - top-ctsx
+     - top
+     - 2026-12-26
+     - clock tree on top-route-5's placement, then global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - trunk and split to 8 taps
+     - 18
+     - insertion 611.0 ps against 697.4 ps at global route on the same layers
+   * - top-s4e3
+     - top
+     - 2026-12-26
+     - clock tree on the new outline, then global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - two straps per bank channel
+     - 18, 19
+     - insertion 531.5 ps, skew 110.2 ps; default-activity drop VDD 0.94%, VSS 1.07%
+   * - top-bench-3
+     - top
+     - 2026-12-26
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20
+     - four ports bursting write 4.00 words per cycle
+   * - port-route-58
+     - port
+     - 2026-12-26
+     - final and abstract by make abstract-trb_port at 2f76655; whole sign-off
+     - +2.7
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 24,910 cells, 4,306 um2
+     - 21
+     - outline and utilization met; equivalence and gate level fail on the scan reorder fault
+   * - top-route-6
+     - top
+     - 2026-12-26
+     - final and GDS by make final-cocoa_trb at f9f70a3; whole sign-off and make own-signoff
+     - -55.9 (src_ready budget only)
+     - n/a
+     - +4.5 (shift), source ports -123.5
+     - 0
+     - 0 router violations, 98 DRC markers
+     - 30,810 cells
+     - 22
+     - 22 checks pass; setup, shift hold, routing and electrical met; trc_clk 547.5 ps
 
 Notes on the table:
 

@@ -8,25 +8,32 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-5.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-6.png)
 
-The partition `trb_port` is **signed off**: its whole `signoff run` ends
-in SIGNOFF PASS, in `make signoff` at commit 3c5ed11 (run port-eco-4,
-record 16) as in its own variant before (port-eco-3, record 15). The top
-`cocoa_trb` is **not signed off**. That `make signoff` ran to its end: it
-rebuilt the top from synthesis (top-route-4), ran `signoff run` on both
-levels and then every own check. The top was rebuilt once more with the
-causes found there mended (top-route-5, record 17), and its whole sign-off
-run, with `--record`, passes 24 checks: the function, equivalence,
-gate-level, RTL match, crossings, layout and deck groups, DRC, LVS and
-levels among them. It misses in timing, clocks, electrical, supply drop and
-routing (1 violation). That database was built by the committed flow in a
-second worktree and has not been through a `make signoff` of its own. What
-is open is listed below and, item by item, in `signoff/pending`.
+Nothing is signed off at present, and release 1.0 has not been made. Both
+levels were rebuilt on the outline that 58% utilization gives (partition
+123.82 x 63.18 um, top 541.94 x 215.19 um). The partition of that outline
+(port-route-58, record 21) failed its sign-off on a flow fault: the scan
+reorder after the clock tree handed the functional loads of one flop to
+another, which sign-off's equivalence and gate-level runs caught. The fault
+is fixed (commit 2711533) and the partition was built again from its clock
+tree stage (port-route-58b). The partition of the first outline, port-eco-4,
+was signed off (SIGNOFF PASS, 28 checks, `make signoff` at commit 3c5ed11).
 
-The RTL is frozen at commit 15595d0 (the last change to `rtl/`). From here
-an RTL change needs a reason from a report, a review or a failing test,
-written in its commit and in `runs/`.
+The top, top-route-6 (record 22), was built on the views of port-route-58
+with the word count and control copies, the designed trc_clk trunk and the
+new supply grid. Its whole `signoff run` passes 22 checks, among them
+setup at SS, shift hold, routing (0 violations), electrical, equivalence,
+RTL match, gate level, crossings and LVS. It misses supply drop (VSS 2.37%,
+VDD 2.17%), clock pin slew (72.5 ps on 6 pins), 98 DRC markers on the
+trunk's wide wire, the source ports' hold and output budgets at the
+partitions' `src_` pins, and the levels check on the partition's run. What
+is open is listed below and, item by item, in `signoff/pending`. A `make
+signoff` from a clean checkout has not run on these databases.
+
+The RTL was frozen at commit 15595d0. It changed since for the top-route-5
+setup misses (DR-21, DR-22, commit ad59573), each change reviewed before
+its RTL.
 
 ## Targets
 
@@ -37,33 +44,34 @@ row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | bench `test=workload`, commit 15595d0 |
-| words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | bench `test=workload`, commit 15595d0 |
-| words drained per trc_clk cycle | 2.0 | 2.00 | bench `test=workload`, commit 15595d0 |
+| events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | top-route-6 sign-off bench, commit f9f70a3 |
+| words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | top-route-6 sign-off bench |
+| words written per trc_clk cycle, four ports bursting (DR-14) | 4.0 | 4.00, 0.998 to 0.999 per port | top-route-6 sign-off bench, top-bench-3 |
+| words drained per trc_clk cycle | 2.0 | 2.00 | top-route-6 sign-off bench |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +2.7 ps worst of both modes | port-eco-3 |
-| partition hold | 0 ps | +7.7 ps worst of both modes and corners | port-eco-3 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in make signoff | port-eco-4 |
-| partition power and drop | drop 1% | pass, 13.7 mW | port-eco-3 |
-| top setup, trc_clk 889 ps | 0 ps | -41.3 ps (a partition's word count to the arbiter, 200 um apart) | top-route-5 |
-| top hold | 0 ps | -149.8 ps functional at the partitions' source pins (see Open), -9.3 ps shift at one SI pin | top-route-5 |
-| top DRC, LVS, routing, equivalence, gate-level bench | clean | DRC, LVS, equivalence and gate level pass (172,826 stock markers not judged); 1 router violation | top-route-5 |
-| top supply drop | 2% | VSS 3.94%, VDD 6.19% with the bench's activity: missed | top-route-5 |
-| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,721 placed and routed | port-route-3 |
-| top cells of its own | about 17,000 (estimate) | 21,892 after synthesis, 31,240 routed | top-route-5 |
-| placed cells in all | about 209,000 | 229,008 (8 x 24,721 + 31,240) | port-eco-4, top-route-5 |
-| SLVT share | 32% | partition 0.75%, top 5.88% (own check, final databases) | port-eco-4, top-route-5 |
-| partition utilization and aspect | 58%, about 2:1 | 61.7%, 1.96:1 (120.42 x 61.29 um); the outline that 58% gives is in the specification | port-route-3 |
-| top aspect and channels | about 2.5:1, 12 um | 2.50:1 (528.34 x 211.41 um), 9.61 to 10.04 um | top-route-2 |
-| src_clk insertion and skew | 350 ps, 80 ps | 299.8 ps and 37.2 ps at SS (own check, routed) | port-route-3 |
-| partition hold buffers | 8% of cell area | 4.4% (own hold report) | port-eco-3 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 660.2 ps and 181.4 ps at SS routed (own flat check): both missed; 590.2 ps and 140.7 ps in top-route-4 | top-route-5 |
-| top hold buffers | 10% of cell area | 7.7% (own hold report, pass) | top-route-5 |
-| Gray bit-to-bit skew | 700 ps | 168.7 ps worst (ts_gray to a partition), 41 buses (own flat check) | top-route-4 |
-| scan chains | 16 top, 4 per partition, balanced | 16 of 3,352 or 3,353 flops with the partitions' (top segments of 351 and 352), 4 of 1,500 and 1,501; all 53,644 scan flops shift (own simulation) | top-route-4, port-eco-4 |
-| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | function sign-off in make ci, commit 9127499 |
-| mutants caught | 85% of 30, 70% of 20 | partition 29 of 30 (1 equivalent), 15 of 20; top 26 of 30, 18 of 20 | function sign-off in make ci, commit 9127499 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +2.7 ps worst of both modes | port-route-58 |
+| partition hold | 0 ps | +8.1 ps worst of both modes and corners | port-route-58 |
+| partition sign-off, every check | SIGNOFF PASS | FAIL on the scan reorder fault (equivalence, gate level, RTL match, power and drop runs), fixed in port-route-58b; SIGNOFF PASS on the first outline | port-route-58, port-eco-4 |
+| partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-route-58 |
+| partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check) | port-route-58 |
+| top setup, trc_clk 889 ps | 0 ps | every register endpoint met at SS; src_ready output budgets -55.9 ps at the partitions' pins (see Open) | top-route-6 |
+| top hold | 0 ps | shift +4.5 ps at FF; functional -123.5 ps at 1,032 partition `src_` pins only (see Open) | top-route-6 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations; LVS, equivalence, RTL match and gate level pass; 98 DRC markers on the trunk's wide wire (rule changed, not yet built) | top-route-6 |
+| top supply drop | 2% | VSS 2.37%, VDD 2.17% with the bench's activity: missed | top-route-6 |
+| top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-6 |
+| clock pin slew at TT | 60 ps | 72.5 ps on 6 of 5,799 pins: missed | top-route-6 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 547.5 ps (met) and 129.6 ps (missed) at SS routed (own flat check) | top-route-6 |
+| src_clk insertion and skew | 350 ps, 80 ps | 277.9 ps and 35.9 ps at SS (own check, routed) | top-route-6 with port-route-58 |
+| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,910 placed | port-route-58 |
+| top cells of its own | about 17,000 (estimate) | 22,420 after synthesis, 30,810 placed | top-route-6 |
+| placed cells in all | about 209,000 | 230,090 (8 x 24,910 + 30,810) | port-route-58, top-route-6 |
+| SLVT share | 32% | partition 4.41%, top 5.25% (own check, final databases) | port-route-58, top-route-6 |
+| hold buffers | 8% partition, 10% top | 4.5% and 5.3%; every scan crossing between trees latched, worst +20.5 ps (partition) and +24.0 ps (top) at FF (own hold report) | port-route-58, top-route-6 |
+| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-6 |
+| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-6, port-route-58 |
+| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | top-route-6 sign-off, CI at 4eae58d |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 26 of 30, 18 of 20 | CI at commit 4eae58d |
 
 ## Tools
 
@@ -87,7 +95,7 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME in 15 minutes on 4 threads at commit 98a1df0.
+with an empty HOME in 16 min 45 s on 4 threads at commit 4eae58d.
 
 ## Building
 
@@ -98,7 +106,9 @@ with an empty HOME in 15 minutes on 4 threads at commit 98a1df0.
 | `make abstract-trb_port` | partition LEF and Liberty for SS, TT and FF, each in a session of its own |
 | `make route-cocoa_trb`, `final-cocoa_trb` | top with the partition's abstract, repaired in both modes after global route, GDS with the partition's layout |
 | `make own-signoff` | the own checks on the final results of both levels |
-| `make signoff` | every level to GDS and views, `signoff run` on the partition and the top, then `make own-signoff` |
+| `make signoff` | every level to GDS and views, `signoff run` on the partition and the top, `make own-signoff`, then `make handoff` |
+| `make handoff` | each level's GDS, netlist, SDCs, SPEF per corner, LEF and Liberty at SS, TT and FF, scan chain description and checksummed manifest, under `build/handoff/` |
+| `make integration-tables RUN_NAME=run` | the tables of the integration notes from the sign-off runs, checked against the committed copy by `integration-tables-check` |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
 every result and is not part of the repository.
@@ -139,27 +149,34 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-- Partition utilization is 61.7% against the 58% planned. The outline that
-  58% gives (123.82 x 63.18 um, top 541.94 x 215.19 um) needs a new
-  floorplan of both levels.
+- The partition of the 58% outline with the scan reorder fixed
+  (port-route-58b) and the top built on its views: the top must be built
+  again, since its synthesis reads the partition's views.
+- Top supply drop: VSS 2.37% and VDD 2.17% against 2%, now at the SRAMs'
+  own pins in the bank channels (top-route-6).
+- Top clock pin slew: 72.5 ps on 6 pins at TT against 60 ps.
+- trc_clk skew across the hierarchy: 129.6 ps against 100 ps (insertion
+  547.5 ps, met). The top's own registers spread over 417.9 to 547.5 ps,
+  because the early-leaf delays are sized on the placement estimate, which
+  does not see the trunk's wide wire.
+- DRC: 98 markers of M6.W.3 and M7.W.3 on the trunk's double-width rule.
+  The rule is three times the width from commit c0b1456, not yet built.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
-  partition, so the partitions' port registers sit 254 ps (SS) and 148 ps
-  (FF) later. The source inputs' hold and `src_ready`'s output setup then
-  miss at the top, while they meet their budgets in the partition's run.
-  This stands as a `tool:` row, and flat timing (`make flat-timing`)
-  judges these paths in its place.
-- Top-route-5 (record 17) misses setup by 41.3 ps at SS between the
-  partitions' word counts and the arbiter, shift hold by 9.3 ps at one SI
-  pin, clock pin slew (284.2 ps at TT at lockup latches on leaves of up to
-  173 um), signal slew at three delay buffers before the partitions'
-  `scan_clk` pins, supply drop (VSS 3.94%, VDD 6.19%) and routing (1 M3
-  spacing violation). Flat timing reads setup -56.1 ps and hold -73.5 ps,
-  and trc_clk across the hierarchy 660.2 ps of insertion and 181.4 ps of
-  skew, both worse than top-route-4's, since the tree builder's leaves grew.
-- `make signoff` in this checkout would find the top's stages up to date
-  only because their hashes were computed again for it (record 17);
-  stage.py hashes the checkout's path, so a checkout elsewhere rebuilds the
-  top.
-- The top bench catches exactly 26 of 30 mutants in the general draw, with
-  no margin; the partition leaves 4 survivors of the control draw.
+  partition. Every failing functional endpoint of top-route-6 is a
+  partition's `src_` pin (1,032 hold endpoints at each corner, 8
+  `src_ready` output endpoints at SS), and flat timing passes every source
+  budget counted from the partitions' port registers. Flat timing itself
+  still fails elsewhere (setup -19.9 ps on `ts_gray` into two partition
+  pins, hold -86.4 ps in shift at FF between partitions), so the rows carry
+  no `tool:` reason until it passes.
+- DR-20 (a loss that the sequence check cannot show in wrap mode when a
+  saturated writer keeps a source out of every line read) and DR-23 (events
+  accepted while the trace side is in reset) are open in the design review.
+- `make signoff` from a clean checkout has not run on these databases. A
+  second checkout does find every stage up to date: the stage hashes count
+  paths from the checkout (checked with `make abstract-trb_port` in a fresh
+  clone).
+- The top bench catches 26 of 30 mutants in the general draw, with no
+  margin. Top 15 and 19 and partition 93 survive without a test that
+  catches them (record 20).
