@@ -15,7 +15,6 @@ Top testbench runs are named by their plusarg (``test=workload``), and
 partition testbench runs by ``port test=``. The runs ``test=reset_min``,
 ``test=random`` and ``port test=reset_min`` are run with seeds 1 and 2. Where
 no run covers a case, the table says so and names what covers it instead.
-Flow checks that do not exist yet are marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +134,9 @@ Flow checks that do not exist yet are marked planned.
      - No trc_clk mux in the partition, a BUFx16f trunk on double-width M6
        and M7, and a bottom-up sum of 437 ps with derate in the
        specification. The same sum for src_clk.
-     - insertion and skew script on the flat routed design at SS and FF
-       (planned)
+     - ``make clock-tree`` on the flat routed design at SS and FF: 547.5 ps
+       of insertion at SS in top-route-6, within the 595 ps (660.2 ps in
+       top-route-5)
    * - DR-11
      - The skew window did not budget gate and hierarchy depth. Ungated
        sinks, gated top registers and the partition read register sat 45,
@@ -144,7 +144,10 @@ Flow checks that do not exist yet are marked planned.
      - serious
      - The 100 ps window is split. Every sink gets the same depth. The SRAM
        lead is dropped and the SRAM input hold is bought with buffers.
-     - flat skew script and hold-buffer share per level (planned)
+     - ``make clock-tree`` and ``make hold-report-LEVEL``: skew 129.6 ps at
+       SS across the hierarchy in top-route-6 against 100 ps, missed (181.4
+       ps in top-route-5); hold buffers 4.5% of the partition
+       (port-route-58) and 5.3% of the top (top-route-6), within 8% and 10%
    * - DR-12
      - Registering ``word_pop`` at the partition pin moved the SRAM write to
        E6, the cycle in which the drain owns that group.
