@@ -1175,35 +1175,54 @@ Clock trees
 trc_clk
 -------
 
-A designed trunk of placed BUFx16f buffers on double-width M6 and M7 runs from
-the southwest pin up the west margin to the spine centerline, then along the
-centerline to the spine center. From there an H-tree of equal branches feeds
-the bank channels, the eight partitions' ``trc_clk`` pins, the drain and the
-west-end logic. The farthest sinks are the far partitions' read sides. Their
-wire is 106 um up the margin, 262 um along the spine to its center and about
-235 um of branch, about 603 um in all.
+A designed trunk of BUFx16f buffers, placed by script, runs from the mux
+at the southwest pin up the west margin to the band under the SRAM row and
+east along it to the spine's centre, with a buffer every 80 um or less and
+one beside the mux. From there a balanced split of three levels (two, four
+and eight buffers, each at the midpoint of its two children) feeds one tap
+beside each bank channel. The tree builder grows only the trees under the
+eight taps. Each partition's ``trc_clk`` pin is tapped from the trunk net
+nearest to it that arrives early enough, through repeaters, and delay
+buffers at the pin set it one partition insertion ahead of the top's
+register mean. All clock nets route on M6 and M7, and the trunk, the split
+and the partition taps take a wide rule (three times the width, twice the
+spacing).
 
 .. list-table::
    :header-rows: 1
 
-   * - element, at SS
-     - delay
-   * - top clock mux
-     - 65 ps
-   * - trunk and H-tree, 603 um at about 40 ps per 100 um
-     - 241 ps
-   * - clock gate at the tap
-     - 60 ps
-   * - leaf buffer
-     - 50 ps
-   * - sum
-     - 416 ps
-   * - with 5% derate
-     - 437 ps, against the cap of 595 ps
+   * - segment, at SS
+     - budget
+     - top-route-6, routed
+   * - clock mux
+     - 50 ps with the first buffer
+     - 26.1 ps
+   * - trunk, mux to the spine centre, about 350 um
+     - 190 ps
+     - 209.7 ps (235.8 ps at its end)
+   * - split, three levels, about 235 um
+     - 120 ps
+     - 123.8 ps (taps at 357.9 to 361.1 ps)
+   * - tap to register: tree, clock gate, leaf
+     - 170 ps
+     - 58 to 188 ps (registers at 418.0 to 547.6 ps)
+   * - sum to the latest top register
+     - 530 ps, 557 ps with 5% derate
+     - 547.6 ps
+   * - partition's own tree (its abstract)
+     - 117 to 154 ps
+     - 117 to 154 ps after its CTS
+   * - partition flops across the hierarchy
+     - inside the top's register window
+     - 464.0 to 543.7 ps
 
-The 158 ps margin also covers the error between an early partition abstract
-and the routed block. The first CTS run measures the real figure, and our
-insertion and skew script checks it on the flat routed design at SS and FF.
+The cap of 595 ps leaves 38 ps over the derated sum for routing. The
+placement estimate that the CTS stage balances on knows no wide rule, so the
+partition pins are aimed ``PARTITION_TAP_LEAD`` ahead of the balance point,
+and the early-leaf window is 60 ps at the estimate. At FF the insertion is
+401.2 ps and the skew 92.0 ps (top-route-6). The skew at SS is 129.6 ps,
+because the top's own registers spread over 129.6 ps after routing. The
+trees under the taps set that spread, not the trunk.
 
 The skew window of 100 ps across the hierarchy is split as follows.
 
@@ -1221,12 +1240,12 @@ The skew window of 100 ps across the hierarchy is split as follows.
    * - OCV and the abstract's error
      - 20 ps
 
-Every sink gets the same depth. The clock gates sit at the taps, and ungated
-groups and the SRAM clock pins get a matched delay cell in place of the gate.
-The top delays the branches to the near partitions to match the far ones.
-The SRAM clock pins are balanced with their bank input registers. If the
-hold-buffer share runs high, a lead of up to 20 ps on the SRAM clocks inside
-the window is the fallback.
+As built, each clock gate is copied beside its registers, at most 48 to a
+copy, rather than placed at a tap. Leaves that arrive early get delay
+buffers ahead of their driver instead of matched delay cells. Each SRAM clock
+pin has a buffer of its own, fed from the ungated net ahead of its bank
+register's gate, and leads that register by at most 25 ps, which takes hold
+demand off the SRAM inputs.
 
 src_clk
 -------
