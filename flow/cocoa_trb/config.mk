@@ -139,6 +139,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # after an ECO on the routed database would take longer than the first.
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco_ports.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
+# The early leaves are balanced again on global-route parasitics, into a
+# window 20 ps inside the specification's 100 ps for detailed routing. On
+# top-route-6's tree it added 200 delay buffers and left the registers
+# within 468.2 to 527.8 ps at SS at global route. Routed without it, they
+# spread over 417.9 to 547.5 ps.
+export GRT_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
+export CLOCK_SKEW_WINDOW_GRT = 80
 # The router stops after 20 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
 # its tenth pass and then mended about two a pass at three minutes each.

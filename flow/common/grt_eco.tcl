@@ -12,6 +12,11 @@ set before [eco_cells]
 # route (grt_eco_ports.tcl).
 estimate_parasitics -global_routing
 
+# A level may balance its clock leaves again on these parasitics first.
+if { [env_var_exists_and_non_empty GRT_CLOCK_TCL] } {
+  source $::env(GRT_CLOCK_TCL)
+}
+
 # Slew and capacitance with a margin, since detailed routing raised slews
 # by up to 19% over global route's estimate (0.38 ns against 0.32 at SS).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
