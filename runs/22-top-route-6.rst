@@ -96,6 +96,27 @@ that span. At 4_cts the early-leaf delays had aimed every register into
 583.1 to 643.1 ps at the placement estimate, which does not know the trunk's
 wide rule, so the window they left is not the window after routing.
 
+Supply drop
+-----------
+
+The maps are drawn by ``scripts/drop_map.py`` from sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of this run, the worst
+node of each 1 um square, blue at no drop and red at 2.5%. Macros and
+partitions show black, since sign-off gives each of them one node.
+
+::
+
+  python3 scripts/drop_map.py build/signoff/cocoa_trb/ir/VSS.voltage.csv --supply 0 --limit 2.5 \
+    --png runs/images/top-route-6-drop-VSS.png
+
+.. image:: images/top-route-6-drop-VSS.png
+
+.. image:: images/top-route-6-drop-VDD.png
+
+The drop now peaks in the bank channels next to the SRAMs of pairs 1 and 3
+(x near 230 and 400 um), where the channel rows and the SRAMs' M4 pins
+share the two M7 straps of each rail.
+
 Flat timing
 -----------
 

@@ -173,7 +173,10 @@ def trace(block, out_port, clocks, partition, lockup_cell):
             inversions += 1
             backward.append(("flop", inst, inversions))
             net = inst.findITerm("SI").getNet()
-        elif master == lockup_cell and pin == "Q":
+        # Repair may resize a lockup latch (DLLx2 in place of DLLx1), so the
+        # latch is known by its name and cell family.
+        elif (master == lockup_cell or (inst.getName().startswith("scan_lockup_")
+                                        and master.startswith(lockup_cell.split("x")[0]))) and pin == "Q":
             backward.append(("lockup", inst, inversions))
             net = inst.findITerm("D").getNet()
         elif master in partition and bus_index(pin)[0] == "scan_out":
