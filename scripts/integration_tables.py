@@ -570,7 +570,9 @@ def write_ports(document, sources):
         f"output delays. The abstract columns come from the sign-off of {run}, which times the partitions by "
         f"their Liberty views, so every source port figure there rests on the abstract and is an estimate. A "
         "port's slack is that of the worst endpoint whose worst path starts or ends at the port, and the "
-        "src_ready rows include the asynchronous path from src_rst_n, which also has a row of its own. The flat "
+        "src_ready rows include the asynchronous path from src_rst_n, which also has a row of its own. None "
+        "marks an interface at which no endpoint's worst path starts or ends, since sign-off keeps one path "
+        "an endpoint. The flat "
         f"columns come from the flat timing of {run} with the partitions of {port_run}, through the partitions' "
         "source pins, and are given for the source ports only. The count of failing endpoints follows in "
         "brackets where it is not zero.")
@@ -584,7 +586,8 @@ def write_ports(document, sources):
         for corner in CORNERS:
             entry = abstract[corner].get((label, check))
             if entry is None:
-                raise Missing(f"the top's sign-off session func {corner} has no {check} endpoint of {label}")
+                cells.append("none")
+                continue
             failing, worst = entry
             cells.append(ps(worst) + (f" ({failing})" if failing else ""))
         for corner in FLAT_CORNERS:
