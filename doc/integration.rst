@@ -3,7 +3,8 @@ Integration notes
 =================
 
 Cocoa-TRB is delivered as one hard block, ``cocoa_trb``, in ASAP7, with an
-outline of 528.336 by 211.41 um (the specification, section Top outline). It
+outline of 541.944 by 215.19 um (the specification, sections Top outline and
+Measured outline). It
 contains eight hardened ``trb_port`` partitions and 16 ``fakeram_256x64``
 macros, routes signals on M1 to M7, and carries power on M8 and M9. The
 source ports face the clusters on the north and south edges, the drain port
@@ -16,7 +17,10 @@ These notes give the rules that the chip must keep. The measured figures
 supply drop) are in the integration tables, which are generated from the
 databases and reports of one run and name that run. A figure there that
 rests on the partition's abstract or on the SRAM's typical-only model is
-marked as an estimate.
+marked as an estimate. The tables committed now come from top-route-5 with
+the partitions of port-eco-4, on the first outline (528.336 by 211.41 um),
+because the partition of the 58% outline has not yet passed its sign-off,
+which the generator needs.
 
 Pins
 ====
