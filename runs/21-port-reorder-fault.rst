@@ -62,3 +62,27 @@ the record of that run. The top built in this session (top-route-6) took the
 views of port-route-58, whose netlist has the fault; its timing views are
 not affected beyond two nets, but the top must be built again on the fixed
 partition's views before its sign-off can stand.
+
+port-route-58b
+--------------
+
+The partition built again from its CTS stage with the fix, in the second
+worktree on 6 threads (make abstract-trb_port), and signed off with
+``signoff run signoff/trb_port.toml --record -j 4``:
+
+::
+
+  SIGNOFF FAIL trb_port (not signed off): 25 passed; failed: slack, electrical
+  FAIL  slack       setup/func/SS: -0.030675 ns (at least 0), u_config.hold_address[4]/QN
+                    to u_config.read_data[11]/D; 11 of 12191 endpoints miss, by 0.109 ns in all
+  FAIL  electrical  slew/func/SS: 4 pins over; worst _34118__copy15/ENA 0.3233 ns (at most 0.32)
+
+Equivalence, RTL match, gate level (20 of 20), power (14.9 mW), supply drop
+(0.51%), clocks, DRC, LVS, routing, crossings, coverage (100%, 100%) and
+mutants (30 of 30, 16 of 20) pass, and the outline goals are met
+(utilization 58.4%). The failing setup paths are the trc_clk-to-src_clk
+bound of 833 ps on the held configuration address (``set_max_delay`` of the
+crossing). Two hold buffers on ``hold_address[4]``'s QN net, which the ECO
+put there for another endpoint of the same net, take 73 ps of it. The slew
+misses are clock gate enables at 0.3233 ns against 0.32 ns. Neither was
+mended on this database in this session.

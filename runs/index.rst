@@ -474,6 +474,18 @@ Runs
      - 24,910 cells, 4,306 um2
      - 21
      - outline and utilization met; equivalence and gate level fail on the scan reorder fault
+   * - port-route-58b
+     - port
+     - 2026-12-26
+     - CTS to abstract by make abstract-trb_port at 2711533 in a second worktree; whole sign-off with --record
+     - -30.7
+     - -109
+     - +4.2
+     - 0
+     - 0
+     - 24,925 cells, 4,307 um2
+     - 21
+     - equivalence, gate level and drop pass again; setup of the configuration crossing and 4 enable slews miss
    * - top-route-6
      - top
      - 2026-12-26

@@ -17,8 +17,12 @@ levels were rebuilt on the outline that 58% utilization gives (partition
 reorder after the clock tree handed the functional loads of one flop to
 another, which sign-off's equivalence and gate-level runs caught. The fault
 is fixed (commit 2711533) and the partition was built again from its clock
-tree stage (port-route-58b). The partition of the first outline, port-eco-4,
-was signed off (SIGNOFF PASS, 28 checks, `make signoff` at commit 3c5ed11).
+tree stage (port-route-58b, record 21). Its sign-off passes 25 checks, the
+equivalence, gate-level and drop runs among them, and misses setup by 30.7
+ps on the configuration crossing's bound, where two hold buffers of the ECO
+sit, and slew at 4 clock gate enables (0.3233 ns against 0.32). The
+partition of the first outline, port-eco-4, was signed off (SIGNOFF PASS, 28
+checks, `make signoff` at commit 3c5ed11).
 
 The top, top-route-6 (record 22), was built on the views of port-route-58
 with the word count and control copies, the designed trc_clk trunk and the
@@ -50,9 +54,10 @@ row says otherwise.
 | words drained per trc_clk cycle | 2.0 | 2.00 | top-route-6 sign-off bench |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +2.7 ps worst of both modes | port-route-58 |
-| partition hold | 0 ps | +8.1 ps worst of both modes and corners | port-route-58 |
-| partition sign-off, every check | SIGNOFF PASS | FAIL on the scan reorder fault (equivalence, gate level, RTL match, power and drop runs), fixed in port-route-58b; SIGNOFF PASS on the first outline | port-route-58, port-eco-4 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | -30.7 ps at SS on the configuration crossing's 833 ps bound, 11 endpoints | port-route-58b |
+| partition hold | 0 ps | +4.2 ps worst of both modes and corners | port-route-58b |
+| partition sign-off, every check | SIGNOFF PASS | 25 checks pass; setup and 4 enable slews miss (port-route-58b); the scan reorder fault of port-route-58 is fixed; SIGNOFF PASS on the first outline (port-eco-4) | port-route-58b |
+| partition power and drop | drop 1% | 14.9 mW, 0.51% | port-route-58b |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-route-58 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check) | port-route-58 |
 | top setup, trc_clk 889 ps | 0 ps | every register endpoint met at SS; src_ready output budgets -55.9 ps at the partitions' pins (see Open) | top-route-6 |
@@ -149,9 +154,12 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-- The partition of the 58% outline with the scan reorder fixed
-  (port-route-58b) and the top built on its views: the top must be built
-  again, since its synthesis reads the partition's views.
+- Partition port-route-58b: setup -30.7 ps on the configuration crossing's
+  833 ps bound, where two hold buffers of the ECO sit on a shared QN net,
+  and slew 0.3233 ns at 4 clock gate enables. The top must then be built
+  again on the partition's final views, since its synthesis reads them. A
+  top rebuild on port-route-58b's views was started at the end of this
+  session and had not finished.
 - Top supply drop: VSS 2.37% and VDD 2.17% against 2%, now at the SRAMs'
   own pins in the bank channels (top-route-6).
 - Top clock pin slew: 72.5 ps on 6 pins at TT against 60 ps.
