@@ -58,8 +58,8 @@ row says otherwise.
 | partition hold | 0 ps | +4.2 ps worst of both modes and corners | port-route-58b |
 | partition sign-off, every check | SIGNOFF PASS | 25 checks pass; setup and 4 enable slews miss (port-route-58b); the scan reorder fault of port-route-58 is fixed; SIGNOFF PASS on the first outline (port-eco-4) | port-route-58b |
 | partition power and drop | drop 1% | 14.9 mW, 0.51% | port-route-58b |
-| partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-route-58 |
-| partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check) | port-route-58 |
+| partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-route-58b |
+| partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.37% in the sign-off of port-route-58b) | port-route-58, port-route-58b |
 | top setup, trc_clk 889 ps | 0 ps | every register endpoint met at SS; src_ready output budgets -55.9 ps at the partitions' pins (see Open) | top-route-6 |
 | top hold | 0 ps | shift +4.5 ps at FF; functional -123.5 ps at 1,032 partition `src_` pins only (see Open) | top-route-6 |
 | top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations; LVS, equivalence, RTL match and gate level pass; 98 DRC markers on the trunk's wide wire (rule changed, not yet built) | top-route-6 |
