@@ -82,7 +82,8 @@ Equivalence, RTL match, gate level (20 of 20), power (14.9 mW), supply drop
 mutants (30 of 30, 16 of 20) pass, and the outline goals are met
 (utilization 58.4%). The failing setup paths are the trc_clk-to-src_clk
 bound of 833 ps on the held configuration address (``set_max_delay`` of the
-crossing). Two hold buffers on ``hold_address[4]``'s QN net, which the ECO
-put there for another endpoint of the same net, take 73 ps of it. The slew
+crossing). Two hold buffers on ``hold_address[4]``'s QN net, which the
+repair after the clock tree put there for another endpoint of the same net
+(they are in 4_cts.odb already), take 73 ps of it once routed. The slew
 misses are clock gate enables at 0.3233 ns against 0.32 ns. Neither was
 mended on this database in this session.

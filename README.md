@@ -19,8 +19,8 @@ another, which sign-off's equivalence and gate-level runs caught. The fault
 is fixed (commit 2711533) and the partition was built again from its clock
 tree stage (port-route-58b, record 21). Its sign-off passes 25 checks, the
 equivalence, gate-level and drop runs among them, and misses setup by 30.7
-ps on the configuration crossing's bound, where two hold buffers of the ECO
-sit, and slew at 4 clock gate enables (0.3233 ns against 0.32). The
+ps on the configuration crossing's bound, where two hold buffers of the
+repair after the clock tree sit, and slew at 4 clock gate enables (0.3233 ns against 0.32). The
 partition of the first outline, port-eco-4, was signed off (SIGNOFF PASS, 28
 checks, `make signoff` at commit 3c5ed11).
 
@@ -155,7 +155,8 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 ## Open
 
 - Partition port-route-58b: setup -30.7 ps on the configuration crossing's
-  833 ps bound, where two hold buffers of the ECO sit on a shared QN net,
+  833 ps bound, where two hold buffers of the repair after the clock tree sit
+  on a shared QN net,
   and slew 0.3233 ns at 4 clock gate enables. The top must then be built
   again on the partition's final views, since its synthesis reads them. A
   top rebuild on port-route-58b's views was started at the end of this
