@@ -152,3 +152,17 @@ Not done
 top-route-6 stands on the views of port-route-58, whose netlist has the
 scan reorder fault of record 21. The partition of the fix and a top built
 on its views follow. No ECO was run on the routed database of this top.
+
+A top rebuild on the views of port-route-58b (top-route-7, ``make
+final-cocoa_trb THREADS=10`` at commit fcc0bd2) was running when this record
+was written. Its CTS stage gave early leaves 48 delay buffers at the
+estimate, and the new balance at global route gave 1,041 more:
+
+::
+
+  [INFO FLW-0972] Gave early leaves 1041 delay buffers at global route, registers
+  473.3 to 504.1 ps at SS, partition flops up to 553.2 ps.
+
+The partitions came out later than the top's registers at global route in
+this build, so nearly every leaf was delayed to meet them. Its detailed
+route had not finished when the session ended.

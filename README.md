@@ -100,7 +100,7 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME in 16 min 58 s on 4 threads at commit eb93d24 (and in 16 min 45 s at 4eae58d).
+with an empty HOME in 15 min 15 s on 4 threads at commit fcc0bd2 (and at eb93d24 and 4eae58d before).
 
 ## Building
 
