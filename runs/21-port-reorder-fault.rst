@@ -87,3 +87,8 @@ repair after the clock tree put there for another endpoint of the same net
 (they are in 4_cts.odb already), take 73 ps of it once routed. The slew
 misses are clock gate enables at 0.3233 ns against 0.32 ns. Neither was
 mended on this database in this session.
+
+.. image:: images/port-route-58b.png
+
+The final layout of port-route-58b (``make image-trb_port
+REPORT_STAGE=6_final``).
