@@ -49,8 +49,23 @@ if { $reroute == "changed" } {
 eco_port_buffers
 set_propagated_clock [all_clocks]
 read_parasitics $spef
-repair_design -verbose
+# A level may repair slew and capacitance with a margin (ECO_SLEW_MARGIN, in
+# percent), since sign-off extracts the new routing afresh.
+set design_margin [expr { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0 }]
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 eco_hold { read_parasitics $::spef }
+# A level may repair setup in its main mode too (ECO_SETUP_MARGIN, in ps):
+# hold buffers that the repair after the tree put on a shared net can slow
+# a bounded path that no hold check needs them on (port-route-58b). Hold is
+# repaired again afterwards, which leaves setup as it is.
+if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+  eco_read_mode [lindex $::env(ECO_MODES) 0] { read_parasitics $::spef }
+  puts "ECO setup in mode [lindex $::env(ECO_MODES) 0]"
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  report_worst_slack -max
+  eco_hold { read_parasitics $::spef }
+}
 eco_legalize $before
 
 # ROUTING

@@ -87,6 +87,12 @@ export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_REROUTE = all
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
+# port-route-58b missed setup by 30.7 ps on the 833 ps bound of the
+# configuration crossing, behind two hold buffers from the repair after the
+# tree that its routed hold check no longer needs (+100.6 ps at FF through
+# them), and slew by 3.3 ps at 4 clock gate enables.
+export ECO_SETUP_MARGIN = 15
+export ECO_SLEW_MARGIN = 5
 
 # ABSTRACT
 # Named here so that the views are written again when the script changes.
