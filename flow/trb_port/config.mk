@@ -90,8 +90,10 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DI
 # port-route-58b missed setup by 30.7 ps on the 833 ps bound of the
 # configuration crossing, behind two hold buffers from the repair after the
 # tree that its routed hold check no longer needs (+100.6 ps at FF through
-# them), and slew by 3.3 ps at 4 clock gate enables.
-export ECO_SETUP_MARGIN = 15
+# them), and slew by 3.3 ps at 4 clock gate enables. Its ECO read +1.6 ps
+# on that path with the parasitics of the first route, so routing afresh
+# cost it 32 ps: the margin covers that.
+export ECO_SETUP_MARGIN = 45
 export ECO_SLEW_MARGIN = 5
 
 # ABSTRACT
