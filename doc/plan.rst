@@ -1522,15 +1522,17 @@ cells and macros.
    * - top
      - M8, M9
      - horizontal, vertical
-     - 1.6 um every 10 um, VDD centred on 5 um and VSS 5 um further
+     - 1.4 um every 5 um, VDD centred on a multiple of 5 um and VSS 2.5 um
+       further (1.6 um every 10 um until top-route-6)
      - mesh from the bumps
 
 We assume that the chip feeds the block from flip-chip bumps on a 50 um
 grid over it, VDD and VSS alternating in a checkerboard. Each VDD bump then
 serves 5,000 um2. The chip team must confirm this pitch (the integration
 notes, section Power). The sign-off's bump model puts each VDD bump on a
-crossing of VDD straps of M8 and M9 and each VSS bump 5 um west and 5 um
-south of its grid point, on a crossing of VSS straps. With the VSS bumps
+crossing of VDD straps of M8 and M9 and each VSS bump 2.5 um west and
+2.5 um south of its grid point, on a crossing of VSS straps (5 um with the
+10 um mesh until top-route-6). With the VSS bumps
 moved only west, onto a VSS M9 strap 5 um from the nearest VSS M8 strap,
 the same layout read VSS at 8.24% against 6.38% (top-route-4, record 16).
 
@@ -1562,8 +1564,32 @@ table stops at M7, and we take M8 and M9 at the sheet resistance of M7
 This estimate fell far short of the analysis. The routed top draws 211 mW
 (record 16), not 127, and the analysis feeds each bump through a single
 1.6 um square, so the spreading is far larger than the disc above assumes.
-Static IR analysis at both levels checks the grid, and the top misses its
-2% (see the run records).
+Static IR analysis at both levels checks the grid. The top missed its 2%
+with one 1.6 um strap of each rail every 10 um on M8 and M9 (top-route-6:
+VDD 2.17%, VSS 2.37%). The SRAMs' own pins were no more than 1.3 mV below
+the cells around them, so the drop lay in the mesh between the bumps and
+the SRAM row. An analysis of top-route-6's database with the mesh redrawn
+(record 23), sign-off's sources and power moved onto it, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps, per rail
+     - VDD
+     - VSS
+   * - 1.6 um every 10 um (top-route-6, sign-off)
+     - 2.17%
+     - 2.37%
+   * - 2.0 um every 10 um
+     - 1.92%
+     - 2.09%
+   * - 1.4 um every 5 um
+     - 1.60%
+     - 1.63%
+
+The grid takes the last row. The deck allows 2 um at most on M8 and M9 and
+wants 1 um between wide edges, so 1.4 um at a 5 um pitch is about the
+densest mesh with both rails on each layer.
 
 Scan and clock gating
 =====================

@@ -118,6 +118,26 @@ foreach instance $instances {
     puts $record "exceptions $instance $applied"
 }
 
+# SHIFT CAPTURE PINS
+# In shift mode scan_en holds every scan flop's SE and every clock gate's SE
+# high, so a scan flop takes SI and a gate passes its clock whatever D or ENA
+# carry; the scan shift simulation (make scan-shift) shifts every chain
+# through every flop on this. The hold checks of those D and ENA pins are
+# left out here, as the partition's shift views leave them out (abstract
+# stage), and as the ECO's hold repair leaves out the enables. At the top,
+# 45 enables and 13 D pins failed here in top-route-6, where the top's tree
+# skews each partition's trc_clk and scan_clk pins apart.
+if {$mode eq "shift"} {
+    set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set capture_pins [concat \
+        [get_pins -of_objects $scan_cells -filter "name == D"] \
+        [get_pins -of_objects $gate_cells -filter "name == ENA"]]
+    if {![llength $capture_pins]} { error "shift: no scan flop D or clock gate ENA pins found" }
+    set_false_path -hold -to $capture_pins
+    puts $record "shift_capture_pins [llength $capture_pins]"
+}
+
 # PARTITION PORT BUDGETS
 # OpenSTA takes no hierarchical pin as an endpoint, so the top's bounds to
 # the partition pins are dropped in the flat netlist. They are replaced by

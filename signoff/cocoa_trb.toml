@@ -130,8 +130,8 @@ reason = "held request and response data, read only after the synchronized toggl
 # POWER
 
 # Flip-chip bumps on a 50 um checkerboard, 11 columns by 4 rows. Every bump
-# lies on a crossing of VDD straps of M8 and M9 (centres 5 um plus a multiple
-# of 10 um), so each VSS bump moves 5 um west and 5 um south onto the nearest
+# lies on a crossing of VDD straps of M8 and M9 (centres a multiple of 5 um),
+# so each VSS bump moves 2.5 um west and 2.5 um south onto the nearest
 # crossing of VSS straps.
 [power]
 sources.VDD = [
@@ -143,10 +143,10 @@ sources.VDD = [
     ["M9", 525.0, 25.0], ["M9", 525.0, 125.0],
 ]
 sources.VSS = [
-    ["M9", 20.0, 70.0], ["M9", 20.0, 170.0], ["M9", 70.0, 20.0], ["M9", 70.0, 120.0],
-    ["M9", 120.0, 70.0], ["M9", 120.0, 170.0], ["M9", 170.0, 20.0], ["M9", 170.0, 120.0],
-    ["M9", 220.0, 70.0], ["M9", 220.0, 170.0], ["M9", 270.0, 20.0], ["M9", 270.0, 120.0],
-    ["M9", 320.0, 70.0], ["M9", 320.0, 170.0], ["M9", 370.0, 20.0], ["M9", 370.0, 120.0],
-    ["M9", 420.0, 70.0], ["M9", 420.0, 170.0], ["M9", 470.0, 20.0], ["M9", 470.0, 120.0],
-    ["M9", 520.0, 70.0], ["M9", 520.0, 170.0],
+    ["M9", 22.5, 72.5], ["M9", 22.5, 172.5], ["M9", 72.5, 22.5], ["M9", 72.5, 122.5],
+    ["M9", 122.5, 72.5], ["M9", 122.5, 172.5], ["M9", 172.5, 22.5], ["M9", 172.5, 122.5],
+    ["M9", 222.5, 72.5], ["M9", 222.5, 172.5], ["M9", 272.5, 22.5], ["M9", 272.5, 122.5],
+    ["M9", 322.5, 72.5], ["M9", 322.5, 172.5], ["M9", 372.5, 22.5], ["M9", 372.5, 122.5],
+    ["M9", 422.5, 72.5], ["M9", 422.5, 172.5], ["M9", 472.5, 22.5], ["M9", 472.5, 122.5],
+    ["M9", 522.5, 72.5], ["M9", 522.5, 172.5],
 ]
