@@ -157,6 +157,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LEAF BUFFERS AMONG THEIR SINKS
+# The tree builder placed some leaf buffers far from the registers that they
+# drive: on top-route-7's tree, 58 leaf buffers stood more than 15 um from
+# their sinks' centre, the worst 74 um (a BUFx16f at 123.7, 132.8 um driving
+# six u_buffer.u_bank0.held_data flops at 60, 122 um, 57 ps of slew at TT on
+# placement parasitics; 72.5 ps once routed in top-route-6, against 60).
+# Each leaf buffer more than 10 um from its sinks' centre moves there, with
+# the tree builder's dummy loads on its net, and the longer wire goes to
+# its input net, which a trunk-level buffer drives with a few loads.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set sinks {}
+  set loads {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if { [string match clkload* [$sink getName]] } {
+      lappend loads $sink
+    } elseif { [$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] } {
+      set leaf 0
+      break
+    } else {
+      lappend sinks $sink
+    }
+  }
+  if { !$leaf || ![llength $sinks] } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr { $x / [llength $sinks] }]
+  set y [expr { $y / [llength $sinks] }]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if { abs($buffer_x - $x) + abs($buffer_y - $y) <= [ord::microns_to_dbu 10] } {
+    continue
+  }
+  $inst setLocation $x $y
+  foreach load $loads {
+    $load setLocation $x $y
+  }
+  incr moved
+}
+detailed_placement
+utl::info FLW 975 "Moved $moved leaf buffers to the centre of their sinks."
+
 # LOCKUP LATCHES AMONG THEIR LEAF
 # Scan stitching puts a lockup latch beside the first flop of its segment,
 # which can be the far end of the leaf that clocks it. Each latch moves to
