@@ -6,10 +6,12 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings DR-1 to DR-14 came from that review and
 DR-15 to DR-19 from a second reading of the plan. Each held for the plan as it
 stood, and each is fixed in the specification without easing a requirement.
-DR-20 came from a probe of the top testbench in wrap mode and DR-23 from a
-reading of the RTL against the interface document; both are open. DR-21 and DR-22 are reviews of two timing changes made after layout run
-top-route-5 (record 17), each read by a reviewer who had no part in it from the
-requirements and the changed plan alone, before the RTL was written.
+DR-20 came from a probe of the top testbench in wrap mode. Its fix was read,
+like DR-21 and DR-22, by a reviewer who had no part in it, from the
+requirements and the changed plan alone, before the RTL was written. DR-21
+and DR-22 are reviews of two timing changes made after layout run
+top-route-5 (record 17). DR-23 came from a reading of the RTL against the
+interface document and is open.
 
 Top testbench runs are named by their plusarg (``test=workload``), and
 partition testbench runs by ``port test=``. The runs ``test=reset_min``,
@@ -199,8 +201,8 @@ no run covers a case, the table says so and names what covers it instead.
        in five bits. The decoder joins two packets and reports false
        events.
      - serious
-     - The top counts the lines skipped since the last line read. At eight or
-       more the drain first sends a line of gap words, on which each source
+     - The top counts the lines skipped since the last gap line (DR-20). At
+       eight the drain first sends a line of gap words, on which each source
        skips to its next marked word.
      - ``test=wrap`` with one active port until LOST_LINES reaches 8 or
        more, checking that exactly one gap line of four words is drained.
@@ -252,17 +254,29 @@ no run covers a case, the table says so and names what covers it instead.
        the decoder reports false events. Eight backlogged ports lock the same
        way.
      - serious
-     - Open. The fix planned is to count the lines skipped since the last
-       gap line, so that a line read no longer clears the count. Between two
-       words of one source that the drain sends without a gap line between
-       them, at most 7 lines of four words are then lost. Under a saturated
-       writer one drained line in 7 becomes a gap line, and the drain sends
-       1.71 data words per cycle. The change needs its review before RTL.
-     - No committed run covers it. A copy of the top bench that starts the
-       other four ports 0 to 40 cycles after the first four failed at 8 of
-       41 offsets on the RTL of commit 4eae58d, and a trial of the planned
-       rule on a copy of the RTL passed all 41. ``test=workload`` passes at
-       its present phase only.
+     - The top counts the lines skipped since the last gap line, and a line
+       read no longer clears the count. Between two words of one source that
+       the drain sends without a gap line between them, at most 7 lines of
+       four words are lost. The plan change was read by a reviewer who had no
+       part in it, from the requirements and the changed plan, before the
+       RTL. Its findings put the order of the gap line against reads, the
+       saturation of the count and what clears it into the specification,
+       and asked for the directed tests in the next column. Open: under a
+       saturated writer in wrap mode one drained line slot in 7 carries gap
+       words, so the drain sends 1.71 data words per cycle against the
+       requirement's two. A per-source count at the east end, which sends a
+       gap line only ahead of a line that holds a word of a source with 8
+       skipped lines, would keep 2.00 in the locked cases and was not
+       evaluated.
+     - ``test=wrap`` with four ports backlogged in wrap mode and the other
+       four joining after 0 to 40 cycles, decoding every port and checking
+       in each pass that the gap lines G and LOST_LINES L satisfy
+       floor(L / 16) <= G and 8 G <= L + 8, and the same bounds in
+       ``test=workload``. ``test=gap_count`` drains no gap line after 7
+       skipped lines and exactly one after 8 and after 100, and one after 5
+       and 3 lines with a CLEAR or a mode change between them. An assertion
+       in every top run checks, from the drain line's own moves, that no
+       line is read with 8 or more lines skipped since the last gap line.
    * - DR-21
      - Review of the word count register beside the arbiter (count and reset
        flag one cycle late). The plan gave too narrow a padding window (the

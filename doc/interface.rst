@@ -449,7 +449,8 @@ order, and the beats of a line come in order, beat 0 first. The drain sends
 only complete lines. It reads a line only while CTRL.drain is 1, and the
 lines that it has read are still sent after CTRL.drain is cleared. In wrap
 mode a gap line of four gap words with tag 0 comes ahead of the next line
-once 8 or more lines have been skipped (specification, section Wrap mode).
+once 8 lines have been skipped since the last gap line (specification,
+section Wrap mode).
 With ``drain_ready`` held high and lines available, a beat is sent every
 cycle.
 

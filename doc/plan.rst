@@ -33,8 +33,15 @@ top testbench (``test=workload``) prints three figures, with two decimals:
      - words written per trc_clk cycle, all eight ports backlogged
      - 4.00
    * - ``drain_words_per_cycle``
-     - words per trc_clk cycle with ``drain_ready`` high and the buffer not empty
+     - words per trc_clk cycle with ``drain_ready`` high and the buffer not
+       empty, in stop mode
      - 2.00
+
+In wrap mode, while a saturated writer overwrites lines that the drain has
+not read, the drain sends 1.71 data words per cycle (section Wrap mode). The
+gap lines that keep every loss visible take the rest of its two words per
+cycle. We list this as a miss of the two drained words per cycle (design
+review, DR-20).
 
 Data formats
 ============
@@ -525,12 +532,34 @@ out.
 * One cycle after the push, the lost flag is set and the one or two pushed
   lines are added to LOST_LINES.
 
-When 8 or more lines were skipped since the last line the drain read, the
-drain first sends one gap line of four gap words (tag 0, two beats) and then
-continues. The skipped count includes a push at once, so a read never
-overtakes a gap that the last push made necessary. Fewer skipped lines cannot
-hide a gap. They hold fewer than 32 words, and a source that lost between 1
-and 31 words always shows a sequence break.
+A skipped line is one that a push moves the drain line past. The top counts
+the lines skipped since the last gap line, and the count saturates at 8.
+While it is 8 no line is read, and the drain sends exactly one gap line of
+four gap words (tag 0, two beats) in the next cycle with CTRL.drain at 1
+and beat credit for two beats, whatever the phase. Only the gap line and a
+trc_clk reset clear the count. A line read, CLEAR and a change of mode leave
+it. The count takes a push in the cycle after it, so a read never overtakes
+a gap that the last push made necessary. A gap line decided in cycle g
+follows every line read before g and precedes every line read after it. The
+push of cycle g - 1 counts toward it and the push of cycle g toward the next
+one. An assertion counts the skipped lines from the drain line's own moves
+and checks that no line is read with 8 or more of them since the last gap
+line.
+
+The count bounds the loss of every source. Take two words of one source that
+the drain sends with no gap line between them. Each line between them was
+either read, and then holds no word of the source, or skipped since the last
+gap line. That is at most 7 lines of four words, so the source lost at most
+28 words, and the 5-bit sequence shows any loss.
+
+Gap lines take drain slots only while lines are skipped, that is in wrap mode
+while the writer overwrites lines that the drain has not read. A saturated
+writer fills one line per cycle, and the drain has a slot for half a line per
+cycle. When the drain reads d lines per cycle, at most (1 - d) / 8 gap lines
+are sent, so d is at least 3/7 and the drain sends at least 1.71 data words
+per cycle. The port still moves two words per cycle, and one line slot in 7
+carries gap words. In stop mode, and in wrap mode without overwrite, no line
+is skipped and the drain sends two data words per cycle.
 
 Drain
 -----
@@ -550,7 +579,8 @@ lines in consecutive cycles and then waits two, and it takes the second line
 with five beats still unsent. The seven beats of room are the two-line
 holding register (four beats), a two-beat skid buffer and the port register.
 ``drain_ready`` reaches only the port register enable, its valid flag and
-the skid count and pointers. The drain sustains two words per cycle.
+the skid count and pointers. The drain sustains two words per cycle, of
+which gap words take up to one line slot in 7 in wrap mode under overwrite.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,7 @@ class TraceBuffer:
         self.drain_line = 0
         self.lost = False
         self.lost_lines = 0
-        self.skipped_since_read = 0
+        self.skipped_since_gap = 0
 
     @property
     def level(self):
@@ -90,7 +90,7 @@ class TraceBuffer:
         if self.wrap and line - self.drain_line > WRAP_DISTANCE:
             pushed = line - WRAP_DISTANCE - self.drain_line
             self.drain_line += pushed
-            self.skipped_since_read += pushed
+            self.skipped_since_gap += pushed
             self.lost_lines = min(self.lost_lines + pushed, LOST_LINES_LIMIT)
             self.lost = True
 
@@ -109,13 +109,12 @@ class TraceBuffer:
         if not self.line_ready():
             return None
 
-        if self.skipped_since_read >= GAP_LINE_THRESHOLD:
-            self.skipped_since_read = 0
+        if self.skipped_since_gap >= GAP_LINE_THRESHOLD:
+            self.skipped_since_gap = 0
             return [buffer_word(0, GAP_WORD)] * LANES
 
         base = (self.drain_line % BUFFER_LINES) * LANES
         self.drain_line += 1
-        self.skipped_since_read = 0
         return self.memory[base:base + LANES]
 
 

@@ -256,7 +256,10 @@ module trb_top_write_pointer
   // SKIPPED AND LOST LINES
   // The counts take the push one cycle late to keep them off the pointer
   // loop. gap_pending adds that late push at once, so a read never overtakes
-  // a gap that the last push made necessary.
+  // a gap that the last push made necessary. Only a gap line clears the
+  // skipped count. A source can lose a multiple of 32 words over many short
+  // runs of skipped lines between reads, and only a count from the last gap
+  // line bounds that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_seen <= 1'b0;
@@ -273,7 +276,7 @@ module trb_top_write_pointer
   assign gap_pending = skipped_total >= 4'(GAP_SKIP_LINES);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || drain_read || drain_gap) begin
+    if (!rst_n || drain_gap) begin
       skipped <= '0;
     end else begin
       skipped <= skipped_total;
@@ -312,6 +315,40 @@ module trb_top_write_pointer
   assign last_line = 10'((write_pointer - 12'd1) >> 2);
   assign writer_reference = last_line + {9'd0, last_line[0] == phase};
   assign guard_distance = writer_reference - drain_line;
+
+  // lines skipped since the last gap line, from the drain line's own moves
+  logic [LINE_PTR_W-1:0] previous_line;
+  logic                  previous_read;
+  logic [LINE_PTR_W-1:0] moved_lines;
+  logic [11:0]           moved_since_gap;
+  logic [11:0]           moved_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_line <= '0;
+      previous_read <= 1'b0;
+    end else begin
+      previous_line <= drain_line;
+      previous_read <= drain_read;
+    end
+  end
+
+  assign moved_lines = drain_line - previous_line - {9'd0, previous_read};
+  assign moved_total = moved_since_gap + {2'd0, moved_lines};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drain_gap) begin
+      moved_since_gap <= '0;
+    end else if (moved_total < 12'hFF0) begin
+      moved_since_gap <= moved_total;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(drain_read && moved_total >= 12'(GAP_SKIP_LINES)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(drain_gap && moved_total < 12'(GAP_SKIP_LINES)));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !$past(push) || (guard_distance == 10'(WRAP_GUARD_LINES) && guard_distance[0] && drain_line[0] == phase));

@@ -3,7 +3,7 @@ import pytest
 from model.decoder import DecodeError, Decoder, first_difference
 from model.packets import KIND_FULL, MARK_BIT, PAYLOAD_BITS, join_event
 from model.tests.common import Traffic, compare_ports, decode, enable, kept_events, make_top, set_pair
-from model.top import GAP_WORD, PADDING_WORD, buffer_word, join_beats, make_tag, split_buffer_word
+from model.top import GAP_WORD, LANES, PADDING_WORD, buffer_word, join_beats, make_tag, split_buffer_word
 
 
 def run_stop_mode(seed, steps, ports=8):
@@ -141,6 +141,50 @@ def test_gap_of_exactly_32_words_of_one_source():
     invented = [event for event in blind.events[0] if event not in kept_events(port)]
     assert blind.sequence_breaks == 0
     assert invented
+
+
+def test_short_runs_that_add_up_to_32_words_of_one_source():
+    top = make_top(wrap=True)
+    traffic = Traffic(top, 7)
+    traffic.ports = [0, 4]
+    for number in traffic.ports:
+        enable(top.ports[number])
+    while min(len(top.ports[number].fifo) for number in traffic.ports) < 1600:
+        traffic.step(controls=False)
+
+    def write_line(number):
+        for _ in range(LANES):
+            top.write_word(number, top.ports[number].fifo.popleft())
+
+    # port 0 in even lines and port 4 in odd lines, past the wrap
+    for _ in range(260):
+        write_line(0)
+        write_line(4)
+    words = top.drain(lines=1)
+    assert words == [buffer_word(0, GAP_WORD)] * LANES
+
+    # both sources decode again, then the buffer fills without a push
+    words += top.drain(lines=200)
+    for _ in range(100):
+        write_line(0)
+        write_line(4)
+    lost_before = top.buffer.lost_lines
+    assert top.buffer.drain_line % 2 == 0
+
+    # each round reads a line of port 0 and pushes out a line of port 4
+    for _ in range(8):
+        words += top.drain(lines=1)
+        write_line(0)
+        write_line(4)
+    assert top.buffer.lost_lines == lost_before + 8
+
+    words += top.drain()
+    decoder = decode(words)
+    assert decoder.gap_words == 2 * LANES
+    assert not decoder.errors
+    for number in traffic.ports:
+        kept = iter(kept_events(top.ports[number]))
+        assert all(event in kept for event in decoder.events[number])
 
 
 def test_padding_after_unfinished_packet():
