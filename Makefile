@@ -115,13 +115,32 @@ LEVELS := $(BLOCKS)
 # SIGN-OFF
 # Both levels are built to their final stage and views, then signoff runs on
 # the partition and the top, the own checks on their final results, and the
-# hand-off views are gathered. Every part runs, and the target fails if any
-# part failed.
+# hand-off views are gathered. The partition's sign-off runs while the top is
+# built, and the own checks beside the top's sign-off, each with its log in
+# build/logs. The flow itself always runs one stage at a time. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_JOBS ?= 8
+TOP_LEVELS = $(filter-out $(BLOCKS),$(LEVELS))
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),final-$(level)) $(foreach block,$(BLOCKS),abstract-$(block))
-	status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) --no-print-directory -k own-signoff || status=1; \
+signoff: $(foreach block,$(BLOCKS),abstract-$(block))
+	@mkdir -p $(BUILD)/logs
+	status=0; blocks=""; \
+	for block in $(BLOCKS); do \
+		( signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) >$(BUILD)/logs/signoff_$$block.log 2>&1; \
+		  echo $$? >$(BUILD)/logs/signoff_$$block.status ) & blocks="$$blocks $$!"; \
+	done; \
+	$(MAKE) --no-print-directory $(foreach level,$(TOP_LEVELS),final-$(level)) || status=1; \
+	( $(MAKE) --no-print-directory -k own-signoff >$(BUILD)/logs/own_signoff.log 2>&1; \
+	  echo $$? >$(BUILD)/logs/own_signoff.status ) & own=$$!; \
+	wait $$blocks; \
+	for block in $(BLOCKS); do \
+		cat $(BUILD)/logs/signoff_$$block.log; \
+		test "$$(cat $(BUILD)/logs/signoff_$$block.status)" = 0 || status=1; \
+	done; \
+	for level in $(TOP_LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	wait $$own; \
+	cat $(BUILD)/logs/own_signoff.log; \
+	test "$$(cat $(BUILD)/logs/own_signoff.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

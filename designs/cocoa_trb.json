@@ -176,6 +176,7 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=wrap",
+      "+test=gap_count",
       "+test=flush",
       "+test=ahb",
       "+test=stop",

@@ -272,11 +272,16 @@ no run covers a case, the table says so and names what covers it instead.
        four joining after 0 to 40 cycles, decoding every port and checking
        in each pass that the gap lines G and LOST_LINES L satisfy
        floor(L / 16) <= G and 8 G <= L + 8, and the same bounds in
-       ``test=workload``. ``test=gap_count`` drains no gap line after 7
-       skipped lines and exactly one after 8 and after 100, and one after 5
-       and 3 lines with a CLEAR or a mode change between them. An assertion
-       in every top run checks, from the drain line's own moves, that no
-       line is read with 8 or more lines skipped since the last gap line.
+       ``test=workload``. ``test=gap_count`` steers single pushes and
+       expects no gap line after 7 skipped lines, exactly one after 7 and a
+       push of one line, after 7 and a push of two, and after 150 with the
+       drain off, and one after 5 and 3 lines with a CLEAR, a round trip
+       through stop mode or three line reads between them (the last fails
+       the old rule). An assertion in every top run checks, from the drain
+       line's own moves, that no line is read with 8 or more lines skipped
+       since the last gap line. Not covered: a per-source loss probe with
+       the 28-word bound, and thresholds of 9 to 14 in the locked cases,
+       which the LOST_LINES bounds accept.
    * - DR-21
      - Review of the word count register beside the arbiter (count and reset
        flag one cycle late). The plan gave too narrow a padding window (the

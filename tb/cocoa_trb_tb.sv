@@ -634,6 +634,7 @@ module cocoa_trb_tb;
   longint sync_packets = 0;
   longint sequence_breaks = 0;
   longint gap_run = 0;
+  longint gap_line_at = 0;   // words drained up to the first word of the last gap line
   longint closed_words [NUM_PORTS] = '{default: 0};
   bit sequence_gaps_allowed = 0;
   bit gap_words_allowed = 0;
@@ -906,6 +907,10 @@ module cocoa_trb_tb;
     if (word[119] && word[118:116] == KIND_GAP) begin
       if (gap_run == 0 && words_drained % 4 != 1) begin
         fail("gap word not at the start of a line");
+      end
+
+      if (gap_run == 0) begin
+        gap_line_at = words_drained;
       end
 
       gap_words++;
@@ -1999,6 +2004,23 @@ module cocoa_trb_tb;
     stop_traffic_all();
   endtask
 
+  // Gap lines against lost lines with drain_ready high. Each gap line takes
+  // eight skipped lines, and one covers at most 15. A CLEAR keeps up to eight
+  // counted lines that LOST_LINES no longer shows, so carried_lines is 8 from
+  // a CLEAR and 0 from a trc_clk reset.
+  function automatic void check_gap_lines(string where, logic [31:0] lost_lines, longint gap_lines,
+                                          longint carried_lines);
+    if (gap_lines < longint'(lost_lines) / 16) begin
+      fail($sformatf("%s: %0d gap lines against LOST_LINES %0d, at least %0d expected", where, gap_lines,
+                     lost_lines, longint'(lost_lines) / 16));
+    end
+
+    if (8 * gap_lines > longint'(lost_lines) + carried_lines) begin
+      fail($sformatf("%s: %0d gap lines against LOST_LINES %0d, at most %0d expected", where, gap_lines,
+                     lost_lines, (longint'(lost_lines) + carried_lines) / 8));
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     real events_per_cycle;
@@ -2015,6 +2037,8 @@ module cocoa_trb_tb;
     longint total;
     longint share_min;
     longint share_max;
+    logic [31:0] lost_lines;
+    longint gaps_start;
 
     reset_all();
     drain_mode = DRAIN_ON;
@@ -2071,6 +2095,7 @@ module cocoa_trb_tb;
 
     sequence_gaps_allowed = 1'b1;
     gap_words_allowed = 1'b1;
+    gaps_start = gap_words;
     reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN | CTRL_WRAP);
 
     // Eight ports backlogged in wrap mode
@@ -2104,9 +2129,7 @@ module cocoa_trb_tb;
     wait_drain_empty();
 
     // Four ports backlogged in wrap mode
-    // The other ports stay quiet from an empty buffer on. A port whose lines
-    // the drain skips in many short runs can lose a multiple of 32 words
-    // without a gap line, and the decoder cannot see that.
+    // The other ports stay quiet from an empty buffer on.
     /*verilator unroll_disable*/
     for (int p = 0; p < BURST_PORTS; p++) begin
       start_traffic(p, TRAFFIC_FULL, -1, 0);
@@ -2133,6 +2156,12 @@ module cocoa_trb_tb;
 
     stop_traffic_all();
     wait_drain_empty();
+
+    // Gap lines of both wrap phases
+    reg_read(TOP_LOST_LINES, lost_lines);
+    note($sformatf("wrap phases: LOST_LINES %0d, %0d gap lines", lost_lines, (gap_words - gaps_start) / 4));
+    check_gap_lines("wrap phases", lost_lines, (gap_words - gaps_start) / 4, 0);
+
     reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN);
     reg_write(TOP_CLEAR, 32'h1);
 
@@ -2771,6 +2800,10 @@ module cocoa_trb_tb;
     real drain_rate;
     stimulus_t item;
     int sent;
+    longint gap_lines;
+    longint first_cycle;
+    longint data_start;
+    real data_rate;
 
     reset_all();
     sequence_gaps_allowed = 1'b1;
@@ -2875,7 +2908,50 @@ module cocoa_trb_tb;
                      gap_words - gaps_start));
     end
 
-    restart_port(0);
+    // Four ports backlogged, then eight, at each start offset
+    // With four ports backlogged the two round-robin sequences can settle so
+    // that some ports write only lines that the drain skips, one line at a
+    // time. The start offset moves that lock and the phase at which it ends.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lossy_begin(p);
+    end
+
+    drain_mode = DRAIN_ON;
+
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset <= 40; offset += 4) begin
+      reg_write(TOP_CLEAR, 32'h1);
+      reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN | CTRL_WRAP);
+      gaps_start = gap_words;
+      repeat (offset) @(posedge trc_clk);
+
+      /*verilator unroll_disable*/
+      for (int p = 0; p < BURST_PORTS; p++) begin
+        start_traffic(p, TRAFFIC_FULL, -1, 0);
+      end
+
+      repeat (3400) @(posedge trc_clk);
+      start_traffic_all(TRAFFIC_FULL, -1, 0);
+      first_cycle = trc_cycles;
+      data_start = words_drained - gap_words - padding_words;
+      repeat (3400) @(posedge trc_clk);
+      data_rate = real'(words_drained - gap_words - padding_words - data_start) / real'(trc_cycles - first_cycle);
+      stop_traffic_all();
+      wait_drain_empty();
+
+      reg_read(TOP_LOST_LINES, lost_lines);
+      gap_lines = (gap_words - gaps_start) / 4;
+      note($sformatf("wrap offset %0d: LOST_LINES %0d, %0d gap lines, %0.3f data words per cycle with eight ports",
+                     offset, lost_lines, gap_lines, data_rate));
+      check_gap_lines($sformatf("wrap offset %0d", offset), lost_lines, gap_lines, 8);
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      restart_port(p);
+    end
+
     gap_words_allowed = 1'b0;
     reg_write(TOP_CLEAR, 32'h1);
     reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN);
@@ -2883,6 +2959,315 @@ module cocoa_trb_tb;
     start_traffic_all(TRAFFIC_MIXED, 40, 3);
     wait_sources_done();
     final_checks(1'b0);
+  endtask
+
+  // GAP LINE COUNT
+  // Events further apart than the idle close time are closed one to a word.
+  longint gap_event_serial = 0;
+  realtime source_edge_at = 0;   // last src_clk0 edge
+  longint push_reference = -1;   // launch cycle of the last steered push
+
+  always @(posedge src_clk[0]) begin
+    source_edge_at = $realtime;
+  end
+
+  function automatic void queue_single_word(int p, int gap);
+    stimulus_t item;
+
+    gap_event_serial++;
+    item.gap = 8'(gap);
+    item.bits = {16'h0C00, 8'hA0, 8'(p), 32'h0001_0000, 8'hE0 | 8'(p), 56'(gap_event_serial)};
+    source_queue[p].push_back(item);
+  endfunction
+
+  // Queues a word on port 0 at a trc_clk edge of the given parity whose next
+  // src_clk0 edge follows 0.30 to 0.36 ns later. The crossing then sees the
+  // same phase to within 60 ps, so every word launched this way takes the
+  // same number of cycles to its grant.
+  task automatic launch_word(int parity, output longint launch_cycle);
+    realtime edge_at;
+    realtime next_source;
+
+    forever begin
+      @(posedge trc_clk);
+      edge_at = $realtime;
+      #(0.01ns);
+      next_source = (source_edge_at > edge_at) ? source_edge_at : source_edge_at + src_period_ns * 1ns;
+
+      if (int'(trc_cycles % 2) == parity && next_source - edge_at >= 0.30ns && next_source - edge_at < 0.36ns) begin
+        queue_single_word(0, 0);
+        launch_cycle = trc_cycles;
+        return;
+      end
+    end
+  endtask
+
+  // One push of the wanted lines. Ports 1 to 3 bring the writer to the first
+  // word of line D + 512, and port 0 writes that word. By the push rule (D to
+  // L - 511 when L[0] equals the phase, else to L - 510) a push moves two
+  // lines exactly when an even number of cycles separates its grant from the
+  // grant of the last push, if no line was read in between. Without such a
+  // push the lines are not chosen.
+  task automatic push_steered(int lines, output int moved);
+    logic [31:0] write_pointer;
+    logic [31:0] drain_pointer;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [11:0] push_word;
+    int words;
+    int parity;
+    longint launch_cycle;
+
+    reg_read(TOP_WRITE_PTR, write_pointer);
+    reg_read(TOP_DRAIN_PTR, drain_pointer);
+    push_word = {drain_pointer[9:0] + 10'd512, 2'b00};
+    words = int'(12'(push_word - write_pointer[11:0]));
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < words; i++) begin
+      queue_single_word(1 + i % 3, 40);
+    end
+
+    wait_sources_done();
+    #(80ns);
+    reg_read(TOP_WRITE_PTR, write_pointer);
+    reg_read(TOP_LOST_LINES, lost_before);
+
+    if (write_pointer[11:0] != push_word) begin
+      fail($sformatf("writer at word %0d before a push, expected %0d", write_pointer[11:0], push_word));
+    end
+
+    parity = (push_reference < 0) ? 0 : (int'(push_reference % 2) ^ ((lines == 1) ? 1 : 0));
+    launch_word(parity, launch_cycle);
+    wait_sources_done();
+    #(80ns);
+    reg_read(TOP_LOST_LINES, lost_after);
+    moved = int'(lost_after) - int'(lost_before);
+
+    if (moved < 1 || moved > 2 || (push_reference >= 0 && moved != lines)) begin
+      fail($sformatf("the word at %0d pushed %0d lines, %0s", push_word, moved,
+                     (push_reference < 0) ? "expected 1 or 2" : $sformatf("steered to %0d", lines)));
+    end
+
+    push_reference = launch_cycle;
+  endtask
+
+  // Steered pushes of one line until LOST_LINES reads the target
+  task automatic skip_lines(int target, output int reached);
+    logic [31:0] lost_lines;
+    int moved;
+    int pushes;
+
+    reg_read(TOP_LOST_LINES, lost_lines);
+    reached = int'(lost_lines);
+    pushes = 0;
+
+    /*verilator unroll_disable*/
+    while (reached < target && pushes < 16) begin
+      push_steered(1, moved);
+      reg_read(TOP_LOST_LINES, lost_lines);
+      reached = int'(lost_lines);
+      pushes++;
+    end
+
+    if (reached != target) begin
+      fail($sformatf("LOST_LINES reads %0d after steered pushes to %0d", reached, target));
+    end
+  endtask
+
+  // From an empty buffer with CTRL.drain 0 to a few lines short of the first
+  // push. A full-address event of 139 bits takes about 1.17 words. The ports
+  // then restart, so that each sends its sync now and none falls due later.
+  task automatic fill_buffer();
+    logic [31:0] level;
+    logic [31:0] lost_lines;
+    int events;
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      start_traffic(p, TRAFFIC_FULL, -1, 0);
+    end
+
+    fill_level(1536, 5000.0);
+    stop_traffic_all();
+    #(100ns);
+    reg_read(TOP_LEVEL, level);
+    events = (1980 - int'(level)) * 100 / (117 * BURST_PORTS);
+
+    if (events > 0) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < BURST_PORTS; p++) begin
+        start_traffic(p, TRAFFIC_FULL, events, 0);
+      end
+
+      wait_sources_done();
+      #(100ns);
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      restart_port(p);
+      lossy_begin(p);
+      queue_single_word(p, 0);
+    end
+
+    wait_sources_done();
+    #(80ns);
+    reg_read(TOP_LEVEL, level);
+    reg_read(TOP_LOST_LINES, lost_lines);
+
+    if (lost_lines != 32'd0) begin
+      fail($sformatf("the fill pushed the drain line, LEVEL %0d LOST_LINES %0d", level, lost_lines));
+    end
+  endtask
+
+  // A trc_clk reset clears the count, and CLEAR does not. The first lines
+  // after the reset are overwritten, so no source is held to start at
+  // sequence 0.
+  task automatic gap_case_start();
+    reset_all();
+    bring_up(CTRL_CAPTURE | CTRL_WRAP);
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lossy_begin(p);
+      decode_started[p] = 1'b1;
+    end
+
+    reg_write(TOP_CLEAR, 32'h1);
+    push_reference = -1;
+    fill_buffer();
+  endtask
+
+  // Drains to empty with the sources quiet. A due gap line comes after the
+  // lines already read and ahead of every other line.
+  task automatic drain_gap_lines(string where, int expected_lines, int lines_held);
+    longint gaps_start;
+    longint words_start;
+    longint gap_lines;
+
+    #(200ns);
+    gaps_start = gap_words;
+    words_start = words_drained;
+    drain_mode = DRAIN_ON;
+    reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_WRAP | CTRL_DRAIN);
+    wait_drain_empty();
+    gap_lines = (gap_words - gaps_start) / 4;
+    note($sformatf("%s: %0d gap lines in %0d words", where, gap_lines, words_drained - words_start));
+
+    if (gap_lines != longint'(expected_lines)) begin
+      fail($sformatf("%s: %0d gap lines drained, expected %0d", where, gap_lines, expected_lines));
+    end else if (gap_lines > 0 && gap_line_at != words_start + 4 * longint'(lines_held) + 1) begin
+      fail($sformatf("%s: gap line after %0d words, expected after %0d", where, gap_line_at - words_start - 1,
+                     4 * lines_held));
+    end
+  endtask
+
+  task automatic test_gap_count();
+    int reached;
+    int moved;
+    int first_lines;
+    int later_lines;
+    int lines_read;
+    logic [31:0] lost_lines;
+    logic [31:0] drain_start;
+    logic [31:0] drain_end;
+    realtime start;
+
+    sequence_gaps_allowed = 1'b1;
+    gap_words_allowed = 1'b1;
+    drain_mode = DRAIN_ON;
+
+    // Seven lines skipped
+    gap_case_start();
+    skip_lines(7, reached);
+    drain_gap_lines($sformatf("LOST_LINES %0d", reached), 0, 0);
+
+    // Seven lines and a push of one
+    gap_case_start();
+    skip_lines(7, reached);
+    push_steered(1, moved);
+    drain_gap_lines($sformatf("LOST_LINES %0d and a push of %0d", reached, moved), 1, 0);
+
+    // Seven lines and a push of two
+    gap_case_start();
+    skip_lines(7, reached);
+    push_steered(2, moved);
+    drain_gap_lines($sformatf("LOST_LINES %0d and a push of %0d", reached, moved), 1, 0);
+
+    // Long overwrite with CTRL.drain 0
+    gap_case_start();
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < BURST_PORTS; p++) begin
+      start_traffic(p, TRAFFIC_FULL, -1, 0);
+    end
+
+    start = $realtime;
+    lost_lines = 32'd0;
+
+    /*verilator unroll_disable*/
+    while (lost_lines < 32'd100 && $realtime - start < 5000ns) begin
+      #(20ns);
+      reg_read(TOP_LOST_LINES, lost_lines);
+    end
+
+    stop_traffic_all();
+    #(100ns);
+    reg_read(TOP_LOST_LINES, lost_lines);
+
+    if (lost_lines < 32'd100) begin
+      fail($sformatf("LOST_LINES reached only %0d of 100", lost_lines));
+    end
+
+    drain_gap_lines($sformatf("LOST_LINES %0d", lost_lines), 1, 0);
+
+    // CLEAR between the pushes
+    gap_case_start();
+    skip_lines(5, first_lines);
+    reg_write(TOP_CLEAR, 32'h1);
+    expect_read(TOP_LOST_LINES, 32'd0, "LOST_LINES after CLEAR");
+    skip_lines(8 - first_lines, later_lines);
+    drain_gap_lines($sformatf("%0d lines, CLEAR, LOST_LINES %0d", first_lines, later_lines), 1, 0);
+
+    // Stop mode between the pushes
+    gap_case_start();
+    skip_lines(5, first_lines);
+    reg_write(TOP_CTRL, CTRL_CAPTURE);
+    reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_WRAP);
+    skip_lines(8, reached);
+    drain_gap_lines($sformatf("%0d lines, stop mode, LOST_LINES %0d", first_lines, reached), 1, 0);
+
+    // Line reads between the pushes
+    // With drain_ready low the drain reads lines only up to its beat credit.
+    // The reads move the drain line, so the next push is not steered.
+    gap_case_start();
+    skip_lines(5, first_lines);
+    reg_read(TOP_DRAIN_PTR, drain_start);
+    drain_mode = DRAIN_STOP;
+    repeat (4) @(posedge trc_clk);
+    reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_WRAP | CTRL_DRAIN);
+    reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_WRAP);
+    reg_read(TOP_DRAIN_PTR, drain_end);
+    lines_read = int'(10'(drain_end[9:0] - drain_start[9:0]));
+
+    if (lines_read == 0) begin
+      fail("the drain read no line with CTRL.drain 1");
+    end
+
+    push_reference = -1;
+    skip_lines(8, reached);
+    drain_gap_lines($sformatf("%0d lines, %0d read, LOST_LINES %0d", first_lines, lines_read, reached), 1,
+                    lines_read);
+
+    // Stop-mode traffic from a trc_clk reset decodes in full
+    reset_all();
+    sequence_gaps_allowed = 1'b0;
+    gap_words_allowed = 1'b0;
+    bring_up(CTRL_CAPTURE | CTRL_DRAIN);
+    start_traffic_all(TRAFFIC_MIXED, 40, 3);
+    wait_sources_done();
+    final_checks();
   endtask
 
   task automatic test_flush();
@@ -3463,8 +3848,9 @@ module cocoa_trb_tb;
 
     void'($urandom(seed));
 
+    // The offset sweep of test=wrap alone runs about 80 us.
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
-      watchdog_ns = 100000.0;
+      watchdog_ns = (test_name == "wrap") ? 200000.0 : 100000.0;
     end
 
     fork
@@ -3483,6 +3869,7 @@ module cocoa_trb_tb;
       "resets": test_resets();
       "reset_min": test_reset_min();
       "wrap": test_wrap();
+      "gap_count": test_gap_count();
       "flush": test_flush();
       "ahb": test_ahb();
       "stop": test_stop();
