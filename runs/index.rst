@@ -34,6 +34,8 @@ Records
 * 20 Benches: four ports bursting and the mutant survivors
 * 21 Partition on the 58% outline and a scan reorder fault
 * 22 Top on the 58% outline with the designed trunk
+* 23 Top mesh for the static drop
+* 24 Partition ECO with setup repair
 
 Runs
 ----
@@ -498,6 +500,18 @@ Runs
      - 30,810 cells
      - 22
      - 22 checks pass; setup, shift hold, routing and electrical met; trc_clk 547.5 ps
+   * - port-eco-5
+     - port
+     - 2026-12-26
+     - final and abstract on port-route-58b's route by make abstract-trb_port at c75274e; whole sign-off in make signoff at e8b2697
+     - +32.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 24,927 cells, 4,307 um2
+     - 24
+     - setup met by the ECO's setup repair; 6 enable slews miss at 0.3309 ns
 
 Notes on the table:
 
