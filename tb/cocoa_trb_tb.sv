@@ -77,6 +77,8 @@ module cocoa_trb_tb;
   localparam int DRAIN_STOP = 0;
   localparam int DRAIN_ON = 1;
   localparam int DRAIN_RANDOM = 2;
+  localparam int DRAIN_PULSE = 3;
+  localparam int DRAIN_BEATS = 4;
 
   // CLOCKS
   real trc_period_ns = 0.889;
@@ -1183,6 +1185,8 @@ module cocoa_trb_tb;
   // DRAIN MONITOR
   int drain_mode = 0;
   int drain_percent = 0;
+  int drain_period = 20;   // DRAIN_PULSE: two beats, one line, per period
+  int drain_beats = 0;     // DRAIN_BEATS: beats still to take
   longint trc_cycles = 0;
   int trc_reset_cycles = 0;
   int trc_release_cycles = 0;
@@ -1227,11 +1231,17 @@ module cocoa_trb_tb;
         words_drained++;
         drain_word(drain_data[128*i +: 128]);
       end
+
+      if (drain_beats > 0) begin
+        drain_beats--;
+      end
     end
 
     case (drain_mode)
       DRAIN_ON: drain_ready <= 1'b1;
       DRAIN_RANDOM: drain_ready <= ($urandom_range(0, 99) < drain_percent);
+      DRAIN_PULSE: drain_ready <= (trc_cycles % longint'(drain_period)) < 2;
+      DRAIN_BEATS: drain_ready <= drain_beats > 0;
       default: drain_ready <= 1'b0;
     endcase
   end
@@ -3270,6 +3280,111 @@ module cocoa_trb_tb;
     final_checks();
   endtask
 
+  // The port fills a stop-mode buffer and is held back by its full FIFO. Its
+  // kept events have left the input pair before each FLUSH write and only
+  // dropped events follow, so all its words precede the padding, and the
+  // committed pointer stays on the line boundary after flush done. One line
+  // is drained close to the write, at an offset that steps by 0.25 ns, so
+  // the request meets the short run of pipeline moves that the line allows
+  // in each of its phases.
+  task automatic flush_held_port(int p);
+    stimulus_t item;
+    realtime start;
+    real offset_ns;
+    longint accepted_start;
+    logic [31:0] status;
+    logic [31:0] pointer_done;
+    logic [31:0] pointer_later;
+
+    drain_mode = DRAIN_STOP;
+    reg_write(TOP_CTRL, CTRL_CAPTURE | CTRL_DRAIN);
+    reg_write_retry(port_address(p, PORT_MATCH + 3), 32'h4B45_0000);
+    reg_write_retry(port_address(p, PORT_MASK + 3), 32'hFFFF_0000);
+    reg_write_retry(port_address(p, PORT_CTRL), 32'h11);
+
+    // Buffer nearly full
+    /*verilator unroll_disable*/
+    for (int q = 1; q <= 4; q++) begin
+      start_traffic((p + q) % NUM_PORTS, TRAFFIC_FULL, -1, 0);
+    end
+
+    fill_level(BUFFER_WORDS - 300, 5000.0);
+    stop_traffic_all();
+    #(200ns);
+
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 32; round++) begin
+      // Kept events at the metered rate, then dropped ones
+      accepted_start = accepted[p];
+
+      for (int i = 0; i < 170; i++) begin
+        serial[p]++;
+        item.gap = 8'd0;
+        item.bits = {(i < 130) ? 16'h4B45 : 16'h0B45, random_address(), 8'hD0 | 8'(p), 56'(serial[p])};
+        source_queue[p].push_back(item);
+      end
+
+      drain_mode = DRAIN_PULSE;
+      start = $realtime;
+
+      while (accepted[p] - accepted_start < 132 && $realtime - start < 5000ns) begin
+        @(posedge src_clk[p]);
+      end
+
+      if (accepted[p] - accepted_start < 132) begin
+        fail($sformatf("port %0d took only %0d events at the metered drain rate", p, accepted[p] - accepted_start));
+      end
+
+      // One line near the request
+      drain_mode = DRAIN_STOP;
+      #(60ns);
+      offset_ns = -4.0 + 0.25 * real'(round);
+
+      fork
+        begin
+          if (offset_ns < 0.0) begin
+            #(-offset_ns * 1ns);
+          end
+
+          reg_write(TOP_FLUSH, 32'h1);
+        end
+        begin
+          if (offset_ns > 0.0) begin
+            #(offset_ns * 1ns);
+          end
+
+          drain_beats = 2;
+          drain_mode = DRAIN_BEATS;
+          #(30ns);
+          drain_mode = DRAIN_ON;
+        end
+      join
+
+      start = $realtime;
+      read_status(status);
+
+      while (!status[STATUS_FLUSH_DONE] && $realtime - start < 3000ns) begin
+        read_status(status);
+      end
+
+      drain_mode = DRAIN_STOP;
+      reg_read(TOP_WRITE_PTR, pointer_done);
+      #(100ns);
+      reg_read(TOP_WRITE_PTR, pointer_later);
+
+      if (!status[STATUS_FLUSH_DONE] || pointer_done[1:0] != 2'd0 || pointer_later != pointer_done) begin
+        fail($sformatf("flush of port %0d held back by its FIFO: STATUS %h, WRITE_PTR %0d at done and %0d later", p,
+                       status, pointer_done, pointer_later));
+      end
+
+      wait_sources_done();
+    end
+
+    drain_mode = DRAIN_ON;
+    wait_drain_empty();
+    reg_write_retry(port_address(p, PORT_CTRL), 32'h1);
+  endtask
+
   task automatic test_flush();
     realtime done_at;
     realtime flush_at;
@@ -3497,6 +3612,9 @@ module cocoa_trb_tb;
     stop_traffic_all();
     wait_drain_empty();
     check_delivered(flush_at, "flush under full load");
+
+    // Port held back by its FIFO
+    flush_held_port(2);
 
     final_checks();
   endtask
