@@ -1271,7 +1271,11 @@ The skew window of 100 ps across the hierarchy is split as follows.
      - 20 ps
 
 As built, each clock gate is copied beside its registers, at most 48 to a
-copy, rather than placed at a tap. Leaves that arrive early get delay
+copy, rather than placed at a tap. The tree builder left some leaf buffers
+far from their sinks (74 um on top-route-7's tree, behind the 72.5 ps clock
+pin slew of top-route-6), so after the tree each leaf buffer more than 10 um
+from its sinks' centre moves there with its dummy loads (73 buffers in
+top-route-8). Leaves that arrive early get delay
 buffers ahead of their driver instead of matched delay cells. Each SRAM clock
 pin has a buffer of its own, fed from the ungated net ahead of its bank
 register's gate, and leads that register by at most 25 ps, which takes hold

@@ -36,6 +36,8 @@ Records
 * 22 Top on the 58% outline with the designed trunk
 * 23 Top mesh for the static drop
 * 24 Partition ECO with setup repair
+* 25 Top on the new mesh with the DR-20 fix
+* 26 Top mutant survivors after DR-20
 
 Runs
 ----

@@ -10,34 +10,25 @@ controls it over AHB-Lite.
 
 ![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-6.png)
 
-Nothing is signed off at present, and release 1.0 has not been made. Both
-levels were rebuilt on the outline that 58% utilization gives (partition
-123.82 x 63.18 um, top 541.94 x 215.19 um). The partition of that outline
-(port-route-58, record 21) failed its sign-off on a flow fault: the scan
-reorder after the clock tree handed the functional loads of one flop to
-another, which sign-off's equivalence and gate-level runs caught. The fault
-is fixed (commit 2711533) and the partition was built again from its clock
-tree stage (port-route-58b, record 21). Its sign-off passes 25 checks, the
-equivalence, gate-level and drop runs among them, and misses setup by 30.7
-ps on the configuration crossing's bound, where two hold buffers of the
-repair after the clock tree sit, and slew at 4 clock gate enables (0.3233 ns against 0.32). The
-partition of the first outline, port-eco-4, was signed off (SIGNOFF PASS, 28
-checks, `make signoff` at commit 3c5ed11).
+## Release 1.0
 
-The top, top-route-6 (record 22), was built on the views of port-route-58
-with the word count and control copies, the designed trc_clk trunk and the
-new supply grid. Its whole `signoff run` passes 22 checks, among them
-setup at SS, shift hold, routing (0 violations), electrical, equivalence,
-RTL match, gate level, crossings and LVS. It misses supply drop (VSS 2.37%,
-VDD 2.17%), clock pin slew (72.5 ps on 6 pins), 98 DRC markers on the
-trunk's wide wire, the source ports' hold and output budgets at the
-partitions' `src_` pins, and the levels check on the partition's run. What
-is open is listed below and, item by item, in `signoff/pending`. A `make
-signoff` from a clean checkout has not run on these databases.
+Release 1.0 is to be the commit whose `make signoff` builds and signs off
+both levels from a clean clone. That run (`make signoff THREADS=9
+SIGNOFF_JOBS=6` in a clean clone of commit e8b2697, with `build/` linked to
+a cache that held the partition's stages) is in progress: the partition's
+sign-off has run in it (port-eco-5, record 24), and the top is being built
+from synthesis. The top's figures below are still those of top-route-6
+(record 22) until it ends.
+
+Nothing is signed off. The partition, port-eco-5, passes 26 sign-off
+checks and is SIGNOFF OPEN on one item, slew at 6 clock gate enables
+(0.3309 ns against 0.32 ns at SS); its `signoff run --release` fails on that
+item alone. The top's last complete sign-off (top-route-6) passed 22
+checks.
 
 The RTL was frozen at commit 15595d0. It changed since for the top-route-5
-setup misses (DR-21, DR-22, commit ad59573), each change reviewed before
-its RTL.
+setup misses (DR-21, DR-22, commit ad59573) and for the wrap-mode loss of
+DR-20 (commit 7ce11df), each change reviewed before its RTL.
 
 ## Targets
 
@@ -51,15 +42,15 @@ row says otherwise.
 | events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | top-route-6 sign-off bench, commit f9f70a3 |
 | words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | top-route-6 sign-off bench |
 | words written per trc_clk cycle, four ports bursting (DR-14) | 4.0 | 4.00, 0.998 to 0.999 per port | top-route-6 sign-off bench, top-bench-3 |
-| words drained per trc_clk cycle | 2.0 | 2.00 | top-route-6 sign-off bench |
+| words drained per trc_clk cycle | 2.0 | 2.00 in stop mode; 1.71 data words in wrap mode under overwrite, where gap lines take one slot in 7 (DR-20): missed | CI at e8b2697 (bench figure), top bench `test=wrap` |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | -30.7 ps at SS on the configuration crossing's 833 ps bound, 11 endpoints | port-route-58b |
-| partition hold | 0 ps | +4.2 ps worst of both modes and corners | port-route-58b |
-| partition sign-off, every check | SIGNOFF PASS | 25 checks pass; setup and 4 enable slews miss (port-route-58b); the scan reorder fault of port-route-58 is fixed; SIGNOFF PASS on the first outline (port-eco-4) | port-route-58b |
-| partition power and drop | drop 1% | 14.9 mW, 0.51% | port-route-58b |
-| partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-route-58b |
-| partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.37% in the sign-off of port-route-58b) | port-route-58, port-route-58b |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +32.8 ps at SS | port-eco-5, make signoff at e8b2697 |
+| partition hold | 0 ps | +7.2 ps functional, +4.2 ps shift, at FF | port-eco-5 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slew 0.3309 ns at 6 clock gate enables against 0.32 ns; `--release` fails on that item alone; SIGNOFF PASS on the first outline (port-eco-4) | port-eco-5 (`signoff run --record`, `--release`) |
+| partition power and drop | drop 1% | 14.85 mW, 0.50% | port-eco-5 |
+| partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
+| partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
 | top setup, trc_clk 889 ps | 0 ps | every register endpoint met at SS; src_ready output budgets -55.9 ps at the partitions' pins (see Open) | top-route-6 |
 | top hold | 0 ps | shift +4.5 ps at FF; functional -123.5 ps at 1,032 partition `src_` pins only (see Open) | top-route-6 |
 | top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations; LVS, equivalence, RTL match and gate level pass; 98 DRC markers on the trunk's wide wire (rule changed, not yet built) | top-route-6 |
@@ -76,7 +67,8 @@ row says otherwise.
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-6 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-6, port-route-58 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | top-route-6 sign-off, CI at 4eae58d |
-| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 26 of 30, 18 of 20 | CI at commit 4eae58d |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5); top 27 of 30, 18 of 20 (CI at e8b2697), 28 of 30 with the flush case of record 26 | port-eco-5, CI, record 26 |
+
 
 ## Tools
 
@@ -100,7 +92,8 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME in 15 min 15 s on 4 threads at commit fcc0bd2 (and at eb93d24 and 4eae58d before).
+with an empty HOME in 16 min 7 s on 4 threads at commit e8b2697 (and at
+fcc0bd2, eb93d24 and 4eae58d before).
 
 ## Building
 
@@ -111,7 +104,7 @@ with an empty HOME in 15 min 15 s on 4 threads at commit fcc0bd2 (and at eb93d24
 | `make abstract-trb_port` | partition LEF and Liberty for SS, TT and FF, each in a session of its own |
 | `make route-cocoa_trb`, `final-cocoa_trb` | top with the partition's abstract, repaired in both modes after global route, GDS with the partition's layout |
 | `make own-signoff` | the own checks on the final results of both levels |
-| `make signoff` | every level to GDS and views, `signoff run` on the partition and the top, `make own-signoff`, then `make handoff` |
+| `make signoff` | every level to GDS and views, `signoff run` on the partition (while the top is built) and on the top, `make own-signoff` beside it, then `make handoff`; logs of the parts run beside others in `build/logs/` |
 | `make handoff` | each level's GDS, netlist, SDCs, SPEF per corner, LEF and Liberty at SS, TT and FF, scan chain description and checksummed manifest, under `build/handoff/` |
 | `make integration-tables RUN_NAME=run` | the tables of the integration notes from the sign-off runs, checked against the committed copy by `integration-tables-check` |
 
@@ -154,38 +147,33 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-- Partition port-route-58b: setup -30.7 ps on the configuration crossing's
-  833 ps bound, where two hold buffers of the repair after the clock tree sit
-  on a shared QN net,
-  and slew 0.3233 ns at 4 clock gate enables. The top must then be built
-  again on the partition's final views, since its synthesis reads them. A
-  top rebuild on port-route-58b's views was started at the end of this
-  session and had not finished.
-- Top supply drop: VSS 2.37% and VDD 2.17% against 2%, now at the SRAMs'
-  own pins in the bank channels (top-route-6).
-- Top clock pin slew: 72.5 ps on 6 pins at TT against 60 ps.
-- trc_clk skew across the hierarchy: 129.6 ps against 100 ps (insertion
-  547.5 ps, met). The top's own registers spread over 417.9 to 547.5 ps,
-  because the early-leaf delays are sized on the placement estimate, which
-  does not see the trunk's wide wire.
-- DRC: 98 markers of M6.W.3 and M7.W.3 on the trunk's double-width rule.
-  The rule is three times the width from commit c0b1456, not yet built.
+- Partition port-eco-5: slew 0.3309 ns at 6 clock gate enables on one
+  shared enable net, against 0.32 ns at SS. The ECO repaired slew with a 5%
+  margin on the first route's parasitics and then routed afresh, which
+  raised these slews by about 9%. A larger margin needs the partition's ECO
+  (about 1 h 35 min of routing) and then the top to be run again.
+- The top of this round, top-route-8, is being built in the release run
+  with the new M8 and M9 mesh (record 23: VDD 2.17% to 1.60% and VSS 2.37%
+  to 1.63% in an analysis of top-route-6's database), the leaf buffers moved
+  to their sinks (the 72.5 ps clock pin slew of top-route-6), the trunk's
+  rule at three times the width (the 98 DRC markers of top-route-6) and the
+  global-route balance of the early leaves (registers within 467.2 to 489.2
+  ps at SS at its global route, partition flops up to 547.2 ps). Its
+  sign-off decides each of these.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. Every failing functional endpoint of top-route-6 is a
   partition's `src_` pin (1,032 hold endpoints at each corner, 8
   `src_ready` output endpoints at SS), and flat timing passes every source
-  budget counted from the partitions' port registers. Flat timing itself
-  still fails elsewhere (setup -19.9 ps on `ts_gray` into two partition
-  pins, hold -86.4 ps in shift at FF between partitions), so the rows carry
-  no `tool:` reason until it passes.
-- DR-20 (a loss that the sequence check cannot show in wrap mode when a
-  saturated writer keeps a source out of every line read) and DR-23 (events
-  accepted while the trace side is in reset) are open in the design review.
-- `make signoff` from a clean checkout has not run on these databases. A
-  second checkout does find every stage up to date: the stage hashes count
-  paths from the checkout (checked with `make abstract-trb_port` in a fresh
-  clone).
-- The top bench catches 26 of 30 mutants in the general draw, with no
-  margin. Top 15 and 19 and partition 93 survive without a test that
-  catches them (record 20).
+  budget counted from the partitions' port registers. The flat shift
+  session now leaves out the hold checks of scan flop D and clock gate ENA
+  pins, which the shift mode does not use (commit 02be695), and flat setup
+  missed by 19.9 ps on `ts_gray` into two partition pins in top-route-6.
+- DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
+  three new bench checks that fail on the old rule. Under a saturated
+  writer in wrap mode the drain then sends 1.71 data words per cycle, not
+  two, which is listed as a miss; a per-source count that would keep two
+  was not evaluated. DR-23 (events accepted while the trace side is in
+  reset) is open.
+- Top mutant survivors 2, 17, 93 and 97 are argued equivalent or free by
+  the interface document, not proved (record 26).
