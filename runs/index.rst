@@ -514,6 +514,18 @@ Runs
      - 24,927 cells, 4,307 um2
      - 24
      - setup met by the ECO's setup repair; 6 enable slews miss at 0.3309 ns
+   * - top-route-8
+     - top
+     - 2026-12-26
+     - synthesis to GDS in make signoff at e8b2697 from a clean clone; whole sign-off, make own-signoff and make handoff in that run
+     - -6.0 (register), -66.3 (src_ready budget)
+     - n/a
+     - -4.6 (shift), source ports -133.1
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 31,729 cells
+     - 25
+     - 24 checks pass; DRC and clock slew met; drop 2.82% with the partitions' power now counted
 
 Notes on the table:
 

@@ -8,23 +8,32 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-6.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-8.png)
 
 ## Release 1.0
 
-Release 1.0 is to be the commit whose `make signoff` builds and signs off
-both levels from a clean clone. That run (`make signoff THREADS=9
-SIGNOFF_JOBS=6` in a clean clone of commit e8b2697, with `build/` linked to
-a cache that held the partition's stages) is in progress: the partition's
-sign-off has run in it (port-eco-5, record 24), and the top is being built
-from synthesis. The top's figures below are still those of top-route-6
-(record 22) until it ends.
+Release 1.0 is the design of one `make signoff THREADS=9 SIGNOFF_JOBS=6`
+in a clean clone of commit e8b2697, with `build/` linked to a cache that
+held the partition's stages. The clone found the partition, port-eco-5
+(record 24), up to date, signed it off while it built the top, top-route-8
+(record 25), from synthesis to GDS, then signed off the top, ran the own
+checks and gathered the hand-off views. Later commits change only records,
+documents, the pending list and tests. `signoff run --release` was run on
+both levels' databases (record 25).
 
-Nothing is signed off. The partition, port-eco-5, passes 26 sign-off
-checks and is SIGNOFF OPEN on one item, slew at 6 clock gate enables
-(0.3309 ns against 0.32 ns at SS); its `signoff run --release` fails on that
-item alone. The top's last complete sign-off (top-route-6) passed 22
-checks.
+Nothing is signed off, and neither level passes `--release`.
+
+* Partition, port-eco-5: 26 sign-off checks pass and one item is open,
+  slew of 0.3309 ns at 6 clock gate enables against 0.32 ns at SS
+  (SIGNOFF OPEN in its `--record` run). Setup meets by 32.8 ps and hold by
+  4.2 ps.
+* Top, top-route-8: 24 checks pass, routing, DRC, LVS, electrical, clock
+  slew, equivalence, gate level, bench, coverage and mutants among them. It
+  misses setup by 6.0 ps (2 endpoints), shift hold by 4.6 ps (3 scan hops),
+  the supply drop (VDD 2.82%, VSS 2.74% against 2%, now with the
+  partitions' power counted) and the source ports' budgets at the
+  partitions' `src_` pins, and its levels check reads the partition's open
+  item.
 
 The RTL was frozen at commit 15595d0. It changed since for the top-route-5
 setup misses (DR-21, DR-22, commit ad59573) and for the wrap-mode loss of
@@ -39,10 +48,10 @@ row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | top-route-6 sign-off bench, commit f9f70a3 |
-| words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | top-route-6 sign-off bench |
-| words written per trc_clk cycle, four ports bursting (DR-14) | 4.0 | 4.00, 0.998 to 0.999 per port | top-route-6 sign-off bench, top-bench-3 |
-| words drained per trc_clk cycle | 2.0 | 2.00 in stop mode; 1.71 data words in wrap mode under overwrite, where gap lines take one slot in 7 (DR-20): missed | CI at e8b2697 (bench figure), top bench `test=wrap` |
+| events per src_clk cycle, one port bursting | 1.0 | 1.01 (top bench), 1.00 (partition bench) | top-route-8 and port-eco-5 sign-off benches |
+| words written per trc_clk cycle, all ports backlogged | 4.0 | 4.00 | top-route-8 sign-off bench |
+| words written per trc_clk cycle, four ports bursting (DR-14) | 4.0 | 4.00, 0.998 to 0.999 per port | top-route-8 sign-off bench, top-bench-3 |
+| words drained per trc_clk cycle | 2.0 | 2.00 in stop mode; 1.71 data words in wrap mode under overwrite, where gap lines take one slot in 7 (DR-20): missed | top-route-8 sign-off bench, `test=wrap` |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +32.8 ps at SS | port-eco-5, make signoff at e8b2697 |
@@ -51,22 +60,22 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.85 mW, 0.50% | port-eco-5 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | every register endpoint met at SS; src_ready output budgets -55.9 ps at the partitions' pins (see Open) | top-route-6 |
-| top hold | 0 ps | shift +4.5 ps at FF; functional -123.5 ps at 1,032 partition `src_` pins only (see Open) | top-route-6 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations; LVS, equivalence, RTL match and gate level pass; 98 DRC markers on the trunk's wide wire (rule changed, not yet built) | top-route-6 |
-| top supply drop | 2% | VSS 2.37%, VDD 2.17% with the bench's activity: missed | top-route-6 |
-| top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-6 |
-| clock pin slew at TT | 60 ps | 72.5 ps on 6 of 5,799 pins: missed | top-route-6 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 547.5 ps (met) and 129.6 ps (missed) at SS routed (own flat check) | top-route-6 |
-| src_clk insertion and skew | 350 ps, 80 ps | 277.9 ps and 35.9 ps at SS (own check, routed) | top-route-6 with port-route-58 |
-| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,910 placed | port-route-58 |
-| top cells of its own | about 17,000 (estimate) | 22,420 after synthesis, 30,810 placed | top-route-6 |
-| placed cells in all | about 209,000 | 230,090 (8 x 24,910 + 30,810) | port-route-58, top-route-6 |
-| SLVT share | 32% | partition 4.41%, top 5.25% (own check, final databases) | port-route-58, top-route-6 |
-| hold buffers | 8% partition, 10% top | 4.5% and 5.3%; every scan crossing between trees latched, worst +20.5 ps (partition) and +24.0 ps (top) at FF (own hold report) | port-route-58, top-route-6 |
-| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-6 |
-| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-6, port-route-58 |
-| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.6% | top-route-6 sign-off, CI at 4eae58d |
+| top setup, trc_clk 889 ps | 0 ps | -6.0 ps at SS on 2 endpoints from `drain_ready`; src_ready output budgets -66.3 ps at the partitions' pins (see Open) | top-route-8 |
+| top hold | 0 ps | shift -4.6 ps at FF on 3 scan hops; functional -133.1 ps at SS at 1,032 partition `src_` pins (see Open) | top-route-8 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged; LVS, equivalence, RTL match and gate level pass | top-route-8 |
+| top supply drop | 2% | VDD 2.82%, VSS 2.74% at the partitions' nodes, 2.31% and 2.38% elsewhere, with the bench's activity and 224.0 mW: missed | top-route-8 |
+| top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
+| clock pin slew at TT | 60 ps | 30.8 ps | top-route-8 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 566.1 ps (met) and 128.7 ps (missed) at SS routed (own flat check) | top-route-8 |
+| src_clk insertion and skew | 350 ps, 80 ps | 278.9 ps and 36.1 ps at SS (own check, routed) | top-route-8 with port-eco-5 |
+| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,927 placed | port-eco-5 |
+| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,729 placed | top-route-8 |
+| placed cells in all | about 209,000 | 231,145 (8 x 24,927 + 31,729) | port-eco-5, top-route-8 |
+| SLVT share | 32% | partition 4.62%, top 4.39% (own check, final databases) | port-eco-5, top-route-8 |
+| hold buffers | 8% partition, 10% top | 4.5% and 6.1%; every scan crossing between trees latched, worst +20.5 ps (partition) and +22.5 ps (top) at FF, SRAM input hold +19.4 ps at FF (own hold report) | port-eco-5, top-route-8 |
+| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-8 |
+| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-8, port-eco-5 |
+| RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | port-eco-5 and top-route-8 sign-off |
 | mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5); top 27 of 30, 18 of 20 (CI at e8b2697), 28 of 30 with the flush case of record 26 | port-eco-5, CI, record 26 |
 
 
@@ -117,11 +126,11 @@ in CI:
 | check | target |
 |---|---|
 | flat timing across the hierarchy, both modes, SS and FF | `flat-timing` |
-| trc_clk insertion and skew across the hierarchy, src_clk per partition | `clock-tree` |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 566.1 ps (met) and 128.7 ps (missed) at SS routed (own flat check) | top-route-8 |
 | bit-to-bit skew of every Gray crossing | `gray-skew` |
 | hold-buffer share and every cross-domain scan crossing at SS and FF, per level | `hold-report-LEVEL` |
 | utilization of each level by its own core | `utilization-LEVEL` |
-| SLVT share | `slvt-share` |
+| SLVT share | 32% | partition 4.62%, top 4.39% (own check, final databases) | port-eco-5, top-route-8 |
 | scan shift through every chain on the final netlists | `scan-shift` |
 | four-state reset simulation of the final netlists | `netlist-xcheck` |
 | proof of each false or relaxed path inside one clock | `exception-proof` |
@@ -147,28 +156,37 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
+Each item is also a row of `signoff/pending` with its figure and run.
+
 - Partition port-eco-5: slew 0.3309 ns at 6 clock gate enables on one
   shared enable net, against 0.32 ns at SS. The ECO repaired slew with a 5%
   margin on the first route's parasitics and then routed afresh, which
   raised these slews by about 9%. A larger margin needs the partition's ECO
   (about 1 h 35 min of routing) and then the top to be run again.
-- The top of this round, top-route-8, is being built in the release run
-  with the new M8 and M9 mesh (record 23: VDD 2.17% to 1.60% and VSS 2.37%
-  to 1.63% in an analysis of top-route-6's database), the leaf buffers moved
-  to their sinks (the 72.5 ps clock pin slew of top-route-6), the trunk's
-  rule at three times the width (the 98 DRC markers of top-route-6) and the
-  global-route balance of the early leaves (registers within 467.2 to 489.2
-  ps at SS at its global route, partition flops up to 547.2 ps). Its
-  sign-off decides each of these.
+- Top supply drop, top-route-8: VDD 2.82% and VSS 2.74% at the partitions'
+  nodes and 2.31% and 2.38% elsewhere, against 2%. Sign-off 1.6d counts
+  each partition at its own run's 14.85 mW, which top-route-6's sign-off
+  counted at 0 W, so the top draws 224.0 mW against 104.9 mW. The denser
+  M8 and M9 mesh of record 23 (about the densest that the deck allows) was
+  chosen on the smaller current. What is left is the bump model (one
+  1.6 um square a bump at a 50 um checkerboard, an assumption that chip
+  integration must confirm) and more M7.
+- Top timing: setup -6.0 ps on 2 endpoints from `drain_ready` at SS and
+  shift hold -4.6 ps on 3 scan hops between landing flops at FF. The top's
+  repair runs at global route only; an ECO stage on its routed database, as
+  the partition has, would mend both.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
-  partition. Every failing functional endpoint of top-route-6 is a
-  partition's `src_` pin (1,032 hold endpoints at each corner, 8
-  `src_ready` output endpoints at SS), and flat timing passes every source
-  budget counted from the partitions' port registers. The flat shift
-  session now leaves out the hold checks of scan flop D and clock gate ENA
-  pins, which the shift mode does not use (commit 02be695), and flat setup
-  missed by 19.9 ps on `ts_gray` into two partition pins in top-route-6.
+  partition. 1,032 hold endpoints at each corner and 8 `src_ready` output
+  endpoints at SS are partitions' `src_` pins. Flat timing passes every
+  source budget counted from the partitions' port registers and meets
+  setup everywhere (+13.1 ps), but misses hold by 5.2 ps at FF on 18
+  endpoints (15 from the partitions' `word_` and `cfg_` pins, and the 3
+  scan hops above), so the rows carry no `tool:` reason.
+- trc_clk skew across the hierarchy: 128.7 ps against 100 ps at SS
+  (insertion 566.1 ps, met). The top's own registers spread over 437.4 to
+  566.1 ps, though the balance at global route had put them within 467.2
+  to 489.2 ps.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
   writer in wrap mode the drain then sends 1.71 data words per cycle, not
