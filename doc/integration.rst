@@ -17,10 +17,10 @@ These notes give the rules that the chip must keep. The measured figures
 supply drop) are in the integration tables, which are generated from the
 databases and reports of one run and name that run. A figure there that
 rests on the partition's abstract or on the SRAM's typical-only model is
-marked as an estimate. The tables committed now come from top-route-5 with
-the partitions of port-eco-4, on the first outline (528.336 by 211.41 um),
-because the partition of the 58% outline has not yet passed its sign-off,
-which the generator needs.
+marked as an estimate. The tables committed now come from the release
+run, top-route-8 with the partitions of port-eco-5, on the 58% outline
+(541.94 by 215.19 um). Neither level has passed its sign-off, and the
+tables give each check's status.
 
 Pins
 ====
@@ -246,7 +246,15 @@ mode and corner (section Abstract and flat timing). Flat timing runs at SS
 and FF only, so at TT there is only the abstract figure.
 
 We read three differences from the comparison of top-route-5 with the
-partitions of port-eco-4.
+partitions of port-eco-4. The comparison of top-route-8 with port-eco-5 in
+the integration tables shows the first two again: the hold path from
+``u_port1/u_fifo.word_count[4]`` to ``u_arbiter.count_late[40]`` misses by
+5.2 ps at FF flat and is met on the views, and the source ports miss only on
+the views. The third no longer appears, because the flat shift session now
+leaves out the hold checks of scan flop D and clock gate ENA pins. On the
+``drain_ready`` input into ``u_drain.credit[2]`` the views read -6.0 ps at
+SS and flat timing +13.1 ps on the same path, a difference that we have not
+split into clock and data.
 
 * On the register paths that cross a partition's pins the abstract is
   optimistic. The worst setup path is the same in both, from

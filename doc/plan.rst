@@ -1252,7 +1252,11 @@ partition pins are aimed ``PARTITION_TAP_LEAD`` ahead of the balance point,
 and the early-leaf window is 60 ps at the estimate. At FF the insertion is
 401.2 ps and the skew 92.0 ps (top-route-6). The skew at SS is 129.6 ps,
 because the top's own registers spread over 129.6 ps after routing. The
-trees under the taps set that spread, not the trunk.
+trees under the taps set that spread, not the trunk. top-route-8 (record
+25), with the early leaves balanced again at global route, reads 566.1 ps
+of insertion and 128.7 ps of skew at SS: the balance put the top's
+registers within 467.2 to 489.2 ps on global-route parasitics, and they
+spread over 437.4 to 566.1 ps once routed.
 
 The skew window of 100 ps across the hierarchy is split as follows.
 
