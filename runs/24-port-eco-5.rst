@@ -79,8 +79,15 @@ then the top to be run again, so it is open in ``signoff/pending``.
      - 0, 0
      - 0, 0
 
-Not run on this database: the own checks, which ``make own-signoff`` runs
-with the top of the same ``make signoff``.
+With the setup row removed from ``signoff/pending``, ``signoff run
+signoff/trb_port.toml --record -j 4`` on the same database gave SIGNOFF
+OPEN (26 checks pass, electrical open) and wrote its figures to
+``runs/signoff.csv``, and ``--release -j 4`` gave SIGNOFF FAIL on the
+electrical item alone (27 checks pass). The own checks ran in the same
+``make signoff`` with the top (record 25): utilization 58.4%, SLVT 4.62%,
+hold buffers 4.5%, every scan crossing latched (worst +20.5 ps at FF), flat
+timing of the partition alone met (+32.8 ps setup, +7.2 ps hold), scan
+shift through all 4 chains and 6,002 flops.
 
 .. image:: images/port-eco-5.png
    :width: 600
