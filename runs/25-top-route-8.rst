@@ -108,8 +108,20 @@ three landing hops) and the trc_clk skew (128.7 ps against 100). The global
 route balance did not hold once routed: the registers spread from 467.2 to
 489.2 ps at global route to 437.4 to 566.1 ps.
 
-``signoff run signoff/cocoa_trb.toml --release`` on the same database is
-recorded below with the release.
+Release 1.0 was tried on both levels' databases with ``signoff run
+NAME.toml --release -j 4``, each with its own ``--out``:
+
+::
+
+  SIGNOFF FAIL trb_port (not signed off): 27 passed; failed: electrical
+  SIGNOFF FAIL cocoa_trb (not signed off): 24 passed; failed: ir, drc, slack, clocks,
+    levels, record
+
+The top's release run began before the DRC and clock rows left
+``signoff/pending``, so its drc and clocks items fail on those rows alone.
+Its other failures are the open items above, which a release does not
+allow, and the record item, whose figures come from top-route-6 until a
+``--record`` run of this database.
 
 .. image:: images/top-route-8.png
    :width: 600
