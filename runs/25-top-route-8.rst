@@ -120,8 +120,15 @@ NAME.toml --release -j 4``, each with its own ``--out``:
 The top's release run began before the DRC and clock rows left
 ``signoff/pending``, so its drc and clocks items fail on those rows alone.
 Its other failures are the open items above, which a release does not
-allow, and the record item, whose figures come from top-route-6 until a
-``--record`` run of this database.
+allow, and the record item, whose figures came from top-route-6.
+
+With the DRC and clock rows removed, ``signoff run signoff/cocoa_trb.toml
+--record -j 6`` on the same database wrote this run's figures to
+``runs/signoff.csv``:
+
+::
+
+  SIGNOFF OPEN cocoa_trb (not signed off): 26 passed; open: ir, slack, levels
 
 .. image:: images/top-route-8.png
    :width: 600

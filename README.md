@@ -27,8 +27,11 @@ Nothing is signed off, and neither level passes `--release`.
   slew of 0.3309 ns at 6 clock gate enables against 0.32 ns at SS
   (SIGNOFF OPEN in its `--record` run). Setup meets by 32.8 ps and hold by
   4.2 ps.
-* Top, top-route-8: 24 checks pass, routing, DRC, LVS, electrical, clock
-  slew, equivalence, gate level, bench, coverage and mutants among them. It
+* Top, top-route-8: 26 checks pass (SIGNOFF OPEN in its `--record` run;
+  24 in the make signoff run, where the DRC and clock rows of
+  `signoff/pending` were still listed), routing, DRC, LVS, electrical,
+  clock slew, equivalence, gate level, bench, coverage and mutants among
+  them. It
   misses setup by 6.0 ps (2 endpoints), shift hold by 4.6 ps (3 scan hops),
   the supply drop (VDD 2.82%, VSS 2.74% against 2%, now with the
   partitions' power counted) and the source ports' budgets at the
