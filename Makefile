@@ -154,9 +154,21 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-model ci-function ci-early-top ci-own
 ci: ci-model ci-function ci-flow ci-early-top ci-own
 
-ci-model:
+ci-model: bump-model bump-model-case
 	$(PYTHON) -m pytest model/tests -q -p no:cacheprovider
 	$(PYTHON) model/make_cases.py --check
+
+# The bump model in the top's sign-off configuration is the generator's
+# output, and a copy with one feed point moved must fail.
+.PHONY: bump-model bump-model-case
+bump-model:
+	$(PYTHON) flow/cocoa_trb/bumps.py signoff/cocoa_trb.toml --check
+
+bump-model-case:
+	mkdir -p $(CI_OUT)
+	sed '0,/"M9", 25.0, 25.0/s//"M9", 25.0, 26.0/' signoff/cocoa_trb.toml > $(CI_OUT)/bump_model_case.toml
+	! cmp -s signoff/cocoa_trb.toml $(CI_OUT)/bump_model_case.toml
+	! $(PYTHON) flow/cocoa_trb/bumps.py $(CI_OUT)/bump_model_case.toml --check
 
 ci-function:
 	mkdir -p $(CI_OUT)

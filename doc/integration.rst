@@ -306,12 +306,12 @@ bumps to the partitions' pins and the top's cells, because the drops of the
 two levels add (the specification, section Power grid).
 
 The mesh is designed for flip-chip bumps on a 50 um checkerboard over the
-block, VDD and VSS alternating, 22 of each. In the sign-off's bump model each
-bump is an ideal source on a 1.6 um square of M9, each VDD bump on a
-crossing of VDD straps of M8 and M9, and each VSS bump 5 um west and 5 um
-south of its grid point on a crossing of VSS straps. This pitch is our
-assumption. The chip team must confirm it or give the real bump map, which
-then replaces the assumed sources in our IR analysis.
+block, VDD and VSS alternating, 22 of each, with pads of 16 um. In the
+sign-off's bump model each pad feeds the M9 straps of its rail that it
+covers, at points 2.5 um apart within the pad. The pitch and the pad are our
+assumption. The chip team must confirm them or give the real bump map, which
+then replaces the assumed sources in our IR analysis (``flow/cocoa_trb/bumps.py``
+writes them into the top's sign-off configuration).
 
 The drop of each level, the worst drop at the SRAMs and at each partition
 in the top's analysis, and the sum of both levels at a partition cell are in

@@ -1565,14 +1565,19 @@ cells and macros.
      - mesh from the bumps
 
 We assume that the chip feeds the block from flip-chip bumps on a 50 um
-grid over it, VDD and VSS alternating in a checkerboard. Each VDD bump then
-serves 5,000 um2. The chip team must confirm this pitch (the integration
-notes, section Power). The sign-off's bump model puts each VDD bump on a
-crossing of VDD straps of M8 and M9 and each VSS bump 2.5 um west and
-2.5 um south of its grid point, on a crossing of VSS straps (5 um with the
-10 um mesh until top-route-6). With the VSS bumps
-moved only west, onto a VSS M9 strap 5 um from the nearest VSS M8 strap,
-the same layout read VSS at 8.24% against 6.38% (top-route-4, record 16).
+grid over it, VDD and VSS alternating in a checkerboard, with pads of 16 um.
+Each VDD bump then serves 5,000 um2. The chip team must confirm the pitch and
+the pad (the integration notes, section Power). A pad joins every M9 strap
+of its rail that it covers, three straps under a VDD pad and four under a
+VSS pad, so the sign-off's bump model feeds each bump at points along those
+straps within the pad, 2.5 um apart (374 VDD and 440 VSS points, written by
+``flow/cocoa_trb/bumps.py``). Until top-route-8 the model fed each bump at a
+single point on a crossing of its straps, each VSS bump 2.5 um west and
+south of its grid point. A single point on M9 concentrates the bump's whole
+current in the strap segments next to it, which a pad of 16 um does not.
+With the VSS bumps moved only west, onto a VSS M9 strap 5 um from the
+nearest VSS M8 strap, the same layout read VSS at 8.24% against 6.38%
+(top-route-4, record 16).
 
 The SRAM grid keeps the core grid one row (0.27 um) clear of the macros'
 top and bottom edges. With two rows, the rail of the row next to a macro
@@ -1628,6 +1633,26 @@ the SRAM row. An analysis of top-route-6's database with the mesh redrawn
 The grid takes the last row. The deck allows 2 um at most on M8 and M9 and
 wants 1 um between wide edges, so 1.4 um at a 5 um pitch is about the
 densest mesh with both rails on each layer.
+
+On top-route-8 sign-off counts each partition at its own run's 14.85 mW
+(224.0 mW in all, where top-route-6 counted the partitions at 0 W), and the
+model of the bumps decides most of the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump model (top-route-8, signoff --only power,ir)
+     - VDD
+     - VSS
+   * - one point a bump
+     - 2.82%
+     - 2.74%
+   * - points under a 16 um pad
+     - 1.99%
+     - 1.94%
+
+Both worst nodes lie at partitions' supply pins (u_port1 and u_port0), so
+the M7 straps down to the partitions' M6 pins hold the rest of the drop.
 
 Scan and clock gating
 =====================
