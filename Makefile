@@ -30,10 +30,13 @@ abstract_runs = $(foreach corner,slow typ fast, \
 	run+RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl+RUN_LOG_NAME_STEM=abstract_$(corner)+CORNERS=$(corner))
 
 # The final stage starts with the ECO on the routed database, which writes
-# 6_1_fill.odb in place of the flow's fill step. The final report and the
-# GDS follow from it. A level may set final_runs_NAME instead.
-final_runs = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill \
-	do-6_1_fill.sdc+do-6_final.sdc+do-6_report+elapsed do-gds
+# 6_1_fill.odb in place of the flow's fill step, from parasitics extracted
+# in a session before it. The final report and the GDS follow from it. A
+# level may set final_runs_NAME instead.
+final_extract = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl+RUN_LOG_NAME_STEM=6_0_extract+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill
+final_eco = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl+RUN_LOG_NAME_STEM=6_0_eco+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill
+final_report = do-6_1_fill.sdc+do-6_final.sdc+do-6_report+elapsed do-gds
+final_runs = $(final_extract) $(final_eco) $(final_report)
 
 # BLOCK TARGETS
 # After synthesis the stages run through the do- targets of ORFS, which skip

@@ -3,8 +3,10 @@ TOP_SCRATCH := $(BUILD)/flow_top
 EARLY_VIEWS := $(TOP_SCRATCH)/trb_port
 
 LEVELS += $(TOP)
-# The top's ECO runs at global route, so its final stage is the flow's.
-final_runs_$(TOP) = do-finish+do-gds
+# The repair at global route leaves the routed top a few ps short on some
+# paths, so the ECO on the routed database repairs them again with the
+# routed parasitics, to smaller margins than at global route.
+final_runs_$(TOP) = $(final_extract) $(final_eco)+ECO_SETUP_MARGIN=10+ECO_SLEW_MARGIN=10 $(final_report)
 ifeq ($(filter $(TOP),$(BLOCKS)),)
 $(eval $(call block_rules,$(TOP)))
 endif

@@ -108,9 +108,11 @@ export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} -root_buf $(CTS_ROOT_BUFFER)
 export CTS_BRANCH_ARGS = $(CTS_ARGS)
 # The partition's views carry no max_clock_tree_path on trc_clk, because
-# its SDC puts a second clock on that pin. Its own trc_clk tree measured
-# these first and last flop arrivals after its CTS.
-export PARTITION_TRACE_LATENCY = slow {117 154} fast {72 96}
+# its SDC puts a second clock on that pin. These are its first and last flop
+# arrivals behind the pin in flat timing of top-route-8 with port-eco-5,
+# less the pin's arrival on the views. Alone, from the driving cell of its
+# SDC, it reads 130 to 150 ps at SS, and its CTS database read 117 to 154.
+export PARTITION_TRACE_LATENCY = slow {110 130} fast {73 87}
 # Global routing with clocks on M6 and M7 put the partitions' flops 44 and
 # 49 ps behind the top's register mean at SS on two trees balanced at 4_cts,
 # whose taps to the partition pins had narrow wire. The taps now take the
@@ -163,6 +165,16 @@ export ECO_SETUP_MARGIN = 30
 export ECO_SLEW_MARGIN = 20
 
 # FINISH
+# The ECO on the routed database routes only the nets whose pins it changed.
+export ECO_TCL = $(COMMON_DIR)/eco.tcl
+export ECO_EXTRACT_TCL = $(COMMON_DIR)/eco_extract.tcl
+export ECO_REROUTE = changed
+# The leaves balanced at global route spread again once routed (top-route-8:
+# registers 437.4 to 566.1 ps at SS against 467.2 to 489.2 at global
+# route), so the ECO balances them again on the extracted parasitics, 10 ps
+# inside the specification's 100 ps for the nets that it routes anew.
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
+export ECO_CLOCK_SKEW_WINDOW = 90
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # The partitions' layout goes into the GDS. The SRAMs have none.
 PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base

@@ -3,10 +3,14 @@
 # no wide rule and puts the trunk as slow as a narrow net. After routing,
 # the top's registers of top-route-6 spread over 129.6 ps at SS. Here the
 # leaves are balanced again on global-route parasitics: a leaf whose first
-# register arrives more than CLOCK_SKEW_WINDOW_GRT ahead of the latest sink
-# across the hierarchy gets a delay buffer ahead of its driver, a round at a
-# time.
+# register, latch or partition flop arrives more than CLOCK_SKEW_WINDOW_GRT
+# ahead of the latest sink across the hierarchy gets a delay buffer ahead of
+# its driver, a round at a time. The ECO on the routed database runs it again on the extracted
+# parasitics (eco_clock_window and eco_clock_parasitics set).
 namespace eval grt_clock {}
+set grt_clock_routed [info exists ::eco_clock_window]
+set grt_clock_window [expr { $grt_clock_routed ? $::eco_clock_window : $::env(CLOCK_SKEW_WINDOW_GRT) }]
+set grt_clock_parasitics [expr { $grt_clock_routed ? $::eco_clock_parasitics : {estimate_parasitics -global_routing} }]
 
 proc grt_clock::arrival { pin } {
   sta::redirect_string_begin
@@ -18,25 +22,40 @@ proc grt_clock::arrival { pin } {
   return ""
 }
 
+# Each net that clocks top registers or latches, or a partition's trc_clk
+# pin, with the earliest and latest sink behind it. A partition counts with
+# its own first and last flop.
 proc grt_clock::leaves { } {
   set leaves {}
   set latest 0.0
+  lassign [dict get $::env(PARTITION_TRACE_LATENCY) slow] first last
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDFH|DFF|DLL)} $master] } {
+      set pin CLK
+      set inner {0.0 0.0}
+    } elseif { $master == "trb_port" } {
+      set pin trc_clk
+      set inner [list $first $last]
+    } else {
       continue
     }
-    set value [grt_clock::arrival [sta::find_pin [$inst getName]/CLK]]
+    set value [grt_clock::arrival [sta::find_pin [$inst getName]/$pin]]
     if { $value == "" } {
       continue
     }
-    set latest [expr { max($latest, $value) }]
-    set net [[$inst findITerm CLK] getNet]
-    set name [$net getName]
-    if { ![dict exists $leaves $name] } {
-      dict set leaves $name [list $value $value]
+    set low [expr { $value + [lindex $inner 0] }]
+    set high [expr { $value + [lindex $inner 1] }]
+    if { $pin == "CLK" } {
+      set latest [expr { max($latest, $value) }]
     }
-    lassign [dict get $leaves $name] low high
-    dict set leaves $name [list [expr { min($low, $value) }] [expr { max($high, $value) }]]
+    set name [[[$inst findITerm $pin] getNet] getName]
+    if { [dict exists $leaves $name] } {
+      lassign [dict get $leaves $name] old_low old_high
+      set low [expr { min($low, $old_low) }]
+      set high [expr { max($high, $old_high) }]
+    }
+    dict set leaves $name [list $low $high]
   }
   return [list $leaves $latest]
 }
@@ -54,15 +73,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # insert_buffer legalizes each new buffer, which needs the detailed
-# placer's state of this session.
+# placer's state of this session. On the routed database no placed cell
+# may move for it.
+set grt_clock_locked {}
+if { $grt_clock_routed } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend grt_clock_locked $inst
+    }
+  }
+}
 detailed_placement
-estimate_parasitics -global_routing
+foreach inst $grt_clock_locked {
+  $inst setPlacementStatus PLACED
+}
+eval $grt_clock_parasitics
 
 set grt_clock_delays 0
+set grt_clock_prefix [expr { $grt_clock_routed ? "eco_leaf_delay" : "grt_leaf_delay" }]
 for { set round 0 } { $round < 8 } { incr round } {
   lassign [grt_clock::leaves] leaves top_latest
   set limit [expr { max($top_latest, $grt_clock_partitions) }]
-  set floor [expr { $limit - $::env(CLOCK_SKEW_WINDOW_GRT) }]
+  set floor [expr { $limit - $grt_clock_window }]
   set added 0
   dict for {name window} $leaves {
     lassign $window low high
@@ -87,19 +120,20 @@ for { set round 0 } { $round < 8 } { incr round } {
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$input getNet] getName] \
       -load_pins [sta::find_pin [[$driver getInst] getName]/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name grt_leaf_delay_${round}_$added -net_name grt_leaf_delayed_clock
+      -buffer_name ${grt_clock_prefix}_${round}_$added -net_name ${grt_clock_prefix}ed_clock
     incr added
   }
   if { $added == 0 } {
     break
   }
   incr grt_clock_delays $added
-  estimate_parasitics -global_routing
+  eval $grt_clock_parasitics
 }
 lassign [grt_clock::leaves] leaves top_latest
 set earliest $top_latest
 dict for {name window} $leaves {
   set earliest [expr { min($earliest, [lindex $window 0]) }]
 }
-utl::info FLW 972 [format "Gave early leaves %d delay buffers at global route, registers %.1f to %.1f ps at SS,\
-  partition flops up to %.1f ps." $grt_clock_delays $earliest $top_latest $grt_clock_partitions]
+utl::info FLW 972 [format "Gave early leaves %d delay buffers %s, sinks from %.1f ps, top registers up\
+  to %.1f ps at SS, partition flops up to %.1f ps." $grt_clock_delays [expr { $grt_clock_routed ? "on the routed database" : "at global route" }] \
+  $earliest $top_latest $grt_clock_partitions]

@@ -8,9 +8,6 @@
 #   changed  the flow's global route is read back and only the nets whose
 #            pins changed lose their wires;
 #   all      every signal wire is removed and the design is routed afresh.
-# With changed, on the partition's routed database, the detailed router
-# marked 404,479 violations at 30% of its first pass and 993,926 at its end
-# on nets that the ECO had not touched, so the partition takes none or all.
 source [file join [file dirname [info script]] eco_steps.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -25,18 +22,14 @@ if { $reroute == "none" } {
 }
 
 # PARASITICS
-# New nets have none until they are routed; they are short, beside their
-# pins.
+# The SPEF comes from the session before (eco_extract.tcl). New nets have
+# none until they are routed; they are short, beside their pins.
 set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
 proc read_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
 
 # EDITS AND REPAIR
 # Slew is repaired on the flow's SDC, which leaves scan_en free, so that its
@@ -49,6 +42,14 @@ if { $reroute == "changed" } {
 eco_port_buffers
 set_propagated_clock [all_clocks]
 read_parasitics $spef
+
+# A level may balance its clock leaves again on the extracted parasitics
+# (ECO_CLOCK_TCL, into ECO_CLOCK_SKEW_WINDOW), ahead of the repairs.
+if { [env_var_exists_and_non_empty ECO_CLOCK_TCL] } {
+  set ::eco_clock_window $::env(ECO_CLOCK_SKEW_WINDOW)
+  set ::eco_clock_parasitics { read_parasitics $::spef }
+  source $::env(ECO_CLOCK_TCL)
+}
 # A level may repair slew and capacitance with a margin (ECO_SLEW_MARGIN, in
 # percent), since sign-off extracts the new routing afresh.
 set design_margin [expr { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0 }]
@@ -60,6 +61,9 @@ eco_hold { read_parasitics $::spef }
 # repaired again afterwards, which leaves setup as it is.
 if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
   eco_read_mode [lindex $::env(ECO_MODES) 0] { read_parasitics $::spef }
+  if { [env_var_exists_and_non_empty ECO_SETUP_EXCLUDE] } {
+    set_false_path -setup -to [get_ports $::env(ECO_SETUP_EXCLUDE)]
+  }
   puts "ECO setup in mode [lindex $::env(ECO_MODES) 0]"
   report_worst_slack -max
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -97,7 +101,36 @@ if { $reroute == "changed" } {
 }
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -drc_report_iter_step 5 -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
+# The router can stop in its first pass on pins without an access point
+# (DRT-1231), on nets that the ECO did not touch. Its error names no pin, so
+# the pins come from this session's log. Their nets lose their wires too,
+# and the route starts again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set released {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route {*}$route_args } message] } { break }
+  if { $reroute != "changed" || $attempt > 10 || ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set log [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set count 0
+  foreach { line pin } $pins {
+    if { [lsearch -exact $released $pin] >= 0 } { continue }
+    lappend released $pin
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } { error "ECO: no instance $inst_name in $message" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  if { $count == 0 } { error $message }
+  puts "ECO: wires of $count more nets removed, route attempt [expr { $attempt + 1 }]"
+}
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets."
 }
