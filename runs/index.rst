@@ -38,6 +38,7 @@ Records
 * 24 Partition ECO with setup repair
 * 25 Top on the new mesh with the DR-20 fix
 * 26 Top mutant survivors after DR-20
+* 27 Top bump model with pads
 
 Runs
 ----
