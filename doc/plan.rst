@@ -1239,9 +1239,10 @@ spacing).
    * - sum to the latest top register
      - 530 ps, 557 ps with 5% derate
      - 547.6 ps
-   * - partition's own tree (its abstract)
+   * - partition's own tree, pin to flop
      - 117 to 154 ps
-     - 117 to 154 ps after its CTS
+     - 117 to 154 ps after its CTS; 110 to 130 ps in flat timing of
+       top-route-8 with port-eco-5
    * - partition flops across the hierarchy
      - inside the top's register window
      - 464.0 to 543.7 ps
@@ -1254,9 +1255,19 @@ and the early-leaf window is 60 ps at the estimate. At FF the insertion is
 because the top's own registers spread over 129.6 ps after routing. The
 trees under the taps set that spread, not the trunk. top-route-8 (record
 25), with the early leaves balanced again at global route, reads 566.1 ps
-of insertion and 128.7 ps of skew at SS: the balance put the top's
-registers within 467.2 to 489.2 ps on global-route parasitics, and they
-spread over 437.4 to 566.1 ps once routed.
+of insertion and 128.7 ps of skew at SS. The balance put the top's
+registers within 467.2 to 489.2 ps on global-route parasitics. Routed,
+flat timing puts them at 522.3 to 566.1 ps, with one lockup latch
+(``scan_lockup_7_17``) at 437.4 ps, the SRAM clock pins at 473.9 to 516.8
+ps and the partitions' flops at 459.8 to 521.9 ps. The balance at global
+route counted only scan flops, and it took each partition at 117 to 154 ps
+behind its pin, where flat timing reads 110 to 130 ps. It now counts
+latches, other flops and the partitions' pins with the flat figure
+(``PARTITION_TRACE_LATENCY``). Run again by an ECO on top-route-8's routed
+database with its extracted parasitics, it gave eight delay buffers and
+read every sink from 479.0 ps up to 566.2 ps on the partition views, an
+estimate of 87 ps of skew. That ECO's routing did not converge and was
+stopped, so the figure is unrouted (record 28).
 
 The skew window of 100 ps across the hierarchy is split as follows.
 

@@ -3,10 +3,12 @@ TOP_SCRATCH := $(BUILD)/flow_top
 EARLY_VIEWS := $(TOP_SCRATCH)/trb_port
 
 LEVELS += $(TOP)
-# The repair at global route leaves the routed top a few ps short on some
-# paths, so the ECO on the routed database repairs them again with the
-# routed parasitics, to smaller margins than at global route.
-final_runs_$(TOP) = $(final_extract) $(final_eco)+ECO_SETUP_MARGIN=10+ECO_SLEW_MARGIN=10 $(final_report)
+# The top's ECO runs at global route, so its final stage is the flow's. An
+# ECO on the routed top that routed only the changed nets ended its first
+# pass at 3,846 violations after 51 minutes on 5 threads, 2,013 of them M1
+# spacing, and was stopped (record 28). Routing the whole top afresh after
+# it would take longer than its first route.
+final_runs_$(TOP) = do-finish+do-gds
 ifeq ($(filter $(TOP),$(BLOCKS)),)
 $(eval $(call block_rules,$(TOP)))
 endif

@@ -165,16 +165,6 @@ export ECO_SETUP_MARGIN = 30
 export ECO_SLEW_MARGIN = 20
 
 # FINISH
-# The ECO on the routed database routes only the nets whose pins it changed.
-export ECO_TCL = $(COMMON_DIR)/eco.tcl
-export ECO_EXTRACT_TCL = $(COMMON_DIR)/eco_extract.tcl
-export ECO_REROUTE = changed
-# The leaves balanced at global route spread again once routed (top-route-8:
-# registers 437.4 to 566.1 ps at SS against 467.2 to 489.2 at global
-# route), so the ECO balances them again on the extracted parasitics, 10 ps
-# inside the specification's 100 ps for the nets that it routes anew.
-export ECO_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
-export ECO_CLOCK_SKEW_WINDOW = 90
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # The partitions' layout goes into the GDS. The SRAMs have none.
 PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base

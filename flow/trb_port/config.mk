@@ -80,15 +80,16 @@ export HOLD_SLACK_MARGIN = 10
 
 # FINISH
 # The ECO mends on the routed database what sign-off finds there (port
-# buffers, names, slew, hold in each mode) and writes 6_1_fill.odb. Only the
-# nets whose pins it changed are routed again. Routing the whole partition
-# afresh (port-eco-5) took about 90 minutes on 6 threads and raised the
-# slew of an enable net by 9% over the ECO's estimate.
+# buffers, names, slew, hold in each mode) and writes 6_1_fill.odb, routed
+# afresh. Routing only the changed nets among the existing wires started
+# over twice in 40 minutes, each time on a scan enable pin without an
+# access point (DRT-1231) on a net that the ECO had not touched, and its
+# second pass still had 1,161 violations, most of them M1 and M2 spacing.
 export ECO_TCL = $(COMMON_DIR)/eco.tcl
 export ECO_EXTRACT_TCL = $(COMMON_DIR)/eco_extract.tcl
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
-export ECO_REROUTE = changed
+export ECO_REROUTE = all
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DIR)/constraints/trb_port.shift.sdc
 # port-route-58b missed setup by 30.7 ps on the 833 ps bound of the
 # configuration crossing, behind two hold buffers from the repair after the
@@ -97,8 +98,8 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DI
 # on that path with the parasitics of the first route, so routing afresh
 # cost it 32 ps: the margin covers that.
 export ECO_SETUP_MARGIN = 45
-# New nets have no parasitics until they are routed, so slew is repaired
-# 15% inside the limit.
+# Routing afresh raised the slew of an enable net by 9% over the ECO's
+# estimate (port-eco-5), so slew is repaired 15% inside the limit.
 export ECO_SLEW_MARGIN = 15
 
 # ABSTRACT
