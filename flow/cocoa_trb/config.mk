@@ -130,7 +130,10 @@ export CLOCK_TRUNK = 1
 export CLOCK_TRUNK_X = 5.4
 export CLOCK_TRUNK_SEGMENT = 80
 export CLOCK_TRUNK_TCL = $(BLOCK_DIR)/clock_trunk.tcl
-export HOLD_SLACK_MARGIN = 10
+# Routing took up to 14.6 ps of the repair's 10 ps at the landing scan hops
+# (-4.6 ps in shift at FF on top-route-8), and flat timing reads the hold of
+# paths from the partitions' pins about 5 ps worse than their views.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # The repair after global routing spent over 20 minutes on hold endpoints
