@@ -39,6 +39,7 @@ Records
 * 25 Top on the new mesh with the DR-20 fix
 * 26 Top mutant survivors after DR-20
 * 27 Top bump model with pads
+* 28 Routed-database ECO on the changed nets only
 
 Runs
 ----
