@@ -40,6 +40,7 @@ Records
 * 26 Top mutant survivors after DR-20
 * 27 Top bump model with pads
 * 28 Routed-database ECO on the changed nets only
+* 29 Partition ECO with a wider slew margin
 
 Runs
 ----
@@ -528,6 +529,18 @@ Runs
      - 31,729 cells
      - 25
      - 24 checks pass; DRC and clock slew met; drop 2.82% with the partitions' power now counted
+   * - port-eco-6
+     - trb_port
+     - 2026-12-26
+     - final stage again on port-route-58b (ECO, slew margin 15%, routed afresh); whole sign-off with --record
+     - +42.5
+     - 0
+     - +7.8, +4.3 (shift)
+     - n/a
+     - 0
+     - 4,310.1
+     - 29
+     - SIGNOFF PASS; worst slew 0.3098 ns
 
 Notes on the table:
 
