@@ -21,7 +21,18 @@ checks and gathered the hand-off views. Later commits change only records,
 documents, the pending list and tests. `signoff run --release` was run on
 both levels' databases (record 25).
 
-Nothing is signed off, and neither level passes `--release`.
+Nothing of release 1.0 is signed off, and neither of its levels passes
+`--release`.
+
+Since release 1.0 the partition was signed off. port-eco-6 (record 29) is
+its final stage again with a slew margin of 15% in the ECO on the routed
+database, and `signoff run signoff/trb_port.toml --record` ends in SIGNOFF
+PASS (27 checks). Its views changed with it, so the top is being built
+again from synthesis on them. Until that top is signed off, the top's
+figures below are top-route-8's, built on port-eco-5. The bump model of
+the top's sign-off now feeds each bump along the straps under a 16 um pad
+(record 27), and an ECO on the routed top that routes only the changed
+nets did not converge (record 28).
 
 * Partition, port-eco-5: 26 sign-off checks pass and one item is open,
   slew of 0.3309 ns at 6 clock gate enables against 0.32 ns at SS
@@ -57,16 +68,17 @@ row says otherwise.
 | words drained per trc_clk cycle | 2.0 | 2.00 in stop mode; 1.71 data words in wrap mode under overwrite, where gap lines take one slot in 7 (DR-20): missed | top-route-8 sign-off bench, `test=wrap` |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +32.8 ps at SS | port-eco-5, make signoff at e8b2697 |
-| partition hold | 0 ps | +7.2 ps functional, +4.2 ps shift, at FF | port-eco-5 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slew 0.3309 ns at 6 clock gate enables against 0.32 ns; `--release` fails on that item alone; SIGNOFF PASS on the first outline (port-eco-4) | port-eco-5 (`signoff run --record`, `--release`) |
-| partition power and drop | drop 1% | 14.85 mW, 0.50% | port-eco-5 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +42.5 ps at SS | port-eco-6 |
+| partition hold | 0 ps | +7.8 ps functional, +4.3 ps shift, at FF | port-eco-6 |
+| partition slew at SS | 0.32 ns | 0.3098 ns (0.3309 ns in port-eco-5) | port-eco-6 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`signoff run --record`); port-eco-5 of release 1.0 was SIGNOFF OPEN on slew | port-eco-6, record 29 |
+| partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
 | top setup, trc_clk 889 ps | 0 ps | -6.0 ps at SS on 2 endpoints from `drain_ready`; src_ready output budgets -66.3 ps at the partitions' pins (see Open) | top-route-8 |
 | top hold | 0 ps | shift -4.6 ps at FF on 3 scan hops; functional -133.1 ps at SS at 1,032 partition `src_` pins (see Open) | top-route-8 |
 | top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged; LVS, equivalence, RTL match and gate level pass | top-route-8 |
-| top supply drop | 2% | VDD 2.82%, VSS 2.74% at the partitions' nodes, 2.31% and 2.38% elsewhere, with the bench's activity and 224.0 mW: missed | top-route-8 |
+| top supply drop | 2% | VDD 1.99%, VSS 1.94% at the partitions' nodes with bumps fed under 16 um pads (record 27, `signoff run --only power,ir`); 2.82% and 2.74% with one point a bump in the release run; 224.0 mW with the bench's activity | top-route-8 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
 | clock pin slew at TT | 60 ps | 30.8 ps | top-route-8 |
 | trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 566.1 ps (met) and 128.7 ps (missed) at SS routed (own flat check) | top-route-8 |
@@ -79,7 +91,7 @@ row says otherwise.
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-8 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-8, port-eco-5 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | port-eco-5 and top-route-8 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5); top 27 of 30, 18 of 20 (CI at e8b2697), 28 of 30 with the flush case of record 26 | port-eco-5, CI, record 26 |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5 and port-eco-6); top 27 of 30, 18 of 20 (CI at e8b2697), 28 of 30 with the flush case of record 26 | port-eco-5, CI, record 26 |
 
 
 ## Tools
@@ -130,11 +142,11 @@ in CI:
 | check | target |
 |---|---|
 | flat timing across the hierarchy, both modes, SS and FF | `flat-timing` |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 566.1 ps (met) and 128.7 ps (missed) at SS routed (own flat check) | top-route-8 |
+| trc_clk insertion and skew across the hierarchy | `clock-tree` |
 | bit-to-bit skew of every Gray crossing | `gray-skew` |
 | hold-buffer share and every cross-domain scan crossing at SS and FF, per level | `hold-report-LEVEL` |
 | utilization of each level by its own core | `utilization-LEVEL` |
-| SLVT share | 32% | partition 4.62%, top 4.39% (own check, final databases) | port-eco-5, top-route-8 |
+| SLVT share | `slvt-share` |
 | scan shift through every chain on the final netlists | `scan-shift` |
 | four-state reset simulation of the final netlists | `netlist-xcheck` |
 | proof of each false or relaxed path inside one clock | `exception-proof` |
@@ -162,23 +174,21 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item is also a row of `signoff/pending` with its figure and run.
 
-- Partition port-eco-5: slew 0.3309 ns at 6 clock gate enables on one
-  shared enable net, against 0.32 ns at SS. The ECO repaired slew with a 5%
-  margin on the first route's parasitics and then routed afresh, which
-  raised these slews by about 9%. A larger margin needs the partition's ECO
-  (about 1 h 35 min of routing) and then the top to be run again.
-- Top supply drop, top-route-8: VDD 2.82% and VSS 2.74% at the partitions'
-  nodes and 2.31% and 2.38% elsewhere, against 2%. Sign-off 1.6d counts
-  each partition at its own run's 14.85 mW, which top-route-6's sign-off
-  counted at 0 W, so the top draws 224.0 mW against 104.9 mW. The denser
-  M8 and M9 mesh of record 23 (about the densest that the deck allows) was
-  chosen on the smaller current. What is left is the bump model (one
-  1.6 um square a bump at a 50 um checkerboard, an assumption that chip
-  integration must confirm) and more M7.
+- Top, top-route-8, built on port-eco-5's views: its levels item fails,
+  since that partition layout missed slew. port-eco-6 passes, and the top
+  is being built again on its views.
+- Top supply drop: with the bumps fed under 16 um pads the drop of
+  top-route-8 passes with 0.07 mV to spare on VDD (1.99%). The pad and the
+  50 um pitch are our assumption, which chip integration must confirm. The
+  partitions' nodes are the worst, since the analysis draws each
+  partition's current at its centre.
 - Top timing: setup -6.0 ps on 2 endpoints from `drain_ready` at SS and
-  shift hold -4.6 ps on 3 scan hops between landing flops at FF. The top's
-  repair runs at global route only; an ECO stage on its routed database, as
-  the partition has, would mend both.
+  shift hold -4.6 ps on 3 scan hops between landing flops at FF. The
+  `drain_ready` path runs 220 um from the east pin to the credit counter
+  in the spine's middle. An ECO on the routed top reached -2.85 ps on it
+  before routing, but routing only its changed nets ended the first pass
+  at 3,846 violations in 51 minutes and was stopped (record 28). The top's
+  hold margin at global route is now 15 ps.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints at each corner and 8 `src_ready` output
