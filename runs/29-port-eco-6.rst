@@ -43,6 +43,13 @@ second, ``signoff run signoff/trb_port.toml -j 3 --record`` into
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS trb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/trb_port.toml -j 3 --release --out
+build/signoff/trb_port_release`` on the same database:
+
+::
+
+  SIGNOFF PASS trb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 The partition's views changed with it, so the top is built again from
 synthesis on them (record 30). The top of release 1.0, top-route-8, was
 built on port-eco-5's views.

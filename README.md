@@ -27,7 +27,7 @@ Nothing of release 1.0 is signed off, and neither of its levels passes
 Since release 1.0 the partition was signed off. port-eco-6 (record 29) is
 its final stage again with a slew margin of 15% in the ECO on the routed
 database, and `signoff run signoff/trb_port.toml --record` ends in SIGNOFF
-PASS (27 checks). Its views changed with it, so the top is being built
+PASS (27 checks), as does its `--release` run (28 checks). Its views changed with it, so the top is being built
 again from synthesis on them. Until that top is signed off, the top's
 figures below are top-route-8's, built on port-eco-5. The bump model of
 the top's sign-off now feeds each bump along the straps under a 16 um pad
@@ -71,7 +71,7 @@ row says otherwise.
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +42.5 ps at SS | port-eco-6 |
 | partition hold | 0 ps | +7.8 ps functional, +4.3 ps shift, at FF | port-eco-6 |
 | partition slew at SS | 0.32 ns | 0.3098 ns (0.3309 ns in port-eco-5) | port-eco-6 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`signoff run --record`); port-eco-5 of release 1.0 was SIGNOFF OPEN on slew | port-eco-6, record 29 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`signoff run --record`) and 28 with `--release`; port-eco-5 of release 1.0 was SIGNOFF OPEN on slew | port-eco-6, record 29 |
 | partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
