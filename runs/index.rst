@@ -41,6 +41,7 @@ Records
 * 27 Top bump model with pads
 * 28 Routed-database ECO on the changed nets only
 * 29 Partition ECO with a wider slew margin
+* 30 Top on port-eco-6 with the widened clock balance
 
 Runs
 ----
@@ -541,6 +542,18 @@ Runs
      - 4,310.1
      - 29
      - SIGNOFF PASS; worst slew 0.3098 ns
+   * - top-route-9
+     - top
+     - 2026-12-26
+     - synthesis to GDS on port-eco-6's views (make abstract-cocoa_trb THREADS=12); sign-off of timing, electrical, clocks, routing, power, ir and levels
+     - -16.5 (register), -65.4 (src_ready budget)
+     - n/a
+     - +5.4 (shift), source ports -131.6
+     - 0
+     - 0 router violations
+     - 32,270 cells
+     - 30
+     - shift hold and levels met; skew 102.7 ps flat; flat hold met everywhere; drain_ready setup worse
 
 Notes on the table:
 
