@@ -8,7 +8,7 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-8.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-9.png)
 
 ## Release 1.0
 
@@ -24,15 +24,29 @@ both levels' databases (record 25).
 Nothing of release 1.0 is signed off, and neither of its levels passes
 `--release`.
 
-Since release 1.0 the partition was signed off. port-eco-6 (record 29) is
-its final stage again with a slew margin of 15% in the ECO on the routed
-database, and `signoff run signoff/trb_port.toml --record` ends in SIGNOFF
-PASS (27 checks), as does its `--release` run (28 checks). Its views changed with it, so the top is being built
-again from synthesis on them. Until that top is signed off, the top's
-figures below are top-route-8's, built on port-eco-5. The bump model of
-the top's sign-off now feeds each bump along the straps under a 16 um pad
-(record 27), and an ECO on the routed top that routes only the changed
-nets did not converge (record 28).
+Since release 1.0 the partition was signed off and the top built again
+on it. Neither has gone through a `make signoff` from a clean clone yet.
+
+* Partition, port-eco-6 (record 29): its final stage again with a slew
+  margin of 15% in the ECO on the routed database. `signoff run
+  signoff/trb_port.toml --record` ends in SIGNOFF PASS (27 checks), and
+  so does its `--release` run (28 checks). Setup meets by 42.5 ps, hold by
+  4.3 ps, slew by 3%.
+* Top, top-route-9 (record 30): built from synthesis on port-eco-6's
+  views, with the clock balance at global route counting latches and the
+  partitions' pins and a 15 ps hold margin. Its sign-off of the timing,
+  layout and level groups passes electrical, clocks, routing, power, the
+  drop (VDD 1.99%, VSS 1.94%, with bumps fed under 16 um pads, record 27),
+  levels and shift hold. It misses setup by 16.5 ps at one endpoint
+  (`drain_ready` to `u_drain.credit[2]`) and the source ports' budgets at
+  the partitions' `src_` pins. Flat timing meets hold at every endpoint
+  and misses only that setup endpoint. The trc_clk skew across the
+  hierarchy is 102.7 ps against 100.
+* An ECO on the routed database that routes only the changed nets did not
+  converge at either level (record 28), so the top has no routed-database
+  ECO.
+
+The top-route-8 figures of release 1.0:
 
 * Partition, port-eco-5: 26 sign-off checks pass and one item is open,
   slew of 0.3309 ns at 6 clock gate enables against 0.32 ns at SS
@@ -42,12 +56,11 @@ nets did not converge (record 28).
   24 in the make signoff run, where the DRC and clock rows of
   `signoff/pending` were still listed), routing, DRC, LVS, electrical,
   clock slew, equivalence, gate level, bench, coverage and mutants among
-  them. It
-  misses setup by 6.0 ps (2 endpoints), shift hold by 4.6 ps (3 scan hops),
-  the supply drop (VDD 2.82%, VSS 2.74% against 2%, now with the
-  partitions' power counted) and the source ports' budgets at the
-  partitions' `src_` pins, and its levels check reads the partition's open
-  item.
+  them. It misses setup by 6.0 ps (2 endpoints), shift hold by 4.6 ps
+  (3 scan hops), the supply drop (VDD 2.82%, VSS 2.74% against 2%, with
+  one feed point a bump) and the source ports' budgets at the
+  partitions' `src_` pins, and its levels check reads the partition's
+  open item.
 
 The RTL was frozen at commit 15595d0. It changed since for the top-route-5
 setup misses (DR-21, DR-22, commit ad59573) and for the wrap-mode loss of
@@ -75,17 +88,17 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | -6.0 ps at SS on 2 endpoints from `drain_ready`; src_ready output budgets -66.3 ps at the partitions' pins (see Open) | top-route-8 |
-| top hold | 0 ps | shift -4.6 ps at FF on 3 scan hops; functional -133.1 ps at SS at 1,032 partition `src_` pins (see Open) | top-route-8 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged; LVS, equivalence, RTL match and gate level pass | top-route-8 |
-| top supply drop | 2% | VDD 1.99%, VSS 1.94% at the partitions' nodes with bumps fed under 16 um pads (record 27, `signoff run --only power,ir`); 2.82% and 2.74% with one point a bump in the release run; 224.0 mW with the bench's activity | top-route-8 |
+| top setup, trc_clk 889 ps | 0 ps | -16.5 ps at SS on 1 endpoint from `drain_ready` (-6.0 ps in top-route-8); src_ready output budgets -65.4 ps at the partitions' pins (see Open) | top-route-9 |
+| top hold | 0 ps | shift +5.4 ps at FF; functional -131.6 ps at SS at the 1,032 partition `src_` pins alone (see Open); flat timing +5.6 ps at every endpoint | top-route-9 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations (top-route-9); 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass (top-route-8) | top-route-9, top-route-8 |
+| top supply drop | 2% | VDD 1.99%, VSS 1.94% at the partitions' nodes with bumps fed under 16 um pads, 224.1 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-9, record 27 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 30.8 ps | top-route-8 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 566.1 ps (met) and 128.7 ps (missed) at SS routed (own flat check) | top-route-8 |
-| src_clk insertion and skew | 350 ps, 80 ps | 278.9 ps and 36.1 ps at SS (own check, routed) | top-route-8 with port-eco-5 |
-| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,927 placed | port-eco-5 |
-| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,729 placed | top-route-8 |
-| placed cells in all | about 209,000 | 231,145 (8 x 24,927 + 31,729) | port-eco-5, top-route-8 |
+| clock pin slew at TT | 60 ps | 44.2 ps | top-route-9 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 569.4 ps (met) and 102.7 ps (missed) at SS routed (own flat check); 128.7 ps in top-route-8 | top-route-9 |
+| src_clk insertion and skew | 350 ps, 80 ps | 277.6 ps and 36.6 ps at SS (own check, routed) | top-route-9 with port-eco-6 |
+| partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
+| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 32,270 placed | top-route-9 |
+| placed cells in all | about 209,000 | 231,910 (8 x 24,955 + 32,270) | port-eco-6, top-route-9 |
 | SLVT share | 32% | partition 4.62%, top 4.39% (own check, final databases) | port-eco-5, top-route-8 |
 | hold buffers | 8% partition, 10% top | 4.5% and 6.1%; every scan crossing between trees latched, worst +20.5 ps (partition) and +22.5 ps (top) at FF, SRAM input hold +19.4 ps at FF (own hold report) | port-eco-5, top-route-8 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-8 |
