@@ -99,8 +99,8 @@ row says otherwise.
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 32,270 placed | top-route-9 |
 | placed cells in all | about 209,000 | 231,910 (8 x 24,955 + 32,270) | port-eco-6, top-route-9 |
-| SLVT share | 32% | partition 4.62%, top 4.39% (own check, final databases) | port-eco-5, top-route-8 |
-| hold buffers | 8% partition, 10% top | 4.5% and 6.1%; every scan crossing between trees latched, worst +20.5 ps (partition) and +22.5 ps (top) at FF, SRAM input hold +19.4 ps at FF (own hold report) | port-eco-5, top-route-8 |
+| SLVT share | 32% | partition 4.47%, top 4.60% (own check, final databases) | port-eco-6, top-route-9 |
+| hold buffers | 8% partition, 10% top | 4.5% and 7.5% (6.1% in top-route-8, before the 15 ps margin); every scan crossing between trees latched, worst +20.2 ps (partition) and +12.1 ps (top, SS; +24.4 ps at FF), SRAM input hold +17.3 ps at FF (own hold report) | port-eco-6, top-route-9 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-8 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-8, port-eco-5 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | port-eco-5 and top-route-8 sign-off |
