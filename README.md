@@ -187,33 +187,36 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item is also a row of `signoff/pending` with its figure and run.
 
-- Top, top-route-8, built on port-eco-5's views: its levels item fails,
-  since that partition layout missed slew. port-eco-6 passes, and the top
-  is being built again on its views.
-- Top supply drop: with the bumps fed under 16 um pads the drop of
-  top-route-8 passes with 0.07 mV to spare on VDD (1.99%). The pad and the
-  50 um pitch are our assumption, which chip integration must confirm. The
-  partitions' nodes are the worst, since the analysis draws each
-  partition's current at its centre.
-- Top timing: setup -6.0 ps on 2 endpoints from `drain_ready` at SS and
-  shift hold -4.6 ps on 3 scan hops between landing flops at FF. The
-  `drain_ready` path runs 220 um from the east pin to the credit counter
-  in the spine's middle. An ECO on the routed top reached -2.85 ps on it
-  before routing, but routing only its changed nets ended the first pass
-  at 3,846 violations in 51 minutes and was stopped (record 28). The top's
-  hold margin at global route is now 15 ps.
+- Top setup, top-route-9: -16.5 ps at SS on one endpoint, `drain_ready`
+  to `u_drain.credit[2]` (-6.0 ps in top-route-8). The path runs 220 um
+  from the east pin to the credit counter beside the drain's line choice
+  in the spine's middle, and that register's clock leaf arrives early. An
+  ECO on the routed top reached -2.85 ps on it before routing, but routing
+  only its changed nets ended the first pass at 3,846 violations in 51
+  minutes and was stopped (record 28). What is left is the placement of
+  the credit counter or a register on `drain_ready`, which changes the
+  credit loop and needs a review of the plan first.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints at each corner and 8 `src_ready` output
-  endpoints at SS are partitions' `src_` pins. Flat timing passes every
-  source budget counted from the partitions' port registers and meets
-  setup everywhere (+13.1 ps), but misses hold by 5.2 ps at FF on 18
-  endpoints (15 from the partitions' `word_` and `cfg_` pins, and the 3
-  scan hops above), so the rows carry no `tool:` reason.
-- trc_clk skew across the hierarchy: 128.7 ps against 100 ps at SS
-  (insertion 566.1 ps, met). The top's own registers spread over 437.4 to
-  566.1 ps, though the balance at global route had put them within 467.2
-  to 489.2 ps.
+  endpoints at SS are partitions' `src_` pins, and no other hold endpoint
+  fails. Flat timing passes every source budget counted from the
+  partitions' port registers and meets hold at every endpoint in both
+  modes (+5.6 ps), but misses setup at the `drain_ready` endpoint above,
+  so the rows carry no `tool:` reason.
+- trc_clk skew across the hierarchy: 102.7 ps against 100 ps at SS
+  (insertion 569.4 ps, met) in top-route-9, 128.7 ps in top-route-8. The
+  earliest sinks are now the SRAM clock pins (466.7 ps), which lead their
+  bank registers by design; top registers 509.8 to 569.4 ps, partition
+  flops 486.2 to 553.8 ps.
+- Top supply drop: with the bumps fed under 16 um pads the drop passes
+  with 0.07 mV to spare on VDD (1.99%). The pad and the 50 um pitch are
+  our assumption, which chip integration must confirm. The partitions'
+  nodes are the worst, since the analysis draws each partition's current
+  at its centre.
+- The integration notes, their tables and the hand-off views are still
+  those of release 1.0 (top-route-8, port-eco-5), and no `make signoff`
+  from a clean clone has run on port-eco-6 and top-route-9.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
   writer in wrap mode the drain then sends 1.71 data words per cycle, not
