@@ -105,6 +105,12 @@ Own checks
    * - router violations
      - 0
      - 0
+   * - hold buffers (own hold report)
+     - 6.1%
+     - 7.5%
+   * - worst scan crossing hold, SRAM input hold at FF
+     - +22.5 ps, +19.4 ps
+     - +24.4 ps (+12.1 ps at SS), +17.3 ps
 
 The skew now stops at the SRAM clock pins, which lead their bank registers
 by design (up to 25 ps, for the SRAM input hold), and misses by 2.7 ps.
@@ -114,6 +120,9 @@ path (about 400 ps from the input delay, 220 um from the east pin to the
 credit counter in the spine's middle) is unchanged. It is the only failing
 register endpoint in both sign-off and flat timing.
 
-Not run in this record: the whole sign-off in one run (started after it,
-see the README), ``make own-signoff`` but for flat timing and the clock
-tree, ``make handoff`` and the integration tables.
+The own hold report, utilization and SLVT share (``make
+hold-report-cocoa_trb utilization-cocoa_trb slvt-share``) pass: hold
+buffers 7.5% against 10%, SLVT 4.60%. Not run in this record: the whole
+sign-off in one run (started after it, see the README), the rest of ``make
+own-signoff`` (scan shift, four-state netlist check, exception proofs),
+``make handoff`` and the integration tables.
