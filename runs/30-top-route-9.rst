@@ -122,7 +122,9 @@ register endpoint in both sign-off and flat timing.
 
 The own hold report, utilization and SLVT share (``make
 hold-report-cocoa_trb utilization-cocoa_trb slvt-share``) pass: hold
-buffers 7.5% against 10%, SLVT 4.60%. Not run in this record: the whole
-sign-off in one run (started after it, see the README), the rest of ``make
-own-signoff`` (scan shift, four-state netlist check, exception proofs),
-``make handoff`` and the integration tables.
+buffers 7.5% against 10%, SLVT 4.60%. ``make scan-shift netlist-xcheck
+exception-proof`` passes at both levels: 16 top chains over 53,788 scan
+flops and 4 partition chains over 6,002 shift through, no control output
+is unknown after reset, and the 7 and 3 exceptions are proved. Not run in
+this record: the whole sign-off in one run (started after it, see the
+README), gray-skew, ``make handoff`` and the integration tables.
