@@ -127,4 +127,5 @@ exception-proof`` passes at both levels: 16 top chains over 53,788 scan
 flops and 4 partition chains over 6,002 shift through, no control output
 is unknown after reset, and the 7 and 3 exceptions are proved. Not run in
 this record: the whole sign-off in one run (started after it, see the
-README), gray-skew, ``make handoff`` and the integration tables.
+README), ``make handoff`` and the integration tables. ``make gray-skew``
+passes (41 buses against 700 ps).
