@@ -129,9 +129,9 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME on 4 threads at commit 268e95b in 18 min 38 s, beside
-sign-off runs, and at e8b2697, 758bdef, fcc0bd2, eb93d24 and 4eae58d
-before.
+with an empty HOME on 4 threads at commit a271fd9 in 16 min 0 s, beside
+a partition route, and at 268e95b, e8b2697, 758bdef, fcc0bd2, eb93d24 and
+4eae58d before.
 
 ## Building
 
