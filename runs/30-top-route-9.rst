@@ -125,7 +125,20 @@ hold-report-cocoa_trb utilization-cocoa_trb slvt-share``) pass: hold
 buffers 7.5% against 10%, SLVT 4.60%. ``make scan-shift netlist-xcheck
 exception-proof`` passes at both levels: 16 top chains over 53,788 scan
 flops and 4 partition chains over 6,002 shift through, no control output
-is unknown after reset, and the 7 and 3 exceptions are proved. Not run in
-this record: the whole sign-off in one run (started after it, see the
-README), ``make handoff`` and the integration tables. ``make gray-skew``
+is unknown after reset, and the 7 and 3 exceptions are proved. The whole sign-off then ran in one run, ``signoff run
+signoff/cocoa_trb.toml -j 8`` into ``build/signoff/cocoa_trb`` (40 min):
+
+::
+
+  OPEN  slack
+  PASS  mutants      28 of 30 caught (all), 18 of 20 (control)
+  PASS  drc          ran 258 rules
+  PASS  levels, lvs, equiv, rtl, gatesim, bench, coverage, routing, ir, clocks, electrical
+  FAIL  record       wire_length_um: 6.9788e+05, recorded as 6.7682e+05 (within 1.35e+04)
+  SIGNOFF FAIL cocoa_trb (not signed off): 28 passed; failed: record; open: slack
+
+The record item fails only because the wire length moved 3.1% from
+top-route-8's figure in ``runs/signoff.csv``; a ``--record`` run was not
+made. Not run in this record: ``make handoff``, the integration tables and
+``--release``. ``make gray-skew``
 passes (41 buses against 700 ps).

@@ -34,10 +34,12 @@ on it. Neither has gone through a `make signoff` from a clean clone yet.
   4.3 ps, slew by 3%.
 * Top, top-route-9 (record 30): built from synthesis on port-eco-6's
   views, with the clock balance at global route counting latches and the
-  partitions' pins and a 15 ps hold margin. Its sign-off of the timing,
-  layout and level groups passes electrical, clocks, routing, power, the
-  drop (VDD 1.99%, VSS 1.94%, with bumps fed under 16 um pads, record 27),
-  levels and shift hold. It misses setup by 16.5 ps at one endpoint
+  partitions' pins and a 15 ps hold margin. Its whole sign-off run ends
+  in SIGNOFF FAIL with 28 checks passing (DRC, LVS, mutants 28 of 30 and
+  18 of 20, levels, electrical, clocks, routing, the drop at VDD 1.99% and
+  VSS 1.94% with bumps fed under 16 um pads, record 27), slack open and
+  the record item failing on a wire length 3.1% above the recorded one,
+  for want of a `--record` run. Shift hold passes. It misses setup by 16.5 ps at one endpoint
   (`drain_ready` to `u_drain.credit[2]`) and the source ports' budgets at
   the partitions' `src_` pins. Flat timing meets hold at every endpoint
   and misses only that setup endpoint. The trc_clk skew across the
