@@ -106,7 +106,7 @@ row says otherwise.
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-8 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-8, port-eco-5 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | port-eco-5 and top-route-8 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5 and port-eco-6); top 27 of 30, 18 of 20 (CI at e8b2697), 28 of 30 with the flush case of record 26 | port-eco-5, CI, record 26 |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20 (port-eco-5 and port-eco-6); top 28 of 30, 18 of 20 in top-route-9's sign-off (27 of 30 in CI at e8b2697, before the flush case of record 26) | port-eco-6, top-route-9, record 26 |
 
 
 ## Tools
