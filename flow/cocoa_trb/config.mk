@@ -151,6 +151,10 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
 # spread over 417.9 to 547.5 ps.
 export GRT_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
 export CLOCK_SKEW_WINDOW_GRT = 80
+# Useful skew at the drain's beat credit (grt_clock.tcl): two delay buffers
+# of its own on its leaf, about 40 ps at SS.
+export CLOCK_LATE_PINS = u_drain.credit*/CLK
+export CLOCK_LATE_STAGES = 2
 # The router stops after 20 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
 # its tenth pass and then mended about two a pass at three minutes each.

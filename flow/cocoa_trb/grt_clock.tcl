@@ -5,7 +5,9 @@
 # leaves are balanced again on global-route parasitics: a leaf whose first
 # register, latch or partition flop arrives more than CLOCK_SKEW_WINDOW_GRT
 # ahead of the latest sink across the hierarchy gets a delay buffer ahead of
-# its driver, a round at a time. The ECO on the routed database runs it again on the extracted
+# its driver, a round at a time. The SRAMs' clock pins count too, since
+# their own buffers (post_cts.tcl) left them the earliest sinks of
+# top-route-9 (466.7 ps against 569.4 at SS, routed). The ECO on the routed database runs it again on the extracted
 # parasitics (eco_clock_window and eco_clock_parasitics set).
 namespace eval grt_clock {}
 set grt_clock_routed [info exists ::eco_clock_window]
@@ -33,6 +35,9 @@ proc grt_clock::leaves { } {
     set master [[$inst getMaster] getName]
     if { [regexp {^(SDFH|DFF|DLL)} $master] } {
       set pin CLK
+      set inner {0.0 0.0}
+    } elseif { $master == "fakeram_256x64" } {
+      set pin clk
       set inner {0.0 0.0}
     } elseif { $master == "trb_port" } {
       set pin trc_clk
@@ -129,6 +134,39 @@ for { set round 0 } { $round < 8 } { incr round } {
   incr grt_clock_delays $added
   eval $grt_clock_parasitics
 }
+# USEFUL SKEW
+# The sinks of CLOCK_LATE_PINS get CLOCK_LATE_STAGES delay buffers of their
+# own at their leaf, ahead of the repairs. drain_ready reaches the drain's
+# beat credit across 220 um from the east pin, and its capture clock came
+# 100 ps before the input's reference at SS in top-route-9 (-16.5 ps), while
+# every path from the credit register had 246 ps to spare.
+set grt_clock_late 0
+if { !$grt_clock_routed && [env_var_exists_and_non_empty CLOCK_LATE_PINS] } {
+  set late_nets {}
+  foreach pin [get_pins $::env(CLOCK_LATE_PINS)] {
+    dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if { [dict size $late_nets] == 0 } {
+    utl::error FLW 974 "CLOCK_LATE_PINS ($::env(CLOCK_LATE_PINS)) matches no pin."
+  }
+  dict for {name pins} $late_nets {
+    set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    lassign [$inst getLocation] x y
+    set net $name
+    for { set stage 0 } { $stage < $::env(CLOCK_LATE_STAGES) } { incr stage } {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name late_delay_${grt_clock_late} -net_name late_delayed_clock
+      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      incr grt_clock_late
+    }
+  }
+  eval $grt_clock_parasitics
+  foreach pin [get_pins $::env(CLOCK_LATE_PINS)] {
+    utl::info FLW 973 [format "Late sink %s at %.1f ps at SS." [get_full_name $pin] [grt_clock::arrival $pin]]
+  }
+}
+
 lassign [grt_clock::leaves] leaves top_latest
 set earliest $top_latest
 dict for {name window} $leaves {
