@@ -1,6 +1,7 @@
 from model.packets import (
     KIND_BITS,
     KIND_GAP,
+    KIND_PAD,
     MARK_BIT,
     PAYLOAD_BITS,
     SEQUENCE_BITS,
@@ -17,6 +18,14 @@ BUFFER_LINES = BUFFER_WORDS // LANES
 WRAP_DISTANCE = BUFFER_LINES - 1
 GAP_LINE_THRESHOLD = 8
 LOST_LINES_LIMIT = 0xFFFF
+
+# GAP LINE RULES
+# skipped: a gap line once 8 lines were skipped since the last gap line
+# source: a gap line only ahead of a line with a real word of a source that
+# has 8 lines skipped since its own last drained word or the last gap line
+GAP_RULE_SKIPPED = "skipped"
+GAP_RULE_SOURCE = "source"
+GAP_RULES = (GAP_RULE_SKIPPED, GAP_RULE_SOURCE)
 
 PADDING_WORD = 1 << MARK_BIT
 GAP_WORD = (1 << MARK_BIT) | (KIND_GAP << (PAYLOAD_BITS - KIND_BITS))
@@ -56,6 +65,21 @@ def split_buffer_word(value):
     return tag >> SEQUENCE_BITS, tag & mask(SEQUENCE_BITS), value & mask(WORD_BITS)
 
 
+def is_marker(word):
+    """Padding and gap words, which the decoder drops before the sequence check."""
+    kind = (word >> (PAYLOAD_BITS - KIND_BITS)) & mask(KIND_BITS)
+    return bool((word >> MARK_BIT) & 1) and kind in (KIND_PAD, KIND_GAP)
+
+
+def line_sources(line):
+    sources = set()
+    for value in line:
+        source, _, word = split_buffer_word(value)
+        if not is_marker(word):
+            sources.add(source)
+    return sources
+
+
 def split_beat(beat):
     return [beat & mask(128), beat >> 128]
 
@@ -65,14 +89,18 @@ def join_beats(words):
 
 
 class TraceBuffer:
-    def __init__(self, wrap=False):
+    def __init__(self, wrap=False, gap_rule=GAP_RULE_SKIPPED):
+        if gap_rule not in GAP_RULES:
+            raise ValueError(f"unknown gap rule {gap_rule!r}")
         self.memory = [0] * BUFFER_WORDS
         self.wrap = wrap
+        self.gap_rule = gap_rule
         self.write_pointer = 0
         self.drain_line = 0
         self.lost = False
         self.lost_lines = 0
         self.skipped_since_gap = 0
+        self.skipped_by_source = [0] * PORTS
 
     @property
     def level(self):
@@ -88,15 +116,19 @@ class TraceBuffer:
         # keep the drain's next line an odd distance behind the writer
         line = self.write_pointer // LANES
         if self.wrap and line - self.drain_line > WRAP_DISTANCE:
-            pushed = line - WRAP_DISTANCE - self.drain_line
-            self.drain_line += pushed
-            self.skipped_since_gap += pushed
-            self.lost_lines = min(self.lost_lines + pushed, LOST_LINES_LIMIT)
-            self.lost = True
+            self.skip(line - WRAP_DISTANCE - self.drain_line)
 
         self.memory[self.write_pointer % BUFFER_WORDS] = value
         self.write_pointer += 1
         return True
+
+    def skip(self, lines):
+        self.drain_line += lines
+        self.skipped_since_gap += lines
+        for source in range(PORTS):
+            self.skipped_by_source[source] = min(self.skipped_by_source[source] + lines, GAP_LINE_THRESHOLD)
+        self.lost_lines = min(self.lost_lines + lines, LOST_LINES_LIMIT)
+        self.lost = True
 
     def pad_open_line(self):
         while self.write_pointer % LANES:
@@ -109,22 +141,31 @@ class TraceBuffer:
         if not self.line_ready():
             return None
 
-        if self.skipped_since_gap >= GAP_LINE_THRESHOLD:
+        base = (self.drain_line % BUFFER_LINES) * LANES
+        line = self.memory[base:base + LANES]
+        if self.gap_due(line):
             self.skipped_since_gap = 0
+            self.skipped_by_source = [0] * PORTS
             return [buffer_word(0, GAP_WORD)] * LANES
 
-        base = (self.drain_line % BUFFER_LINES) * LANES
         self.drain_line += 1
-        return self.memory[base:base + LANES]
+        for source in line_sources(line):
+            self.skipped_by_source[source] = 0
+        return line
+
+    def gap_due(self, line):
+        if self.gap_rule == GAP_RULE_SOURCE:
+            return any(self.skipped_by_source[source] >= GAP_LINE_THRESHOLD for source in line_sources(line))
+        return self.skipped_since_gap >= GAP_LINE_THRESHOLD
 
 
 class TraceTop:
     """Transaction-level top: tags, buffer order and drain, no cycle timing."""
 
-    def __init__(self):
+    def __init__(self, gap_rule=GAP_RULE_SKIPPED):
         self.ports = [Port(n) for n in range(PORTS)]
         self.sequence = [0] * PORTS
-        self.buffer = TraceBuffer()
+        self.buffer = TraceBuffer(gap_rule=gap_rule)
         self.capture = False
         self.drain_enable = False
         self.next_port = 0

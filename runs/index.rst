@@ -42,6 +42,7 @@ Records
 * 28 Routed-database ECO on the changed nets only
 * 29 Partition ECO with a wider slew margin
 * 30 Top on port-eco-6 with the widened clock balance
+* 32 Drain gap rule evaluation in the reference model
 
 Runs
 ----
