@@ -43,6 +43,7 @@ Records
 * 29 Partition ECO with a wider slew margin
 * 30 Top on port-eco-6 with the widened clock balance
 * 32 Drain gap rule evaluation in the reference model
+* 33 Top with SRAM pins in the clock balance and useful skew at the credit
 
 Runs
 ----
@@ -555,6 +556,18 @@ Runs
      - 32,270 cells
      - 30
      - shift hold and levels met; skew 102.7 ps flat; flat hold met everywhere; drain_ready setup worse
+   * - top-route-10
+     - top
+     - 2026-12-26
+     - route stage on top-route-9's tree with SRAM pins in the balance and useful skew at the credit (make abstract-cocoa_trb THREADS=12); signoff run --record
+     - met (register), -65.4 (src_ready budget)
+     - n/a
+     - -13.1 (shift), source ports -131.6
+     - 0
+     - 0 router violations
+     - 32,287 cells
+     - 33
+     - setup and trc_clk skew (92.8 ps) met; shift hold and one slew pin missed
 
 Notes on the table:
 
