@@ -1124,6 +1124,15 @@ The inputs ``word_count`` and ``word_reset`` cross the same kind of wire, up
 to about 250 um, and end at registers beside the arbiter, which is
 (175 + 25) x 1.05 = 210 ps of the top's 445 ps.
 
+The partition's timing views set no slew limit on its inputs, so the
+repair at the top left long nets to them alone. In top-route-10 the 16
+worst input pins read 0.52 to 1.16 ns at SS routed, beyond the kit's
+0.32 ns limit at the partition's first cell, and a 0.29 ns edge at
+``u_port1/scan_in[2]`` cost that pin its shift hold (record 33). From
+top-route-11 on, every partition input that global route puts over 200 ps
+gets a buffer beside its pin ahead of the repair, which then holds the net
+to the buffer's own limit.
+
 Timing exceptions inside one clock
 ----------------------------------
 
@@ -1268,6 +1277,25 @@ database with its extracted parasitics, it gave eight delay buffers and
 read every sink from 479.0 ps up to 566.2 ps on the partition views, an
 estimate of 87 ps of skew. That ECO's routing did not converge and was
 stopped, so the figure is unrouted (record 28).
+
+With the partitions' pins counted that way, top-route-9 (record 30) read
+569.4 ps of insertion and 102.7 ps of skew at SS routed. Its earliest sinks
+were the SRAM clock pins of banks 0, 1 and 4 (466.7 to 475.5 ps), which the
+balance at global route did not count. They count now, like the registers.
+top-route-10 (record 33) reads 579.0 ps of insertion and 92.8 ps of skew at
+SS routed, with the top's registers at 512.9 to 579.0 ps, the SRAM clock
+pins at 519.3 to 552.2 ps and the partitions' flops at 486.2 to 554.2 ps.
+
+The drain's beat credit takes useful skew. ``drain_ready`` crosses 220 um
+from the east pin to the credit counter beside the line choice, and the
+counter's clock arrived 100 ps ahead of the input's reference register at
+SS, while every path from the counter had at least 246 ps to spare. After
+the balance at global route, the clock pins named in ``CLOCK_LATE_PINS`` get
+two delay buffers of their own, about 40 ps at SS. In top-route-10 the
+setup from ``drain_ready`` is met. Bit 0 of the counter, which needs no
+skew and has an 86 ps path from the pin, missed hold by 13.1 ps at FF
+behind the same buffers, so only bits 1 and 2 take them from top-route-11
+on.
 
 The skew window of 100 ps across the hierarchy is split as follows.
 
