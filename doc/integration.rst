@@ -18,9 +18,10 @@ supply drop) are in the integration tables, which are generated from the
 databases and reports of one run and name that run. A figure there that
 rests on the partition's abstract or on the SRAM's typical-only model is
 marked as an estimate. The tables committed now come from the release
-run, top-route-8 with the partitions of port-eco-5, on the 58% outline
-(541.94 by 215.19 um). Neither level has passed its sign-off, and the
-tables give each check's status.
+run of release 1.1, top-route-10 with the partitions of port-eco-6, on the
+58% outline (541.94 by 215.19 um). The partition passes its sign-off. The
+top's sign-off is open on the source ports' budgets, two hold endpoints in
+shift and one slew pin, and the tables give each check's status.
 
 Pins
 ====
@@ -268,6 +269,15 @@ split into clock and data.
   partition flops. The partition's views are written without D-pin checks
   against ``scan_clk``, because in shift every scan flop takes SI, so the
   abstract has no such check.
+
+The comparison of top-route-10 with port-eco-6 shows the source ports
+again, and one new case. The shift hold from ``scan_in[3]`` into
+``u_port1/scan_in[2]`` reads -12.0 ps at SS on the views and is met flat,
+where shift hold at SS is +18.0 ps at its worst. The net reaches the pin
+with a 0.29 ns edge, and the view's hold arc at that edge asks for 155 ps.
+The ``drain_ready`` setup into ``u_drain.credit[2]`` is met in both, and the
+hold of ``drain_ready`` into ``u_drain.credit[0]`` misses in both at FF
+(-13.1 ps on the views in shift, -13.0 ps flat in func).
 
 Where both report the same top-level path, the two agree. In that run the
 one hold miss at FF, the scan path from ``u_drain_output.holding[0][370]``
