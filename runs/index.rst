@@ -44,6 +44,7 @@ Records
 * 30 Top on port-eco-6 with the widened clock balance
 * 32 Drain gap rule evaluation in the reference model
 * 33 Top with SRAM pins in the clock balance and useful skew at the credit
+* 34 Release 1.1: make signoff from a clean clone
 
 Runs
 ----
