@@ -48,8 +48,9 @@ own checks fail. The excerpt is in ``runs/excerpts/release-1.1-make-signoff.txt`
      - ``make integration-tables RUN_NAME=top-route-10 PORT_RUN_NAME=port-eco-6``
        in the clone, copied to ``doc/integration_tables.rst``
 
-The printed figures match the README's targets table, which was written
-from this run. ``signoff run --release`` was not run on the top, since its
+The README's targets table was written from this run's output and from
+the ``--record`` run on the same databases (record 33), whose slack, drop,
+mutant and flat timing figures this run repeats exactly. ``signoff run --release`` was not run on the top, since its
 open items fail the release bars; the partition's ``--release`` run on
 port-eco-6 is in record 29.
 
