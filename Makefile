@@ -259,6 +259,9 @@ include scripts/sim.mk
 # Structural proofs of the false and relaxed paths inside one clock
 include scripts/proof.mk
 
+# Equivalence proofs of the partition's mutant survivors
+include scripts/mutant_proof.mk
+
 # Hand-off views of both levels, with their manifests
 include scripts/handoff.mk
 

@@ -42,6 +42,7 @@ Records
 * 28 Routed-database ECO on the changed nets only
 * 29 Partition ECO with a wider slew margin
 * 30 Top on port-eco-6 with the widened clock balance
+* 31 Port mutant survivors 93, 95, 96 and 101
 * 32 Drain gap rule evaluation in the reference model
 * 33 Top with SRAM pins in the clock balance and useful skew at the credit
 * 34 Release 1.1: make signoff from a clean clone

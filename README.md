@@ -205,5 +205,10 @@ Each item is also a row of `signoff/pending` with its figure and run.
   reference model keeps 2.00 in the locked cases but gives 1.89 to 1.95
   under bursts and has the same worst case (record 32); it is not in the
   RTL. DR-23 (events accepted while the trace side is in reset) is open.
-- Top mutant survivors 2, 17, 93 and 97 are argued equivalent or free by
-  the interface document, not proved (record 26).
+- Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
+  the specified reset lengths and clock rates, and 95 under those and a
+  start in reset that is argued (record 31, `make mutant-proof`, 33 min).
+  93 differs only where the interface document leaves `cfg_rdata` free,
+  and its check inside the defined windows was undecided at 60 minutes.
+  Top survivors 2, 17, 93 and 97 are argued equivalent or free by the
+  interface document, not proved (record 26).
