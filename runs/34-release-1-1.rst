@@ -50,9 +50,17 @@ own checks fail. The excerpt is in ``runs/excerpts/release-1.1-make-signoff.txt`
 
 The README's targets table was written from this run's output and from
 the ``--record`` run on the same databases (record 33), whose slack, drop,
-mutant and flat timing figures this run repeats exactly. ``signoff run --release`` was not run on the top, since its
-open items fail the release bars; the partition's ``--release`` run on
-port-eco-6 is in record 29.
+mutant and flat timing figures this run repeats exactly. ``signoff run signoff/cocoa_trb.toml --release -j 3 --out
+build/signoff/cocoa_trb_release`` was run in the clone on top-route-10
+afterwards (1 h 50 min beside the next route). It fails on exactly the
+pending items, which the release bars do not excuse::
+
+  SIGNOFF FAIL cocoa_trb (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The failed items are the source ports' budgets (functional hold at SS, TT
+and FF, ``src_ready`` output setup at SS), shift hold at SS, TT and FF and
+slew at SS in both modes. The partition's ``--release`` run on port-eco-6
+passes (record 29).
 
 Not checked: a rebuild from an empty cache. The copy of the cache was made
 from the working checkout's results, so the run shows that a second

@@ -36,8 +36,9 @@ views in 82 minutes.
   partition's view; the trc_clk tree across the hierarchy meets its limits
   (579.0 ps, 92.8 ps of skew); scan shift, the four-state netlist check,
   the exception proofs, Gray skew, utilization and SLVT share pass.
-* `signoff run --release` passes on port-eco-6 (record 29). On the top it
-  was not run, because its open items fail it.
+* `signoff run --release` passes on port-eco-6 (record 29) and fails on
+  top-route-10 on its open slack and electrical items, with 28 checks
+  passing (record 34).
 
 Release 1.0 (commit e8b2697, port-eco-5 and top-route-8) is superseded.
 Commits after 1c5f8ff change the top's repair at global route for the
