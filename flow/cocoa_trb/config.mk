@@ -152,10 +152,8 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
 export GRT_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
 export CLOCK_SKEW_WINDOW_GRT = 80
 # Useful skew at the drain's beat credit (grt_clock.tcl): two delay buffers
-# of their own on the leaf of its upper bits, about 40 ps at SS. Bit 0 had
-# 224 ps to spare and a path of 86 ps from drain_ready, which missed hold by
-# 13.1 ps at FF behind them (top-route-10).
-export CLOCK_LATE_PINS = u_drain.credit[1]*/CLK u_drain.credit[2]*/CLK
+# of its own on its leaf, about 40 ps at SS.
+export CLOCK_LATE_PINS = u_drain.credit*/CLK
 export CLOCK_LATE_STAGES = 2
 # The router stops after 20 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
@@ -171,14 +169,7 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
 export ECO_SETUP_EXCLUDE = src_ready*
 export ECO_SETUP_MARGIN = 30
-# Routing raised one data pin's slew to 0.3212 ns past the 20% margin
-# (u_buffer.u_bank7.held_data[24], top-route-10).
-export ECO_SLEW_MARGIN = 25
-# Inputs of the partitions over 200 ps at global route get a buffer beside
-# the pin (grt_eco.tcl), since their views set no limit.
-export PARTITION_MASTER = trb_port
-export PARTITION_INPUT_SLEW = 200
-export PARTITION_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
+export ECO_SLEW_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
