@@ -1128,10 +1128,11 @@ The partition's timing views set no slew limit on its inputs, so the
 repair at the top left long nets to them alone. In top-route-10 the 16
 worst input pins read 0.52 to 1.16 ns at SS routed, beyond the kit's
 0.32 ns limit at the partition's first cell, and a 0.29 ns edge at
-``u_port1/scan_in[2]`` cost that pin its shift hold (record 33). From
-top-route-11 on, every partition input that global route puts over 200 ps
-gets a buffer beside its pin ahead of the repair, which then holds the net
-to the buffer's own limit.
+``u_port1/scan_in[2]`` cost that pin its shift hold (record 33).
+top-route-11 put a buffer beside every partition input that global route
+read over 200 ps, ahead of the repair. That met the shift hold, but the
+repair did not take some of the nets to the new buffers (0.72 ns at the
+worst), and the change was taken back (record 35).
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -1294,8 +1295,8 @@ the balance at global route, the clock pins named in ``CLOCK_LATE_PINS`` get
 two delay buffers of their own, about 40 ps at SS. In top-route-10 the
 setup from ``drain_ready`` is met. Bit 0 of the counter, which needs no
 skew and has an 86 ps path from the pin, missed hold by 13.1 ps at FF
-behind the same buffers, so only bits 1 and 2 take them from top-route-11
-on.
+behind the same buffers. Leaving it out of the late pins met that hold in
+top-route-11, which was not kept for its other changes (record 35).
 
 The skew window of 100 ps across the hierarchy is split as follows.
 

@@ -46,6 +46,7 @@ Records
 * 32 Drain gap rule evaluation in the reference model
 * 33 Top with SRAM pins in the clock balance and useful skew at the credit
 * 34 Release 1.1: make signoff from a clean clone
+* 35 Top with buffered partition inputs (not kept)
 
 Runs
 ----
@@ -570,6 +571,18 @@ Runs
      - 32,287 cells
      - 33
      - setup and trc_clk skew (92.8 ps) met; shift hold and one slew pin missed
+   * - top-route-11
+     - top
+     - 2026-12-27
+     - route stage on top-route-10's tree with buffered partition inputs, credit[0] without skew and a 25% slew margin (make abstract-cocoa_trb THREADS=8); signoff run --only slack,electrical,routing,clocks
+     - met (register), -65.4 (src_ready budget)
+     - n/a
+     - +3.4 (shift), source ports -131.6
+     - 0
+     - 0 router violations; 12 slew pins
+     - n/a
+     - 35
+     - shift hold met; slew, flat setup (-12.6 ps) and skew (102.9 ps) worse; reverted
 
 Notes on the table:
 

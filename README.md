@@ -41,8 +41,9 @@ views in 82 minutes.
   passing (record 34).
 
 Release 1.0 (commit e8b2697, port-eco-5 and top-route-8) is superseded.
-Commits after 1c5f8ff change the top's repair at global route for the
-misses above (top-route-11, see Open), documents and records.
+Commits after 1c5f8ff change documents, records and tests; a change to
+the top's repair at global route was tried (top-route-11) and reverted, so
+the flow is that of the release.
 
 The RTL was frozen at commit 15595d0. It changed since for the top-route-5
 setup misses (DR-21, DR-22, commit ad59573) and for the wrap-mode loss of
@@ -180,10 +181,13 @@ Each item is also a row of `signoff/pending` with its figure and run.
   buffers of useful skew meant for bits 1 and 2, which it does not need.
 - Top slew, top-route-10: one data pin of bank 7 at 0.3212 ns against
   0.32 ns, past the repair's 20% margin.
-- top-route-11 (running at this commit's landing, not in the release)
-  buffers every partition input over 200 ps at global route beside its pin
-  (348 of them), takes `credit[0]` out of the late pins and repairs slew
-  with a 25% margin.
+- top-route-11 buffered every partition input over 200 ps at global route
+  beside its pin (348), took `credit[0]` out of the late pins and repaired
+  slew with a 25% margin. Its shift hold met (+3.4 ps at FF), but 12 pins
+  missed slew (0.72 ns at the worst, on nets to the new buffers), flat
+  setup missed by 12.6 ps at a `ts_gray` pin and the trc_clk skew rose to
+  102.9 ps. It was reverted, and the flow is again release 1.1's (record
+  35).
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints (1,033 at FF, where the other is
