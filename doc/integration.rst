@@ -246,6 +246,11 @@ each with its own SPEF. The integration tables compare the two for every
 mode and corner (section Abstract and flat timing). Flat timing runs at SS
 and FF only, so at TT there is only the abstract figure.
 
+Flat timing also fails on any slew, capacitance or fanout violation in the
+flat netlist. This covers the last wire to a partition pin, which has no
+slew limit in the partitions' views but ends at the partition's first cell,
+whose Liberty limit (320 ps) applies flat.
+
 We read three differences from the comparison of top-route-5 with the
 partitions of port-eco-4. The comparison of top-route-8 with port-eco-5 in
 the integration tables shows the first two again: the hold path from

@@ -194,6 +194,109 @@ def write_table(path, rows):
                          f"{values[2]:>6} {values[3]:>8} {values[4]:>8} {values[5]:>7}  {register}  {note}\n".rstrip() + "\n")
 
 
+# ELECTRICAL
+# report_check_types writes a section only for a kind that has violators,
+# and an empty file when no pin has one. The session writes the report just
+# before it closes timing.txt, so a complete timing.txt vouches for it. The
+# capacitance section closes every row with a blank line.
+ELECTRICAL = {
+    "max slew": ("slew", "Slew", "ps"),
+    "max capacitance": ("capacitance", "Cap", "fF"),
+    "max fanout": ("fanout", "Fanout", ""),
+}
+ELECTRICAL_KINDS = [kind for kind, _, _ in ELECTRICAL.values()]
+ELECTRICAL_UNITS = {kind: unit for kind, _, unit in ELECTRICAL.values()}
+FIGURE = r"(-?\d+(?:\.\d+)?)"
+VIOLATOR = re.compile(rf"(\S+) +{FIGURE} +{FIGURE}(?: +{FIGURE})? +\(VIOLATED\)")
+
+
+def electrical(directory):
+    path = os.path.join(directory, "electrical.rpt")
+    if not os.path.exists(path):
+        raise Broken(f"{path} is missing, see {directory}.log")
+    with open(path) as handle:
+        text = handle.read().splitlines()
+    found = {}
+    kind = column = None
+    state = "start"
+    for index, line in enumerate(text, 1):
+        where = f"{path} line {index}"
+        unread = Broken(f"{where}: unread line {line.strip() or '(blank)'}")
+        if state in ("start", "closed") and line in ELECTRICAL:
+            kind, column, _ = ELECTRICAL[line]
+            if kind in found:
+                raise Broken(f"{where}: a second {line} section")
+            found[kind] = []
+            state = "title"
+        elif state == "title":
+            if line.strip():
+                raise unread
+            state = "heading"
+        elif state == "heading":
+            if line.split() != ["Pin", "Limit", column, "Slack"]:
+                raise unread
+            state = "rule"
+        elif state == "rule":
+            if not line or set(line) != {"-"}:
+                raise unread
+            state = "rows"
+        elif state == "rows" and not line.strip():
+            if not found[kind]:
+                raise Broken(f"{where}: the {kind} section lists no pin")
+            state = "closed"
+        elif state == "rows" or (state == "closed" and kind == "capacitance"):
+            match = VIOLATOR.fullmatch(line.strip())
+            if not match:
+                raise unread
+            pin, limit, value = match.group(1), float(match.group(2)), float(match.group(3))
+            slack = match.group(4)
+            if (slack is None and value <= limit) or (slack is not None and abs(limit - value - float(slack)) > 0.02):
+                raise Broken(f"{where}: {pin} is listed as over its limit {limit} at {value}")
+            found[kind].append((pin, limit, value))
+            state = "rows"
+        else:
+            raise unread
+    if state not in ("start", "closed"):
+        raise Broken(f"{path} ends inside its {kind} section")
+    return found
+
+
+# Only names tell where a pin lies: the partitions' port buffers (inputN,
+# outputN) and the buffers that the top's repair puts beside a partition pin
+# (partition_input_N). A pin on a net to a partition pin carries no such name.
+def boundary(pin, level):
+    found = re.match(r"(u_port\d+)/(?:input|output)\d+/", pin)
+    if found:
+        return f"{found.group(1)} port buffer"
+    if re.match(r"partition_input_\d+/", pin):
+        return "buffer at a partition pin"
+    if level == "port" and re.match(r"(?:input|output)\d+/", pin):
+        return "port buffer"
+    return None
+
+
+def amount(kind, value):
+    return f"{value:.0f}" if kind == "fanout" else f"{value:.1f} {ELECTRICAL_UNITS[kind]}"
+
+
+def show_electrical(violations, level):
+    listed = [(kind, entry) for kind in ELECTRICAL_KINDS
+              for entry in sorted(violations.get(kind, []), key=lambda entry: entry[1] - entry[2])]
+    marked = sum(1 for _, (pin, _, _) in listed if boundary(pin, level))
+    parts = ", ".join(f"{kind} {len(violations.get(kind, []))}" for kind in ELECTRICAL_KINDS)
+    text = f"  {'':9} slew, capacitance and fanout violations {len(listed)}: {parts}"
+    if listed:
+        text += f"; {marked} at a partition boundary by name" if level == "flat" else f"; {marked} at a port buffer"
+    print(text)
+    for kind, (pin, limit, value) in listed[:20]:
+        mark = boundary(pin, level)
+        print(f"  {'':9} {kind} {amount(kind, value)} against {amount(kind, limit)} at {pin}"
+              + (f" ({mark})" if mark else ""))
+    if len(listed) > 20:
+        print(f"  {'':9} and {len(listed) - 20} more")
+    return len(listed)
+
+
 # SLACK
 def endpoint_classes(entries):
     counts = Counter(f"{start} to {end}" for _, start, end, _, _ in entries)
@@ -203,6 +306,7 @@ def endpoint_classes(entries):
 def timing(directories, name, table=None):
     failures = []
     passing = []
+    violation_counts = []
     rows = []
     worst_setup = worst_hold = None
     for directory in directories:
@@ -269,6 +373,16 @@ def timing(directories, name, table=None):
                 print(f"  {'':9} and {len(problems) - 20} more")
             if problems:
                 failures.append(f"{label} source budgets ({len(problems)} issues: {'; '.join(problems[:3])})")
+
+        violations = electrical(directory)
+        violation_counts.append((label, show_electrical(violations, record["level"])))
+        for kind in ELECTRICAL_KINDS:
+            entries = sorted(violations.get(kind, []), key=lambda entry: entry[1] - entry[2])
+            if entries:
+                pin, limit, value = entries[0]
+                failures.append(f"{label} {kind} at {len(entries)} pin{'s' if len(entries) > 1 else ''} (worst {pin} "
+                                f"{amount(kind, value)} against {amount(kind, limit)})")
+
         if setup is not None:
             worst_setup = setup if worst_setup is None else min(worst_setup, setup)
         if hold is not None:
@@ -281,6 +395,10 @@ def timing(directories, name, table=None):
     counts = ", ".join(f"{label} {count}" for label, count in passing)
     print(f"  every endpoint passes in {', '.join(label for label, _ in passing)}: "
           f"{'yes' if everywhere else 'no'} (failing endpoints: {counts})")
+    clean = all(count == 0 for _, count in violation_counts)
+    counts = ", ".join(f"{label} {count}" for label, count in violation_counts)
+    print(f"  no slew, capacitance or fanout violation in {', '.join(label for label, _ in violation_counts)}: "
+          f"{'yes' if clean else 'no'} (violations: {counts})")
     figures = f"worst setup {show(worst_setup)} ps, worst hold {show(worst_hold)} ps over {len(directories)} mode-corners"
     if failures:
         print(f"FAIL {name}: {figures}; failing: {', '.join(failures)}")

@@ -128,6 +128,16 @@ flat-timing-case:
 	@grep -q "^FAIL flat-timing-case: .*func ss source budgets .*src_data0\[0\] setup unconstrained.*src_data0\[1\] setup fails" \
 		$(FLAT_CASE_OUT)/flat_source_budget.log
 	@echo "flat-timing rejects tests/cases/flat_source_budget.v"
+	@$(call case_session,flat_electrical_slow_edge,timing,electrical_case)
+	@-$(flat_summary) timing --name flat-timing-case $(FLAT_CASE_OUT)/flat_electrical_slow_edge/func_ss \
+		> $(FLAT_CASE_OUT)/flat_electrical_slow_edge.log 2>&1
+	@cat $(FLAT_CASE_OUT)/flat_electrical_slow_edge.log
+	@grep -Eq "^ +capacitance .* at input1/Y \(port buffer\)$$" $(FLAT_CASE_OUT)/flat_electrical_slow_edge.log
+	@grep -Eq "^FAIL flat-timing-case: .*; failing: func ss without parasitics, func ss slew at [0-9]+ pins \(worst " \
+		$(FLAT_CASE_OUT)/flat_electrical_slow_edge.log
+	@grep -Eq "^FAIL flat-timing-case: .*, func ss capacitance at 1 pin \(worst input1/Y .*, func ss fanout at 1 pin \(worst input1/Y 4 against 3\)$$" \
+		$(FLAT_CASE_OUT)/flat_electrical_slow_edge.log
+	@echo "flat-timing rejects tests/cases/flat_electrical_slow_edge.v"
 
 clock-tree-case:
 	@$(call case_session,clock_tree_long_branch,clock,clock_case)

@@ -137,7 +137,7 @@ in CI:
 
 | check | target |
 |---|---|
-| flat timing across the hierarchy, both modes, SS and FF | `flat-timing` |
+| flat timing across the hierarchy, both modes, SS and FF, with the slew, capacitance and fanout of every pin | `flat-timing` |
 | trc_clk insertion and skew across the hierarchy | `clock-tree` |
 | bit-to-bit skew of every Gray crossing | `gray-skew` |
 | hold-buffer share and every cross-domain scan crossing at SS and FF, per level | `hold-report-LEVEL` |
