@@ -47,6 +47,7 @@ Records
 * 33 Top with SRAM pins in the clock balance and useful skew at the credit
 * 34 Release 1.1: make signoff from a clean clone
 * 35 Top with buffered partition inputs (not kept)
+* 36 Top mutant survivors 2, 17, 93 and 97
 
 Runs
 ----

@@ -2,6 +2,7 @@
 pdr
 induction
 yices
+deep
 
 [options]
 mode prove
@@ -9,11 +10,13 @@ multiclock on
 timeout @TIMEOUT@
 induction: depth 5
 yices: depth 5
+deep: depth 40
 
 [engines]
 pdr: abc pdr
 induction: smtbmc z3
 yices: smtbmc yices
+deep: smtbmc yices
 
 [script]
 read_verilog -formal @DEFINES@ pin_rules.v

@@ -12,6 +12,29 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
 
+# TOP 2 EDITS
+# The lap sum of one distance call is copied, with one bit held at 1.
+def stuck_distance(bit):
+    return "\n".join([
+        "",
+        "  function automatic logic [POINTER_W-1:0] distance_stuck(input logic [POINTER_W-1:0] ahead,",
+        "                                                          input logic [POINTER_W-1:0] behind);",
+        "    logic [POINTER_W-1:0] result;",
+        "    result = {1'b0, ahead[INDEX_W-1:0]} - {1'b0, behind[INDEX_W-1:0]};",
+        "    if (ahead[LAP] != behind[LAP]) begin",
+        "      result = result + POINTER_W'(HALF_DEPTH);",
+        f"      result[{bit}] = 1'b1;",
+        "    end",
+        "    return result;",
+        "  endfunction",
+    ])
+
+
+ROOM = "assign room[h] = distance(write_after[h], read_seen[h]) < POINTER_W'(HALF_DEPTH);"
+ROOM_STUCK = ("assign room[h] = (h == 0 ? distance_stuck(write_after[h], read_seen[h])"
+              " : distance(write_after[h], read_seen[h])) < POINTER_W'(HALF_DEPTH);")
+
+
 # MUTANTS
 # Each edit names a line of the original file and its exact text, so that an
 # RTL change under a mutant stops the run instead of mutating another line.
@@ -47,6 +70,38 @@ MUTANTS = {
     ]),
     "14": ("rtl/trb_port_flush.sv", [
         (89, "end else if (written_delay[ACK_DELAY-1]) begin", "end else begin"),
+    ]),
+    # Top mutants, numbered as in the top's sign-off listing. Top 2 holds one
+    # bit of the lap sum at 1 in the distance that feeds room[0] only, so that
+    # call gets its own copy of the function.
+    "top2": ("rtl/trb_port_fifo.sv", [
+        (80, "endfunction", "endfunction\n" + stuck_distance(2)),
+        (178, ROOM, ROOM_STUCK),
+    ]),
+    # Not a drawn mutant: bit 3 of the same sum at 1, which the room compare reads.
+    "top2b": ("rtl/trb_port_fifo.sv", [
+        (80, "endfunction", "endfunction\n" + stuck_distance(3)),
+        (178, ROOM, ROOM_STUCK),
+    ]),
+    # Top 17 reads record_pad at index 3 of three entries. Verilator returns
+    # a value fixed when the model is built from its seed, so each value is
+    # built as a constant.
+    "top17": ("rtl/trb_top_lanes.sv", [
+        (77, "current_pad = record_pad[POP_TO_LANDING-1];", "current_pad = 1'b0;"),
+    ]),
+    "top17b": ("rtl/trb_top_lanes.sv", [
+        (77, "current_pad = record_pad[POP_TO_LANDING-1];", "current_pad = 1'b1;"),
+    ]),
+    "top93": ("rtl/trb_port_flush.sv", [
+        (48, "request_toggle <= ack_sync;", "request_toggle <= !ack_sync;"),
+    ]),
+    # Top 97 and the caught top 7 sit in the src side's restart handshake,
+    # which the running slice alone takes from the mutant.
+    "top97": ("rtl/trb_port_restart.sv", [
+        (56, "assign running = settled && !peer_flag_sync;", "assign running = settled && !1'b0;"),
+    ]),
+    "top7": ("rtl/trb_port_restart.sv", [
+        (54, "assign clear = !rst_n && peer_flag_sync;", "assign clear = !(!rst_n && peer_flag_sync);"),
     ]),
 }
 
@@ -97,6 +152,8 @@ PROOFS = [
     proof("93_registers", "93", "config_slice", "proved", "-DREAD_DATA_APART", "yices", "assert", READ_DATA),
     proof("93_defined", "93", "config_slice", "proved", "-DREAD_BACK", lemmas="assume", differ=READ_DATA,
           minutes=60, needs="93_registers", open_proof=True),
+    proof("93_deep", "93", "config_slice", "proved", "-DREAD_BACK", "deep", "assume", READ_DATA, minutes=60,
+          needs="93_registers", open_proof=True),
     proof("93_reset_value", "93r", "config_slice", "refuted", "-DREAD_BACK", lemmas="assume", differ=READ_DATA),
     proof("92_module", "92", "config_module", "refuted"),
     proof("92_induction", "92", "config_module", "not proved", task="induction", lemmas="assert",
@@ -105,6 +162,13 @@ PROOFS = [
           READ_DATA),
     proof("92_control", "92", "config_slice", "refuted", f"-DCONTROL {SPEC}"),
     proof("14_slice", "14", "flush_slice", "refuted", SPEC),
+    proof("top2_module", "top2", "fifo_module", "proved", lemmas="assert"),
+    proof("top2b_module", "top2b", "fifo_module", "refuted", lemmas="assert"),
+    proof("top17_zero", "top17", "lanes", "proved"),
+    proof("top17_one", "top17b", "lanes", "refuted"),
+    proof("top93_spec", "top93", "flush_slice", "refuted", SPEC),
+    proof("top97_quiet", "top97", "running_slice", "proved", "-DREALIGN_QUIET", "yices", "assert"),
+    proof("top7_quiet", "top7", "running_slice", "refuted", "-DREALIGN_QUIET", "yices", "assert"),
 ]
 
 # The unit inside each miter, whose registers start equal in both copies
@@ -113,6 +177,9 @@ UNITS = {
     "config_slice": "config_slice",
     "flush_module": "trb_port_flush",
     "flush_slice": "flush_slice",
+    "fifo_module": "trb_port_fifo",
+    "lanes": "trb_top_lanes",
+    "running_slice": "running_slice",
 }
 
 OUTCOMES = {"PASS": "proved", "FAIL": "refuted"}
@@ -159,9 +226,20 @@ def write_start(miter, files, folder):
         module = json.load(netlist_file)["modules"][UNITS[miter]]
 
     flop_bits = set()
+    read_bits = set()
     for cell in module["cells"].values():
         if re.fullmatch(r"\$(a?l?dff|adff|sdff|dffe|adffe|sdffe|sdffce|aldffe|dffsr|dffsre|ff)", cell["type"]):
             flop_bits.update(cell["connections"]["Q"])
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                read_bits.update(bits)
+    for port in module["ports"].values():
+        if port["direction"] == "output":
+            read_bits.update(port["bits"])
+
+    # A loop variable of a clocked block becomes a flop that nothing reads,
+    # and it needs no start value.
+    flop_bits &= read_bits
 
     # Registers are compared as whole variables, inner names first, so that
     # an unpacked array needs no bit order.
