@@ -3,12 +3,15 @@ TOP_SCRATCH := $(BUILD)/flow_top
 EARLY_VIEWS := $(TOP_SCRATCH)/trb_port
 
 LEVELS += $(TOP)
-# The top's ECO runs at global route, so its final stage is the flow's. An
-# ECO on the routed top that routed only the changed nets ended its first
-# pass at 3,846 violations after 51 minutes on 5 threads, 2,013 of them M1
-# spacing, and was stopped (record 28). Routing the whole top afresh after
-# it would take longer than its first route.
-final_runs_$(TOP) = do-finish+do-gds
+# The top's repairs run at global route. An ECO on the routed top that
+# routed only the changed nets ended its first pass at 3,846 violations
+# after 51 minutes on 5 threads, 2,013 of them M1 spacing, and was stopped
+# (record 28), and routing the whole top afresh would take longer than its
+# first route. Its final stage makes only the ECO that needs no routing:
+# setup by swapping cells to their SLVT flavour (eco_vt.tcl), on parasitics
+# extracted from the routed database.
+final_eco_vt = run+RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl+RUN_LOG_NAME_STEM=6_0_eco_vt+ECO_INPUT=5_route+ECO_OUTPUT=6_1_fill
+final_runs_$(TOP) = $(final_extract) $(final_eco_vt) $(final_report)
 ifeq ($(filter $(TOP),$(BLOCKS)),)
 $(eval $(call block_rules,$(TOP)))
 endif

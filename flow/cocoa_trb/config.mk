@@ -152,8 +152,10 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/grt_eco.tcl
 export GRT_CLOCK_TCL = $(BLOCK_DIR)/grt_clock.tcl
 export CLOCK_SKEW_WINDOW_GRT = 80
 # Useful skew at the drain's beat credit (grt_clock.tcl): two delay buffers
-# of its own on its leaf, about 40 ps at SS.
-export CLOCK_LATE_PINS = u_drain.credit*/CLK
+# of their own on the leaf of its upper bits, about 40 ps at SS. Bit 0 had
+# 224 ps to spare and a path of 86 ps from drain_ready, which missed hold by
+# 13.1 ps at FF behind them (top-route-10); without them it met (top-route-11).
+export CLOCK_LATE_PINS = u_drain.credit[1]*/CLK u_drain.credit[2]*/CLK
 export CLOCK_LATE_STAGES = 2
 # The router stops after 20 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
@@ -169,10 +171,23 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
 export ECO_SETUP_EXCLUDE = src_ready*
 export ECO_SETUP_MARGIN = 30
-export ECO_SLEW_MARGIN = 20
+# Routing raised one data pin's slew to 0.3212 ns past the 20% margin
+# (u_buffer.u_bank7.held_data[24], top-route-10).
+export ECO_SLEW_MARGIN = 25
+# Inputs of the partitions still over 250 ps at global route after the slew
+# repair get a buffer beside the pin (grt_eco.tcl), since their views set no
+# limit. Routing raised slews by up to 20% over global route, which keeps
+# them under the 320 ps that the cells behind the pins allow.
+export PARTITION_MASTER = trb_port
+export PARTITION_INPUT_SLEW = 250
+export PARTITION_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+# Setup on the routed database by VT swap (eco_vt.tcl). Global route read
+# the control paths of top-route-12 at +2.2 ps and sign-off at -7.7 ps.
+export ECO_VT_SETUP_MARGIN = 10
+export ECO_VT_MAX_SWAPS = 40
 # The partitions' layout goes into the GDS. The SRAMs have none.
 PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base
 export ADDITIONAL_GDS = $(PARTITION_LAYOUT)/6_final.gds

@@ -21,6 +21,39 @@ if { [env_var_exists_and_non_empty GRT_CLOCK_TCL] } {
 # by up to 19% over global route's estimate (0.38 ns against 0.32 at SS).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# PARTITION INPUTS
+# The partitions' views set no slew limit on their inputs, and their timing
+# arcs are scalar, so the repair above leaves the last wire to a partition
+# pin as long as its driver allows. top-route-10 read up to 1.16 ns at SS
+# routed (u_port7/scan_in[2]), and a 0.29 ns edge at u_port1/scan_in[2]
+# that global route had put at 0.49 ns cost its shift hold 29 ps. Each
+# input of a PARTITION_MASTER cell still over PARTITION_INPUT_SLEW (ps)
+# after that repair gets a buffer beside its pin. The new nets are routed
+# globally before they are timed: top-route-11 inserted them outside an
+# incremental route, so the resizer saw no wire on them, and 12 pins on
+# their nets missed slew once routed. The repair then runs again for the
+# nets that now end at the new buffers.
+if { [env_var_exists_and_non_empty PARTITION_INPUT_SLEW] } {
+  global_route -start_incremental
+  set partition_buffers 0
+  foreach inst [get_cells -filter "ref_name == $::env(PARTITION_MASTER)"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if { [get_property $pin is_clock] } { continue }
+      set slew [get_property $pin slew_max]
+      if { $slew == "" || $slew <= $::env(PARTITION_INPUT_SLEW) } { continue }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(PARTITION_INPUT_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_input_$partition_buffers -net_name partition_input
+      incr partition_buffers
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 976 "Buffered $partition_buffers partition inputs over $::env(PARTITION_INPUT_SLEW) ps."
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
 # Setup in the main mode. The arbiter met its paths on placement parasitics
 # after the tree and missed by 94 ps at SS once routed. The margin covers the
 # 19 ps by which detailed routing read worse than global route. Ports whose
