@@ -17,11 +17,11 @@ These notes give the rules that the chip must keep. The measured figures
 supply drop) are in the integration tables, which are generated from the
 databases and reports of one run and name that run. A figure there that
 rests on the partition's abstract or on the SRAM's typical-only model is
-marked as an estimate. The tables committed now come from the release
-run of release 1.1, top-route-10 with the partitions of port-eco-6, on the
-58% outline (541.94 by 215.19 um). The partition passes its sign-off. The
-top's sign-off is open on the source ports' budgets, two hold endpoints in
-shift and one slew pin, and the tables give each check's status.
+marked as an estimate. The tables committed now come from top-route-12
+with the partitions of port-eco-6, on the 58% outline (541.94 by 215.19
+um). The partition passes its sign-off. The top's sign-off is open on the
+source ports' budgets and on slew at four buffer inputs beside partition
+pins, and the tables give each check's status.
 
 Pins
 ====
@@ -282,7 +282,10 @@ where shift hold at SS is +18.0 ps at its worst. The net reaches the pin
 with a 0.29 ns edge, and the view's hold arc at that edge asks for 155 ps.
 The ``drain_ready`` setup into ``u_drain.credit[2]`` is met in both, and the
 hold of ``drain_ready`` into ``u_drain.credit[0]`` misses in both at FF
-(-13.1 ps on the views in shift, -13.0 ps flat in func).
+(-13.1 ps on the views in shift, -13.0 ps flat in func). In top-route-12
+the inputs that global route reads over 250 ps get a buffer beside the pin,
+``credit[0]`` keeps its own clock, and both levels meet these endpoints,
+the views at +33.8 ps for the ``scan_in`` entries at SS.
 
 Where both report the same top-level path, the two agree. In that run the
 one hold miss at FF, the scan path from ``u_drain_output.holding[0][370]``

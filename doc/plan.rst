@@ -1132,7 +1132,18 @@ worst input pins read 0.52 to 1.16 ns at SS routed, beyond the kit's
 top-route-11 put a buffer beside every partition input that global route
 read over 200 ps, ahead of the repair. That met the shift hold, but the
 repair did not take some of the nets to the new buffers (0.72 ns at the
-worst), and the change was taken back (record 35).
+worst), and the change was taken back (record 35). Those buffers had
+been inserted outside an incremental global route, so their new nets had
+no wire when the repair timed them. In the flow now, after the first slew
+repair at global route, every partition input still over 250 ps gets a
+buffer beside its pin inside an incremental global route, and the repair
+runs again for the nets that end at the new buffers. In top-route-12 that
+took 259 inputs and 201 more buffers on 101 nets, and shift hold met at
+every corner. Four of those nets, 213 to 280 um long, still read 0.35 to
+0.46 ns at their buffer routed, because detailed routing ran them on M2 to
+M4 where global route had estimated them within the margin (record 37).
+Flat timing judges slew across the boundary, so it sees these pins and
+the last wire to a partition input.
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -1286,6 +1297,9 @@ balance at global route did not count. They count now, like the registers.
 top-route-10 (record 33) reads 579.0 ps of insertion and 92.8 ps of skew at
 SS routed, with the top's registers at 512.9 to 579.0 ps, the SRAM clock
 pins at 519.3 to 552.2 ps and the partitions' flops at 486.2 to 554.2 ps.
+top-route-12 (record 37), on the same tree, reads 570.4 ps and 85.1 ps,
+with the top's registers at 507.7 to 570.4 ps and the partitions' flops at
+485.2 to 553.9 ps.
 
 The drain's beat credit takes useful skew. ``drain_ready`` crosses 220 um
 from the east pin to the credit counter beside the line choice, and the
@@ -1297,6 +1311,25 @@ setup from ``drain_ready`` is met. Bit 0 of the counter, which needs no
 skew and has an 86 ps path from the pin, missed hold by 13.1 ps at FF
 behind the same buffers. Leaving it out of the late pins met that hold in
 top-route-11, which was not kept for its other changes (record 35).
+
+The balance at global route sees the trunk about three times too fast. On
+top-route-10 we compared the arrival along the clock path of the latest top
+register, ``u_drain_output.holding[1][147]``, on the sign-off SPEF with the
+global-route estimate of the same database (5_1_grt). They agree to within
+3 ps up to ``clock_trunk_2``. From there each trunk net takes 8 to 19 ps
+routed against 4 to 6 ps estimated, and the net from ``clock_trunk_5`` to
+the split (237 um of M6, five loads) takes 55.2 ps against 16.5 ps. The
+register arrives 75.6 ps later than estimated, and so does every sink
+behind the split. A partition tapped before ``clock_trunk_4`` (``u_port1``)
+arrives only 17.2 ps later. The routed trunk does not stay on one M6 track.
+It changes track through M5 and M4 doglegs (27 um of M4 and 17 um of M5 on
+that net), and its extracted resistances sum to 7.1 kohm over 186 segments,
+most of them 55 to 65 ohm, the value of a via. This is why the top's
+registers sit at the late end of the window once routed (512.9 to 579.0 ps
+against 459.3 to 500.1 ps at global route) while the early partitions do
+not move, and why the skew across the hierarchy lands close to its limit.
+The trunk drawn as fixed wiring on a cleared M6 track, or a balance that
+counts the routed trunk, is the next step.
 
 The skew window of 100 ps across the hierarchy is split as follows.
 

@@ -3,7 +3,7 @@ Run records
 
 These are the runs of the partition (``trb_port``) and the top
 (``cocoa_trb``) that decided something, failed ones included. Every run was
-made on 2026-12-25 or 2026-12-26 with the ASAP7 kit. Setup figures are at SS and hold
+made on 2026-12-25, 2026-12-26 or 2026-12-27 with the ASAP7 kit. Setup figures are at SS and hold
 figures at FF, both in ps. Placement-stage figures use ideal clocks. Global
 route overflow and DRC count exist only for runs that reached those stages,
 so the other rows show "n/a". Partition area is the cell area in um2, top
@@ -48,6 +48,7 @@ Records
 * 34 Release 1.1: make signoff from a clean clone
 * 35 Top with buffered partition inputs (not kept)
 * 36 Top mutant survivors 2, 17, 93 and 97
+* 37 Top with partition inputs buffered after the repair, and a VT swap ECO
 
 Runs
 ----
@@ -584,6 +585,18 @@ Runs
      - n/a
      - 35
      - shift hold met; slew, flat setup (-12.6 ps) and skew (102.9 ps) worse; reverted
+   * - top-route-12
+     - top
+     - 2026-12-27
+     - route stage on top-route-10's tree with partition inputs buffered after the slew repair, credit[0] without skew and a 25% slew margin (make abstract-cocoa_trb THREADS=12), final stage again with the VT swap ECO (THREADS=4); signoff run --record
+     - +18.5 (register, ECO session), -65.4 (src_ready budget)
+     - n/a
+     - +3.4 (shift and functional), source ports -131.6
+     - 0
+     - 0 router violations; 4 slew pins
+     - 32,846 cells
+     - 37
+     - every hold and setup endpoint met but the source ports; skew 85.1 ps; slew at 4 buffer inputs open
 
 Notes on the table:
 

@@ -8,42 +8,42 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-10.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-12.png)
 
-## Release 1.1
+## Status
 
-Release 1.1 is the design of one `make signoff THREADS=12 SIGNOFF_JOBS=5`
-in a clean clone of commit 1c5f8ff, with `build/` linked to a copy of the
-build cache (record 34). The clone found every stage of both levels up to
-date, the partition port-eco-6 (record 29) and the top top-route-10
-(record 33), signed both off, ran the own checks and gathered the hand-off
-views in 82 minutes.
+The design is the partition port-eco-6 (record 29) and the top
+top-route-12 (record 37), each built by `make` from the committed files.
+Their figures below come from `signoff run signoff/cocoa_trb.toml --record
+-j 11` and the own checks on top-route-12 in the main checkout, and for the
+partition from release 1.1. No clean-clone `make signoff` was run on
+top-route-12.
 
-* Partition, port-eco-6: SIGNOFF PASS, 28 checks. It is signed off.
-* Top, top-route-10: SIGNOFF OPEN, 28 checks passing (DRC, LVS, routing,
-  equivalence, gate level, bench, coverage, mutants 28 of 30 and 18 of 20,
-  clocks, drop at 1.99%, levels and record among them). It is not signed
-  off. Open are slack and electrical, each item on `signoff/pending`: the
-  source ports' budgets, which sign-off counts from the port's edge because
-  every `src_clk` register lies in a partition (1,032 hold endpoints and 8
-  `src_ready` outputs, all at partition pins and all met in flat timing),
-  two shift hold endpoints (-12.0 ps at SS from `scan_in[3]` into
-  `u_port1`, -13.1 ps at FF from `drain_ready` into `u_drain.credit[0]`)
-  and one data pin at 0.3212 ns of slew against 0.32.
-* Own checks of top-route-10: flat timing meets setup everywhere (+15.2 ps)
-  and misses hold at one endpoint (-13.0 ps at FF, `u_drain.credit[0]`);
-  the top's hold report misses at the `scan_in[3]` endpoint on the
-  partition's view; the trc_clk tree across the hierarchy meets its limits
-  (579.0 ps, 92.8 ps of skew); scan shift, the four-state netlist check,
-  the exception proofs, Gray skew, utilization and SLVT share pass.
-* `signoff run --release` passes on port-eco-6 (record 29) and fails on
-  top-route-10 on its open slack and electrical items, with 28 checks
-  passing (record 34).
+* Partition, port-eco-6: SIGNOFF PASS, 28 checks (release 1.1, record 34).
+  It is signed off.
+* Top, top-route-12: SIGNOFF OPEN, 27 checks passing (DRC, LVS, routing,
+  equivalence, gate level, bench, coverage, mutants, clocks, drop at 1.99%
+  and levels among them). It is not signed off. Open are slack and
+  electrical, each item on `signoff/pending`. Setup and hold meet at every
+  endpoint in both modes at SS, TT and FF except the source ports, whose
+  budgets sign-off counts from the port's edge because every `src_clk`
+  register lies in a partition (1,032 hold endpoints and 8 `src_ready`
+  outputs, all at partition pins and all met in flat timing; these two
+  rows carry a `tool:` reason). Slew misses at four pins (0.458 ns at the
+  worst against 0.32), the inputs of buffers that the repair at global
+  route put beside partition pins on long nets.
+* Own checks of top-route-12: flat timing meets setup (+11.8 ps) and hold
+  (+3.4 ps) at every endpoint in both modes at SS and FF and every source
+  budget, and fails on slew at five pins (the four above and one partition
+  input at 375.4 ps); the trc_clk tree across the hierarchy meets its
+  limits (570.4 ps, 85.1 ps of skew); the hold reports, Gray skew and SLVT
+  share pass. Scan shift, the four-state netlist check, utilization and the
+  exception proofs were last run in release 1.1 (top-route-10).
 
-Release 1.0 (commit e8b2697, port-eco-5 and top-route-8) is superseded.
-Commits after 1c5f8ff change documents, records and tests; a change to
-the top's repair at global route was tried (top-route-11) and reverted, so
-the flow is that of the release.
+Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
+signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
+last release. Its top missed shift hold at two endpoints and slew at one
+pin, and `signoff run --release` failed on the top on those items.
 
 The RTL was frozen at commit 15595d0. It changed since for the top-route-5
 setup misses (DR-21, DR-22, commit ad59573) and for the wrap-mode loss of
@@ -71,23 +71,23 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | met at every register endpoint (-16.5 ps from `drain_ready` in top-route-9); src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +15.2 ps | top-route-10 |
-| top hold | 0 ps | shift -12.0 ps at SS (`scan_in[3]` into `u_port1`, met flat) and -13.1 ps at FF (`drain_ready` into `u_drain.credit[0]`), one endpoint each; functional -131.6 ps at SS at the 1,032 partition `src_` pins; flat timing -13.0 ps at FF at `u_drain.credit[0]` and met elsewhere (see Open) | top-route-10 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass | top-route-10, release 1.1 |
-| top supply drop | 2% | 1.99% (13.95 mV) at the partitions' nodes with bumps fed under 16 um pads, 224.2 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-10, record 27 |
+| top setup, trc_clk 889 ps | 0 ps | met at every register endpoint after the VT swap ECO of the final stage (-7.7 ps at one control register before it); src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +11.8 ps | top-route-12 |
+| top hold | 0 ps | met in shift at SS, TT and FF and in the functional mode except the 1,032 partition `src_` pins (-131.6 ps at SS, see Open); flat timing +3.4 ps, met at every endpoint | top-route-12 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass | top-route-12 |
+| top supply drop | 2% | 1.99% (13.9 mV) at the partitions' nodes with bumps fed under 16 um pads, 224.2 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-12, record 27 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 43.9 ps | top-route-10 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 579.0 ps and 92.8 ps at SS routed (own flat check), met; 102.7 ps in top-route-9 and 128.7 ps in top-route-8 | top-route-10 |
-| src_clk insertion and skew | 350 ps, 80 ps | 277.3 ps and 36.6 ps at SS (own check, routed) | top-route-10 with port-eco-6 |
+| clock pin slew at TT | 60 ps | met (sign-off's clocks item); 43.9 ps in top-route-10 | top-route-12 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 570.4 ps and 85.1 ps at SS routed (own flat check), met; 92.8 ps in top-route-10 and 102.7 ps in top-route-9 | top-route-12 |
+| src_clk insertion and skew | 350 ps, 80 ps | 277.3 ps and 36.6 ps at SS (own check, routed) | top-route-12 with port-eco-6 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
-| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 32,287 placed | top-route-10 |
-| placed cells in all | about 209,000 | 231,927 (8 x 24,955 + 32,287) | port-eco-6, top-route-10 |
-| SLVT share | 32% | partition 4.47%, top 4.66% (own check, final databases) | port-eco-6, top-route-10 |
-| hold buffers | 8% partition, 10% top | 4.5% and 7.4%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.5 ps (top, FF); at the top the `scan_in[3]` entry into `u_port1` reads -12.0 ps at SS on the partition's view; SRAM input hold +4.0 ps at FF (own hold report) | port-eco-6, top-route-10 |
-| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-10 |
+| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 32,846 placed | top-route-12 |
+| placed cells in all | about 209,000 | 232,486 (8 x 24,955 + 32,846) | port-eco-6, top-route-12 |
+| SLVT share | 32% | partition 4.47%, top 4.70% (own check, final databases) | port-eco-6, top-route-12 |
+| hold buffers | 8% partition, 10% top | 4.5% and 7.4%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.9 ps (top, FF); the `scan_in` entries into the partitions +33.8 ps at SS; SRAM input hold +3.4 ps at FF (own hold report) | port-eco-6, top-route-12 |
+| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-12 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-10, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20 | release 1.1 sign-off, record 26 |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20; top survivors 2 and 17 proved equivalent (17 under sign-off's simulation seed), 93 and 97 differ only where the documents leave the outcome free | release 1.1 sign-off, records 26 and 36 |
 
 
 ## Tools
@@ -168,41 +168,41 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 ## Open
 
-Each item is also a row of `signoff/pending` with its figure and run.
+Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
-- Top hold in shift, top-route-10: `scan_in[3]` into `u_port1/scan_in[2]`
-  misses by 12.0 ps at SS on the partition's view and is met flat. The net
-  reaches the pin with a 0.29 ns edge, which global route had put at 0.49
-  ns with 59 ps more wire delay, so the hold repair saw +16.7 ps. The
-  partitions' views set no slew limit on their inputs, and routed, the 16
-  worst of their input pins read 0.52 to 1.16 ns at SS, which no check of
-  either level sees. `drain_ready` into `u_drain.credit[0]` misses by 13.1
-  ps at FF (4.7 ps at TT), in flat timing too: that bit took the two delay
-  buffers of useful skew meant for bits 1 and 2, which it does not need.
-- Top slew, top-route-10: one data pin of bank 7 at 0.3212 ns against
-  0.32 ns, past the repair's 20% margin.
-- top-route-11 buffered every partition input over 200 ps at global route
-  beside its pin (348), took `credit[0]` out of the late pins and repaired
-  slew with a 25% margin. Its shift hold met (+3.4 ps at FF), but 12 pins
-  missed slew (0.72 ns at the worst, on nets to the new buffers), flat
-  setup missed by 12.6 ps at a `ts_gray` pin and the trc_clk skew rose to
-  102.9 ps. It was reverted, and the flow is again release 1.1's (record
-  35).
+- Top slew, top-route-12: four pins at SS and TT (three at FF), worst
+  `partition_input_14317594/A` at 0.458 ns against 0.32 ns. Each is the
+  input of a buffer that the repair at global route put beside a partition
+  pin, on a net of 213 to 280 um that global route estimated within the
+  25% margin and detailed routing ran on M2 to M4 (+79%). Flat timing also
+  finds `u_port7/hold4735/A` at 375.4 ps behind an unbuffered partition
+  input. The partitions' views set no slew limit on their inputs, and
+  their timing arcs are scalar, so only flat timing sees that last wire. A
+  bound on wire length in the repair at global route is the next step; it
+  needs another detailed route of the top (record 37).
+- The balance of the trc_clk tree at global route reads the designed trunk
+  about three times too fast: the extraction rules give M6 and M7 one
+  resistance per length whatever the width, and the global-route estimate
+  divides it by the trunk's triple width. The top's registers arrive 75.6
+  ps later routed than estimated, the early partitions 17.2 ps (measured on
+  top-route-10, section Clock trees of the specification). Skew and
+  insertion meet, with 14.6 ps and 24.6 ps in hand.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
-  partition. 1,032 hold endpoints (1,033 at FF, where the other is
-  `u_drain.credit[0]` above) and 8 `src_ready` output endpoints at SS are
-  partitions' `src_` pins. Flat timing passes every source budget counted
-  from the partitions' port registers, but misses hold at `u_drain.credit[0]`,
-  so the rows carry no `tool:` reason.
+  partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
+  partitions' `src_` pins at every corner. Flat timing meets every one of
+  them and every other endpoint in both modes at SS and FF, so the two rows
+  carry a `tool:` reason.
 - Top supply drop: with the bumps fed under 16 um pads the drop passes
   with 0.07 mV to spare (1.99%). The pad and the 50 um pitch are our
   assumption, which chip integration must confirm. The partitions' nodes
   are the worst, since the analysis draws each partition's current at its
   centre.
 - An ECO on the routed database that routes only the changed nets did not
-  converge at either level (record 28), so the top's last misses go back
-  to the repair at global route and a new detailed route.
+  converge at either level (record 28). The top's final stage makes only
+  the ECO that needs no routing, a VT swap for setup (one cell in
+  top-route-12); its slew misses go back to the repair at global route and
+  a new detailed route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
   writer in wrap mode the drain then sends 1.71 data words per cycle, not
@@ -212,8 +212,12 @@ Each item is also a row of `signoff/pending` with its figure and run.
   RTL. DR-23 (events accepted while the trace side is in reset) is open.
 - Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
   the specified reset lengths and clock rates, and 95 under those and a
-  start in reset that is argued (record 31, `make mutant-proof`, 33 min).
+  start in reset that is argued (record 31; `make mutant-proof` runs the partition's and the top's 26 proofs in 92 min, record 36).
   93 differs only where the interface document leaves `cfg_rdata` free,
   and its check inside the defined windows was undecided at 60 minutes.
-  Top survivors 2, 17, 93 and 97 are argued equivalent or free by the
-  interface document, not proved (record 26).
+  It was undecided again at depth 40 (record 36). Top survivor 2 is proved
+  equivalent and 17 equivalent under sign-off's fixed Verilator seed, with
+  the read's other value refuted. 93 and 97 differ from the design only
+  where the specification and the interface document leave the outcome
+  free, so no test can catch them; 97's difference is shown only in a
+  scratch simulation and 93's at the top is read from the RTL (record 36).
