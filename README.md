@@ -36,9 +36,9 @@ top-route-12.
   (+3.4 ps) at every endpoint in both modes at SS and FF and every source
   budget, and fails on slew at five pins (the four above and one partition
   input at 375.4 ps); the trc_clk tree across the hierarchy meets its
-  limits (570.4 ps, 85.1 ps of skew); the hold reports, Gray skew and SLVT
-  share pass. Scan shift, the four-state netlist check, utilization and the
-  exception proofs were last run in release 1.1 (top-route-10).
+  limits (570.4 ps, 85.1 ps of skew); the hold reports, Gray skew, SLVT
+  share, scan shift, the four-state netlist check, the reset structure,
+  utilization and the exception proofs pass.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -85,7 +85,7 @@ row says otherwise.
 | SLVT share | 32% | partition 4.47%, top 4.70% (own check, final databases) | port-eco-6, top-route-12 |
 | hold buffers | 8% partition, 10% top | 4.5% and 7.4%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.9 ps (top, FF); the `scan_in` entries into the partitions +33.8 ps at SS; SRAM input hold +3.4 ps at FF (own hold report) | port-eco-6, top-route-12 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-12 |
-| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-10, port-eco-6 |
+| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-12, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
 | mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20; top survivors 2 and 17 proved equivalent (17 under sign-off's simulation seed), 93 and 97 differ only where the documents leave the outcome free | release 1.1 sign-off, records 26 and 36 |
 
