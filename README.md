@@ -112,8 +112,8 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME on 4 threads at commit 29e0bfc in 20 min 55 s, beside
-a top route and release 1.1's sign-off, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2, eb93d24 and
+with an empty HOME on 4 threads at commit b99b27e in 19 min 26 s (exit
+status 0), at 29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2, eb93d24 and
 4eae58d before.
 
 ## Building
