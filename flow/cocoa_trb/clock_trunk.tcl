@@ -55,11 +55,15 @@ proc site_point { x y } {
   return [list [expr { ($x / $site_width) * $site_width }] $y]
 }
 
-# Net names of the new buffers' outputs
-# Three times the width: the deck forbids M6 and M7 wrong-way segments whose
-# width is an even multiple of the minimum (M6.W.3 and M7.W.3, 98 markers at
-# double width in top-route-6).
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+# The trunk's nets keep double spacing on M6 and M7 at the minimum width.
+# A wider rule gains nothing: the extraction rules hold one width for each
+# layer, so a routed wire of any width reads the minimum width's resistance,
+# while the global-route estimate divides it by the rule's width. With three
+# times the width (top-route-10), the estimate read the trunk about three
+# times too fast and put the top's latest register 75.6 ps early, and the
+# wide wire turned down to M5 and M4 at every M7 strap's via stack. (Double
+# width had given 98 M6.W.3 and M7.W.3 markers in top-route-6.)
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 proc trunk_buffer { name input_net point } {
   upvar block block buffer_master buffer_master
   set buffer [odb::dbInst_create $block $buffer_master $name]

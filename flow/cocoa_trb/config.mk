@@ -174,6 +174,14 @@ export ECO_SETUP_MARGIN = 30
 # Routing raised one data pin's slew to 0.3212 ns past the 20% margin
 # (u_buffer.u_bank7.held_data[24], top-route-10).
 export ECO_SLEW_MARGIN = 25
+# The slew repair at global route also splits every wire over 150 um
+# (grt_eco.tcl). In top-route-12, nets of 212 to 280 um behind the
+# resizer's new buffers ran on M2 to M4 and read 0.43 to 0.47 ns at the end
+# of the stage. Slew grows with the square of the length, and 0.458 ns
+# routed on 212 um gives 0.24 ns, the margin's target, at about 150 um. In
+# a trial session on top-route-12's global-route database, the bound split
+# 117 more wires (124 buffers) and left no pin over its limit.
+export ECO_MAX_WIRE_LENGTH = 150
 # Inputs of the partitions still over 250 ps at global route after the slew
 # repair get a buffer beside the pin (grt_eco.tcl), since their views set no
 # limit. Routing raised slews by up to 20% over global route, which keeps

@@ -63,8 +63,8 @@ proc register_clock_pins { } {
   return $pins
 }
 
-# The nets get the trunk's wide rule, so that the long taps to the partition
-# pins gain as much as the trunk once routed.
+# The nets get the trunk's rule (double spacing on M6 and M7), like the
+# trunk itself.
 proc clock_buffer { name master input_net location } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -19,7 +19,20 @@ if { [env_var_exists_and_non_empty GRT_CLOCK_TCL] } {
 
 # Slew and capacitance with a margin, since detailed routing raised slews
 # by up to 19% over global route's estimate (0.38 ns against 0.32 at SS).
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# A level may bound the wire length too (ECO_MAX_WIRE_LENGTH, um). The
+# resizer judges a net that it has just buffered on a Steiner estimate at
+# the average wire resistance, and global routing may then run it on M2 to
+# M4: in top-route-12 four nets of 212 to 280 um from new BUFx16f buffers
+# read 0.43 to 0.47 ns on global-route parasitics at the end of this stage
+# and up to 0.458 ns at sign-off, against 0.32.
+proc eco_repair_design { } {
+  set args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose]
+  if { [env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH] } {
+    lappend args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+  }
+  repair_design {*}$args
+}
+eco_repair_design
 
 # PARTITION INPUTS
 # The partitions' views set no slew limit on their inputs, and their timing
@@ -51,7 +64,7 @@ if { [env_var_exists_and_non_empty PARTITION_INPUT_SLEW] } {
   global_route -end_incremental
   estimate_parasitics -global_routing
   utl::info FLW 976 "Buffered $partition_buffers partition inputs over $::env(PARTITION_INPUT_SLEW) ps."
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  eco_repair_design
 }
 
 # Setup in the main mode. The arbiter met its paths on placement parasitics
@@ -79,6 +92,26 @@ if { [info exists ::clock_arrival::referenced] } {
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# LAST SLEW ROUND
+# Every net is routed globally now, the repairs' new nets too. Where a pin
+# still misses its slew or capacitance limit on these parasitics, the
+# repair runs once more on them, inside an incremental route, and only its
+# new cells are legalized.
+proc eco_electrical_count { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+}
+set electrical [eco_electrical_count]
+utl::info FLW 978 "$electrical slew and capacitance violations on global-route parasitics after the repairs."
+if { $electrical > 0 } {
+  set before_last [eco_cells]
+  global_route -start_incremental
+  eco_repair_design
+  eco_legalize $before_last
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 979 "[eco_electrical_count] slew and capacitance violations on global-route parasitics after the last round."
+}
 report_worst_slack -max
 report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide
