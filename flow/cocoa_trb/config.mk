@@ -196,6 +196,10 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # the control paths of top-route-12 at +2.2 ps and sign-off at -7.7 ps.
 export ECO_VT_SETUP_MARGIN = 10
 export ECO_VT_MAX_SWAPS = 40
+# Hold misses at partition pins are mended by the same swap on the cells
+# that clock only that partition's pin (eco_vt.tcl), to 10 ps over zero,
+# since one corner a session at sign-off reads a few ps off this session's.
+export ECO_VT_HOLD_MARGIN = 10
 # The partitions' layout goes into the GDS. The SRAMs have none.
 PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base
 export ADDITIONAL_GDS = $(PARTITION_LAYOUT)/6_final.gds

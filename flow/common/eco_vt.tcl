@@ -49,6 +49,12 @@ proc slvt_master { master } {
   return [$::db findMaster $name]
 }
 
+proc rvt_master { master } {
+  if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour] } { return "NULL" }
+  if { [$master isSequential] } { return "NULL" }
+  return [$::db findMaster ${base}_ASAP7_75t_R]
+}
+
 set hold_before [hold_by_mode]
 puts "ECO VT: worst hold before, by mode: $hold_before"
 setup_mode
@@ -91,7 +97,144 @@ for { set round 0 } { $round < $::env(ECO_VT_MAX_SWAPS) } { incr round } {
   puts [format "ECO VT: %s %s to %s (%.1f ps), path slack %.2f ps" [$best getName] $old \
     [[$best getMaster] getName] $best_delay $slack]
 }
-puts "ECO VT: worst setup after [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps with [llength $swapped] swaps"
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts "ECO VT: worst setup after [format %.2f $setup_after] ps with [llength $swapped] swaps"
+
+# HOLD AT PARTITION PINS
+# A hold miss at a partition's input is mended on its capture clock. The
+# buffers and delay cells that drive only that partition's clock pin take
+# their SLVT flavour, slowest first, which brings the pin's clock earlier
+# without moving a wire. In top-route-13, global route read the scan_in
+# entries into the partitions 53 ps better than the routed database, where
+# u_port5/scan_in[2] missed shift hold by 38 ps behind a chain of delay
+# cells on its scan_clk pin.
+proc clock_branch { clock_pin } {
+  set branch {}
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } { break }
+    set drivers [lmap term [$net getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }]
+    if { [llength $drivers] != 1 || [llength [$net getITerms]] != 2 } { break }
+    set inst [[lindex $drivers 0] getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [[$inst getMaster] isSequential] } { break }
+    lappend branch $inst
+    set iterm $input
+  }
+  return $branch
+}
+
+proc partition_hold_misses { margin } {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    if { [catch { get_cells -of_objects $endpoint } cell] || $cell == "" } { continue }
+    if { [get_property $cell ref_name] != $::env(PARTITION_MASTER) } { continue }
+    lappend misses [list $endpoint [get_property $path endpoint_clock_pin] [get_property $path slack]]
+  }
+  return $misses
+}
+
+set hold_swaps {}
+set branch_swaps {}
+set data_swaps {}
+if { [env_var_exists_and_non_empty PARTITION_MASTER] && [env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN] } {
+  set margin $::env(ECO_VT_HOLD_MARGIN)
+  foreach mode $::env(ECO_MODES) {
+    eco_read_mode $mode { read_parasitics $::spef }
+    if { [env_var_exists_and_non_empty ECO_HOLD_EXCLUDE] } {
+      set_false_path -hold -from [get_ports $::env(ECO_HOLD_EXCLUDE)]
+    }
+    if { $mode == "shift" } {
+      set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+    }
+    foreach miss [partition_hold_misses $margin] {
+      lassign $miss endpoint clock_pin slack
+      set candidates {}
+      foreach inst [clock_branch $clock_pin] {
+        if { [slvt_master [$inst getMaster]] == "NULL" } { continue }
+        set name [$inst getName]
+        set delay [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+        lappend candidates [list $inst $delay]
+      }
+      foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set inst [lindex $candidate 0]
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+        if { $slack >= $margin } { break }
+        set old [[$inst getMaster] getName]
+        $inst swapMaster [slvt_master [$inst getMaster]]
+        lappend branch_swaps [list $inst $old]
+        puts [format "ECO VT hold: %s %s to %s for %s in %s, slack %.2f ps" [$inst getName] $old \
+          [[$inst getMaster] getName] [get_full_name $endpoint] $mode $slack]
+      }
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+      puts [format "ECO VT hold: %s in %s at %.2f ps after the swaps on %s" [get_full_name $endpoint] $mode \
+        $slack [get_full_name $clock_pin]]
+    }
+
+    # Any miss left, at a partition pin or not, takes the RVT flavour of the
+    # cells on its data path, longest delay first. In top-route-13 sign-off
+    # read the shift hold from haddr[6] into the AHB registers at -4.8 ps,
+    # where this session, whose reference register for the input budgets
+    # lies 7.9 ps later, read +3.1 ps.
+    # The paths are read out before the first swap, since a new search
+    # frees the ones that the last search returned.
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin -sort_by_slack] {
+      set candidates {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if { [get_property $pin direction] == "output" && $previous != ""
+             && ![catch { get_cells -of_objects $pin } cell] && $cell != "" } {
+          set inst [sta::sta_to_db_inst $cell]
+          if { [rvt_master [$inst getMaster]] != "NULL" } {
+            lappend candidates [list $inst [expr { $arrival - $previous }]]
+          }
+        }
+        set previous $arrival
+      }
+      lappend misses [list [get_property $path endpoint] $candidates]
+    }
+    foreach miss $misses {
+      lassign $miss endpoint candidates
+      foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set inst [lindex $candidate 0]
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+        if { $slack >= $margin } { break }
+        set old [[$inst getMaster] getName]
+        $inst swapMaster [rvt_master [$inst getMaster]]
+        lappend data_swaps [list $inst $old]
+        puts [format "ECO VT hold: %s %s to %s for %s in %s, slack %.2f ps" [$inst getName] $old \
+          [[$inst getMaster] getName] [get_full_name $endpoint] $mode $slack]
+      }
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+      puts [format "ECO VT hold: %s in %s at %.2f ps after the swaps on its data path" [get_full_name $endpoint] $mode $slack]
+    }
+  }
+
+  # The data path swaps give back setup. If the main mode falls below the
+  # setup margin, or below what it had, they are undone.
+  setup_mode
+  set setup_data [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if { $setup_data < min($setup_after, $::env(ECO_VT_SETUP_MARGIN)) } {
+    puts "ECO VT hold: worst setup [format %.2f $setup_data] ps after [llength $data_swaps] data path swaps; undone"
+    foreach swap [lreverse $data_swaps] {
+      lassign $swap inst old
+      $inst swapMaster [$db findMaster $old]
+    }
+    set data_swaps {}
+    setup_mode
+  }
+  set hold_swaps [concat $branch_swaps $data_swaps]
+  set setup_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "ECO VT hold: [llength $hold_swaps] swaps, worst setup [format %.2f $setup_hold] ps"
+  if { $setup_hold < 0 && $setup_hold < $setup_after } {
+    utl::error FLW 983 "Hold swaps at partition clock pins made setup worse below zero ([format %.2f $setup_hold] ps)."
+  }
+}
 
 # HOLD
 set hold_after [hold_by_mode]
@@ -101,11 +244,11 @@ dict for {mode value} $hold_after {
   if { $value < 0 && $value < [dict get $hold_before $mode] } { set worse 1 }
 }
 if { $worse } {
-  foreach swap [lreverse $swapped] {
+  foreach swap [lreverse [concat $swapped $hold_swaps]] {
     lassign $swap inst old
     $inst swapMaster [$db findMaster $old]
   }
   utl::error FLW 977 "VT swaps made hold worse below zero ($hold_after against $hold_before); undone."
 }
-utl::info FLW 978 "Swapped [llength $swapped] cells to SLVT on the routed database."
+utl::info FLW 982 "Swapped [llength $swapped] cells to SLVT for setup and [llength $hold_swaps] for hold on the routed database."
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
