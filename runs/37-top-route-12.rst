@@ -103,3 +103,7 @@ top-route-12 is kept, with its flow and the final-stage ECO committed.
 Against top-route-10 it closes shift hold at every corner, the functional
 hold at ``credit[0]`` and flat hold, and its clock tree has more margin. It
 trades one slew pin at 0.3212 ns for four at up to 0.458 ns.
+
+Correction (record 38): global route had not put the four slew nets within
+the margin. A session on this run's global-route database read 431.8 and
+474.1 ps at the two worst buffer inputs at the end of the stage.

@@ -49,6 +49,7 @@ Records
 * 35 Top with buffered partition inputs (not kept)
 * 36 Top mutant survivors 2, 17, 93 and 97
 * 37 Top with partition inputs buffered after the repair, and a VT swap ECO
+* 38 Top with the trunk at minimum width, a wire bound at global route and hold swaps on the routed database
 
 Runs
 ----
@@ -597,6 +598,18 @@ Runs
      - 32,846 cells
      - 37
      - every hold and setup endpoint met but the source ports; skew 85.1 ps; slew at 4 buffer inputs open
+   * - top-route-13
+     - top
+     - 2026-12-27
+     - tree stage on top-route-10's placement with the trunk at minimum width and a 150 um wire bound at global route (make abstract-cocoa_trb THREADS=12), final stage again with VT swaps for hold; signoff run --record
+     - +30.2 (register), -65.4 (src_ready budget)
+     - n/a
+     - +2.6 (shift, SS), source ports -131.6
+     - 0
+     - 0 router violations; no slew pin
+     - 31,766 cells
+     - 38
+     - sign-off open on the source ports' tool rows only; flat hold -0.8 ps at scan_out[0]; trc_clk 536.4 ps, 91.5 ps of skew
 
 Notes on the table:
 
