@@ -11,7 +11,9 @@ like DR-21 and DR-22, by a reviewer who had no part in it, from the
 requirements and the changed plan alone, before the RTL was written. DR-21
 and DR-22 are reviews of two timing changes made after layout run
 top-route-5 (record 17). DR-23 came from a reading of the RTL against the
-interface document and is open.
+interface document and is open. Its fix is planned and was read by a
+reviewer who had no part in it, but it is not in the RTL, since it needs
+a rebuild of the partition and then of the top.
 
 Top testbench runs are named by their plusarg (``test=workload``), and
 partition testbench runs by ``port test=``. The runs ``test=reset_min``,
@@ -324,10 +326,16 @@ no run covers a case, the table says so and names what covers it instead.
        side drops them. The requirements ask that no port accepts a
        transfer while the logic behind it is in reset.
      - moderate
-     - Open. Either the source side stops at once on the trace reset's
-       synchronized flag and the interface document states the bound, or
-       the specification records why the few events accepted and dropped
-       meet the requirement.
+     - Open, fix planned. A first plan gated ``src_ready`` with the
+       asynchronous output of a src_clk synchronizer of ``trc_rst_n``. Its
+       review found that this drops ``src_ready`` between clock edges into
+       a source cluster that is not in reset (serious), so the plan now
+       gates ``src_ready`` and the input pair's acceptance with that
+       synchronizer's retimed output. ``src_ready`` then stays a src_clk
+       output and falls at the second src_clk edge after the partition's
+       pin, within 2.5 ns there and 3.4 ns at the top's pins. The events
+       accepted before that edge are dropped by the restart and never
+       reach the buffer. Not yet in the RTL.
      - No run checks it. ``port test=resets`` applies the trace reset alone
        with ``src_valid`` high and checks only that ``src_ready`` falls
        within the bound.

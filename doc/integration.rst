@@ -17,11 +17,10 @@ These notes give the rules that the chip must keep. The measured figures
 supply drop) are in the integration tables, which are generated from the
 databases and reports of one run and name that run. A figure there that
 rests on the partition's abstract or on the SRAM's typical-only model is
-marked as an estimate. The tables committed now come from top-route-12
+marked as an estimate. The tables committed now come from top-route-13
 with the partitions of port-eco-6, on the 58% outline (541.94 by 215.19
 um). The partition passes its sign-off. The top's sign-off is open on the
-source ports' budgets and on slew at four buffer inputs beside partition
-pins, and the tables give each check's status.
+source ports' budgets only, and the tables give each check's status.
 
 Pins
 ====
@@ -285,7 +284,12 @@ hold of ``drain_ready`` into ``u_drain.credit[0]`` misses in both at FF
 (-13.1 ps on the views in shift, -13.0 ps flat in func). In top-route-12
 the inputs that global route reads over 250 ps get a buffer beside the pin,
 ``credit[0]`` keeps its own clock, and both levels meet these endpoints,
-the views at +33.8 ps for the ``scan_in`` entries at SS.
+the views at +33.8 ps for the ``scan_in`` entries at SS. In top-route-13
+the ``scan_in[2]`` entries of four partitions missed shift hold once routed
+(-38.1 ps at ``u_port5``). The top's final stage met them by swapping the
+delay cells that clock only each partition's ``scan_clk`` pin to SLVT, which
+brings that pin's clock 40 to 80 ps earlier in shift at SS, and the views
+read the entries at +3.9 ps at SS.
 
 Where both report the same top-level path, the two agree. In that run the
 one hold miss at FF, the scan path from ``u_drain_output.holding[0][370]``

@@ -1139,11 +1139,16 @@ repair at global route, every partition input still over 250 ps gets a
 buffer beside its pin inside an incremental global route, and the repair
 runs again for the nets that end at the new buffers. In top-route-12 that
 took 259 inputs and 201 more buffers on 101 nets, and shift hold met at
-every corner. Four of those nets, 213 to 280 um long, still read 0.35 to
-0.46 ns at their buffer routed, because detailed routing ran them on M2 to
-M4 where global route had estimated them within the margin (record 37).
-Flat timing judges slew across the boundary, so it sees these pins and
-the last wire to a partition input.
+every corner. Four of those nets, 212 to 280 um long, still read 0.35 to
+0.46 ns at their buffer routed. They read 0.43 to 0.47 ns at the end of
+global route already: the repair had judged them on a Steiner estimate at
+the average wire resistance, and global route ran them on M2 to M4. The
+repair at global route therefore also splits every wire over 150 um, and
+once every net is routed it runs once more if any pin is still over its
+limit. In top-route-13 that split 275 long wires, 28 partition inputs
+needed a buffer, and no pin missed its slew limit at sign-off (record 38).
+Flat timing judges slew across the boundary, so it sees the last wire to
+a partition input, which neither level's sign-off does.
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -1236,8 +1241,8 @@ eight taps. Each partition's ``trc_clk`` pin is tapped from the trunk net
 nearest to it that arrives early enough, through repeaters, and delay
 buffers at the pin set it one partition insertion ahead of the top's
 register mean. All clock nets route on M6 and M7, and the trunk, the split
-and the partition taps take a wide rule (three times the width, twice the
-spacing).
+and the partition taps take a rule of twice the spacing at the minimum
+width.
 
 .. list-table::
    :header-rows: 1
@@ -1299,7 +1304,10 @@ SS routed, with the top's registers at 512.9 to 579.0 ps, the SRAM clock
 pins at 519.3 to 552.2 ps and the partitions' flops at 486.2 to 554.2 ps.
 top-route-12 (record 37), on the same tree, reads 570.4 ps and 85.1 ps,
 with the top's registers at 507.7 to 570.4 ps and the partitions' flops at
-485.2 to 553.9 ps.
+485.2 to 553.9 ps. top-route-13 (record 38), with the trunk at the minimum
+width, reads 536.4 ps and 91.5 ps, with the top's registers at 450.8 to
+536.4 ps, the SRAM clock pins at 444.9 to 498.6 ps and the partitions'
+flops at 462.1 to 536.2 ps.
 
 The drain's beat credit takes useful skew. ``drain_ready`` crosses 220 um
 from the east pin to the credit counter beside the line choice, and the
@@ -1328,8 +1336,14 @@ most of them 55 to 65 ohm, the value of a via. This is why the top's
 registers sit at the late end of the window once routed (512.9 to 579.0 ps
 against 459.3 to 500.1 ps at global route) while the early partitions do
 not move, and why the skew across the hierarchy lands close to its limit.
-The trunk drawn as fixed wiring on a cleared M6 track, or a balance that
-counts the routed trunk, is the next step.
+The extraction rules hold one width for each layer, so a routed wire of
+any width reads the minimum width's resistance, while the estimate divides
+it by the rule's width. The trunk's rule therefore keeps only the double
+spacing. With it, top-route-13 (record 38) needed 14 delay buffers in the
+balance at global route where top-route-12 had taken 690, and the
+estimate now reads the trunk a little slower than extraction does (the
+reference register of the input budgets 31.5 ps later at SS), because it
+counts the single spacing's coupling.
 
 The skew window of 100 ps across the hierarchy is split as follows.
 

@@ -8,37 +8,37 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-12.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-13.png)
 
 ## Status
 
 The design is the partition port-eco-6 (record 29) and the top
-top-route-12 (record 37), each built by `make` from the committed files.
+top-route-13 (record 38), each built by `make` from the committed files.
 Their figures below come from `signoff run signoff/cocoa_trb.toml --record
--j 11` and the own checks on top-route-12 in the main checkout, and for the
-partition from release 1.1. No clean-clone `make signoff` was run on
-top-route-12.
+-j 10` and `make own-signoff` on top-route-13 in the main checkout, and for
+the partition from release 1.1 and a `--release` run on port-eco-6. No
+clean-clone `make signoff` was run on top-route-13.
 
-* Partition, port-eco-6: SIGNOFF PASS, 28 checks (release 1.1, record 34).
-  It is signed off.
-* Top, top-route-12: SIGNOFF OPEN, 27 checks passing (DRC, LVS, routing,
-  equivalence, gate level, bench, coverage, mutants, clocks, drop at 1.99%
-  and levels among them). It is not signed off. Open are slack and
-  electrical, each item on `signoff/pending`. Setup and hold meet at every
-  endpoint in both modes at SS, TT and FF except the source ports, whose
-  budgets sign-off counts from the port's edge because every `src_clk`
-  register lies in a partition (1,032 hold endpoints and 8 `src_ready`
-  outputs, all at partition pins and all met in flat timing; these two
-  rows carry a `tool:` reason). Slew misses at four pins (0.458 ns at the
-  worst against 0.32), the inputs of buffers that the repair at global
-  route put beside partition pins on long nets.
-* Own checks of top-route-12: flat timing meets setup (+11.8 ps) and hold
-  (+3.4 ps) at every endpoint in both modes at SS and FF and every source
-  budget, and fails on slew at five pins (the four above and one partition
-  input at 375.4 ps); the trc_clk tree across the hierarchy meets its
-  limits (570.4 ps, 85.1 ps of skew); the hold reports, Gray skew, SLVT
-  share, scan shift, the four-state netlist check, the reset structure,
-  utilization and the exception proofs pass.
+* Partition, port-eco-6: SIGNOFF PASS, 28 checks (release 1.1, record 34),
+  and SIGNOFF PASS under the release bars with signoff 1.6d
+  (`runs/excerpts/port-eco-6-release.txt`). It is signed off.
+* Top, top-route-13: SIGNOFF OPEN, 28 checks passing (DRC, LVS, routing,
+  electrical, equivalence, gate level, bench, coverage, mutants, clocks,
+  drop at 1.99% and levels among them). It is not signed off. Open is
+  slack, and only on the two rows of `signoff/pending` that carry a
+  `tool:` reason: the source ports, whose budgets sign-off counts from the
+  port's edge because every `src_clk` register lies in a partition (1,032
+  hold endpoints and 8 `src_ready` outputs, all at partition pins and all
+  met in flat timing). Every other endpoint meets setup and hold in both
+  modes at SS, TT and FF, and no pin misses its slew or capacitance limit.
+* Own checks of top-route-13: flat timing meets setup (+27.5 ps) and hold
+  at every endpoint in both modes at FF and in the functional mode at SS,
+  with every source budget and no electrical miss, and misses one endpoint
+  in shift at SS by 0.8 ps (`scan_out[0]`, whose budget counts from a
+  partition register, see Open); the trc_clk tree across the hierarchy
+  meets its limits (536.4 ps, 91.5 ps of skew); the hold reports, Gray
+  skew, SLVT share, scan shift, the four-state netlist check, the reset
+  structure, utilization and the exception proofs pass.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -71,21 +71,21 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | met at every register endpoint after the VT swap ECO of the final stage (-7.7 ps at one control register before it); src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +11.8 ps | top-route-12 |
-| top hold | 0 ps | met in shift at SS, TT and FF and in the functional mode except the 1,032 partition `src_` pins (-131.6 ps at SS, see Open); flat timing +3.4 ps, met at every endpoint | top-route-12 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass | top-route-12 |
-| top supply drop | 2% | 1.99% (13.9 mV) at the partitions' nodes with bumps fed under 16 um pads, 224.2 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-12, record 27 |
+| top setup, trc_clk 889 ps | 0 ps | +30.2 ps at register endpoints; src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +27.5 ps | top-route-13 |
+| top hold | 0 ps | met in shift at SS, TT and FF (+2.6 ps at SS) after 12 VT swaps in the final stage, and in the functional mode except the 1,032 partition `src_` pins (-131.6 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-0.8 ps at `scan_out[0]`, see Open) | top-route-13 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass | top-route-13 |
+| top supply drop | 2% | 1.99% (13.9 mV) at the partitions' nodes with bumps fed under 16 um pads, 223.3 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-13, record 27 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | met (sign-off's clocks item); 43.9 ps in top-route-10 | top-route-12 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 570.4 ps and 85.1 ps at SS routed (own flat check), met; 92.8 ps in top-route-10 and 102.7 ps in top-route-9 | top-route-12 |
-| src_clk insertion and skew | 350 ps, 80 ps | 277.3 ps and 36.6 ps at SS (own check, routed) | top-route-12 with port-eco-6 |
+| clock pin slew at TT | 60 ps | 43.5 ps (sign-off's clocks item) | top-route-13 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 536.4 ps and 91.5 ps at SS routed (own flat check), met; 570.4 ps and 85.1 ps in top-route-12 | top-route-13 |
+| src_clk insertion and skew | 350 ps, 80 ps | 277.6 ps and 36.6 ps at SS (own check, routed) | top-route-13 with port-eco-6 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
-| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 32,846 placed | top-route-12 |
-| placed cells in all | about 209,000 | 232,486 (8 x 24,955 + 32,846) | port-eco-6, top-route-12 |
-| SLVT share | 32% | partition 4.47%, top 4.70% (own check, final databases) | port-eco-6, top-route-12 |
-| hold buffers | 8% partition, 10% top | 4.5% and 7.4%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.9 ps (top, FF); the `scan_in` entries into the partitions +33.8 ps at SS; SRAM input hold +3.4 ps at FF (own hold report) | port-eco-6, top-route-12 |
-| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-12 |
-| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-12, port-eco-6 |
+| top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
+| placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
+| SLVT share | 32% | partition 4.47%, top 4.86% (own check, final databases) | port-eco-6, top-route-13 |
+| hold buffers | 8% partition, 10% top | 4.5% and 7.1%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.5 ps (top, FF); the `scan_in` entries into the partitions +3.9 ps at SS; SRAM input hold +7.9 ps at FF (own hold report) | port-eco-6, top-route-13 |
+| Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
+| scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
 | mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20; top survivors 2 and 17 proved equivalent (17 under sign-off's simulation seed), 93 and 97 differ only where the documents leave the outcome free | release 1.1 sign-off, records 26 and 36 |
 
@@ -170,29 +170,31 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
-- Top slew, top-route-12: four pins at SS and TT (three at FF), worst
-  `partition_input_14317594/A` at 0.458 ns against 0.32 ns. Each is the
-  input of a buffer that the repair at global route put beside a partition
-  pin, on a net of 213 to 280 um that global route estimated within the
-  25% margin and detailed routing ran on M2 to M4 (+79%). Flat timing also
-  finds `u_port7/hold4735/A` at 375.4 ps behind an unbuffered partition
-  input. The partitions' views set no slew limit on their inputs, and
-  their timing arcs are scalar, so only flat timing sees that last wire. A
-  bound on wire length in the repair at global route is the next step; it
-  needs another detailed route of the top (record 37).
-- The balance of the trc_clk tree at global route reads the designed trunk
-  about three times too fast: the extraction rules give M6 and M7 one
-  resistance per length whatever the width, and the global-route estimate
-  divides it by the trunk's triple width. The top's registers arrive 75.6
-  ps later routed than estimated, the early partitions 17.2 ps (measured on
-  top-route-10, section Clock trees of the specification). Skew and
-  insertion meet, with 14.6 ps and 24.6 ps in hand.
+- The estimate at global route now reads the trunk and long data wires
+  slower than extraction does, so hold that global route met by its 15 ps
+  margin can miss once routed: in top-route-13 four partition `scan_in`
+  entries missed shift hold by up to 38.1 ps on the extracted database.
+  The final stage mends such misses by VT swaps that move no wire, and it
+  took 12 cells there (record 38). A hold margin at global route that
+  follows the estimate's error is not yet derived.
+- `flow/common/stage.py` hashes the text of each session's make
+  arguments, not the content of a script named in them (`RUN_SCRIPT`), so
+  a change to `eco_vt.tcl`, `eco.tcl`, `eco_extract.tcl` or `abstract.tcl`
+  alone does not rerun its stage; remove the stage's hash file to rerun
+  it. Hashing those scripts would also rerun the partition's final stage,
+  a routed ECO, so the fix waits for the next partition build.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
   partitions' `src_` pins at every corner. Flat timing meets every one of
-  them and every other endpoint in both modes at SS and FF, so the two rows
-  carry a `tool:` reason.
+  them, so the two rows carry a `tool:` reason.
+- Flat timing, top-route-13: shift hold at SS misses at one endpoint by
+  0.8 ps, `scan_out[0]` from `u_control.cfg_addr[5]`. Its output budget
+  counts from the register nearest the mean scan_clk arrival of the whole
+  hierarchy, a partition's source-side register at 588.7 ps, where the
+  launching clock arrives at 446.8 ps. The top's registers arrive earlier
+  than in top-route-12, and neither level's own session sees this path
+  with that reference (record 38).
 - Top supply drop: with the bumps fed under 16 um pads the drop passes
   with 0.07 mV to spare (1.99%). The pad and the 50 um pitch are our
   assumption, which chip integration must confirm. The partitions' nodes
@@ -200,9 +202,9 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   centre.
 - An ECO on the routed database that routes only the changed nets did not
   converge at either level (record 28). The top's final stage makes only
-  the ECO that needs no routing, a VT swap for setup (one cell in
-  top-route-12); its slew misses go back to the repair at global route and
-  a new detailed route.
+  the ECO that needs no routing: VT swaps for setup and hold (none and 12
+  cells in top-route-13). Misses that need new cells or wires go back to
+  the repair at global route and a new detailed route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
   writer in wrap mode the drain then sends 1.71 data words per cycle, not
@@ -210,6 +212,10 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   reference model keeps 2.00 in the locked cases but gives 1.89 to 1.95
   under bursts and has the same worst case (record 32); it is not in the
   RTL. DR-23 (events accepted while the trace side is in reset) is open.
+  Its fix is planned and was read by a reviewer who had no part in it, who
+  turned it from an asynchronous gate on `src_ready` to one from a retimed
+  src_clk copy of `trc_rst_n` (design review table). It is not in the RTL,
+  because both levels must then be rebuilt (about 5.5 hours of layout).
 - Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
   the specified reset lengths and clock rates, and 95 under those and a
   start in reset that is argued (record 31; `make mutant-proof` runs the partition's and the top's 26 proofs in 92 min, record 36).
