@@ -112,9 +112,11 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME on 4 threads at commit b99b27e in 19 min 26 s (exit
-status 0), at 29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2, eb93d24 and
-4eae58d before.
+with an empty HOME on 4 threads at commit a6fb309 in 20 min 42 s (exit
+status 0), at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
+29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2,
+eb93d24 and 4eae58d before. The later commits change only records and
+documents.
 
 ## Building
 
