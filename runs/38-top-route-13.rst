@@ -196,7 +196,11 @@ span 450.8 to 536.4 ps and the partitions' flops 462.1 to 536.2 ps.
 The partition's sign-off under the release bars (``signoff run
 signoff/trb_port.toml --release -j 3``) passes on port-eco-6 with signoff
 1.6d (``runs/excerpts/port-eco-6-release.txt``). No clean-clone ``make
-signoff`` and no ``--release`` run of the top were made on top-route-13.
+signoff`` was made on top-route-13. ``signoff run signoff/cocoa_trb.toml
+--release -j 10`` on it fails on exactly the items of the two ``tool:``
+rows, which the release bars do not excuse (29 checks pass; functional
+hold at SS, TT and FF and ``src_ready`` output setup at SS fail;
+``runs/excerpts/top-route-13-release.txt``).
 The layout picture is ``runs/images/top-route-13.png``, and the excerpt of
 this sign-off is ``runs/excerpts/top-route-13-signoff.txt``.
 

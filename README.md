@@ -31,6 +31,9 @@ clean-clone `make signoff` was run on top-route-13.
   hold endpoints and 8 `src_ready` outputs, all at partition pins and all
   met in flat timing). Every other endpoint meets setup and hold in both
   modes at SS, TT and FF, and no pin misses its slew or capacitance limit.
+  Under the release bars (`signoff run --release`) it fails on exactly
+  those two rows' items, with 29 checks passing
+  (`runs/excerpts/top-route-13-release.txt`).
 * Own checks of top-route-13: flat timing meets setup (+27.5 ps) and hold
   at every endpoint in both modes at FF and in the functional mode at SS,
   with every source budget and no electrical miss, and misses one endpoint
@@ -115,8 +118,8 @@ checks the tools, installs pytest and calls it. It passed in a clean clone
 with an empty HOME on 4 threads at commit a6fb309 in 20 min 42 s (exit
 status 0), at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
 29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2,
-eb93d24 and 4eae58d before. The later commits change only records and
-documents.
+eb93d24 and 4eae58d before. The later commits change only records,
+documents, `signoff/pending` and `runs/signoff.csv`.
 
 ## Building
 
