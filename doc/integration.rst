@@ -230,6 +230,13 @@ delays are 0.
 Top ports). A cluster that counts transfers while it asserts that reset must
 ignore an edge inside that bound.
 
+In a ``trc_rst_n``, ``src_ready``\ N stays a ``src_clk``\ N output within
+the output delay above, so a cluster needs no rule of its own for it. It
+falls within 3.4 ns of ``trc_rst_n`` at our pins (the interface document,
+section Resets at the ports). Up to four ``src_clk``\ N edges after that
+fall, five when a synchronizer resolves late, can still carry a transfer,
+and those events are lost with the rest of the trace.
+
 How the ports were timed, with the worst slack of each interface at each
 corner, is in the integration tables, section Port budgets as timed. For the
 source ports the figures of the top's sign-off are estimates, counted from

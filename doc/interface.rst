@@ -285,7 +285,8 @@ Partition ports
      - 1
      - async
      -
-     - trace reset, the raw top pin, synchronized inside
+     - trace reset, the raw top pin, synchronized inside on ``trc_clk`` and
+       on ``src_clk``
    * - ``word_pop``
      - in
      - 1
@@ -403,10 +404,11 @@ Partition ports
 
 Each partition port is registered next to its pin, except ``src_ready``,
 which is a flop ANDed with the asynchronous output of the src_clk reset
-synchronizer. The resets of the trc_clk outputs come from the partition's
-own synchronizer of ``trc_rst_n``. ``word_reset`` is also 1 while the source
-side is in reset or restarting, and ``src_ready`` is also 0 while the trace
-side restarts.
+synchronizer and with a src_clk flop that carries ``trc_rst_n``. In a trace
+reset ``src_ready`` therefore changes only after src_clk edges. The resets
+of the trc_clk outputs come from the partition's own trc_clk synchronizer of
+``trc_rst_n``. ``word_reset`` is also 1 while the source side is in reset or
+restarting, and ``src_ready`` is also 0 while the trace side restarts.
 
 Source port
 ===========
@@ -769,10 +771,10 @@ long and the other clocks run.
        first kept event then starts with a sync in a marked word.
    * - ``trc_rst_n``
      - ``drain_valid`` falls within 3 trc_clk cycles. All ``src_ready``
-       fall within 8 ns and stay low. The buffer, pointers, sequences and
-       CTRL are cleared. Accesses to top and partition registers get ERROR,
-       while ID, the timestamp registers and unmapped addresses still answer
-       OKAY.
+       fall within 3.4 ns of the pin, as ``src_clk`` outputs, and stay low.
+       The buffer, pointers, sequences and CTRL are cleared. Accesses to top
+       and partition registers get ERROR, while ID, the timestamp registers
+       and unmapped addresses still answer OKAY.
      - All ``src_ready`` rise within 20 src_clk cycles. Each port keeps
        its configuration and restarts its stream with a sync. ERROR
        responses stop within 20 hclk cycles. Capture and drain stay off until
@@ -792,9 +794,23 @@ long and the other clocks run.
 
 No port accepts a transfer while the logic behind it is in reset. A
 ``src_clk`` edge less than 300 ps after ``src_rst_n`` falls may still carry a
-transfer, and that event is dropped with the pipeline. In a ``trc_rst_n``
-the source side learns of the reset through a synchronizer, so the events
-accepted until ``src_ready`` falls are dropped with the pipeline too.
+transfer, and that event is dropped with the pipeline.
+
+In a ``trc_rst_n`` each ``src_ready`` stays a ``src_clk`` output and falls
+once the partition has synchronized the reset. The first two ``src_clk``
+edges after ``trc_rst_n`` falls at the partition's pins may still carry a
+transfer, and a third when the synchronizer resolves late. No later edge
+carries one until ``src_ready`` rises again. At the partition's pins these
+edges come within 2.5 ns of the fall, and at the top's pins within 3.4 ns.
+Every event transferred in that window is dropped with the pipeline, like
+the events that the port held when the reset began.
+
+* EVENTS counts every transfer, those of the window too.
+* KEPT never counts an event that was not transferred. After a trace reset
+  it may fall short of the kept events that were transferred by up to 3,
+  the events still in the port's first stages when the restart empties
+  them. It falls short by none when the pipeline did not stall between the
+  fall and the restart.
 
 The limits in this table keep margin over the reset timing of the RTL, which
 is given edge by edge in the specification, section Resets.
@@ -1052,12 +1068,21 @@ Source port and partition registers
        the event is dropped with the pipeline.
      - ``trb_port.sv``: ``src_ready``. ``trb_reset_sync.sv``:
        ``rst_async_n``
+   * - ``trc_rst_n`` falling at an edge that carries a transfer
+     - The transfer takes place if the edge is one of the first two
+       ``src_clk`` edges after the fall at the partition's pins, or the
+       third when the synchronizer resolves late (section Resets at the
+       ports). The event is dropped with the pipeline, and EVENTS counts
+       it.
+     - ``trb_port.sv``: ``src_ready``, ``src_trc_reset_n``.
+       ``trb_port_input.sv``: ``accepted``
    * - events while the source side first sees a trace restart
-     - Every event that the top has not yet popped is dropped, up to the
-       event transferred at the edge at which ``src_ready`` falls, because
-       the pipeline is emptied at that edge. EVENTS counts them.
+     - Every event that the top has not yet popped is dropped, because the
+       pipeline is emptied when the restart flag arrives. EVENTS has counted
+       every one of them. KEPT has counted those that left the filter stage
+       before that edge.
      - ``trb_port_restart.sv``: ``realign``, ``running``. ``trb_port.sv``:
-       ``src_pipe_n``
+       ``src_pipe_n``. ``trb_port_filter.sv``: ``stage_kept``
    * - a port register write during capture
      - The write takes effect at one src_clk edge. Events filtered before it
        use the old value and later events the new one. Events inside the

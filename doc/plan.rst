@@ -238,8 +238,9 @@ the pin to the FIFO.
 Back-pressure is one registered pipeline enable, set from the FIFO room
 check, which advances every stage together. ``src_ready`` is a flop of the
 skid pair ANDed with the asynchronous output of the src_clk reset
-synchronizer, and every other register uses the retimed reset. The latency
-from an event to its word is not specified, and no test may depend on it.
+synchronizer and with a retimed src_clk copy of ``trc_rst_n`` (section
+Resets). Every other register uses a retimed reset. The latency from an
+event to its word is not specified, and no test may depend on it.
 
 While the port is disabled (its CTRL enable is 0), events are accepted and
 dropped, and ``src_ready`` stays high. A cluster is never stalled by
@@ -819,8 +820,10 @@ Crossings
      - max delay of the destination period
    * - resets
      - each reset pin
-     - reset synchronizer
-     - asynchronous assertion, not timed
+     - reset synchronizer, and in each partition a second one for
+       ``trc_rst_n`` on src_clk
+     - max delay of one cycle of the synchronizer's clock to its
+       asynchronous stages, latency ignored
 
 Each crossing bound is a ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``. The Gray buses have a bit-to-bit skew limit of
@@ -834,9 +837,11 @@ Resets
 
 The reset pins are active low with asynchronous assertion. Each domain has a
 ``trb_reset_sync``. Its asynchronous output ``rst_async_n`` asserts with the
-pin and releases at the second clock edge after the pin rises. It gates only
-``src_ready`` in each partition and ``hreadyout`` in the top. Its retimed
-output ``rst_n`` follows two plain flops later and drives all synchronous
+pin and releases at the second clock edge after the pin rises. Two of these
+outputs drive logic. That of ``src_rst_n`` gates ``src_ready`` in each
+partition, and that of ``hresetn`` gates ``hreadyout`` in the top. Every
+other one loads only its own retiming flop. The retimed output ``rst_n``
+follows two plain flops later and drives all synchronous
 resets and crossing freezes, so all bits of a multi-bit register see the
 reset at the same edge. Registers therefore clear at the third edge after the
 pin falls and run from the fifth edge after it rises. No other flop has an
@@ -854,13 +859,89 @@ the whole sequence, and no port accepts a transfer while the logic behind it
 is in reset. Because the flag is held until the far side answers, a reset
 pulse of a single cycle runs the whole restart.
 
-Two more rules apply in the partition.
+Three more rules apply in the partition.
 
 * A trc restart also empties the src pipeline and forces a sync before the
   next event.
 * When both sides restart but their overlap is too short to clear the
   crossing (under two trc_clk cycles), only the trc side copies pointers and
   the src side keeps its own.
+* A trace reset also stops the source port, through a src_clk copy of the
+  reset. The partition synchronizes ``trc_rst_n`` into src_clk as well
+  (``u_src_trc_reset_sync``, a ``trb_reset_sync``). Its retimed output
+  ``src_trc_reset_n`` is the third input of the ``src_ready`` gate and also
+  gates the acceptance of the input pair, so the pair takes an event exactly
+  at the edges that carry a transfer. The copy resets no register. The
+  restart still empties the src side, and it alone decides when
+  ``src_ready`` rises again.
+
+As in the edge table below, src edge 1 is the first src_clk edge at the
+partition's pins after ``trc_rst_n`` falls there. The copy falls at src edge
+2, so
+``src_ready`` is low after edge 2 and the pair accepts nothing from edge 3
+on. Edges 1 and 2 can still carry a transfer, and so can edge 3 when the
+first retiming flop resolves late. Edge 2 comes at most 2 x 0.833 = 1.67 ns
+after the fall and edge 3 at most 3 x 0.833 = 2.50 ns after it. The fall
+reaches a partition's pin at most 889 ps after the top's pin (section Timing
+budgets), so at the top's pins the window closes within 2.56 ns, or 3.39 ns
+with the late edge. The interface document rounds these to 2.5 ns and
+3.4 ns. The count from the pin holds because the fall reaches the first
+retiming flop before the src_clk edge that enters the partition with it
+(section Partition ports). That flop's clock lags the pin by the src_clk
+insertion, so an edge up to about 100 ps before the fall at the pin may
+already take it, and the window then closes one edge earlier. EVENTS counts
+the transfers either way.
+
+This is as close as a synchronous port can come to the rule that no port
+accepts a transfer while the logic behind it is in reset. ``src_ready`` can
+change only after a src_clk edge, and the reset must pass two flops, as
+every reset of the design does, before the port and EVENTS may use it
+(design review, DR-15). The first of them takes the fall at edge 1 and the
+second passes it on at edge 2, so edge 2 is the earliest edge after which a
+synchronized flop can hold ``src_ready`` low. In the RTL the trace registers
+clear at trc edge 3, at least 2 x 0.889 = 1.78 ns after the fall, and edge 2
+comes before that, so the transfers of edges 1 and 2 are accepted before the
+logic behind the port is in reset. A late edge 3 can come after it. Each of
+these events enters the pipeline like an earlier one and is dropped by the
+restart with every event not yet popped. None of them reaches the buffer or
+is counted in ``word_count``. In a trace reset alone ``src_ready`` comes
+only from the ready flop and the copy, so it is a plain src_clk output, and
+the cluster, which does not drive ``trc_rst_n``, sees no asynchronous edge
+from it.
+
+We do not gate ``src_ready`` with the asynchronous output of the copy,
+although that would stop the port within a few hundred picoseconds. The
+cluster times ``src_ready`` as a src_clk output and keeps running in a trace
+reset, so a fall at any point of its cycle could reach its flops that use
+ready at different times, the fault of DR-15 moved into the cluster (design
+review, DR-23). Nor do we stop the port through the restart flag alone,
+which would stop it only at src edges 5 to 7.
+
+The copy freezes nothing. Until the restart flag arrives, the source side
+keeps filtering and writing words into the FIFO. The ready flop of the pair
+then falls, the src pipeline is emptied and the write pointers are
+realigned at src edges 5 to 7 (up to 9 when both synchronizers resolve
+late). Every event that the top has not popped is dropped, whether it was
+transferred in the window or before. Counting needs no further logic.
+
+* EVENTS counts every transfer, those of the window too, and nothing else.
+* KEPT counts the kept events that leave the filter stage, so it never
+  counts an event that was not transferred. It misses the kept events that
+  the restart finds in the input pair or the filter stage, at most 3 for
+  each trace reset. It misses none when the pipeline has advanced at every
+  src_clk edge from the fall to the restart.
+* The data registers of the pair still load ``src_data`` whenever the ready
+  flop is high, as before, because only the valid bits decide what the pair
+  holds.
+
+On release the copy rises at src edge 4 after the pin rises (edge 5 when
+late) and opens the gate. The ready flop is low by then, because the restart
+took it low at edge 5 to 7 after the fall and holds it low until the trace
+side has answered, provided the pin was low for 4.4 ns (section Minimum
+reset lengths). The ready flop rises at edges 7 to 9 after the pin rises (up
+to 11 when late), so ``src_ready`` rises only where the restart lets it. An
+assertion in ``trb_port`` checks in every run that the ready flop is low in
+the first cycle in which the copy is high.
 
 The configuration and flush toggles are the exception, because both ends of
 each pair sit in one partition's crossing but the request end is a top
@@ -903,11 +984,11 @@ compare a request with its acknowledge.
    * - ``trc_rst_n``
      - the top's trc_clk logic (arbiter, pointers, sequences, lanes, drain,
        flush, CTRL) and the read side of each partition
-     - Each src side holds ``src_ready`` low, empties its pipeline, drops its
-       unread words (its write pointers take the frozen read pointers), keeps
-       its configuration and restarts its stream with a sync. The AHB slave
-       answers accesses that need trc_clk with ERROR once hclk sees the
-       reset.
+     - Each src side drops ``src_ready`` at the second src_clk edge and
+       holds it low, empties its pipeline, drops its unread words (its write
+       pointers take the frozen read pointers), keeps its configuration and
+       restarts its stream with a sync. The AHB slave answers accesses that
+       need trc_clk with ERROR once hclk sees the reset.
    * - ``hresetn``
      - the AHB slave and its side of the control crossing
      - The trc side drops any request that it has not performed when it sees
@@ -918,7 +999,9 @@ compare a request with its acknowledge.
        restart and sends a sync before its next event.
 
 The edges below are counted from the pin event in the clock given in
-brackets, with all clocks running.
+brackets, at the partition's pins for partition logic, with all clocks
+running and no synchronizer resolving late. A signal named at edge n takes
+its new value at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -935,11 +1018,14 @@ brackets, with all clocks running.
        and those decided up to the edge at which ``word_reset`` falls get
        ERROR without effect.
    * - ``trc_rst_n`` alone
-     - Top and partition trc registers clear at edge 3, ``word_reset`` rises
-       at edge 4 [trc]. ``src_ready`` low, src pipeline emptied and write
-       pointers realigned at edges 5 to 6 [src]. Accesses get ERROR at most 3
-       hclk edges after edge 3 [trc].
-     - Logic runs from edge 5 [trc]. ``src_ready`` high at edges 8 to 9
+     - The src_clk copy of the reset and ``src_ready`` fall at edge 2 [src],
+       so edges 1 and 2 are the last that can carry a transfer. Top and
+       partition trc registers clear at edge 3, ``word_reset`` rises at edge
+       4 [trc]. The ready flop of the skid pair falls, the src pipeline is
+       emptied and the write pointers are realigned at edges 5 to 7 [src].
+       Accesses get ERROR at most 3 hclk edges after edge 3 [trc].
+     - Logic runs from edge 5 [trc]. The src_clk copy rises at edge 4 [src]
+       and opens the ``src_ready`` gate. ``src_ready`` high at edges 7 to 9
        [src], ``word_reset`` low at edges 10 to 11 [trc]. Accesses are
        accepted 2 to 3 hclk edges after trc edge 5 and get ERROR until then.
        An accepted partition access is forwarded if it is decided from trc
@@ -974,7 +1060,9 @@ Minimum reset lengths
 
 A reset must last until its own registers are cleared and, where a far side
 must see it, until that side has. The partition's own restart needs no
-minimum, because its flag is held until the far side answers. The top's
+minimum, because its flag is held until the far side answers. The
+``src_ready`` gate of a trace reset does, because it must not open before
+the restart has taken the ready flop low (section Resets). The top's
 figures follow from the reset timing above. The specified minimum is an
 upper bound with margin on that need, and the reset runs of both testbenches
 (``test=reset_min``) apply each reset at exactly the specified length.
@@ -991,8 +1079,13 @@ upper bound with margin on that need, and the reset runs of both testbenches
      - none
      - 11 ns (13 src_clk cycles)
    * - ``trc_rst_n``
-     - top registers clear (2 trc_clk) and hclk sees the reset (4 hclk)
-     - 2 x 0.889 + 4 x 2.0 = 9.8 ns
+     - top registers clear (2 trc_clk), hclk sees the reset (4 hclk), and
+       each partition's ready flop falls before the src_clk copy opens the
+       ``src_ready`` gate. The flop falls at most 4 trc_clk and 4 src_clk
+       cycles after the pin falls, when both synchronizers resolve late
+       (6.89 ns), and the gate opens more than 3 src_clk cycles after the
+       pin rises (2.50 ns).
+     - 2 x 0.889 + 4 x 2.0 = 9.8 ns, above 6.89 - 2.50 = 4.4 ns
      - 17 ns
    * - ``hresetn``
      - hclk registers clear (3 hclk)
@@ -1074,6 +1167,13 @@ with derate about 160 ps). A src_clk edge that comes less than 300 ps after
 ``src_rst_nN`` falls may still see ``src_ready`` high, and its event is
 dropped with the pipeline.
 
+``trc_rst_n`` has no path to ``src_ready``\ N. Each partition stops its
+source port from a src_clk flop (section Resets), so in a trace reset
+``src_ready``\ N stays a src_clk output within the output delay above. The
+top's part of the window of section Resets is its bound from the
+``trc_rst_n`` pin to each partition's ``trc_rst_n`` pin, 889 ps, one trc_clk
+cycle.
+
 Partition ports
 ---------------
 
@@ -1114,6 +1214,27 @@ source budgets are the top's plus that share.
      - ``scan_clk``
      - 5 ns
      - half the shift period
+
+Inside the partition ``src_rst_n`` reaches ``src_ready`` through the clear
+arc and the gate within 240 ps, pin to pin. ``trc_rst_n`` has no such path,
+but its src_clk synchronizer must see the fall before the src_clk edge that
+enters the partition with it, so that src_clk edges can be counted from the
+pins (section Resets). We bound the path from the ``trc_rst_n`` pin through
+the clear arc of the synchronizer's second asynchronous flop to the D pin of
+its first retiming flop at 120 ps, latency ignored. The least src_clk
+arrival at a partition flop in flat timing of top-route-12 was 240.5 ps at
+SS and 140.3 ps at FF from the top's pin, which includes the top's buffer in
+the edge strip (25 ps at SS). At SS the bound leaves about 95 ps for the
+flop's setup. At FF the bound alone shows no margin, because it does not
+scale with the tree, and we expect the path at about 45 ps against about
+125 ps of arrival inside the partition. The partition's sign-off reports the
+path at both corners. The bound draws the synchronizer's asynchronous flops
+to the ``trc_rst_n`` pin on the inward edge, where we expect about 75 ps at
+SS (pin buffer, clear arc of about 60 ps and the output inverter). The
+retimed copy then crosses about 63 um to the ``src_ready`` gate, a src_clk
+path inside the output budget above. As for ``src_rst_n``, the clear pins of
+both asynchronous flops must be reached within one src_clk cycle (833 ps)
+of the pin.
 
 Because the trc_clk side ports are registered at the pin, the half period is
 generous for both levels. The top's worst path is the grant register at the
@@ -1208,8 +1329,8 @@ text and fails on any false or multicycle path that it does not know.
      - both
      - The pins are driven through buffers from the reset ports, which have
        no input delay, so the path has no launch clock. The partition's
-       views check ``trc_rst_n`` against ``trc_clk``, so a clocked driver
-       would make this a path inside one clock.
+       views check ``trc_rst_n`` against ``trc_clk`` and ``src_clk``, so a
+       clocked driver would make this a path inside one clock.
      - ``make exception-proof``
 
 Hold budgets
