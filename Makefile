@@ -190,8 +190,8 @@ OPENROAD ?= openroad
 SLVT_STAGE ?= 3_place
 level_results = $(WORK_HOME)/results/asap7/$(1)/base
 reset_liberty = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*)
-reset_structure = $(PYTHON) scripts/reset_structure.py $(1) --top $(2) --gate $(3) --synchronizers $(4) \
-	--liberty $(reset_liberty) --scratch $(OWN_OUT)/reset_structure
+reset_structure = $(PYTHON) scripts/reset_structure.py $(1) --top $(2) $(foreach gate,$(3),--gate $(gate)) \
+	--synchronizers $(4) --liberty $(reset_liberty) --scratch $(OWN_OUT)/reset_structure
 
 .PHONY: own-checks xcheck xcheck-case reset-structure reset-structure-case slvt-share slvt-share-case
 own-checks:
@@ -217,18 +217,36 @@ xcheck-case:
 # Reset synchronizer loads
 reset-structure:
 	status=0; \
-	$(call reset_structure,$(call level_results,trb_port)/1_2_yosys.v,trb_port,src_ready,2) || status=1; \
-	$(call reset_structure,$(call level_results,cocoa_trb)/1_2_yosys.v,cocoa_trb,hreadyout,3) || status=1; \
+	$(call reset_structure,$(call level_results,trb_port)/1_2_yosys.v,trb_port,u_src_reset_sync=src_ready,3) || status=1; \
+	$(call reset_structure,$(call level_results,cocoa_trb)/1_2_yosys.v,cocoa_trb,u_ahb_reset_sync=hreadyout,3) || status=1; \
 	exit $$status
 
-# This netlist also feeds rst_async_n into the D logic of a data flop.
+# The first netlist also feeds rst_async_n into the D logic of a data flop,
+# the second gates src_ready with the trace reset's asynchronous output as
+# well, and the third takes the input pair's acceptance from the gated
+# src_ready net.
 reset-structure-case:
 	@mkdir -p $(OWN_OUT)
-	-$(call reset_structure,tests/cases/reset_async_to_d.v,trb_port,src_ready,1) >$(OWN_OUT)/reset_structure_case.log 2>&1
+	-$(call reset_structure,tests/cases/reset_async_to_d.v,trb_port,u_src_reset_sync=src_ready,1) \
+		>$(OWN_OUT)/reset_structure_case.log 2>&1
 	@grep "^FAIL" $(OWN_OUT)/reset_structure_case.log
 	@grep -q "^  D logic of u_input.held" $(OWN_OUT)/reset_structure_case.log
 	@grep -q "^reset structure trb_port: 4 checks, 1 failed" $(OWN_OUT)/reset_structure_case.log
 	@echo "reset_structure.py rejects tests/cases/reset_async_to_d.v"
+	-$(call reset_structure,tests/cases/reset_trace_gate.v,trb_port,u_src_reset_sync=src_ready,2) \
+		>$(OWN_OUT)/reset_structure_trace_gate.log 2>&1
+	@grep "^FAIL" $(OWN_OUT)/reset_structure_trace_gate.log
+	@grep -qx "FAIL u_src_trc_reset_sync: loads of rst_async_n besides its gating and retiming: 1" \
+		$(OWN_OUT)/reset_structure_trace_gate.log
+	@grep -q "^  output port src_ready via " $(OWN_OUT)/reset_structure_trace_gate.log
+	@grep -q "^reset structure trb_port: 5 checks, 1 failed" $(OWN_OUT)/reset_structure_trace_gate.log
+	@echo "reset_structure.py rejects tests/cases/reset_trace_gate.v"
+	-$(call reset_structure,tests/cases/reset_gate_to_valid.v,trb_port,u_src_reset_sync=src_ready,1) \
+		>$(OWN_OUT)/reset_structure_gate_to_valid.log 2>&1
+	@grep "^FAIL" $(OWN_OUT)/reset_structure_gate_to_valid.log
+	@grep -q "^  D logic of u_input.head_valid" $(OWN_OUT)/reset_structure_gate_to_valid.log
+	@grep -q "^reset structure trb_port: 4 checks, 1 failed" $(OWN_OUT)/reset_structure_gate_to_valid.log
+	@echo "reset_structure.py rejects tests/cases/reset_gate_to_valid.v"
 
 # Threshold voltage mix
 slvt-share:

@@ -68,10 +68,12 @@ set_output_delay {*}$trc_clock_arrival -min 0 $trace_outputs
 
 # RESETS
 
-# Each reset pin is asynchronous and reaches only its reset synchronizer,
-# whose assertion must reach both asynchronous stages within one cycle.
+# Each reset pin is asynchronous and reaches only reset synchronizers,
+# whose assertion must reach both asynchronous stages within one cycle of
+# their clock. trc_rst_n feeds one synchronizer on trc_clk and one on
+# src_clk, so it takes the src_clk period.
 set_max_delay 833 -ignore_clock_latency -from [get_ports src_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports trc_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports trc_rst_n]
 set_false_path -hold -from [get_ports {src_rst_n trc_rst_n}]
 
 # The timer follows the clear arc of the reset synchronizer only with this
@@ -79,6 +81,11 @@ set_false_path -hold -from [get_ports {src_rst_n trc_rst_n}]
 # to pin. The bound adds the 405 ps output budget, which the timer takes off.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 645 -ignore_clock_latency -from [get_ports src_rst_n] -to [get_ports src_ready]
+
+# The fall of trc_rst_n must pass the clear arc of the src_clk copy and reach
+# its first retiming flop before the src_clk edge that enters the partition
+# with it, so that the last edges that carry a transfer count from the pins.
+set_max_delay 120 -ignore_clock_latency -from [get_ports trc_rst_n] -to [get_pins *u_src_trc_reset_sync*retime*/D]
 
 # TIMESTAMP
 

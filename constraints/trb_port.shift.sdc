@@ -60,10 +60,10 @@ set_output_delay {*}$scan_clock_arrival -min 0 $functional_outputs
 
 # RESETS
 
-# Each reset pin is asynchronous and reaches only its reset synchronizer.
-# The bounds are the functional ones.
+# Each reset pin is asynchronous and reaches only reset synchronizers, two
+# for trc_rst_n. The bounds are the functional ones.
 set_max_delay 833 -ignore_clock_latency -from [get_ports src_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports trc_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports trc_rst_n]
 set_false_path -hold -from [get_ports {src_rst_n trc_rst_n}]
 
 # TIMESTAMP

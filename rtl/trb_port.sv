@@ -40,6 +40,7 @@ module trb_port
   logic                        src_clock;
   logic                        src_rst_async_n;
   logic                        src_reset_n;
+  logic                        src_trc_reset_n;   // trc_rst_n retimed on src_clk
   logic                        trc_reset_n;
 
   // RESTART
@@ -135,6 +136,15 @@ module trb_port
     .rst_n       (src_reset_n)
   );
 
+  trb_reset_sync u_src_trc_reset_sync (
+    .clk         (src_clock),
+    .rst_in_n    (trc_rst_n),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_async_n (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rst_n       (src_trc_reset_n)
+  );
+
   // TRC RESET
   trb_reset_sync u_trc_reset_sync (
     .clk         (trc_clk),
@@ -191,22 +201,25 @@ module trb_port
 
   // SOURCE PORT
   // src_ready drops with the asynchronous reset output, so no event is
-  // offered in the cycle in which src_rst_n falls.
-  assign src_ready = ready && src_rst_async_n;
+  // offered in the cycle in which src_rst_n falls. The trace reset enters
+  // through its retimed copy instead, so that src_ready stays a src_clk
+  // output for a cluster that is not in reset.
+  assign src_ready = ready && src_trc_reset_n && src_rst_async_n;
 
   trb_port_input u_input (
-    .clk        (src_clock),
-    .rst_n      (src_pipe_n),
-    .running    (src_running),
-    .src_valid  (src_valid),
-    .src_data   (src_data),
-    .time_value (time_value),
-    .ready      (ready),
-    .accepted   (accepted),
-    .advance    (advance),
-    .take       (take),
-    .head_event (head_event),
-    .head_time  (head_time)
+    .clk           (src_clock),
+    .rst_n         (src_pipe_n),
+    .running       (src_running),
+    .accept_enable (src_trc_reset_n),
+    .src_valid     (src_valid),
+    .src_data      (src_data),
+    .time_value    (time_value),
+    .ready         (ready),
+    .accepted      (accepted),
+    .advance       (advance),
+    .take          (take),
+    .head_event    (head_event),
+    .head_time     (head_time)
   );
 
   // FILTER
@@ -408,5 +421,12 @@ module trb_port
 
   // SCAN
   assign scan_out = 4'b0000;
+
+  // CHECKS
+  // The ready flop must already be low when the copy of the trace reset
+  // rises, so that only the restart opens the port again. A trace reset
+  // shorter than its minimum length can break this.
+  assert property (@(posedge src_clock)
+    !src_trc_reset_n || $past(src_trc_reset_n) || !ready);
 
 endmodule

@@ -5,6 +5,7 @@ module trb_port_input
   input  logic               clk,
   input  logic               rst_n,
   input  logic               running,
+  input  logic               accept_enable,
   input  logic               src_valid,
   input  logic [EVENT_W-1:0] src_data,
   input  logic [TS_W-1:0]    time_value,
@@ -25,7 +26,7 @@ module trb_port_input
   logic [1:0]         worst_occupancy;
 
   // ACCEPT AND TAKE
-  assign accepted = src_valid && ready;
+  assign accepted = src_valid && ready && accept_enable;
   assign take = advance && head_valid;
   assign head_free = take || !head_valid;
 

@@ -153,6 +153,17 @@ foreach instance $instances {
     set_false_path -hold -through [get_pins [list $instance/ts_gray* $instance/trc_rst_n $instance/src_rst_n]]
 }
 
+# trc_rst_n also feeds a synchronizer on src_clkN in each partition, which
+# gets one src_clk cycle. Its paths are picked by their capture clock, and in
+# shift mode, where both synchronizers run on scan_clk, the partition bounds
+# both by 833 ps. The top's bound from the trc_rst_n port outranks a bound
+# through a pin alone, so this one names the port too.
+foreach instance $instances {
+    set capture {}
+    if {$mode eq "func"} { set capture [list -to [get_clocks src_clk[string range $instance end end]]] }
+    set_max_delay 833 -ignore_clock_latency -from [get_ports trc_rst_n] -through [get_pins $instance/trc_rst_n] {*}$capture
+}
+
 # In functional mode each level bounds the scan ports by 889 ps only to keep
 # them timed, so a chain that passes a partition pin gets both bounds. The
 # top's bounds start or end at its ports, which outrank a bound through a

@@ -70,7 +70,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--gate", required=True, help="output port that rst_async_n may gate")
+    parser.add_argument("--gate", action="append", required=True, metavar="SYNC=PORT",
+                        help="a synchronizer and the output port that its rst_async_n may gate, repeatable")
     parser.add_argument("--synchronizers", type=int, required=True, help="expected count")
     parser.add_argument("--scratch", default="build/own_checks/reset_structure")
     args = parser.parse_args()
@@ -78,6 +79,13 @@ def main():
     missing = [path for path in [args.netlist] + args.liberty if not Path(path).is_file()]
     if missing:
         sys.exit(f"FAIL inputs: missing {' '.join(missing)}")
+
+    gates = {}
+    for entry in args.gate:
+        synchronizer, _, port = entry.partition("=")
+        if not synchronizer or not port or synchronizer in gates:
+            sys.exit(f"FAIL inputs: --gate {entry} is not a new SYNC=PORT")
+        gates[synchronizer] = port
 
     library = read_liberty(args.liberty)
     if not library:
@@ -133,8 +141,9 @@ def main():
            f"{len(synchronizers)} found ({', '.join(sorted(synchronizers)) or 'none'}), "
            f"{args.synchronizers} expected")
 
-    gate_reached = False
+    gates_reached = set()
     for prefix, flop in sorted(synchronizers.items()):
+        gate = gates.get(prefix)
         retime = [name for name in cells if name.startswith(f"{prefix}.retime$")]
         if len(retime) != 1:
             record(prefix, False, f"{len(retime)} retiming flops named {prefix}.retime")
@@ -165,7 +174,7 @@ def main():
         while queue:
             bit = queue.popleft()
             for port in output_ports.get(bit, []):
-                if port == args.gate or port.startswith(args.gate + "["):
+                if gate is not None and (port == gate or port.startswith(gate + "[")):
                     gated.add(port)
                 else:
                     violations.append(f"output port {port} via {path_to(bit)}")
@@ -189,7 +198,8 @@ def main():
                                     reached_from[out_bit] = name
                                     queue.append(out_bit)
 
-        gate_reached |= bool(gated)
+        if gated:
+            gates_reached.add(prefix)
         if violations:
             record(prefix, False, f"loads of rst_async_n besides its gating and retiming: {len(violations)}")
             for line in violations[:20]:
@@ -197,12 +207,13 @@ def main():
         elif not retime_reached:
             record(prefix, False, f"rst_async_n does not reach the D pin of {retime[0]}")
         else:
-            gate = f", gates {', '.join(sorted(gated))}" if gated else ""
-            record(prefix, True, f"rst_async_n drives {retime[0]} D{gate} "
+            gating = f", gates {', '.join(sorted(gated))}" if gated else ""
+            record(prefix, True, f"rst_async_n drives {retime[0]} D{gating} "
                    f"through {len(visited_cells) - 1} combinational cells")
 
-    record("gating", gate_reached, f"{args.gate} gated by a synchronizer"
-           if gate_reached else f"no synchronizer reaches {args.gate}")
+    unreached = [f"{name} to {gates[name]}" for name in sorted(set(gates) - gates_reached)]
+    reached = [f"{gates[name]} gated by {name}" for name in sorted(gates_reached)]
+    record("gating", not unreached, f"no path from {', '.join(unreached)}" if unreached else ", ".join(reached))
     kit_cells = sorted(name for name in unknown_types if "_ASAP7_75t_" in name)
     record("liberty", not kit_cells, f"kit cells without liberty: {', '.join(kit_cells)}"
            if kit_cells else "every kit cell of the netlist has a liberty view")

@@ -76,7 +76,7 @@ reason = "DLLx1 lockup latches where a chain passes from one clock tree to the o
 scheme = "reset"
 from = ["src_rst_n", "trc_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into its own reset synchronizer"
+reason = "asynchronous reset pins into reset synchronizers: src_rst_n into one on src_clk, and trc_rst_n into one on trc_clk and one on src_clk"
 
 [[crossing]]
 scheme = "other"

@@ -47,7 +47,11 @@ module trb_port_tb;
   localparam int HANDSHAKE_MIN_CYCLES = 2;    // two synchronizers cannot answer sooner
   localparam int RECOVERY_TIMEOUT_CYCLES = 3000;
   localparam real SRC_READY_FALL_NS = 0.3;
-  localparam real TRC_RESET_READY_NS = 8.0;
+  localparam real TRC_RESET_READY_NS = 2.5;
+  localparam int TRC_LAST_TRANSFER_EDGE = 2;  // last src_clk edge after trc_rst_n falls that may carry a transfer
+  localparam int TRC_READY_RISE_EDGE = 7;     // earliest src_clk edge after trc_rst_n rises that may set src_ready
+  localparam int TRC_BURST_LEAD_EDGES = 6;
+  localparam real TRC_RESET_GATE_NS = 4.4;
   localparam int READY_RISE_CYCLES = 20;
   localparam int READY_FIRST_EDGE = 11;       // src_ready after a source reset alone
   localparam real SRC_RESET_MIN_NS = 11.0;
@@ -236,6 +240,7 @@ module trb_port_tb;
 
   expected_t expected [$];
   int loss_epoch = 0;
+  int trace_restart_epoch = -1;   // loss epoch of the events transferred after the last trc_rst_n fall
   int stream_epoch = 0;
   bit recovery_pending = 1'b0;
   realtime last_kept_accept = 0.0ns;
@@ -290,7 +295,8 @@ module trb_port_tb;
       steps::fail("src_ready is high while src_rst_n is asserted");
     end
     if (!trc_rst_n && src_ready && $realtime - trc_reset_fall > TRC_RESET_READY_NS * 1ns) begin
-      steps::fail("src_ready is high while the trace side is in reset");
+      steps::fail($sformatf("src_ready is high %0.3f ns after trc_rst_n falls, later than %0.1f ns",
+                            ($realtime - trc_reset_fall) / 1ns, TRC_RESET_READY_NS));
     end
     if (!src_ready) begin
       stall_count++;
@@ -400,6 +406,105 @@ module trb_port_tb;
         end
         release_edges = -1;
       end
+    end
+  end
+
+  // TRACE RESET WINDOW
+  // Edge n is the nth src_clk edge after a pin event. The bench samples src_ready as each edge
+  // sees it, so a value that an edge sets shows at the next one.
+  bit      window_armed = 1'b0;
+  bit      window_open_expected = 1'b0;   // edges 1 and 2 after the fall must see src_ready high
+  bit      window_synchronous = 1'b0;     // src_rst_n stays high, so src_ready may move only at src_clk edges
+  bit      window_scramble = 1'b0;        // src_data changes and src_valid drops while src_ready is low
+  int      window_lead = 0;               // transfers in a row that must precede the fall
+  int      window_run = 0;
+  int      fall_edges = -1;
+  int      rise_edges = -1;
+  realtime last_src_edge = 0.0ns;
+  realtime src_edge_period = 0.8333ns;
+  realtime last_trc_edge = 0.0ns;
+  realtime trc_edge_period = 0.889ns;
+  logic    ready_after_edge = 1'b0;
+  int      window_falls = 0;
+  int      window_transfers = 0;
+  int      window_quarters [4] = '{0, 0, 0, 0};
+  bit      duplicate_check = 1'b0;
+  bit      decoded_once [logic [127:0]];
+
+  always @(posedge trc_clk) begin
+    trc_edge_period = $realtime - last_trc_edge;
+    last_trc_edge = $realtime;
+  end
+
+  // src_ready just after each edge, to compare with what the next edge sees
+  always @(posedge src_clk) begin
+    #(1ps);
+    ready_after_edge = src_ready;
+  end
+
+  always @(posedge src_clk) begin
+    src_edge_period = $realtime - last_src_edge;
+    last_src_edge = $realtime;
+    if (window_armed && fall_edges < 0) begin
+      window_run = src_valid && src_ready ? window_run + 1 : 0;
+    end else if (window_armed) begin
+      fall_edges++;
+      if (rise_edges >= 0) begin
+        rise_edges++;
+      end
+
+      // edges that may and may not carry a transfer
+      if (window_synchronous && src_ready !== ready_after_edge) begin
+        steps::fail($sformatf("src_ready changes inside the src_clk cycle before edge %0d after trc_rst_n falls, so it is not a src_clk output",
+                              fall_edges));
+      end
+      if (fall_edges <= TRC_LAST_TRANSFER_EDGE && src_valid && src_ready) begin
+        window_transfers++;
+      end
+      if (window_open_expected && fall_edges <= TRC_LAST_TRANSFER_EDGE && !src_ready) begin
+        steps::fail($sformatf("src_clk edge %0d after trc_rst_n falls sees src_ready low, but edges 1 to %0d may still carry a transfer",
+                              fall_edges, TRC_LAST_TRANSFER_EDGE));
+      end
+      if (src_ready && fall_edges > TRC_LAST_TRANSFER_EDGE && rise_edges < 0) begin
+        steps::fail($sformatf("src_clk edge %0d after trc_rst_n falls sees src_ready high%s, but the last edge that may carry a transfer is edge %0d",
+                              fall_edges, src_valid ? " and takes an event" : "", TRC_LAST_TRANSFER_EDGE));
+      end
+      if (src_ready && rise_edges >= 0 && rise_edges <= TRC_READY_RISE_EDGE) begin
+        steps::fail($sformatf("src_clk edge %0d after trc_rst_n rises sees src_ready high, but src_ready may rise at edge %0d at the earliest, first seen at edge %0d",
+                              rise_edges, TRC_READY_RISE_EDGE, TRC_READY_RISE_EDGE + 1));
+      end
+
+      // The source need not hold its event while src_ready is low, so it changes src_data at
+      // once and drops src_valid at every second edge, and presents the held event again
+      // three edges after the rise.
+      if (window_scramble && !src_ready && fall_edges > TRC_LAST_TRANSFER_EDGE && (rise_edges < 0 || rise_edges < 3)) begin
+        src_data <= {steps::random64(), steps::random64()};
+        if (fall_edges > TRC_LAST_TRANSFER_EDGE + 1) begin
+          src_valid <= fall_edges % 2 == 1;
+        end
+      end else if (window_scramble && rise_edges == 3) begin
+        src_valid <= presenting;
+        if (presenting) begin
+          src_data <= send_queue[0].data;
+        end
+      end
+    end
+  end
+
+  always @(negedge trc_rst_n) begin
+    if (window_armed) begin
+      if (window_run < window_lead) begin
+        steps::fail($sformatf("bench: %0d transfers in a row before trc_rst_n falls, not %0d", window_run, window_lead));
+      end
+      fall_edges = 0;
+      window_falls++;
+      window_quarters[int'($floor(4.0 * ($realtime - last_trc_edge) / trc_edge_period)) % 4]++;
+    end
+  end
+
+  always @(posedge trc_rst_n) begin
+    if (window_armed && fall_edges >= 0) begin
+      rise_edges = 0;
     end
   end
 
@@ -1309,7 +1414,9 @@ module trb_port_tb;
         break;
       end
       if (!found) begin
-        if (expected.size() == 0) begin
+        if (decoded_once.exists(event_value)) begin
+          fail($sformatf("decoded %s event %h a second time", kind_name(kind), event_value));
+        end else if (expected.size() == 0) begin
           fail($sformatf("decoded %s event %h that was never kept", kind_name(kind), event_value));
         end else begin
           fail($sformatf("decoded %s event %h, expected %h", kind_name(kind), event_value, expected[0].data));
@@ -1319,6 +1426,18 @@ module trb_port_tb;
         decode_since_sync++;
         last_packet_sync = 1'b0;
         return;
+      end
+      if (duplicate_check) begin
+        decoded_once[event_value] = 1'b1;
+      end
+
+      // nothing transferred before a trace restart may follow it
+      if (entry.loss_epoch == trace_restart_epoch) begin
+        fail($sformatf("event %h, transferred %0.3f ns after trc_rst_n fell, is decoded, but the trace restart must drop it",
+                       event_value, (entry.accept_time - trc_reset_fall) / 1ns));
+      end else if (entry.loss_epoch < trace_restart_epoch) begin
+        fail($sformatf("event %h, transferred at %0.3f ns before the last trace reset, is decoded after it",
+                       event_value, entry.accept_time / 1ns));
       end
 
       // kind from the reference compression
@@ -1587,6 +1706,7 @@ module trb_port_tb;
       trc_reset_fall = $realtime;
       trc_rst_n = 1'b0;
       loss_epoch++;
+      trace_restart_epoch = loss_epoch;
       recovery_pending = 1'b1;
       decoder_restart();
       if (exact_mode) begin
@@ -2176,8 +2296,173 @@ module trb_port_tb;
       end while (!grant_pipe[0] && cycles < 2000);
     endtask
 
+    // TRACE RESET WINDOW
+    static task window_arm(bit open_expected, bit synchronous, bit scramble, int lead);
+      window_open_expected = open_expected;
+      window_synchronous = synchronous;
+      window_scramble = scramble;
+      window_lead = lead;
+      window_run = 0;
+      fall_edges = -1;
+      rise_edges = -1;
+      window_armed = 1'b1;
+    endtask
+
+    // A mismatch resets the model's count to the value read, so that every reset is judged alone.
+    static task check_window_counts();
+      logic [31:0] value;
+      bit done;
+      cfg_read_register(REG_EVENTS, value, done);
+      if (!done) begin
+        fail("EVENTS read after the trace reset was dropped");
+      end else if (value != events_accepted) begin
+        fail($sformatf("EVENTS reads %0d after the trace reset, but the port has taken %0d transfers", value,
+                       events_accepted));
+        events_accepted = value;
+      end
+      cfg_read_register(REG_KEPT, value, done);
+      if (!done) begin
+        fail("KEPT read after the trace reset was dropped");
+      end else if (!accepted_while_disabled && value != events_kept) begin
+        fail($sformatf("KEPT reads %0d after the trace reset, but %0d kept events were transferred", value,
+                       events_kept));
+        events_kept = value;
+      end
+    endtask
+
+    // Waits for src_ready and for every edge after the rise that must still see it low, then
+    // holds EVENTS and KEPT to the transfers.
+    static task window_finish();
+      recover(32'h0000_0001);
+      if (rise_edges < 0) begin
+        fail("bench: the trace reset window saw no trc_rst_n pulse");
+      end
+      for (int cycle = 0; cycle < RECOVERY_TIMEOUT_CYCLES && rise_edges <= TRC_READY_RISE_EDGE; cycle++) begin
+        @(posedge src_clk);
+      end
+      window_armed = 1'b0;
+      wait_sent();
+      wait_src(4);
+      check_window_counts();
+    endtask
+
+    static task wait_fifo_empty();
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        @(posedge trc_clk);
+        if (word_count == granted && grant_pipe == '0 && top_active && !word_reset) begin
+          return;
+        end
+      end
+      fail("the FIFO does not empty between trace resets");
+    endtask
+
+    // Eight addresses 64 apart in turn give hits and 16-bit deltas, so the FIFO never stalls the burst.
+    static function void queue_ring_burst(logic [47:0] base, int events);
+      for (int n = 0; n < events; n++) begin
+        queue_event(make_event(base + 48'(64 * (n % HISTORY_DEPTH))), 0);
+      end
+    endfunction
+
+    // Starts a burst with src_valid high at every edge from six edges before the fall, and returns
+    // at the fall, in the given twelfth of the src_clk period and quarter of the trc_clk period.
+    static task burst_to_fall(logic [47:0] base, int phase, int quarter);
+      realtime offset;
+      realtime fall;
+      real trc_phase;
+      offset = (real'(phase) + 0.5) / 12.0 * src_edge_period;
+      for (int cycle = 0; cycle < 64; cycle++) begin
+        @(posedge src_clk);
+        fall = $realtime + real'(TRC_BURST_LEAD_EDGES + 1) * src_edge_period + offset;
+        trc_phase = (fall - last_trc_edge) / trc_edge_period;
+        trc_phase -= $floor(trc_phase);
+        if (trc_phase > 0.25 * real'(quarter) + 0.02 && trc_phase < 0.25 * real'(quarter + 1) - 0.02) begin
+          break;
+        end
+      end
+      #(1ps);
+      queue_ring_burst(base, 16);
+      repeat (TRC_BURST_LEAD_EDGES + 1) @(posedge src_clk);
+      #(offset);
+    endtask
+
+    static task trace_reset_alone(logic [47:0] base, int phase, int quarter, realtime length, bit scramble);
+      wait_fifo_empty();
+      window_arm(1'b1, 1'b1, scramble, TRC_BURST_LEAD_EDGES);
+      burst_to_fall(base, phase, quarter);
+      trc_reset_pulse(length);
+      window_finish();
+    endtask
+
+    static task both_resets(logic [47:0] base, int phase, int quarter, bit source_first);
+      wait_fifo_empty();
+      window_arm(1'b0, 1'b0, 1'b0, TRC_BURST_LEAD_EDGES);
+      burst_to_fall(base, phase, quarter);
+      both_reset_pulse(source_first ? src_reset_min : trc_reset_min + 3.0ns, trc_reset_min, 0.0ns);
+      window_finish();
+    endtask
+
+    // Lets trc_rst_n fall the given number of src_clk edges into a source restart, or in the first
+    // cycle with src_ready high after it when the number is negative.
+    static task trace_reset_in_restart(logic [47:0] base, int phase, int edges);
+      realtime offset;
+      wait_fifo_empty();
+      queue_ring_burst(base, 40);
+      wait_src(TRC_BURST_LEAD_EDGES);
+      src_reset_pulse(src_reset_min);
+      window_arm(edges < 0, 1'b1, 1'b0, 0);
+      offset = (real'(phase) + 0.5) / 12.0 * src_edge_period;
+      if (edges >= 0) begin
+        repeat (edges) @(posedge src_clk);
+        #(offset);
+        if (src_ready) begin
+          fail("bench: the source restart ends before trc_rst_n falls");
+        end
+      end else begin
+        for (int cycle = 0; cycle < 64 && !src_ready; cycle++) begin
+          @(posedge src_clk);
+          #(1ps);
+        end
+        if (!src_ready) begin
+          fail("bench: src_ready does not rise after the source restart");
+        end
+        #(offset - 1ps);
+      end
+      trc_reset_pulse(trc_reset_min);
+      window_finish();
+    endtask
+
     static task test_resets();
+      logic [47:0] base;
       power_on_reset();
+
+      // trace reset alone against a burst, EVENTS and KEPT counted from the power-on reset
+      duplicate_check = 1'b1;
+      decoded_once.delete();
+      base = random_address();
+      for (int k = 0; k < 48; k++) begin
+        trace_reset_alone(base, k % 12, k / 12, trc_reset_min, k % 2 == 1);
+      end
+
+      // trace reset at the length that the src_ready gate needs
+      for (int k = 0; k < 12; k++) begin
+        trace_reset_alone(base, k, k % 4, TRC_RESET_GATE_NS * 1ns, k % 2 == 1);
+      end
+
+      // both resets, released in either order
+      for (int k = 0; k < 8; k++) begin
+        both_resets(base, (5 * k) % 12, k / 2, k % 2 == 0);
+      end
+
+      // trace reset during a source restart and in the first cycle with src_ready high after it
+      for (int k = 0; k < 10; k++) begin
+        trace_reset_in_restart(base, (7 * k) % 12, k < 5 ? 2 * k + 1 : -1);
+      end
+      duplicate_check = 1'b0;
+      $display("SUMMARY %0d trace reset windows, %0d transfers at edges 1 and 2, falls per trc_clk quarter %0d %0d %0d %0d",
+               window_falls, window_transfers, window_quarters[0], window_quarters[1], window_quarters[2],
+               window_quarters[3]);
+
+      // background traffic
       traffic_gap_max = 1;
       traffic_on = 1'b1;
       wait_src(200);
