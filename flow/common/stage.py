@@ -86,6 +86,33 @@ def describe(value, root):
     return " ".join(words)
 
 
+# A script named in a session's make arguments (RUN_SCRIPT=...) counts by
+# its content, and so does each script beside it that it sources by
+# [file join [file dirname [info script]] NAME].
+SIBLING = re.compile(r"\[file join \[file dirname \[info script\]\] ([\w.]+)\]")
+
+
+def run_scripts(run):
+    found = []
+    for word in shlex.split(run):
+        _, equals, value = word.partition("=")
+        path = Path(value)
+        if not equals or not path.is_file():
+            continue
+        pending = [path]
+        while pending:
+            script = pending.pop()
+            if script in found:
+                continue
+            found.append(script)
+            if script.suffix == ".tcl":
+                for name in SIBLING.findall(script.read_text()):
+                    sibling = script.parent / name
+                    if sibling.is_file():
+                        pending.append(sibling)
+    return found
+
+
 def owned(stage, folders, design):
     pattern = re.compile(STAGES[stage][2].format(design=design))
     files = [path for folder in folders if folder.is_dir()
@@ -141,6 +168,9 @@ def main():
             digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
     root = Path.cwd().resolve()
     digest.update(relative(repr(args.run), root).encode())
+    for run in args.run:
+        for script in run_scripts(run):
+            digest.update(f"{relative(str(script), root)}:{file_digest(script)}\n".encode())
     for section in section_names:
         digest.update("\n".join(sections.get(section, [])).encode())
     for name in names:
