@@ -55,7 +55,7 @@ module cocoa_trb_tb;
   // Limits at the ports
   localparam real SRC_READY_FALL_NS = 0.3;
   localparam int DRAIN_VALID_FALL_CYCLES = 3;
-  localparam real TRC_READY_FALL_NS = 8.0;
+  localparam real TRC_READY_FALL_NS = 3.4;   // from trc_rst_n at the top's pins
   localparam int RELEASE_READY_CYCLES = 20;
   localparam int AHB_ERROR_END_CYCLES = 20;
   localparam int AHB_IDLE_RESET_EDGES = 3;
@@ -1092,7 +1092,8 @@ module cocoa_trb_tb;
       end
 
       if (settled && trc_in_reset && ($realtime - trc_reset_since) > TRC_READY_FALL_NS * 1ns && src_ready[p]) begin
-        fail($sformatf("src_ready%0d is high %0.1f ns after trc_rst_n fell", p, ($realtime - trc_reset_since) / 1ns));
+        fail($sformatf("src_ready%0d is high at a src_clk edge %0.3f ns after trc_rst_n fell, over %0.1f ns", p,
+                       ($realtime - trc_reset_since) / 1ns, TRC_READY_FALL_NS));
       end
 
       if (src_ready[p] && src_rst_n[p]) begin
@@ -2398,9 +2399,14 @@ module cocoa_trb_tb;
       kept_uncertain[p] = 1'b1;
     end
 
+    // The window counts from the fall at the pin, so a call while the pin is
+    // already low keeps the earlier time.
+    if (trc_rst_n !== 1'b0) begin
+      trc_reset_since = $realtime;
+    end
+
     trc_rst_n = 1'b0;
     trc_in_reset = 1'b1;
-    trc_reset_since = $realtime;
     reset_activity_at = $realtime;
     decoder_reset();
     top_ctrl = 32'd0;

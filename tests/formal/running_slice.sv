@@ -33,6 +33,7 @@ module running_slice
 
   logic src_rst_async_n;
   logic src_reset_n;
+  logic src_trc_reset_n;
   logic src_flag;
   logic src_done;
   logic src_clear;
@@ -54,6 +55,13 @@ module running_slice
     .rst_in_n    (src_rst_n),
     .rst_async_n (src_rst_async_n),
     .rst_n       (src_reset_n)
+  );
+
+  trb_reset_sync u_src_trc_reset_sync (
+    .clk         (src_clk),
+    .rst_in_n    (trc_rst_n),
+    .rst_async_n (),
+    .rst_n       (src_trc_reset_n)
   );
 
   trb_reset_sync u_trc_reset_sync (
@@ -120,7 +128,8 @@ module running_slice
   trb_port_input u_input (
     .clk        (src_clk),
     .rst_n      (src_pipe_n),
-    .running    (src_running),
+    .running       (src_running),
+    .accept_enable (src_trc_reset_n),
     .src_valid  (src_valid),
     .src_data   ('0),
     .time_value ('0),
@@ -132,7 +141,7 @@ module running_slice
     .head_time  ()
   );
 
-  assign src_ready = ready && src_rst_async_n;
+  assign src_ready = ready && src_trc_reset_n && src_rst_async_n;
 
   // CONFIGURATION
   trb_port_config u_config (
