@@ -79,7 +79,9 @@ set_max_delay 645 -ignore_clock_latency -from [get_ports src_rst_n] -to [get_por
 # The fall of trc_rst_n must pass the clear arc of the src_clk copy and reach
 # its first retiming flop before the src_clk edge that enters the partition
 # with it, so that the last edges that carry a transfer count from the pins.
-set_max_delay 120 -ignore_clock_latency -from [get_ports trc_rst_n] -to [get_pins *u_src_trc_reset_sync*retime*/D]
+# That flop's clock arrives at least 215 ps after the pin at SS, so the bound
+# of 150 ps, setup included, keeps 65 ps for the tree. The flow aims at 120.
+set_max_delay 150 -ignore_clock_latency -from [get_ports trc_rst_n] -to [get_pins *u_src_trc_reset_sync*retime*/D]
 
 # TIMESTAMP
 
