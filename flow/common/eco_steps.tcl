@@ -123,6 +123,11 @@ proc eco_hold { parasitics } {
     if { $mode == "shift" } {
       set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
     }
+    # A level can ask for more hold at some capture flops in shift mode: the
+    # uncertainty in ps at their clock pins replaces the clock's own.
+    if { $mode == "shift" && [env_var_exists_and_non_empty ECO_SHIFT_HOLD_PINS] } {
+      set_clock_uncertainty -hold $::env(ECO_SHIFT_HOLD_UNCERTAINTY) [get_pins $::env(ECO_SHIFT_HOLD_PINS)]
+    }
     puts "ECO hold in mode $mode"
     report_worst_slack -min
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -98,6 +98,13 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/trb_port.func.sdc $(PROJECT_DI
 # on that path with the parasitics of the first route, so routing afresh
 # cost it 32 ps: the margin covers that.
 export ECO_SETUP_MARGIN = 45
+# In shift mode the configuration crossing runs from the trc_clk tree to
+# the src side's mask and match flops, about 120 ps later. Routing afresh
+# took 22 ps of hold from it: u_config.mask[79] read +13.4 ps at FF before
+# the ECO and -8.4 ps at sign-off (first port-eco-7 database). The ECO
+# repairs these flops with 20 ps more than the 8 ps of the specification.
+export ECO_SHIFT_HOLD_PINS = u_config.mask*/CLK u_config.match*/CLK
+export ECO_SHIFT_HOLD_UNCERTAINTY = 28
 # Routing afresh raised the slew of an enable net by 9% over the ECO's
 # estimate (port-eco-5), so slew is repaired 15% inside the limit.
 export ECO_SLEW_MARGIN = 15
