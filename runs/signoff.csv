@@ -18,16 +18,16 @@ cocoa_trb,timed_endpoints,28650
 cocoa_trb,wire_length_um,695977
 trb_port,bench_full_events_per_cycle,1
 trb_port,bench_port_events_per_cycle,1
-trb_port,cell_area_um2,4310.14
+trb_port,cell_area_um2,4395.29
 trb_port,core_area_um2,7423.82
 trb_port,die_area_um2,7823.07
-trb_port,excepted_endpoints,2809
-trb_port,exceptions,43
-trb_port,hold_slack_ns,0.004292
+trb_port,excepted_endpoints,2822
+trb_port,exceptions,44
+trb_port,hold_slack_ns,0.005347
 trb_port,max_delays_ns,3.117
 trb_port,period_ns,0.8333
-trb_port,power_mw,14.8536
-trb_port,setup_slack_ns,0.042529
-trb_port,synth_cells,20942
-trb_port,timed_endpoints,24724
-trb_port,wire_length_um,172411
+trb_port,power_mw,14.9454
+trb_port,setup_slack_ns,0.017661
+trb_port,synth_cells,21035
+trb_port,timed_endpoints,24738
+trb_port,wire_length_um,174855
