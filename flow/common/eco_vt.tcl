@@ -236,6 +236,149 @@ if { [env_var_exists_and_non_empty PARTITION_MASTER] && [env_var_exists_and_non_
   }
 }
 
+# SETUP BY LATER CAPTURE
+# A setup miss that no SLVT swap mends takes a later capture clock where its
+# flop sits on a short branch that clocks at most four flops. The branch's
+# cells take the RVT flavour, from the flop upward, and then the flop its
+# SLVT flavour, as long as each swap helps the path. Hold into every flop of
+# the branch must keep ECO_VT_HOLD_MARGIN in every mode, or the swaps are
+# undone. At global route of top-route-14, drain_ready reached
+# u_drain.credit[1] through SLVT cells only, behind the two delay buffers
+# of its useful skew.
+proc late_branch { clock_pin } {
+  set cells {}
+  set flops {}
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getBTerms]] > 0 } { break }
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } { lappend driver $term } else { lappend sinks $term }
+    }
+    if { [llength $driver] != 1 || [llength $sinks] > 4 } { break }
+    set clocked {}
+    foreach term $sinks {
+      set master [[$term getInst] getMaster]
+      if { [$master isSequential] && ![$master isBlock] } { lappend clocked [[$term getInst] getName] }
+    }
+    if { [llength $clocked] + [expr { [llength $cells] > 0 }] != [llength $sinks] } { break }
+    set inst [[lindex $driver 0] getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [[$inst getMaster] isSequential] } { break }
+    lappend cells $inst
+    set flops [lsort -unique [concat $flops $clocked]]
+    set iterm $input
+  }
+  return [list $cells $flops]
+}
+
+proc flop_hold { name } {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set paths [find_timing_paths -path_delay min -to $pins]
+  if { [llength $paths] == 0 } { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set late_swaps {}
+if { [env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN] } {
+  setup_mode
+  set setup_late [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0 -sort_by_slack] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if { $clock_pin == "" } { continue }
+    set flop [get_full_name [get_cells -of_objects $clock_pin]]
+    set master [[sta::sta_to_db_inst [get_cells $flop]] getMaster]
+    if { [$master isBlock] || ![$master isSequential] } { continue }
+    if { ![dict exists $misses $flop] } {
+      dict set misses $flop [list [get_full_name [get_property $path endpoint]] [get_full_name $clock_pin]]
+    }
+  }
+  set flops {}
+  set late_seen {}
+  dict for {flop entry} $misses {
+    lassign $entry endpoint clock_pin
+    set own {}
+    set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+    lassign [late_branch [get_pins $clock_pin]] branch clocked
+    foreach inst $branch {
+      if { [lsearch -exact $late_seen [$inst getName]] >= 0 } { break }
+      if { $slack >= 0 } { break }
+      if { [rvt_master [$inst getMaster]] == "NULL" } { continue }
+      set old [[$inst getMaster] getName]
+      $inst swapMaster [rvt_master [$inst getMaster]]
+      set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+      if { $after <= $slack } {
+        $inst swapMaster [$db findMaster $old]
+        break
+      }
+      lappend own [list $inst $old]
+      lappend late_seen [$inst getName]
+      puts [format "ECO VT late: %s %s to %s for %s, slack %.2f to %.2f ps" [$inst getName] $old \
+        [[$inst getMaster] getName] $endpoint $slack $after]
+      set slack $after
+    }
+    # The flop itself takes its SLVT flavour last, for its shorter setup.
+    set inst [sta::sta_to_db_inst [get_cells $flop]]
+    if { $slack < 0 && [regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour] } {
+      set old [[$inst getMaster] getName]
+      set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      if { $faster != "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) ${base}_ASAP7_75t_SL] < 0 } {
+        $inst swapMaster $faster
+        set after [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+        if { $after <= $slack } {
+          $inst swapMaster [$db findMaster $old]
+        } else {
+          lappend own [list $inst $old]
+          lappend clocked $flop
+          puts [format "ECO VT late: %s %s to %s, slack %.2f to %.2f ps" $flop $old [$faster getName] $slack $after]
+        }
+      }
+    }
+    if { [llength $own] } {
+      set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] slack]
+      puts [format "ECO VT late: %s at %.2f ps after %d swaps" $endpoint $slack [llength $own]]
+      lappend flops [list $flop $own $clocked]
+    }
+  }
+  set undone {}
+  foreach mode $::env(ECO_MODES) {
+    eco_read_mode $mode { read_parasitics $::spef }
+    if { [env_var_exists_and_non_empty ECO_HOLD_EXCLUDE] } {
+      set_false_path -hold -from [get_ports $::env(ECO_HOLD_EXCLUDE)]
+    }
+    foreach entry $flops {
+      lassign $entry flop own clocked
+      if { $flop in $undone } { continue }
+      set slack [tcl::mathfunc::min {*}[lmap name $clocked { flop_hold $name }]]
+      if { $slack < $::env(ECO_VT_HOLD_MARGIN) } {
+        puts [format "ECO VT late: hold into %s in %s at %.2f ps; its swaps undone" $flop $mode $slack]
+        foreach swap [lreverse $own] {
+          lassign $swap inst old
+          $inst swapMaster [$db findMaster $old]
+        }
+        lappend undone $flop
+      }
+    }
+  }
+  foreach entry $flops {
+    lassign $entry flop own clocked
+    if { $flop ni $undone } { set late_swaps [concat $late_swaps $own] }
+  }
+  setup_mode
+  set setup_final [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "ECO VT late: [llength $late_swaps] swaps, worst setup [format %.2f $setup_late] ps before and [format %.2f $setup_final] ps after"
+  if { $setup_final < $setup_late } {
+    foreach swap [lreverse $late_swaps] {
+      lassign $swap inst old
+      $inst swapMaster [$db findMaster $old]
+    }
+    puts "ECO VT late: setup got worse; undone"
+    set late_swaps {}
+  }
+}
 # HOLD
 set hold_after [hold_by_mode]
 puts "ECO VT: worst hold after, by mode: $hold_after"
@@ -244,11 +387,11 @@ dict for {mode value} $hold_after {
   if { $value < 0 && $value < [dict get $hold_before $mode] } { set worse 1 }
 }
 if { $worse } {
-  foreach swap [lreverse [concat $swapped $hold_swaps]] {
+  foreach swap [lreverse [concat $swapped $hold_swaps $late_swaps]] {
     lassign $swap inst old
     $inst swapMaster [$db findMaster $old]
   }
   utl::error FLW 977 "VT swaps made hold worse below zero ($hold_after against $hold_before); undone."
 }
-utl::info FLW 982 "Swapped [llength $swapped] cells to SLVT for setup and [llength $hold_swaps] for hold on the routed database."
+utl::info FLW 982 "Swapped [llength $swapped] cells to SLVT for setup, [llength $late_swaps] on capture branches for setup and [llength $hold_swaps] for hold on the routed database."
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
