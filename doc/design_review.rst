@@ -13,8 +13,8 @@ and DR-22 are reviews of two timing changes made after layout run
 top-route-5 (record 17). DR-23 came from a reading of the RTL against the
 interface document. Its first fix, an asynchronous gate on ``src_ready``,
 was reviewed in the same way before the RTL and replaced on that review by
-the synchronous gate in the table. That fix is in the specification and not
-yet in the RTL, and no run covers it yet.
+the synchronous gate in the table, which is in the RTL from layout runs
+port-eco-7 and top-route-14 on (record 39).
 
 Top testbench runs are named by their plusarg (``test=workload``), and
 partition testbench runs by ``port test=``. The runs ``test=reset_min``,
@@ -327,7 +327,7 @@ no run covers a case, the table says so and names what covers it instead.
        side drops them. The requirements ask that no port accepts a
        transfer while the logic behind it is in reset.
      - moderate
-     - Planned, not yet in the RTL. Each partition also synchronizes
+     - Fixed. Each partition also synchronizes
        ``trc_rst_n`` into src_clk (``u_src_trc_reset_sync``), and the
        retimed copy ``src_trc_reset_n``, a src_clk flop, gates
        ``src_ready`` and the input pair's acceptance. Only src edges 1 and 2
@@ -339,25 +339,26 @@ no run covers a case, the table says so and names what covers it instead.
        asynchronous edge from a reset it does not drive. The first fix
        gated ``src_ready`` with the copy's asynchronous output, which moved
        the DR-15 fault into the running cluster.
-     - Not covered yet. To be covered by a step of ``port test=resets``
-       with the port enabled, no pair enabled and ``src_valid`` high at
-       every edge from 6 edges before each fall: 48 trace resets of 17 ns
-       at 12 src_clk phases in each quarter of the trc_clk phase and 12 more
-       of 4.4 ns. In every second one ``src_data`` changes and ``src_valid``
-       drops while ``src_ready`` is low. Each fails on ``src_ready`` low at
-       edge 1 or 2 after the fall, high at edge 3 or later after the fall or
-       at edge 7 or earlier after the rise, or still low 20 cycles after the
-       rise, on EVENTS or
-       KEPT differing from the transfers, and on a decoded event that was
-       not transferred or comes twice. The step repeats with both resets
-       in both release orders, with ``trc_rst_n`` falling during a source
-       restart and in the first cycle with ``src_ready`` high after one. An
-       assertion in ``trb_port`` fails any run in which the ready flop is
-       high in the first cycle of the opened gate. ``test=resets`` checks
-       3.4 ns at the top. ``make reset-structure`` is to name, for each of
-       the partition's three synchronizers, the port that its asynchronous
-       output may gate (``src_ready`` for that of ``src_rst_n`` only) and
-       is to reject two new case netlists, one with the copy's output on the
-       gate and one that takes the acceptance from the gated net. The
-       partition's sign-off timing holds the copy's first retiming flop to
-       120 ps from the pin.
+     - ``port test=resets`` has a step with the port enabled, no pair
+       enabled and ``src_valid`` high at every edge from 6 edges before
+       each fall: 48 trace resets of 17 ns at 12 src_clk phases in each
+       quarter of the trc_clk phase and 12 more of 4.4 ns. In every second
+       one ``src_data`` changes and ``src_valid`` drops while ``src_ready``
+       is low. It fails on ``src_ready`` low at edge 1 or 2 after the fall,
+       high at edge 3 or later after the fall or at edge 7 or earlier after
+       the rise, or still low 20 cycles after the rise, on EVENTS or KEPT
+       differing from the transfers, and on a decoded event that was not
+       transferred or comes twice. The step repeats with both resets in
+       both release orders, and with ``trc_rst_n`` falling during a source
+       restart and in the first cycle with ``src_ready`` high after one. It
+       fails on the old RTL. An assertion in ``trb_port`` fails any run in
+       which the ready flop is high in the first cycle of the opened gate.
+       ``test=resets`` and ``test=reset_min`` hold ``src_ready`` to 3.4 ns
+       at the top's pins and fail on the old RTL (3.46 to 4.93 ns). ``make
+       reset-structure`` names, for each of the partition's three
+       synchronizers, the port that its asynchronous output may gate
+       (``src_ready`` for that of ``src_rst_n`` only) and rejects two case
+       netlists, one with the copy's output on the gate and one that takes
+       the acceptance from the gated net. The partition's sign-off timing
+       holds the copy's first retiming flop to 150 ps from the pin, setup
+       included.

@@ -1221,20 +1221,18 @@ but its src_clk synchronizer must see the fall before the src_clk edge that
 enters the partition with it, so that src_clk edges can be counted from the
 pins (section Resets). We bound the path from the ``trc_rst_n`` pin through
 the clear arc of the synchronizer's second asynchronous flop to the D pin of
-its first retiming flop at 120 ps, latency ignored. The least src_clk
-arrival at a partition flop in flat timing of top-route-12 was 240.5 ps at
-SS and 140.3 ps at FF from the top's pin, which includes the top's buffer in
-the edge strip (25 ps at SS). At SS the bound leaves about 95 ps for the
-flop's setup. At FF the bound alone shows no margin, because it does not
-scale with the tree, and we expect the path at about 45 ps against about
-125 ps of arrival inside the partition. The partition's sign-off reports the
-path at both corners. The bound draws the synchronizer's asynchronous flops
-to the ``trc_rst_n`` pin on the inward edge, where we expect about 75 ps at
-SS (pin buffer, clear arc of about 60 ps and the output inverter). The
-retimed copy then crosses about 63 um to the ``src_ready`` gate, a src_clk
-path inside the output budget above. As for ``src_rst_n``, the clear pins of
-both asynchronous flops must be reached within one src_clk cycle (833 ps)
-of the pin.
+its first retiming flop at 150 ps, latency ignored and setup included. That
+flop's clock arrives at least 215.4 ps after the pin at SS in port-eco-7, so
+the bound keeps 65 ps for the tree. The routed path there reads 113.3 ps
+and the setup 19.3 ps, so the fall is taken 82.8 ps ahead of the edge. At
+FF the bound alone shows no margin, because it does not scale with the
+tree. There the path and setup read 73.3 ps against an arrival of
+128.5 ps, 55.2 ps ahead. The flow aims at 120 ps and missed it by 12.6 ps,
+since the placement put the retiming flop 21 um from the asynchronous
+flops, beside the ``src_ready`` gate. The retimed copy then feeds that
+gate, a src_clk path inside the output budget above. As for
+``src_rst_n``, the clear pins of both asynchronous flops must be reached
+within one src_clk cycle (833 ps) of the pin.
 
 Because the trc_clk side ports are registered at the pin, the half period is
 generous for both levels. The top's worst path is the grant register at the

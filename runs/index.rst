@@ -50,6 +50,7 @@ Records
 * 36 Top mutant survivors 2, 17, 93 and 97
 * 37 Top with partition inputs buffered after the repair, and a VT swap ECO
 * 38 Top with the trunk at minimum width, a wire bound at global route and hold swaps on the routed database
+* 39 DR-23 in both levels: partition port-eco-7 and top top-route-14
 
 Runs
 ----
@@ -610,6 +611,18 @@ Runs
      - 31,766 cells
      - 38
      - sign-off open on the source ports' tool rows only; flat hold -0.8 ps at scan_out[0]; trc_clk 536.4 ps, 91.5 ps of skew
+   * - port-eco-7
+     - trb_port
+     - 2026-12-27
+     - synthesis to GDS on the DR-23 RTL (make abstract-trb_port THREADS=12), final stage four times; whole sign-off with --record
+     - +17.7
+     - 0
+     - +6.3, +5.3 (shift)
+     - n/a
+     - 0
+     - 4,395.3
+     - 39
+     - SIGNOFF PASS; 1,039 shift hold buffers at the configuration crossing
 
 Notes on the table:
 

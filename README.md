@@ -12,17 +12,18 @@ controls it over AHB-Lite.
 
 ## Status
 
-The design is the partition port-eco-6 (record 29) and the top
-top-route-13 (record 38), each built by `make` from the committed files.
-Their figures below come from `signoff run signoff/cocoa_trb.toml --record
--j 10` and `make own-signoff` on top-route-13 in the main checkout, and for
-the partition from release 1.1 and a `--release` run on port-eco-6. No
-clean-clone `make signoff` was run on top-route-13.
+The RTL now carries DR-23 (design review table): each partition gates
+`src_ready` and its input pair's acceptance with a src_clk copy of
+`trc_rst_n`. The partition was built again on it as port-eco-7 (record 39)
+and signs off. The top is being built again on port-eco-7 as top-route-14,
+so the top figures below still come from top-route-13 (record 38), which
+was built on port-eco-6 and the RTL before DR-23.
 
-* Partition, port-eco-6: SIGNOFF PASS, 28 checks (release 1.1, record 34),
-  and SIGNOFF PASS under the release bars with signoff 1.6d
-  (`runs/excerpts/port-eco-6-release.txt`). It is signed off.
-* Top, top-route-13: SIGNOFF OPEN, 28 checks passing (DRC, LVS, routing,
+* Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
+  signoff/trb_port.toml --record -j 3`, `runs/excerpts/port-eco-7-signoff.txt`).
+  It is signed off. Setup +17.7 ps at SS, hold +6.3 ps functional and
+  +5.3 ps shift at FF, slew 0.303 ns, drop 0.50%, 14.945 mW.
+* Top, top-route-13 on port-eco-6: SIGNOFF OPEN, 28 checks passing (DRC, LVS, routing,
   electrical, equivalence, gate level, bench, coverage, mutants, clocks,
   drop at 1.99% and levels among them). It is not signed off. Open is
   slack, and only on the two rows of `signoff/pending` that carry a
@@ -67,11 +68,11 @@ row says otherwise.
 | words drained per trc_clk cycle | 2.0 | 2.00 in stop mode; 1.71 data words in wrap mode under overwrite, where gap lines take one slot in 7 (DR-20): missed; a per-source gap rule keeps 2.00 in the locked cases and not in the worst case (record 32) | release 1.1 sign-off bench, `test=wrap` |
 | write latency, FIFO read register to SRAM | 5 cycles | at most 5 (RTL assertion, all runs) | bench, commit 15595d0 |
 | drain latency, line address to port | 5 cycles | at most 5 (RTL assertion); 4 seen, since the assertion fires at a limit of 3 | bench, commit ccba15b |
-| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +42.5 ps at SS | port-eco-6 |
-| partition hold | 0 ps | +7.8 ps functional, +4.3 ps shift, at FF | port-eco-6 |
-| partition slew at SS | 0.32 ns | 0.3098 ns (0.3309 ns in port-eco-5) | port-eco-6 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in release 1.1's make signoff, 27 in its `--record` run and 28 with `--release` | port-eco-6, records 29 and 34 |
-| partition power and drop | drop 1% | 14.854 mW, 0.50% | port-eco-6 |
+| partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +17.7 ps at SS, on the 150 ps bound from `trc_rst_n` to the src_clk copy (+42.5 ps in port-eco-6) | port-eco-7 |
+| partition hold | 0 ps | +6.3 ps functional, +5.3 ps shift, at FF | port-eco-7 |
+| partition slew at SS | 0.32 ns | 0.303 ns | port-eco-7 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks in its `--record` run (port-eco-6: 28 in release 1.1's make signoff and with `--release`) | port-eco-7, record 39 |
+| partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
 | top setup, trc_clk 889 ps | 0 ps | +30.2 ps at register endpoints; src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +27.5 ps | top-route-13 |
@@ -182,12 +183,6 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   The final stage mends such misses by VT swaps that move no wire, and it
   took 12 cells there (record 38). A hold margin at global route that
   follows the estimate's error is not yet derived.
-- `flow/common/stage.py` hashes the text of each session's make
-  arguments, not the content of a script named in them (`RUN_SCRIPT`), so
-  a change to `eco_vt.tcl`, `eco.tcl`, `eco_extract.tcl` or `abstract.tcl`
-  alone does not rerun its stage; remove the stage's hash file to rerun
-  it. Hashing those scripts would also rerun the partition's final stage,
-  a routed ECO, so the fix waits for the next partition build.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
@@ -216,11 +211,12 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   two, which is listed as a miss. The per-source count evaluated in the
   reference model keeps 2.00 in the locked cases but gives 1.89 to 1.95
   under bursts and has the same worst case (record 32); it is not in the
-  RTL. DR-23 (events accepted while the trace side is in reset) is open.
-  Its fix is planned and was read by a reviewer who had no part in it, who
-  turned it from an asynchronous gate on `src_ready` to one from a retimed
-  src_clk copy of `trc_rst_n` (design review table). It is not in the RTL,
-  because both levels must then be rebuilt (about 5.5 hours of layout).
+  RTL. DR-23 (events accepted while the trace side is in reset) is fixed
+  in the RTL, after a review of its plan by a reviewer who had no part in
+  it, with a bench step and bench bounds that fail on the old RTL
+  (record 39). A trace reset still lets the first two src_clk edges after
+  the fall at a partition's pins carry a transfer, as the interface
+  document states, and those events are dropped with the pipeline.
 - Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
   the specified reset lengths and clock rates, and 95 under those and a
   start in reset that is argued (record 31; `make mutant-proof` runs the partition's and the top's 26 proofs in 92 min, record 36).
