@@ -425,8 +425,10 @@ module trb_port
   // CHECKS
   // The ready flop must already be low when the copy of the trace reset
   // rises, so that only the restart opens the port again. A trace reset
-  // shorter than its minimum length can break this.
+  // shorter than its minimum length can break this. A rise counts only
+  // after trc_rst_n was high three src_clk edges before, since until the
+  // first reset the synchronizer holds its power-up state.
   assert property (@(posedge src_clock)
-    !src_trc_reset_n || $past(src_trc_reset_n) || !ready);
+    !src_trc_reset_n || $past(src_trc_reset_n) || !$past(trc_rst_n, 3) || !ready);
 
 endmodule
