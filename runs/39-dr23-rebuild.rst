@@ -143,18 +143,105 @@ top-route-14 was built from synthesis on port-eco-7's views. The tree
 matched top-route-13's (the same taps and 44 delay buffers at the
 partitions' trc_clk pins, 3,310 hold buffers after it against 3,268). The
 new placement moved the drain's beat credit away from its pin: at global
-route the repair left setup at -13.05 ps at ``u_drain.credit[1]`` and
-about -4 ps at ``credit[2]``, both from ``drain_ready`` through SLVT cells
-only, where top-route-13 had met +33.8 ps there. The final stage's VT ECO
-therefore also takes a later capture clock for such a miss
-(``flow/common/eco_vt.tcl``): the RVT flavour of the cells on a short
-clock branch of at most four flops, then the SLVT flavour of the flop,
-kept only while hold into those flops keeps its margin in both modes. On
-the global-route database with placement parasitics it moved
-``credit[1]`` by +10.6 ps with three swaps.
+route the repair left setup at -13.05 ps at ``u_drain.credit[1]``, from
+``drain_ready`` through SLVT cells only, where top-route-13 had met
++33.8 ps. The final stage's VT ECO therefore also takes a later capture
+clock for such a miss (``flow/common/eco_vt.tcl``): the RVT flavour of the
+cells on a short clock branch of at most four flops, then the SLVT flavour
+of the flop, kept only while hold into those flops keeps its margin in
+both modes. On the global-route database with placement parasitics it
+moved ``credit[1]`` by +10.6 ps with three swaps. Routed, setup met
+(+15.4 ps in the ECO session), so the step made no swap.
+
+::
+
+  [INFO FLW-0972] Gave early leaves 234 delay buffers at global route, sinks from 510.5 ps, top registers up to 554.6 ps at SS, partition flops up to 590.4 ps.
+  [INFO RSZ-0038] Inserted 1100 buffers in 623 nets.
+  [INFO FLW-0976] Buffered 32 partition inputs over 250 ps.
+  [INFO FLW-0978] 0 slew and capacitance violations on global-route parasitics after the repairs.
+  [INFO DRT-0267] cpu time = 09:45:35, elapsed time = 01:03:29, memory = 17365.37 (MB), peak = 21362.39 (MB)
+  ECO VT: worst hold before, by mode: func 4.4556580825320715 shift -4.42307303662912
+  ECO VT late: 0 swaps, worst setup 15.38 ps before and 15.38 ps after
+  [INFO FLW-0982] Swapped 0 cells to SLVT for setup, 0 on capture branches for setup and 12 for hold on the routed database.
+
+``signoff run signoff/cocoa_trb.toml --record -j 10`` on the final database
+ends in SIGNOFF FAIL with 24 checks passing
+(``runs/excerpts/top-route-14-signoff.txt``). Setup meets at every register
+endpoint (+15.4 ps at SS, an SRAM read into ``u_drain_output``), and so
+does functional hold. DRC, LVS, routing, equivalence, the RTL match,
+electrical limits, bench, coverage and mutants (the survivors 2, 17, 93
+and 97 of record 36) pass, and the design draws 224.6 mW with VSS at
+1.95%. Besides the two ``tool:`` rows of the source ports, these fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - item
+     - cause
+   * - slack
+     - shift hold at SS, -12.7 ps, 18 endpoints (AHB inputs such as
+       ``hwdata[6]`` into ``u_ahb.request_wdata[6]``, and the ``scan_in``
+       entries of ``u_port0``, ``u_port1`` and ``u_port4``); at TT -1.9 ps
+       at ``u_port0/scan_in[0]``
+     - In shift the hclk tree is delayed to the mean of every register of
+       the hierarchy (648.3 ps at SS), while the input budgets count from
+       the top's own registers (``u_buffer.u_bank3.held_data[123]`` at
+       472.3 ps). The ECO session, with both corners loaded, read the worst
+       shift hold at +4.5 ps after its 12 swaps, and the input buffers and
+       hold buffers on these paths were already RVT.
+   * - clocks
+     - clock pin slew at TT, 63.8 ps at
+       ``u_drain_output.holding[1][63]/CLK``, one pin of 5,798 (limit 60)
+     - not yet read
+   * - ir
+     - VDD drop 2.0023% at ``u_port1`` (limit 2%), where top-route-13 read
+       1.99%
+     - the partitions draw more current (port-eco-7 has 1,039 more hold
+       buffers, 14.945 mW against 14.854)
+   * - gatesim
+     - every run of the top bench on the synthesized and the final netlist,
+       from each random start and from all ones
+     - The DR-23 assertion in ``trb_port`` fires at the first src_clk edge,
+       before any reset, because ``$past`` reads 0 there while the random
+       start sets the copy's flops and the ready flop. The partition's own
+       gate-level runs pass, since its netlist carries no assertion, and the
+       RTL runs start from zeros.
+
+The levels check failed as well, because the assertion's change below
+was committed while the run went on, and the partition's sign-off is
+then out of date against its RTL.
+
+The assertion now counts a rise of the copy only once ``trc_rst_n`` was
+high three src_clk edges before. With that RTL, the top bench on
+top-route-14's synthesized netlist passes ``test=resets`` and
+``test=workload`` from a random start and from all ones, where the built
+RTL fails at time 0 (sign-off's own build command, in a scratch folder).
+The change came after both layouts were built, so port-eco-7 and
+top-route-14 are built from the RTL before it.
+
+``make own-signoff SLVT_STAGE=6_final``: the trc_clk tree across the
+hierarchy meets its limits at 543.9 ps of insertion and 66.9 ps of skew
+(536.4 ps and 91.5 ps in top-route-13). Flat timing meets setup
+(+15.4 ps) and misses shift hold at SS at ``scan_out[0]`` by 0.2 ps, from
+``u_control.cfg_addr[2]``, so the flow's 90 ps scan_out margin did not
+carry through. The top's hold report fails on the same ``scan_in``
+entries (-11.3 ps at ``u_port0/scan_in[0]`` at SS); hold buffers are 7.2%
+of the top. Gray skew, SLVT share (4.76% at the top, 4.48% in the
+partition), utilization and the reset structure pass.
 
 Not run or still open
 ---------------------
+
+* top-route-14 is not signed off: the shift hold misses, the clock pin
+  slew, the drop and the gate-level runs above are open, and are rows of
+  ``signoff/pending``. Their fixes need at least a new global route of the
+  top and, for the assertion, a partition build that should give the same
+  netlist.
+* The changed assertion was not yet seen to fail on a bad input. A copy of
+  the RTL whose input pair ignores the trace restart still passed
+  ``port test=resets``, because the pair's ready falls with its running
+  level there.
 
 * The 150 ps bound does not scale with the tree, so at FF only the session
   above shows the margin. No check of ours judges that race at every

@@ -623,6 +623,18 @@ Runs
      - 4,395.3
      - 39
      - SIGNOFF PASS; 1,039 shift hold buffers at the configuration crossing
+   * - top-route-14
+     - top
+     - 2026-12-27
+     - synthesis to GDS on port-eco-7's views (make abstract-cocoa_trb THREADS=12), VT ECO with later capture; signoff run --record
+     - +15.4 (ECO session), src_ready budget -50.1
+     - n/a
+     - -12.7 (shift, SS), source ports -130.9
+     - 0
+     - 0 router violations
+     - see record
+     - 39
+     - sign-off fails: shift hold at AHB inputs and three scan_in entries, one clock pin slew, VDD drop 2.0023%, gate-level runs stop on the DR-23 assertion; trc_clk 543.9 ps, 66.9 ps of skew
 
 Notes on the table:
 

@@ -12,37 +12,36 @@ controls it over AHB-Lite.
 
 ## Status
 
-The RTL now carries DR-23 (design review table): each partition gates
+The RTL carries DR-23 (design review table): each partition gates
 `src_ready` and its input pair's acceptance with a src_clk copy of
-`trc_rst_n`. The partition was built again on it as port-eco-7 (record 39)
-and signs off. The top is being built again on port-eco-7 as top-route-14,
-so the top figures below still come from top-route-13 (record 38), which
-was built on port-eco-6 and the RTL before DR-23.
+`trc_rst_n`. Both levels were built on it, the partition as port-eco-7 and
+the top as top-route-14 (record 39), from commit a2fdd62. One RTL change
+came after them (commit ea2c217): the DR-23 assertion in `trb_port` no
+longer fires before the first reset. Synthesis ignores assertions, but
+`make` will build both levels again from the new RTL.
 
 * Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
   signoff/trb_port.toml --record -j 3`, `runs/excerpts/port-eco-7-signoff.txt`).
   It is signed off. Setup +17.7 ps at SS, hold +6.3 ps functional and
   +5.3 ps shift at FF, slew 0.303 ns, drop 0.50%, 14.945 mW.
-* Top, top-route-13 on port-eco-6: SIGNOFF OPEN, 28 checks passing (DRC, LVS, routing,
-  electrical, equivalence, gate level, bench, coverage, mutants, clocks,
-  drop at 1.99% and levels among them). It is not signed off. Open is
-  slack, and only on the two rows of `signoff/pending` that carry a
-  `tool:` reason: the source ports, whose budgets sign-off counts from the
-  port's edge because every `src_clk` register lies in a partition (1,032
-  hold endpoints and 8 `src_ready` outputs, all at partition pins and all
-  met in flat timing). Every other endpoint meets setup and hold in both
-  modes at SS, TT and FF, and no pin misses its slew or capacitance limit.
-  Under the release bars (`signoff run --release`) it fails on exactly
-  those two rows' items, with 29 checks passing
-  (`runs/excerpts/top-route-13-release.txt`).
-* Own checks of top-route-13: flat timing meets setup (+27.5 ps) and hold
-  at every endpoint in both modes at FF and in the functional mode at SS,
-  with every source budget and no electrical miss, and misses one endpoint
-  in shift at SS by 0.8 ps (`scan_out[0]`, whose budget counts from a
-  partition register, see Open); the trc_clk tree across the hierarchy
-  meets its limits (536.4 ps, 91.5 ps of skew); the hold reports, Gray
-  skew, SLVT share, scan shift, the four-state netlist check, the reset
-  structure, utilization and the exception proofs pass.
+* Top, top-route-14: SIGNOFF FAIL (`runs/excerpts/top-route-14-signoff.txt`).
+  It is not signed off. Beside the two `tool:` rows of the source ports,
+  it misses shift hold at SS by 12.7 ps at 18 endpoints (AHB inputs and
+  three partition `scan_in` entries) and at TT by 1.9 ps, clock pin slew
+  at one pin (63.8 ps at TT against 60), the VDD drop (2.0023% against 2%),
+  and every gate-level run, which stops at time 0 on the DR-23 assertion.
+  Its levels item fails since the assertion changed after the partition's
+  sign-off. Each is a row of `signoff/pending`. Setup (+15.4 ps at SS) and
+  functional hold meet at every register endpoint, and DRC, LVS, routing,
+  equivalence, the electrical limits, bench, coverage and mutants pass;
+  224.6 mW.
+* Own checks of top-route-14: the trc_clk tree across the hierarchy meets
+  its limits (543.9 ps, 66.9 ps of skew); flat timing meets setup
+  (+15.4 ps) and misses shift hold at SS by 0.2 ps at `scan_out[0]`; the
+  top's hold report fails on the same `scan_in` entries as sign-off;
+  Gray skew, SLVT share, utilization and the reset structure pass.
+* top-route-13 on port-eco-6 (record 38), from the RTL before DR-23, was
+  SIGNOFF OPEN on the two `tool:` rows alone.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
