@@ -8,7 +8,7 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-13.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-14.png)
 
 ## Status
 
@@ -74,19 +74,19 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | +30.2 ps at register endpoints; src_ready output budgets -65.4 ps at the partitions' pins (see Open); flat timing +27.5 ps | top-route-13 |
-| top hold | 0 ps | met in shift at SS, TT and FF (+2.6 ps at SS) after 12 VT swaps in the final stage, and in the functional mode except the 1,032 partition `src_` pins (-131.6 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-0.8 ps at `scan_out[0]`, see Open) | top-route-13 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and gate level pass | top-route-13 |
-| top supply drop | 2% | 1.99% (13.9 mV) at the partitions' nodes with bumps fed under 16 um pads, 223.3 mW with the bench's activity; top-route-8 read 2.82% and 2.74% with one point a bump | top-route-13, record 27 |
+| top setup, trc_clk 889 ps | 0 ps | +15.4 ps at register endpoints; src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +15.4 ps | top-route-14 |
+| top hold | 0 ps | missed in shift: -12.7 ps at SS at 18 endpoints (AHB inputs, three `scan_in` entries) and -1.9 ps at TT, after 12 VT swaps in the final stage; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-0.2 ps at `scan_out[0]`); top-route-13 met shift hold (+2.6 ps at SS) | top-route-14 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence and RTL match pass; every gate-level run stops at time 0 on the DR-23 assertion (mended in the RTL after the build) | top-route-14 |
+| top supply drop | 2% | VDD 2.0023% (14 mV) at `u_port1`, missed, and VSS 1.95%, with bumps fed under 16 um pads, 224.6 mW with the bench's activity; top-route-13 read 1.99% | top-route-14, record 27 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 43.5 ps (sign-off's clocks item) | top-route-13 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 536.4 ps and 91.5 ps at SS routed (own flat check), met; 570.4 ps and 85.1 ps in top-route-12 | top-route-13 |
+| clock pin slew at TT | 60 ps | 63.8 ps at one pin of 5,798 (`u_drain_output.holding[1][63]/CLK`), missed; 43.5 ps in top-route-13 | top-route-14 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 543.9 ps and 66.9 ps at SS routed (own flat check), met; 536.4 ps and 91.5 ps in top-route-13 | top-route-14 |
 | src_clk insertion and skew | 350 ps, 80 ps | 277.6 ps and 36.6 ps at SS (own check, routed) | top-route-13 with port-eco-6 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
-| SLVT share | 32% | partition 4.47%, top 4.86% (own check, final databases) | port-eco-6, top-route-13 |
-| hold buffers | 8% partition, 10% top | 4.5% and 7.1%; every scan crossing between trees latched, worst +20.2 ps (partition, FF) and +24.5 ps (top, FF); the `scan_in` entries into the partitions +3.9 ps at SS; SRAM input hold +7.9 ps at FF (own hold report) | port-eco-6, top-route-13 |
+| SLVT share | 32% | partition 4.48%, top 4.76% (own check, final databases) | port-eco-7, top-route-14 |
+| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.8 ps (top, FF); the `scan_in` entries into the partitions -11.3 ps at SS, missed; SRAM input hold +4.5 ps at FF (own hold report) | port-eco-7, top-route-14 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
@@ -187,22 +187,28 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
   partitions' `src_` pins at every corner. Flat timing meets every one of
   them, so the two rows carry a `tool:` reason.
-- Flat timing, top-route-13: shift hold at SS misses at one endpoint by
-  0.8 ps, `scan_out[0]` from `u_control.cfg_addr[5]`. Its output budget
+- Top-route-14 (record 39) misses shift hold at the AHB inputs and three
+  partition `scan_in` entries (-12.7 ps at SS). In shift the hclk tree is
+  delayed to the mean of the whole hierarchy while the input budgets count
+  from the top's registers, and the final stage's VT swaps read these
+  paths 17 ps better with both corners loaded than sign-off does one
+  corner at a time. They need hold buffers at global route with a margin
+  that covers that difference. One clock pin misses its slew at TT
+  (63.8 ps), which is not yet read.
+- Flat timing, top-route-14: shift hold at SS misses at one endpoint by
+  0.2 ps, `scan_out[0]` from `u_control.cfg_addr[2]`. Its output budget
   counts from the register nearest the mean scan_clk arrival of the whole
-  hierarchy, a partition's source-side register at 588.7 ps, where the
-  launching clock arrives at 446.8 ps. The top's registers arrive earlier
-  than in top-route-12, and neither level's own session sees this path
-  with that reference (record 38).
-- Top supply drop: with the bumps fed under 16 um pads the drop passes
-  with 0.07 mV to spare (1.99%). The pad and the 50 um pitch are our
+  hierarchy. The flow's constraints now repair scan_out hold to 90 ps over
+  the top's own reference, which did not carry through to this endpoint.
+- Top supply drop: with the bumps fed under 16 um pads VDD drops 2.0023%
+  in top-route-14 (1.99% in top-route-13), over the 2% limit. The pad and the 50 um pitch are our
   assumption, which chip integration must confirm. The partitions' nodes
   are the worst, since the analysis draws each partition's current at its
   centre.
 - An ECO on the routed database that routes only the changed nets did not
   converge at either level (record 28). The top's final stage makes only
-  the ECO that needs no routing: VT swaps for setup and hold (none and 12
-  cells in top-route-13). Misses that need new cells or wires go back to
+  the ECO that needs no routing: VT swaps for setup, a later capture clock
+  and hold (none, none and 12 cells in top-route-14). Misses that need new cells or wires go back to
   the repair at global route and a new detailed route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
