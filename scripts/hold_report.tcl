@@ -41,23 +41,12 @@ if { $spef != "" } {
 }
 set ::clock_tree_built 1
 
-# The timer drops the rising CLK to GCLK arc of an ICG whose SE is a
-# constant, because the arc has no condition beside conditional ones. With
-# scan_en held high at its port, no rising edge passes a clock gate in shift,
-# and every gated flop goes untimed, also while the SDC takes the mean clock
-# arrival for its port budgets. While the SDC is read, the constant on the
-# port goes to the scan flops' SE pins instead.
-rename set_case_analysis sdc_set_case_analysis
-proc set_case_analysis { value pins } {
-  set scan_enable [get_ports -quiet scan_en]
-  if { $value == 1 && $scan_enable != "" && $pins == $scan_enable } {
-    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-  }
-  sdc_set_case_analysis $value $pins
-}
-read_sdc $::env(HOLD_REPORT_SDC)
-rename set_case_analysis ""
-rename sdc_set_case_analysis set_case_analysis
+# With scan_en held high at its port, no rising edge passes a clock gate in
+# shift, and every gated flop would go untimed, also while the SDC takes the
+# mean clock arrival for its port budgets: the constant goes to the scan
+# flops' SE pins while the SDC is read (mode_sdc.tcl).
+source [file join [file dirname [info script]] .. flow common mode_sdc.tcl]
+read_sdc_scan_flops $::env(HOLD_REPORT_SDC)
 
 set table [open $table_file.part w]
 puts $table [join [list corner $corner $mode [file tail $design] [expr { $spef == "" ? "none" : [file tail $spef] }] \

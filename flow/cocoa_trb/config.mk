@@ -123,7 +123,7 @@ export PARTITION_TAP_LEAD = 25
 # ahead of the gated ones on a tree whose estimate put them within 92 ps.
 export CLOCK_SKEW_WINDOW = 60
 export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
-export COMMON_POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export MODE_SDC_TCL = $(COMMON_DIR)/mode_sdc.tcl
 # The trc_clk trunk and its balanced split to the bank channels are placed
 # by script, and the tree builder grows only the trees under the eight taps.
 export CLOCK_TRUNK = 1

@@ -694,4 +694,17 @@ utl::info FLW 958 "Left $untouched nets into the partitions' source pins untouch
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # REPAIR AFTER THE TREE
-source $::env(COMMON_POST_CTS_TCL)
+# As the partition's common step does it (flow/common/post_cts.tcl), with
+# the constraints read afresh now that the tree is built, but with the
+# parasitics annotated before them (mode_sdc.tcl), so that the port budgets
+# count from the mean arrival on the placement estimate. Read before them,
+# on top-route-14's final database at SS, the mean of trc_clk came out at
+# 288.0 ps, against 639.2 ps on the placement estimate, and the budgets
+# counted from a register near the first figure.
+source $::env(MODE_SDC_TCL)
+set ::clock_tree_built 1
+read_flow_constraints $::env(CONSTRAINTS_SDC) { estimate_parasitics -placement }
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -4,6 +4,7 @@
 # and the routed database needs no new routing. Hold in every mode of
 # ECO_MODES must not get worse below zero, or every swap is undone.
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] mode_sdc.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc

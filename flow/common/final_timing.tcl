@@ -3,12 +3,14 @@ load_design 6_final.odb 6_final.sdc
 
 # MODE CONSTRAINTS AND PARASITICS
 # The parasitics are read for each corner, since read once they serve only
-# the first and leave fast-corner hold a few ps off.
+# the first and leave fast-corner hold a few ps off. They are read before
+# the constraints too, for the port budgets' mean (mode_sdc.tcl).
+source [file join [file dirname [info script]] mode_sdc.tcl]
 set ::clock_tree_built 1
-sta::clear_sta
-read_sdc $::env(MODE_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+read_flow_constraints $::env(MODE_SDC) {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 
 # WORST PATHS

@@ -4,6 +4,7 @@
 # them once. The flow's constraints return at the end, since the later
 # stages take their SDC from this one.
 source [file join [file dirname [info script]] eco_steps.tcl]
+source [file join [file dirname [info script]] mode_sdc.tcl]
 set ::clock_tree_built 1
 set before [eco_cells]
 
@@ -85,13 +86,8 @@ global_route -start_incremental
 eco_legalize $before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
 
-sta::clear_sta
-if { [info exists ::clock_arrival::referenced] } {
-  set ::clock_arrival::referenced {}
-}
-read_sdc $::env(CONSTRAINTS_SDC)
+read_flow_constraints $::env(CONSTRAINTS_SDC) { estimate_parasitics -global_routing }
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 
 # LAST SLEW ROUND
 # Every net is routed globally now, the repairs' new nets too. Where a pin
