@@ -82,6 +82,12 @@ export M7_STRAP_PITCH = 10.8
 export M7_STRAP_OFFSET = 2.0
 export CHANNEL_STRAPS = 2
 export POST_PDN_TCL = $(BLOCK_DIR)/edge_stacks.tcl
+# Each partition gets an M7 strap of each rail near its centre line, where
+# sign-off's drop analysis feeds its pin strips (partition_straps.tcl, from
+# the end of edge_stacks.tcl).
+export PARTITION_STRAPS_TCL = $(BLOCK_DIR)/partition_straps.tcl
+export PARTITION_STRAP_REACH = 1.0
+export PARTITION_STRAP_GAP = 0.3
 export SCAN_TCL = $(COMMON_DIR)/scan.tcl
 export SCAN_ENABLE_PORT = scan_en
 export CONSTRAINTS_SDC = $(SDC_FILE)

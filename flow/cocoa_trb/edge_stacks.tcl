@@ -61,3 +61,6 @@ foreach supply {VDD VSS} {
   incr removed [llength $doomed]
 }
 utl::info FLW 934 "Removed $removed via and landing shapes of the M2 to M7 stacks on the two edge rails."
+
+# PARTITION CENTRE STRAPS
+source $::env(PARTITION_STRAPS_TCL)
