@@ -163,6 +163,14 @@ export CLOCK_SKEW_WINDOW_GRT = 80
 # 13.1 ps at FF behind them (top-route-10); without them it met (top-route-11).
 export CLOCK_LATE_PINS = u_drain.credit[1]*/CLK u_drain.credit[2]*/CLK
 export CLOCK_LATE_STAGES = 2
+# A clock pin over 35 ps at SS on global-route parasitics, or over 40 um
+# from its leaf driver, gets a buffer of its own halfway from that driver
+# (grt_clock.tcl). top-route-14's one miss (63.8 ps at TT, 66.5 at SS) had
+# a 44 um wire, and its neighbours read 12 to 16 ps; of its 5,798 clock
+# pins, 9 lay over 40 um from their driver and 2 read over 40 ps at SS.
+export CLOCK_SINK_SLEW_GRT = 35
+export CLOCK_SINK_DISTANCE_GRT = 40
+export CLOCK_SINK_BUFFER = BUFx4f_ASAP7_75t_SL
 # The router stops after 20 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
 # its tenth pass and then mended about two a pass at three minutes each.

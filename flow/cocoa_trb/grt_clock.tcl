@@ -95,6 +95,70 @@ foreach inst $grt_clock_locked {
 }
 eval $grt_clock_parasitics
 
+# FAR SINKS
+# The tree builder's clusters can leave one register far from the rest of
+# its leaf: top-route-14 clocked u_drain_output.holding[1][63] 44 um west of
+# its leaf buffer, whose nine other sinks lie within 5 um of it, and that
+# clock pin read 63.8 ps of slew at TT against the specification's 60 (the
+# next pin of the net 15.6 ps). Its extracted slew at SS was 66.5 ps, where
+# the placement estimate gave 24.5, and the nine sinks 40 to 51 um from
+# their leaf buffer read 23 to 67 ps, by the layers that their last wire
+# took. A register or SRAM clock pin whose slew at SS on global-route
+# parasitics is over CLOCK_SINK_SLEW_GRT (ps), or which lies over
+# CLOCK_SINK_DISTANCE_GRT (um) from its leaf's driver, gets a buffer of its
+# own halfway between the two, which splits the wire's delay into two
+# quarters. The early leaves are balanced after it, with the new buffer's
+# delay counted.
+set grt_clock_far 0
+if { !$grt_clock_routed && [env_var_exists_and_non_empty CLOCK_SINK_SLEW_GRT] } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDFH|DFF|DLL)} $master] } {
+      set pin_name CLK
+    } elseif { $master == "fakeram_256x64" } {
+      set pin_name clk
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [[$inst findITerm $pin_name] getAvgXY] found sx sy
+    set distance [ord::dbu_to_microns [expr { abs($dx - $sx) + abs($dy - $sy) }]]
+    set pin [sta::find_pin [$inst getName]/$pin_name]
+    set slew [get_property $pin slew_max]
+    if { $slew == "" } {
+      continue
+    }
+    if { $slew <= $::env(CLOCK_SINK_SLEW_GRT) && $distance <= $::env(CLOCK_SINK_DISTANCE_GRT) } {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr { ($dx + $sx) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ($dy + $sy) / 2 }]]
+    utl::info FLW 984 [format "Far clock sink %s: %.1f ps at SS, %.1f um from %s." [get_full_name $pin] $slew \
+      $distance [[$driver getInst] getName]]
+    insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -net [$net getName] -load_pins $pin \
+      -location [list $x $y] -buffer_name far_sink_$grt_clock_far -net_name far_sink_clock
+    incr grt_clock_far
+  }
+  if { $grt_clock_far > 0 } {
+    eval $grt_clock_parasitics
+  }
+  utl::info FLW 985 "Gave $grt_clock_far clock sinks over $::env(CLOCK_SINK_SLEW_GRT) ps or\
+    $::env(CLOCK_SINK_DISTANCE_GRT) um a buffer of their own."
+}
+
 set grt_clock_delays 0
 set grt_clock_prefix [expr { $grt_clock_routed ? "eco_leaf_delay" : "grt_leaf_delay" }]
 for { set round 0 } { $round < 8 } { incr round } {
