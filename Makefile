@@ -291,7 +291,7 @@ include scripts/integration.mk
 ci-own: ci-early-top
 	$(MAKE) --no-print-directory xcheck xcheck-case reset-structure reset-structure-case slvt-share-case \
 		hold-report-case utilization-case flat-timing-case clock-tree-case gray-skew-case \
-		scan-shift-case netlist-xcheck-case exception-proof-case handoff-case
+		scan-shift-case netlist-xcheck-case ready-gate-case exception-proof-case handoff-case
 
 # The own checks of the final results, which make signoff runs after the
 # sign-off of both levels

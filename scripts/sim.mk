@@ -8,9 +8,10 @@ SIM_OUT := $(CURDIR)/build/own_checks
 PORT_NETLIST = $(PORT_RESULTS)/6_final.v
 TOP_NETLIST = $(TOP_RESULTS)/6_final.v
 
-.PHONY: own-sim scan-shift scan-shift-case netlist-xcheck netlist-xcheck-case
+.PHONY: own-sim scan-shift scan-shift-case netlist-xcheck netlist-xcheck-case ready-gate-case
 own-sim:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k scan-shift scan-shift-case netlist-xcheck netlist-xcheck-case
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k scan-shift scan-shift-case netlist-xcheck netlist-xcheck-case \
+		ready-gate-case
 
 # Scan shift
 # The top's trc_clk mux sends scan_clk to the partition's trc_clk pin in
@@ -56,3 +57,32 @@ netlist-xcheck-case:
 	@grep -q "^  final word_valid=0 cfg_ack=x$$" $(SIM_OUT)/netlist_xcheck/case.log
 	@grep -q "^FAIL netlist xcheck case: unknown cfg_ack ([0-9]* samples), " $(SIM_OUT)/netlist_xcheck/case.log
 	@echo "netlist_xcheck.py rejects tests/cases/netlist_xcheck_no_reset.v"
+
+# Ready gate of the trace reset
+# A trace reset of 1 ns lets the src_clk copy open the src_ready gate before
+# the restart has taken the ready flop low, so the assertion in trb_port must
+# stop that run. The same bench with a reset of the specification's minimum
+# length must pass. Verilator builds it with the flags of the partition's bench.
+READY_GATE_OUT = $(SIM_OUT)/ready_gate
+PORT_RTL = $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/trb_port.json"))["files"])')
+
+ready-gate-case:
+	@mkdir -p $(READY_GATE_OUT)
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+		--Mdir $(READY_GATE_OUT)/obj --prefix Vbench --top-module ready_gate_case_tb -o bench \
+		tb/cells_xcheck.sv $(PORT_RTL) tests/cases/ready_gate_case_tb.sv >$(READY_GATE_OUT)/build.log 2>&1
+	$(MAKE) --no-print-directory -s -C $(READY_GATE_OUT)/obj -f Vbench.mk -j $(SIM_JOBS) \
+		OPT_FAST=-O1 OPT_GLOBAL=-O1 >>$(READY_GATE_OUT)/build.log 2>&1
+	-$(READY_GATE_OUT)/obj/bench +trc_reset_ns=17 >$(READY_GATE_OUT)/good.log 2>&1
+	@grep -v "^- " $(READY_GATE_OUT)/good.log
+	@grep -qx "gate opened 2 times, 0 of them with the ready flop high" $(READY_GATE_OUT)/good.log
+	@! grep -q "%Error" $(READY_GATE_OUT)/good.log
+	@grep -qx "BENCH PASS" $(READY_GATE_OUT)/good.log
+	-$(READY_GATE_OUT)/obj/bench +trc_reset_ns=1 >$(READY_GATE_OUT)/bad.log 2>&1
+	@grep -v "^- " $(READY_GATE_OUT)/bad.log
+	@grep -q "^gate opens at the src_clk edge at [0-9.]* ns with the ready flop 1$$" $(READY_GATE_OUT)/bad.log
+	@grep -q "^\[[0-9]*\] %Error: trb_port.sv:[0-9]*: Assertion failed in ready_gate_case_tb.dut: 'assert' failed.$$" \
+		$(READY_GATE_OUT)/bad.log
+	@! grep -q "BENCH PASS" $(READY_GATE_OUT)/bad.log
+	@echo "the ready gate assertion in trb_port rejects a 1 ns trace reset and passes one of 17 ns"
