@@ -2,7 +2,7 @@
 # Equivalence proofs of the surviving mutants of the partition and the top,
 # and the refuted cases around them. Each proof runs with its own time-out,
 # two at a time unless MUTANT_PROOF_JOBS says otherwise, and one at a time
-# the set takes about 90 minutes.
+# the set takes about two hours.
 MUTANT_PROOF_OUT ?= $(CURDIR)/build/mutant_proof
 MUTANT_PROOF_JOBS ?= 2
 PYTHON ?= python3

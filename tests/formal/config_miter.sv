@@ -116,7 +116,7 @@ module config_miter
   logic       ack_last;
   logic       read_open;
   logic       read_answered;
-  logic [1:0] reset_edges;
+  logic [1:0] reset_edges = 2'd0;
   logic       ack_toggled;
   logic       read_defined;
   logic       reset_defined;
@@ -154,12 +154,43 @@ module config_miter
   assign read_defined = read_answered || (read_open && ack_toggled);
   assign reset_defined = !trc_rst_n && reset_edges == 2'd3;
 
+`ifdef HOST_RULE
+  // HOST
+  // The top toggles cfg_req only while its registered copy of word_reset is
+  // low, and only once cfg_ack has toggled or a port reset has ended the
+  // access before. A trc_clk reset leaves cfg_req free, which covers the top
+  // clearing it.
+  logic top_word_reset;
+  logic access_open;
+
+  always_ff @(posedge trc_clk) begin
+    top_word_reset <= original_word_reset;
+  end
+
+  always_ff @(posedge trc_clk or negedge trc_rst_n) begin
+    if (!trc_rst_n) begin
+      access_open <= 1'b0;
+    end else if (cfg_req != request_last) begin
+      access_open <= 1'b1;
+    end else if (ack_toggled || top_word_reset) begin
+      access_open <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (trc_rst_n && cfg_req != request_last) begin
+      assume (!top_word_reset && (!access_open || ack_toggled));
+    end
+  end
+`endif
+
   // EQUAL OUTPUTS
   // CONTROL proves only the handshake strobes, which leave the data
   // registers out of the cone, and CONTROL_PROVED takes them from that run.
   // READ_BACK checks cfg_rdata alone, in the windows where the interface
   // defines it or outside an open read, with the other registers taken as
-  // equal from a run with READ_DATA_APART.
+  // equal from a run with READ_DATA_APART. READ_CONTROL checks only the read
+  // handshake relations below.
   logic original_ack_step;
   logic mutant_ack_step;
 
@@ -179,6 +210,7 @@ module config_miter
     assume (original_ack_step == mutant_ack_step);
 `endif
 `ifndef CONTROL
+`ifndef READ_CONTROL
     if (!starting) begin
 `ifdef READ_BACK
 `ifdef RDATA_OUTSTANDING
@@ -205,6 +237,7 @@ module config_miter
 `endif
     end
 `endif
+`endif
   end
 
   // LEMMAS
@@ -214,5 +247,84 @@ module config_miter
   always_comb begin
 `include "lemma.svh"
   end
+
+  // READ HANDSHAKE
+  // Relations of the original copy to the read windows that make the
+  // cfg_rdata check inductive. READ_CONTROL proves them with abc pdr, which
+  // can close them because no data register is in their cone, and
+  // READ_CONTROL_PROVED takes them from that run.
+  logic trc_synchronized;
+  logic src_sees_trc_flag;
+  logic toggles_agree;
+
+  assign trc_synchronized = u_original.u_restart.u_trc_reset_sync.stage1
+    && u_original.u_restart.u_trc_reset_sync.rst_async_n && u_original.u_restart.u_trc_reset_sync.retime
+    && u_original.u_restart.u_trc_reset_sync.rst_n;
+  assign src_sees_trc_flag = u_original.u_restart.u_src_restart.u_peer_sync.stage1[1]
+    || u_original.u_restart.u_src_restart.u_peer_sync.q[1];
+
+  // Request toggle up to the synchronized acknowledge, ack_seen left out
+  assign toggles_agree = u_original.g_config.u_config.request_toggle == u_original.g_config.u_config.u_request_sync.stage1
+    && u_original.g_config.u_config.u_request_sync.stage1 == u_original.g_config.u_config.u_request_sync.q
+    && u_original.g_config.u_config.u_request_sync.q == u_original.g_config.u_config.ack_toggle
+    && u_original.g_config.u_config.ack_toggle == u_original.g_config.u_config.u_ack_sync.stage1
+    && u_original.g_config.u_config.u_ack_sync.stage1 == u_original.g_config.u_config.ack_sync;
+
+`ifdef READ_CONTROL
+`define READ_FACT assert
+`elsif READ_CONTROL_PROVED
+`define READ_FACT assume
+`endif
+`ifdef READ_FACT
+  always_comb begin
+    // trc_clk reset
+    if (reset_edges != 2'd0) begin
+      `READ_FACT (!u_original.u_restart.u_trc_reset_sync.stage1 && !u_original.u_restart.u_trc_reset_sync.rst_async_n
+                  && !u_original.u_restart.u_trc_reset_sync.retime);
+    end
+    if (reset_edges[1]) begin
+      `READ_FACT (!u_original.u_restart.u_trc_reset_sync.rst_n);
+    end
+    if (reset_edges == 2'd3 || (trc_rst_n && !trc_synchronized)) begin
+      `READ_FACT (!original_ack);
+    end
+
+    // pin register
+    if (trc_edges != 2'd0) begin
+      `READ_FACT (request_last == u_original.g_config.u_config.request_pin);
+    end
+
+    // answered read
+    if (read_defined) begin
+      `READ_FACT (trc_synchronized && !u_original.u_restart.u_trc_restart.flag && !src_sees_trc_flag);
+      `READ_FACT (u_original.g_config.u_config.request_pin == u_original.g_config.u_config.request_last);
+      `READ_FACT (toggles_agree && u_original.g_config.u_config.ack_sync == u_original.g_config.u_config.ack_seen);
+    end
+
+    // acknowledge step of an open read
+    if (read_open && original_ack_step) begin
+      `READ_FACT (!src_sees_trc_flag && toggles_agree);
+    end
+  end
+`undef READ_FACT
+`endif
+
+  // READ DATA
+  // With the relations above, both copies hold the data of the answered
+  // read, and the reset value from the third trc_clk edge of a reset.
+`ifdef READ_CONTROL_PROVED
+  always_comb begin
+    if (reset_edges == 2'd3) begin
+      assert (original_rdata == '0 && mutant_rdata == '0);
+    end
+    if (trc_edges != 2'd0 && ack_toggled) begin
+      assert (original_rdata == mutant_rdata);
+    end
+    if (read_defined) begin
+      assert (original_rdata == u_original.g_config.u_config.read_data);
+      assert (mutant_rdata == u_original.g_config.u_config.read_data);
+    end
+  end
+`endif
 
 endmodule

@@ -2,21 +2,22 @@
 pdr
 induction
 yices
-deep
+bmc
 
 [options]
-mode prove
+~bmc: mode prove
+bmc: mode bmc
 multiclock on
 timeout @TIMEOUT@
 induction: depth 5
 yices: depth 5
-deep: depth 40
+bmc: depth 70
 
 [engines]
 pdr: abc pdr
 induction: smtbmc z3
 yices: smtbmc yices
-deep: smtbmc yices
+bmc: abc bmc3
 
 [script]
 read_verilog -formal @DEFINES@ pin_rules.v

@@ -109,8 +109,8 @@ MUTANTS = {
 # Each proof names its mutant, miter, defines, sby task and the outcome that
 # the run must give. Lemmas assert (or, when an earlier proof has shown them,
 # assume) every register equal in both copies, except those listed as
-# differing, plus the relations given. A proof that takes another's result
-# names it in needs, and stays undecided unless that one is proved. An open
+# differing, plus the relations given. A proof that takes others' results
+# names them in needs, and stays undecided unless each one is proved. An open
 # proof has not been decided within its time-out, so it runs only when named
 # with --only.
 def proof(name, mutant, miter, expected, defines="", task="pdr", lemmas=None, differ=(), relations=(),
@@ -132,6 +132,7 @@ READ_DATA = ("u_config.cfg_rdata",)
 TOGGLES = ("u_config.request_toggle", "u_config.u_request_sync.stage1", "u_config.u_request_sync.q",
            "u_config.ack_toggle", "u_config.u_ack_sync.stage1", "u_config.u_ack_sync.q", "u_config.ack_seen")
 SPEC = "-DCLOCK_RATES=1 -DMINIMUM_ROUNDS=4"
+READ_RULES = f"-DHOST_RULE {SPEC}"
 
 PROOFS = [
     proof("95_module", "95", "config_module", "refuted"),
@@ -150,11 +151,15 @@ PROOFS = [
     proof("101_rates", "101", "flush_slice", "refuted", "-DCLOCK_RATES=1"),
     proof("101_spec", "101", "flush_slice", "proved", SPEC, minutes=60),
     proof("93_registers", "93", "config_slice", "proved", "-DREAD_DATA_APART", "yices", "assert", READ_DATA),
-    proof("93_defined", "93", "config_slice", "proved", "-DREAD_BACK", lemmas="assume", differ=READ_DATA,
-          minutes=60, needs="93_registers", open_proof=True),
-    proof("93_deep", "93", "config_slice", "proved", "-DREAD_BACK", "deep", "assume", READ_DATA, minutes=60,
-          needs="93_registers", open_proof=True),
     proof("93_reset_value", "93r", "config_slice", "refuted", "-DREAD_BACK", lemmas="assume", differ=READ_DATA),
+    proof("93_handshake", "93", "config_slice", "proved", f"-DREAD_CONTROL {READ_RULES}", minutes=60),
+    proof("93_handshake_free", "93", "config_slice", "refuted", f"-DREAD_CONTROL {SPEC}", minutes=30),
+    proof("93_rules", "93", "config_slice", "proved", f"-DREAD_BACK -DREAD_CONTROL_PROVED {READ_RULES}", "induction",
+          "assume", READ_DATA, needs=("93_registers", "93_handshake")),
+    proof("93_rules_reset_value", "93r", "config_slice", "refuted", f"-DREAD_BACK -DREAD_CONTROL_PROVED {READ_RULES}",
+          "induction", "assume", READ_DATA),
+    proof("93_free", "93", "config_slice", "refuted", "-DREAD_BACK", "bmc", "assume", READ_DATA),
+    proof("93_host", "93", "config_slice", "refuted", "-DREAD_BACK -DHOST_RULE", "bmc", "assume", READ_DATA),
     proof("92_module", "92", "config_module", "refuted"),
     proof("92_induction", "92", "config_module", "not proved", task="induction", lemmas="assert",
           differ=REQUEST_PIN, relations=REQUEST_PIN_RELATIONS),
@@ -306,6 +311,9 @@ def run_proof(entry, out, scale):
         if words:
             status = words[0]
     outcome = OUTCOMES.get(status, "undecided")
+    # A bounded check that passes has found no trace, which proves nothing.
+    if task == "bmc" and outcome == "proved":
+        outcome = "undecided"
 
     detail = []
     with open(os.path.join(folder, "sby.log")) as log:
@@ -342,10 +350,14 @@ def main():
     passed = 0
     failed = 0
     for entry, outcome, status, seconds, detail in results:
-        premise = done.get(entry["needs"])
-        if entry["needs"] and (premise is None or premise[1] != "proved"):
-            outcome = "undecided"
-            detail = detail + [f"    takes {entry['needs']} as shown, which this run did not prove"]
+        needs = entry["needs"] or ()
+        if isinstance(needs, str):
+            needs = (needs,)
+        for premise_name in needs:
+            premise = done.get(premise_name)
+            if premise is None or premise[1] != "proved":
+                outcome = "undecided"
+                detail = detail + [f"    takes {premise_name} as shown, which this run did not prove"]
         expected = entry["expected"]
         good = outcome == expected or (expected == "not proved" and outcome != "proved")
         passed += good
