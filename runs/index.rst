@@ -3,7 +3,7 @@ Run records
 
 These are the runs of the partition (``trb_port``) and the top
 (``cocoa_trb``) that decided something, failed ones included. Every run was
-made on 2026-12-25, 2026-12-26 or 2026-12-27 with the ASAP7 kit. Setup figures are at SS and hold
+made between 2026-12-25 and 2026-12-28 with the ASAP7 kit. Setup figures are at SS and hold
 figures at FF, both in ps. Placement-stage figures use ideal clocks. Global
 route overflow and DRC count exist only for runs that reached those stages,
 so the other rows show "n/a". Partition area is the cell area in um2, top
@@ -51,6 +51,7 @@ Records
 * 37 Top with partition inputs buffered after the repair, and a VT swap ECO
 * 38 Top with the trunk at minimum width, a wire bound at global route and hold swaps on the routed database
 * 39 DR-23 in both levels: partition port-eco-7 and top top-route-14
+* 40 Top top-route-15: the repair sessions read sign-off's port budgets, centre straps over the partitions, far clock sinks
 
 Runs
 ----
@@ -635,6 +636,18 @@ Runs
      - see record
      - 39
      - sign-off fails: shift hold at AHB inputs and three scan_in entries, one clock pin slew, VDD drop 2.0023%, gate-level runs stop on the DR-23 assertion; trc_clk 543.9 ps, 66.9 ps of skew
+   * - top-route-15
+     - top
+     - 2026-12-28
+     - floorplan to GDS on port-eco-7's views with sign-off's port budgets in every repair session, centre straps over the partitions and buffers for far clock sinks (make final-cocoa_trb THREADS=12); signoff run --record
+     - +36.4 (register), src_ready budget -50.1
+     - n/a
+     - +5.1 (shift, SS), +10.4 (shift, FF), source ports -130.9
+     - 0
+     - 0 router violations
+     - see record
+     - 40
+     - SIGNOFF OPEN on the source ports' tool rows only; drop 1.39% and 1.45%; clock pin slew 27.9 ps; flat shift hold -14.9 ps at scan_out[0]; trc_clk 536.6 ps, 87.6 ps of skew
 
 Notes on the table:
 

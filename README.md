@@ -8,40 +8,40 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-14.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-15.png)
 
 ## Status
 
 The RTL carries DR-23 (design review table): each partition gates
 `src_ready` and its input pair's acceptance with a src_clk copy of
-`trc_rst_n`. Both levels were built on it, the partition as port-eco-7 and
-the top as top-route-14 (record 39), from commit a2fdd62. One RTL change
-came after them (commit ea2c217): the DR-23 assertion in `trb_port` no
-longer fires before the first reset. Synthesis ignores assertions, but
-`make` will build both levels again from the new RTL.
+`trc_rst_n`. The partition is port-eco-7 (record 39), built again from
+synthesis on commit ea2c217's RTL with the same results, and the top is
+top-route-15 (record 40), built at commit 38f01dd on port-eco-7's views.
 
 * Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
-  signoff/trb_port.toml --record -j 3`, `runs/excerpts/port-eco-7-signoff.txt`).
-  It is signed off. Setup +17.7 ps at SS, hold +6.3 ps functional and
-  +5.3 ps shift at FF, slew 0.303 ns, drop 0.50%, 14.945 mW.
-* Top, top-route-14: SIGNOFF FAIL (`runs/excerpts/top-route-14-signoff.txt`).
-  It is not signed off. Beside the two `tool:` rows of the source ports,
-  it misses shift hold at SS by 12.7 ps at 18 endpoints (AHB inputs and
-  three partition `scan_in` entries) and at TT by 1.9 ps, clock pin slew
-  at one pin (63.8 ps at TT against 60), the VDD drop (2.0023% against 2%),
-  and every gate-level run, which stops at time 0 on the DR-23 assertion.
-  Its levels item fails since the assertion changed after the partition's
-  sign-off. Each is a row of `signoff/pending`. Setup (+15.4 ps at SS) and
-  functional hold meet at every register endpoint, and DRC, LVS, routing,
-  equivalence, the electrical limits, bench, coverage and mutants pass;
-  224.6 mW.
-* Own checks of top-route-14: the trc_clk tree across the hierarchy meets
-  its limits (543.9 ps, 66.9 ps of skew); flat timing meets setup
-  (+15.4 ps) and misses shift hold at SS by 0.2 ps at `scan_out[0]`; the
-  top's hold report fails on the same `scan_in` entries as sign-off;
-  Gray skew, SLVT share, utilization and the reset structure pass.
-* top-route-13 on port-eco-6 (record 38), from the RTL before DR-23, was
-  SIGNOFF OPEN on the two `tool:` rows alone.
+  signoff/trb_port.toml --record -j 3` on the RTL of commit ea2c217,
+  `runs/excerpts/port-eco-7-ea2c217-signoff.txt`). It is signed off.
+  Setup +17.7 ps at SS, hold +6.3 ps functional and +5.3 ps shift at FF,
+  slew 0.303 ns, drop 0.50%, 14.945 mW.
+* Top, top-route-15: SIGNOFF OPEN, 28 checks pass
+  (`runs/excerpts/top-route-15-signoff.txt`). It is not signed off: the
+  slack check fails on the items of the two `tool:` rows of the source
+  ports alone (see Open). Setup +36.4 ps at SS, shift hold +5.1 ps at SS
+  and +10.4 ps at FF, functional hold met at every endpoint but the
+  partitions' `src_` pins, clock pin slew 27.9 ps at TT, drop 1.39% (VDD)
+  and 1.45% (VSS) at 223.8 mW, 0 router violations; DRC, LVS,
+  equivalence, the electrical limits, bench, coverage, mutants,
+  gate-level runs and levels pass.
+* Own checks of top-route-15 (`make own-signoff SLVT_STAGE=6_final`): the
+  trc_clk tree across the hierarchy meets its limits (536.6 ps, 87.6 ps of
+  skew at SS); flat timing meets setup (+14.8 ps) and hold in the
+  functional mode, and misses shift hold at SS by 14.9 ps at `scan_out[0]`
+  (see Open); the top's hold report passes (7.1% hold buffers, the
+  `scan_in` entries +11.5 ps at SS); Gray skew, SLVT share (4.59%),
+  utilization and the reset structure pass.
+  The scan shift simulation shifts every chain through every flop
+  (16 chains, 53,804 flops), the netlist X check and the exception proofs
+  pass, and each own check's bad case is rejected.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -70,27 +70,27 @@ row says otherwise.
 | partition setup, src_clk 833 ps and trc_clk 889 ps | 0 ps | +17.7 ps at SS, on the 150 ps bound from `trc_rst_n` to the src_clk copy (+42.5 ps in port-eco-6) | port-eco-7 |
 | partition hold | 0 ps | +6.3 ps functional, +5.3 ps shift, at FF | port-eco-7 |
 | partition slew at SS | 0.32 ns | 0.303 ns | port-eco-7 |
-| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks in its `--record` run (port-eco-6: 28 in release 1.1's make signoff and with `--release`) | port-eco-7, record 39 |
+| partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks in its `--record` runs on the RTL of commits a2fdd62 and ea2c217 (port-eco-6: 28 in release 1.1's make signoff and with `--release`) | port-eco-7, records 39 and 40 |
 | partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | +15.4 ps at register endpoints; src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +15.4 ps | top-route-14 |
-| top hold | 0 ps | missed in shift: -12.7 ps at SS at 18 endpoints (AHB inputs, three `scan_in` entries) and -1.9 ps at TT, after 12 VT swaps in the final stage; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-0.2 ps at `scan_out[0]`); top-route-13 met shift hold (+2.6 ps at SS) | top-route-14 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence and RTL match pass; every gate-level run stops at time 0 on the DR-23 assertion (mended in the RTL after the build) | top-route-14 |
-| top supply drop | 2% | VDD 2.0023% (14 mV) at `u_port1`, missed, and VSS 1.95%, with bumps fed under 16 um pads, 224.6 mW with the bench's activity; top-route-13 read 1.99% | top-route-14, record 27 |
+| top setup, trc_clk 889 ps | 0 ps | +36.4 ps at register endpoints; src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +14.8 ps | top-route-15 |
+| top hold | 0 ps | +5.1 ps in shift at SS and +10.4 ps at FF after 20 VT swaps in the final stage; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-14.9 ps at `scan_out[0]`, see Open) | top-route-15 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-15 |
+| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.45%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-15, records 27 and 40 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 63.8 ps at one pin of 5,798 (`u_drain_output.holding[1][63]/CLK`), missed; 43.5 ps in top-route-13 | top-route-14 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 543.9 ps and 66.9 ps at SS routed (own flat check), met; 536.4 ps and 91.5 ps in top-route-13 | top-route-14 |
-| src_clk insertion and skew | 350 ps, 80 ps | 277.6 ps and 36.6 ps at SS (own check, routed) | top-route-13 with port-eco-6 |
+| clock pin slew at TT | 60 ps | 27.9 ps, 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-15 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 536.6 ps and 87.6 ps at SS routed (own flat check), met; 543.9 ps and 66.9 ps in top-route-14 | top-route-15 |
+| src_clk insertion and skew | 350 ps, 80 ps | 271.7 ps and 27.6 ps at SS (own flat check, routed) | top-route-15 with port-eco-7 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
-| SLVT share | 32% | partition 4.48%, top 4.76% (own check, final databases) | port-eco-7, top-route-14 |
-| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.8 ps (top, FF); the `scan_in` entries into the partitions -11.3 ps at SS, missed; SRAM input hold +4.5 ps at FF (own hold report) | port-eco-7, top-route-14 |
+| SLVT share | 32% | partition 4.48%, top 4.59% (own check, final databases) | port-eco-7, top-route-15 |
+| hold buffers | 8% partition, 10% top | 6.0% and 7.1%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.6 ps (top, FF); the `scan_in` entries into the partitions +11.5 ps at SS and +20.5 ps at FF; SRAM input hold +10.9 ps at FF (own hold report) | port-eco-7, top-route-15 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
-| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20; top survivors 2 and 17 proved equivalent (17 under sign-off's simulation seed), 93 and 97 differ only where the documents leave the outcome free | release 1.1 sign-off, records 26 and 36 |
+| mutants caught | 85% of 30, 70% of 20 | partition 30 of 30, 16 of 20; top 28 of 30, 18 of 20; top survivors 2 and 17 proved equivalent (17 under sign-off's simulation seed), 93 and 97 differ only where the documents leave the outcome free; partition survivor 93 proved equal under the interface document's host rule and the specification's resets and clock rates, and refuted without them | release 1.1 sign-off, records 26, 36 and 40 |
 
 
 ## Tools
@@ -175,41 +175,40 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
-- The estimate at global route now reads the trunk and long data wires
-  slower than extraction does, so hold that global route met by its 15 ps
-  margin can miss once routed: in top-route-13 four partition `scan_in`
-  entries missed shift hold by up to 38.1 ps on the extracted database.
-  The final stage mends such misses by VT swaps that move no wire, and it
-  took 12 cells there (record 38). A hold margin at global route that
-  follows the estimate's error is not yet derived.
+- The repair sessions read the port budgets as sign-off does since
+  record 40 (parasitics before the SDC, gated registers in the mean). The
+  shift repair at global route of top-route-15 still stopped at +0.4 ps,
+  short of its 15 ps margin (RSZ-0064), and routing left shift hold at
+  -5.0 ps, which the final stage's VT swaps mended (20 cells). Why the
+  resizer stops there is not yet known. The partition's ECO still reads
+  its SDC the older way, with 28 ps of shift hold uncertainty at the
+  configuration crossing in its place, until the partition is built again.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
-  partitions' `src_` pins at every corner. Flat timing meets every one of
-  them, so the two rows carry a `tool:` reason.
-- Top-route-14 (record 39) misses shift hold at the AHB inputs and three
-  partition `scan_in` entries (-12.7 ps at SS). In shift the hclk tree is
-  delayed to the mean of the whole hierarchy while the input budgets count
-  from the top's registers, and the final stage's VT swaps read these
-  paths 17 ps better with both corners loaded than sign-off does one
-  corner at a time. They need hold buffers at global route with a margin
-  that covers that difference. One clock pin misses its slew at TT
-  (63.8 ps), which is not yet read.
-- Flat timing, top-route-14: shift hold at SS misses at one endpoint by
-  0.2 ps, `scan_out[0]` from `u_control.cfg_addr[2]`. Its output budget
+  partitions' `src_` pins at every corner, and sign-off's timing tables
+  list no other failing endpoint. Flat timing, which counts
+  these budgets from the partitions' port registers, meets every one of
+  them (+66.6 ps hold at SS, +24.6 ps at FF), so the two rows carry a
+  `tool:` reason.
+- Flat timing, top-route-15: shift hold at SS misses at one endpoint by
+  14.9 ps, `scan_out[0]` from `u_control.cfg_addr[2]`. Its output budget
   counts from the register nearest the mean scan_clk arrival of the whole
-  hierarchy. The flow's constraints now repair scan_out hold to 90 ps over
-  the top's own reference, which did not carry through to this endpoint.
-- Top supply drop: with the bumps fed under 16 um pads VDD drops 2.0023%
-  in top-route-14 (1.99% in top-route-13), over the 2% limit. The pad and the 50 um pitch are our
-  assumption, which chip integration must confirm. The partitions' nodes
-  are the worst, since the analysis draws each partition's current at its
-  centre.
+  hierarchy, 87.8 ps after the top's own mean. The flow repairs scan_out
+  hold to 90 ps over the top's mean, which covered the offset only while
+  the repair sessions measured that mean before the parasitics. The
+  margin is to be derived again from the offset (record 40).
+- Top supply drop: the bumps are fed under 16 um pads at a 50 um pitch.
+  The pad and the pitch are our assumption, which chip integration must
+  confirm. The analysis feeds each partition's pin strips at one node on
+  the partition's centre line, which the M7 straps there now reach
+  (record 40).
 - An ECO on the routed database that routes only the changed nets did not
   converge at either level (record 28). The top's final stage makes only
   the ECO that needs no routing: VT swaps for setup, a later capture clock
-  and hold (none, none and 12 cells in top-route-14). Misses that need new cells or wires go back to
-  the repair at global route and a new detailed route.
+  and hold (none, none and 20 cells in top-route-15). Misses that need new
+  cells or wires go back to the repair at global route and a new detailed
+  route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
   three new bench checks that fail on the old rule. Under a saturated
   writer in wrap mode the drain then sends 1.71 data words per cycle, not
@@ -224,12 +223,16 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   document states, and those events are dropped with the pipeline.
 - Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
   the specified reset lengths and clock rates, and 95 under those and a
-  start in reset that is argued (record 31; `make mutant-proof` runs the partition's and the top's 26 proofs in 92 min, record 36).
-  93 differs only where the interface document leaves `cfg_rdata` free,
-  and its check inside the defined windows was undecided at 60 minutes.
-  It was undecided again at depth 40 (record 36). Top survivor 2 is proved
-  equivalent and 17 equivalent under sign-off's fixed Verilator seed, with
-  the read's other value refuted. 93 and 97 differ from the design only
-  where the specification and the interface document leave the outcome
-  free, so no test can catch them; 97's difference is shown only in a
-  scratch simulation and 93's at the top is read from the RTL (record 36).
+  start in reset that is argued (record 31). 93 gives the design's
+  `cfg_rdata` in every window that the interface document defines under
+  its host rule and the specification's clock rates and reset lengths
+  (93_handshake and 93_rules), and differs inside a window with resets of
+  one cycle (93_free, a trace at step 49), so no test within the documents
+  can catch it (record 40). `make mutant-proof` now runs 32 proofs; with
+  26 it took 92 min (record 36), and it has not been run whole since. Top
+  survivor 2 is proved equivalent and 17 equivalent under sign-off's fixed
+  Verilator seed, with the read's other value refuted. 93 and 97 differ
+  from the design only where the specification and the interface
+  document leave the outcome free, so no test can catch them; 97's
+  difference is shown only in a scratch simulation and 93's at the top is
+  read from the RTL (record 36).
