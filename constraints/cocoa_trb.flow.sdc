@@ -123,10 +123,12 @@ set_input_delay {*}$scan_clock_arrival -max 5000 $scan_inputs
 set_input_delay {*}$scan_clock_arrival -min 0 $scan_inputs
 set_output_delay {*}$scan_clock_arrival -max 5000 $scan_outputs
 # Flat timing counts the scan_out budgets from the mean scan_clk arrival of
-# the whole hierarchy, which lies 77.5 ps after the top's own at SS
-# (top-route-13: 588.7 against 511.2 ps). The flow repairs their hold to
-# that reference, and sign-off keeps the budget of 0.
-set_output_delay {*}$scan_clock_arrival -min 90 $scan_outputs
+# the whole hierarchy, which lies 87.8 ps after the top's own at SS
+# (top-route-15: 601.6 against 513.8 ps). The flow repairs their hold to
+# 110 ps after the top's mean, which leaves room for routing, and sign-off
+# keeps the budget of 0. The timer takes a minimum output delay as the
+# negative of the outside hold time, so the value is negative.
+set_output_delay {*}$scan_clock_arrival -min -110 $scan_outputs
 
 # FUNCTIONAL PORTS IN SHIFT
 

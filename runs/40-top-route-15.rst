@@ -315,13 +315,25 @@ misses shift hold at SS by 14.9 ps at ``scan_out[0]``, from
 ``u_control.cfg_addr[2]``. Its output budget counts from the register
 nearest the mean scan_clk arrival of the whole hierarchy
 (``u_port7/u_packet.stage_packet[84]`` at 601.6 ps), 87.8 ps after the
-top's own mean (513.8 ps). The flow's constraints repair scan_out hold to
-90 ps over the top's mean at the tree stage. That covered the offset in
-top-route-14 (-0.2 ps) only because the tree stage then measured the
-mean without parasitics; measured as sign-off does, 90 ps leaves the
-routed path 14.9 ps short. The margin is to be derived again from the
-offset with room for routing, which needs the top built again from the
-tree stage on.
+top's own mean (513.8 ps). The flow's constraints were meant to repair
+scan_out hold to 90 ps after the top's mean (record 39), but a session on
+top-route-15's final database with them shows the opposite: the timer
+takes ``set_output_delay -min 90`` as an outside hold time of -90 ps, so
+the flow required the data 90 ps before the reference, not after it.
+
+::
+
+   -90.0  379.9   output external delay
+          379.9   data required time
+         -594.7   data arrival time
+          214.8   slack (MET)
+
+The shift repairs at global route and on the routed database take
+sign-off's budget of 0, so nothing in the flow aimed at flat timing's
+reference, and top-route-13 and top-route-14 met or missed it by chance
+(-0.8 and -0.2 ps). The flow's constraints now set ``-min -110``: the
+offset of 87.8 ps and room for routing (commit after this record; the top
+is to be built again with it).
 
 The hold report, Gray skew (41 buses), the SLVT share (4.59% at the top,
 4.48% in the partition), utilization, the reset structure, the netlist X
@@ -338,5 +350,5 @@ Not run or still open
 * The partition's ECO still reads its SDC before its parasitics, with
   ``scan_en`` held at its port.
 * Flat timing misses shift hold at SS by 14.9 ps at ``scan_out[0]``
-  (above).
+  (above). The corrected flow constraint is not yet in a built top.
 * No ``make signoff`` from a clean checkout was run on these results.

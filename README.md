@@ -194,10 +194,12 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
 - Flat timing, top-route-15: shift hold at SS misses at one endpoint by
   14.9 ps, `scan_out[0]` from `u_control.cfg_addr[2]`. Its output budget
   counts from the register nearest the mean scan_clk arrival of the whole
-  hierarchy, 87.8 ps after the top's own mean. The flow repairs scan_out
-  hold to 90 ps over the top's mean, which covered the offset only while
-  the repair sessions measured that mean before the parasitics. The
-  margin is to be derived again from the offset (record 40).
+  hierarchy, 87.8 ps after the top's own mean. The flow's constraints
+  were meant to repair scan_out hold to 90 ps after the top's mean, but
+  set a minimum output delay of +90 ps, which the timer takes as 90 ps of
+  slack given away. They now set -110 ps (the offset and room for
+  routing), after top-route-15 was built, so `make` builds the top again
+  (record 40).
 - Top supply drop: the bumps are fed under 16 um pads at a 50 um pitch.
   The pad and the pitch are our assumption, which chip integration must
   confirm. The analysis feeds each partition's pin strips at one node on
