@@ -122,13 +122,15 @@ set scan_clock_arrival [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_clock_arrival -max 5000 $scan_inputs
 set_input_delay {*}$scan_clock_arrival -min 0 $scan_inputs
 set_output_delay {*}$scan_clock_arrival -max 5000 $scan_outputs
-# Flat timing counts the scan_out budgets from the mean scan_clk arrival of
-# the whole hierarchy, which lies 87.8 ps after the top's own at SS
-# (top-route-15: 601.6 against 513.8 ps). The flow repairs their hold to
-# 110 ps after the top's mean, which leaves room for routing, and sign-off
-# keeps the budget of 0. The timer takes a minimum output delay as the
-# negative of the outside hold time, so the value is negative.
-set_output_delay {*}$scan_clock_arrival -min -110 $scan_outputs
+# Flat timing counts the scan_out budgets from the register nearest the
+# mean scan_clk arrival of the whole hierarchy, and this repair from the
+# one nearest the top's own mean. At SS in top-route-15 their hold checks
+# took those clocks at 601.6 and 461.9 ps, 139.7 ps apart. The flow
+# repairs scan_out hold to 160 ps after its reference, which leaves 20 ps
+# for routing, and sign-off keeps the budget of 0. The timer takes a
+# minimum output delay as the negative of the outside hold time, so the
+# value is negative.
+set_output_delay {*}$scan_clock_arrival -min -160 $scan_outputs
 
 # FUNCTIONAL PORTS IN SHIFT
 

@@ -331,9 +331,16 @@ the flow required the data 90 ps before the reference, not after it.
 The shift repairs at global route and on the routed database take
 sign-off's budget of 0, so nothing in the flow aimed at flat timing's
 reference, and top-route-13 and top-route-14 met or missed it by chance
-(-0.8 and -0.2 ps). The flow's constraints now set ``-min -110``: the
-offset of 87.8 ps and room for routing (commit after this record; the top
-is to be built again with it).
+(-0.8 and -0.2 ps). In that session the hold check took the flow's
+reference register (``u_lanes.lane_data[137]``, the one nearest the top's
+mean in the flow's constraints, 502.9 ps) at its early arrival of
+461.9 ps, while flat timing's check took its reference at 601.6 ps,
+139.7 ps later. The flow's constraints now set ``-min -160``, which leaves
+20 ps for routing (commits after this record; the top is to be built
+again with it). A first value of -110 ps, derived from the two means,
+would have left the routed path where it was: the tree stage found only
+two more hold endpoints with it, and that run was stopped at global
+route.
 
 The hold report, Gray skew (41 buses), the SLVT share (4.59% at the top,
 4.48% in the partition), utilization, the reset structure, the netlist X
