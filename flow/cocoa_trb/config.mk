@@ -183,6 +183,13 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 # see it after their own tree. Flat timing judges their hold, and the repair
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
+# Flat timing counts the scan_out budgets from the hierarchy's mean scan_clk
+# arrival. On top-route-15's final database the shift SDC's hold check at
+# scan_out[0] took its reference clock at 470.1 ps with the uncertainty, and
+# flat timing at 609.6 ps. The repairs in shift mode hold these ports to
+# 150 ps after the reference, 10 ps over flat timing's (mode_sdc.tcl).
+export ECO_SHIFT_OUTPUT_HOLD_PORTS = scan_out*
+export ECO_SHIFT_OUTPUT_HOLD = 150
 export ECO_SETUP_EXCLUDE = src_ready*
 export ECO_SETUP_MARGIN = 30
 # Routing raised one data pin's slew to 0.3212 ns past the 20% margin

@@ -66,4 +66,14 @@ proc eco_read_mode { mode parasitics } {
   read_flow_constraints $sdc $parasitics
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # Flat timing takes some output budgets in shift from the hierarchy's
+  # mean, later than the top's own. A level can repair the hold of those
+  # ports to ECO_SHIFT_OUTPUT_HOLD (ps) after the SDC's reference clock.
+  if { $mode == "shift" && [env_var_exists_and_non_empty ECO_SHIFT_OUTPUT_HOLD] } {
+    set ports [get_ports $::env(ECO_SHIFT_OUTPUT_HOLD_PORTS)]
+    set_output_delay {*}[at_mean_arrival [lindex $::env(SHIFT_CLOCKS) 0]] \
+      -min [expr { -$::env(ECO_SHIFT_OUTPUT_HOLD) }] $ports
+    puts "ECO mode shift: hold of [llength $ports] outputs to $::env(ECO_SHIFT_OUTPUT_HOLD) ps after the reference"
+  }
 }
