@@ -336,11 +336,18 @@ reference register (``u_lanes.lane_data[137]``, the one nearest the top's
 mean in the flow's constraints, 502.9 ps) at its early arrival of
 461.9 ps, while flat timing's check took its reference at 601.6 ps,
 139.7 ps later. The flow's constraints now set ``-min -160``, which leaves
-20 ps for routing (commits after this record; the top is to be built
-again with it). A first value of -110 ps, derived from the two means,
-would have left the routed path where it was: the tree stage found only
-two more hold endpoints with it, and that run was stopped at global
-route.
+20 ps for routing. A first value of -110 ps, derived from the two means,
+changed nothing: the tree stage found only two more hold endpoints with
+it, and that run was stopped at global route. Nor does -160 reach these
+paths, since the tree stage's placement estimate puts ``scan_out[0]``'s
+data at 1,036 ps (594.7 ps routed), 288 ps clear of its new bound. The
+shift sessions of the repairs at global route and on the routed database
+(``mode_sdc.tcl``) therefore replace the scan_out ports' minimum output
+delay by -150 ps over the shift SDC's own reference
+(``ECO_SHIFT_OUTPUT_HOLD``). On top-route-15's final database that
+reference clock is 470.1 ps with the uncertainty, flat timing's 609.6 ps,
+and such a session reads -25.3 ps at ``scan_out[0]``. These changes came
+after top-route-15 was built; the top is built again with them.
 
 The hold report, Gray skew (41 buses), the SLVT share (4.59% at the top,
 4.48% in the partition), utilization, the reset structure, the netlist X

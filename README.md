@@ -199,8 +199,12 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   were meant to repair scan_out hold to 90 ps after the top's mean, but
   set a minimum output delay of +90 ps, which the timer takes as 90 ps of
   slack given away. They now set -160 ps (the 139.7 ps between the two
-  checks' reference clocks at SS and room for routing), after top-route-15
-  was built, so `make` builds the top again (record 40).
+  checks' reference clocks at SS and room for routing). That acts only at
+  the tree stage, whose estimate puts these paths 440 ps slower than
+  routed, so the shift repairs at global route and on the routed database
+  also hold the scan_out ports to 150 ps after the shift SDC's reference
+  (`ECO_SHIFT_OUTPUT_HOLD`). Both came after top-route-15 was built, so
+  `make` builds the top again (record 40).
 - Top supply drop: the bumps are fed under 16 um pads at a 50 um pitch.
   The pad and the pitch are our assumption, which chip integration must
   confirm. The analysis feeds each partition's pin strips at one node on
