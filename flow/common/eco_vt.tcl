@@ -188,7 +188,10 @@ if { [env_var_exists_and_non_empty PARTITION_MASTER] && [env_var_exists_and_non_
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if { [get_property $pin direction] == "output" && $previous != ""
+        # An output port ends a path too, and its instance is the top
+        # itself, which has no master to swap (a crash in swapMaster on
+        # top-route-16's scan_out paths).
+        if { [get_property $pin direction] == "output" && $previous != "" && ![$pin is_top_level_port]
              && ![catch { get_cells -of_objects $pin } cell] && $cell != "" } {
           set inst [sta::sta_to_db_inst $cell]
           if { [rvt_master [$inst getMaster]] != "NULL" } {
