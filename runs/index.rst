@@ -52,6 +52,7 @@ Records
 * 38 Top with the trunk at minimum width, a wire bound at global route and hold swaps on the routed database
 * 39 DR-23 in both levels: partition port-eco-7 and top top-route-14
 * 40 Top top-route-15: the repair sessions read sign-off's port budgets, centre straps over the partitions, far clock sinks
+* 41 Top top-route-16: scan_out hold held for flat timing in the shift repairs
 
 Runs
 ----
@@ -648,6 +649,18 @@ Runs
      - see record
      - 40
      - SIGNOFF OPEN on the source ports' tool rows only; drop 1.39% and 1.45%; clock pin slew 27.9 ps; flat shift hold -14.9 ps at scan_out[0]; trc_clk 536.6 ps, 87.6 ps of skew
+   * - top-route-16
+     - top
+     - 2026-12-28
+     - synthesis to GDS with the scan_out hold bound for flat timing in the shift repairs (make final-cocoa_trb THREADS=12), final stage again after a crash in the VT ECO; signoff run --record
+     - +13.1 (register), src_ready budget -50.1
+     - n/a
+     - -0.9 (shift, SS, hwdata[6]), +11.4 (shift, FF), source ports -130.9
+     - 0
+     - 0 router violations
+     - see record
+     - 41
+     - sign-off fails on one shift hold endpoint by 0.9 ps beside the tool rows; flat timing passes at every endpoint; trc_clk 537.2 ps, 86.2 ps of skew
 
 Notes on the table:
 

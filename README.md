@@ -8,40 +8,40 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-15.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-16.png)
 
 ## Status
 
 The RTL carries DR-23 (design review table): each partition gates
 `src_ready` and its input pair's acceptance with a src_clk copy of
 `trc_rst_n`. The partition is port-eco-7 (record 39), built again from
-synthesis on commit ea2c217's RTL with the same results, and the top is
-top-route-15 (record 40), built at commit 38f01dd on port-eco-7's views.
+synthesis on commit ea2c217's RTL with the same results. The top was built
+twice on its views: top-route-15 (record 40) and, with the flow's scan_out
+hold held for flat timing, top-route-16 (record 41), which is what the
+committed flow builds.
 
 * Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
   signoff/trb_port.toml --record -j 3` on the RTL of commit ea2c217,
   `runs/excerpts/port-eco-7-ea2c217-signoff.txt`). It is signed off.
   Setup +17.7 ps at SS, hold +6.3 ps functional and +5.3 ps shift at FF,
   slew 0.303 ns, drop 0.50%, 14.945 mW.
+* Top, top-route-16: SIGNOFF FAIL, 28 checks pass
+  (`runs/excerpts/top-route-16-signoff.txt`). It is not signed off. Beside
+  the two `tool:` rows of the source ports (see Open), it misses shift
+  hold at SS by 0.9 ps at one endpoint (`hwdata[6]`), a row of
+  `signoff/pending`. Setup +13.1 ps at SS, clock pin slew 44.3 ps at TT,
+  drop 1.39% (VDD) and 1.45% (VSS) at 223.8 mW, 0 router violations; DRC,
+  LVS, equivalence, the electrical limits, bench, coverage, mutants,
+  gate-level runs and levels pass. Flat timing passes at every endpoint in
+  both modes at SS and FF (+13.9 ps shift hold at SS). The trc_clk tree,
+  Gray skew, the hold report, utilization, the scan shift and the netlist
+  X check pass.
 * Top, top-route-15: SIGNOFF OPEN, 28 checks pass
-  (`runs/excerpts/top-route-15-signoff.txt`). It is not signed off: the
-  slack check fails on the items of the two `tool:` rows of the source
-  ports alone (see Open). Setup +36.4 ps at SS, shift hold +5.1 ps at SS
-  and +10.4 ps at FF, functional hold met at every endpoint but the
-  partitions' `src_` pins, clock pin slew 27.9 ps at TT, drop 1.39% (VDD)
-  and 1.45% (VSS) at 223.8 mW, 0 router violations; DRC, LVS,
-  equivalence, the electrical limits, bench, coverage, mutants,
-  gate-level runs and levels pass.
-* Own checks of top-route-15 (`make own-signoff SLVT_STAGE=6_final`): the
-  trc_clk tree across the hierarchy meets its limits (536.6 ps, 87.6 ps of
-  skew at SS); flat timing meets setup (+14.8 ps) and hold in the
-  functional mode, and misses shift hold at SS by 14.9 ps at `scan_out[0]`
-  (see Open); the top's hold report passes (7.1% hold buffers, the
-  `scan_in` entries +11.5 ps at SS); Gray skew, SLVT share (4.59%),
-  utilization and the reset structure pass.
-  The scan shift simulation shifts every chain through every flop
-  (16 chains, 53,804 flops), the netlist X check and the exception proofs
-  pass, and each own check's bad case is rejected.
+  (`runs/excerpts/top-route-15-signoff.txt`): only the slack items of the
+  two `tool:` rows fail. Setup +36.4 ps, shift hold +5.1 ps at SS and
+  +10.4 ps at FF, clock pin slew 27.9 ps. Its own checks all pass but flat
+  timing, which misses shift hold at SS by 14.9 ps at `scan_out[0]`, the
+  miss that top-route-16 mends.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -74,19 +74,19 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | +36.4 ps at register endpoints; src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +14.8 ps | top-route-15 |
-| top hold | 0 ps | +5.1 ps in shift at SS and +10.4 ps at FF after 20 VT swaps in the final stage; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint but one in shift at SS (-14.9 ps at `scan_out[0]`, see Open) | top-route-15 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-15 |
-| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.45%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-15, records 27 and 40 |
+| top setup, trc_clk 889 ps | 0 ps | +13.1 ps at register endpoints (+36.4 ps in top-route-15); src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +13.1 ps | top-route-16 |
+| top hold | 0 ps | missed in shift at SS by 0.9 ps at `hwdata[6]` (top-route-15: +5.1 ps), +18.9 ps at TT, +11.4 ps at FF; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint in both modes at SS and FF (+13.9 ps shift hold at SS; top-route-15 missed by 14.9 ps at `scan_out[0]`) | top-route-16 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-15, top-route-16 |
+| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.45%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-15, top-route-16, records 27 and 40 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 27.9 ps, 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-15 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 536.6 ps and 87.6 ps at SS routed (own flat check), met; 543.9 ps and 66.9 ps in top-route-14 | top-route-15 |
+| clock pin slew at TT | 60 ps | 44.3 ps (27.9 ps in top-route-15), 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-16 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 537.2 ps and 86.2 ps at SS routed (own flat check), met; 536.6 ps and 87.6 ps in top-route-15 | top-route-16 |
 | src_clk insertion and skew | 350 ps, 80 ps | 271.7 ps and 27.6 ps at SS (own flat check, routed) | top-route-15 with port-eco-7 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
 | SLVT share | 32% | partition 4.48%, top 4.59% (own check, final databases) | port-eco-7, top-route-15 |
-| hold buffers | 8% partition, 10% top | 6.0% and 7.1%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.6 ps (top, FF); the `scan_in` entries into the partitions +11.5 ps at SS and +20.5 ps at FF; SRAM input hold +10.9 ps at FF (own hold report) | port-eco-7, top-route-15 |
+| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.4 ps (top, FF); the `scan_in` entries into the partitions +10.1 ps at SS and +23.0 ps at FF; SRAM input hold +12.5 ps at FF (own hold report) | port-eco-7, top-route-16 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
@@ -176,13 +176,16 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
-- The repair sessions read the port budgets as sign-off does since
-  record 40 (parasitics before the SDC, gated registers in the mean). The
-  shift repair at global route of top-route-15 still stopped at +0.4 ps,
-  short of its 15 ps margin (RSZ-0064), and routing left shift hold at
-  -5.0 ps, which the final stage's VT swaps mended (20 cells). Why the
-  resizer stops there is not yet known. The partition's ECO still reads
-  its SDC the older way, with 28 ps of shift hold uncertainty at the
+- Shift hold at SS, top-route-16: 0.9 ps short at `hwdata[6]` into
+  `u_ahb.request_wdata[6]`. The repair sessions read the port budgets as
+  sign-off does since record 40 (parasitics before the SDC, gated
+  registers in the mean), but the shift repair at global route stops short
+  of its 15 ps margin (RSZ-0064: +0.4 ps in top-route-15, +1.0 ps in
+  top-route-16). Routing then took up to 9 ps, and the final stage's VT
+  swaps mend what they can (20 and 37 cells). On this path only the input
+  buffer was left to slow. Why the resizer stops there is not yet known,
+  and it is the next thing to find (record 41). The partition's ECO still
+  reads its SDC the older way, with 28 ps of shift hold uncertainty at the
   configuration crossing in its place, until the partition is built again.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
@@ -192,19 +195,16 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   these budgets from the partitions' port registers, meets every one of
   them (+66.6 ps hold at SS, +24.6 ps at FF), so the two rows carry a
   `tool:` reason.
-- Flat timing, top-route-15: shift hold at SS misses at one endpoint by
-  14.9 ps, `scan_out[0]` from `u_control.cfg_addr[2]`. Its output budget
-  counts from the register nearest the mean scan_clk arrival of the whole
-  hierarchy, 87.8 ps after the top's own mean. The flow's constraints
-  were meant to repair scan_out hold to 90 ps after the top's mean, but
-  set a minimum output delay of +90 ps, which the timer takes as 90 ps of
-  slack given away. They now set -160 ps (the 139.7 ps between the two
-  checks' reference clocks at SS and room for routing). That acts only at
-  the tree stage, whose estimate puts these paths 440 ps slower than
-  routed, so the shift repairs at global route and on the routed database
-  also hold the scan_out ports to 150 ps after the shift SDC's reference
-  (`ECO_SHIFT_OUTPUT_HOLD`). Both came after top-route-15 was built, so
-  `make` builds the top again (record 40).
+- Flat timing: top-route-15 missed shift hold at SS by 14.9 ps at
+  `scan_out[0]`, whose budget counts from the hierarchy's mean scan_clk
+  arrival. The flow's constraints meant to repair scan_out hold to 90 ps
+  after the top's mean, but set a minimum output delay of +90 ps, which
+  the timer takes as 90 ps given away. They now set -160 ps, and the shift
+  repairs at global route and on the routed database hold the scan_out
+  ports to 150 ps after the shift SDC's reference
+  (`ECO_SHIFT_OUTPUT_HOLD`), since the tree stage's estimate puts these
+  paths 440 ps slower than routed. top-route-16, built so, passes flat
+  timing at every endpoint (records 40 and 41).
 - Top supply drop: the bumps are fed under 16 um pads at a 50 um pitch.
   The pad and the pitch are our assumption, which chip integration must
   confirm. The analysis feeds each partition's pin strips at one node on
@@ -213,7 +213,7 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
 - An ECO on the routed database that routes only the changed nets did not
   converge at either level (record 28). The top's final stage makes only
   the ECO that needs no routing: VT swaps for setup, a later capture clock
-  and hold (none, none and 20 cells in top-route-15). Misses that need new
+  and hold (none, none and 37 cells in top-route-16). Misses that need new
   cells or wires go back to the repair at global route and a new detailed
   route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
