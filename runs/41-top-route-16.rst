@@ -94,10 +94,10 @@ utilization-cocoa_trb scan-shift netlist-xcheck`` ran on top-route-16 and
 passed: trc_clk 537.2 ps of insertion and 86.2 ps of skew at SS, 41 Gray
 buses, hold buffers 7.2% with the ``scan_in`` entries at +10.1 ps at SS and
 SRAM input hold +12.5 ps at FF, 12.1% utilization, all 16 chains shifting
-through 53,804 flops, and no unknown control output. The SLVT share was
-read from the synthesis stage, not from the final database, so it is not
-a figure of this run. The exception proofs and the partition's own checks
-were not run again.
+through 53,804 flops, and no unknown control output. ``make slvt-share
+SLVT_STAGE=6_final`` reads 4.62% SLVT at the top and 4.48% in the
+partition. The exception proofs and the partition's own checks were not
+run again.
 
 .. image:: images/top-route-16.png
 

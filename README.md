@@ -85,7 +85,7 @@ row says otherwise.
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
-| SLVT share | 32% | partition 4.48%, top 4.59% (own check, final databases) | port-eco-7, top-route-15 |
+| SLVT share | 32% | partition 4.48%, top 4.62% (own check, final databases; 4.59% in top-route-15) | port-eco-7, top-route-16 |
 | hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.4 ps (top, FF); the `scan_in` entries into the partitions +10.1 ps at SS and +23.0 ps at FF; SRAM input hold +12.5 ps at FF (own hold report) | port-eco-7, top-route-16 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
