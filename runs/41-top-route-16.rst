@@ -136,6 +136,9 @@ Not run or still open
   run in a scratch session on top-route-16's routed database with its
   extracted parasitics and both corners, met its 15 ps margin
   (+15.007 ps over 119 endpoints), so the stop belongs to the session at
-  global route.
+  global route. A scratch rerun of the global-route stage from
+  top-route-16's tree database repeated the stop exactly (-80.55 to
+  +1.04 ps), and a second shift repair right after it found 4 endpoints
+  under the margin and inserted no buffer.
 * The two ``tool:`` rows of the source ports stay open.
 * Only the own checks listed above were run on top-route-16.
