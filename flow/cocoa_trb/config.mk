@@ -183,6 +183,10 @@ export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_D
 # see it after their own tree. Flat timing judges their hold, and the repair
 # buys none here.
 export ECO_HOLD_EXCLUDE = src_valid* src_data*
+# Endpoints that the hold repair at global route leaves under its margin get
+# delay buffers of this cell beside their pins (grt_eco.tcl).
+export ECO_HOLD_LEFTOVER_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_LEFTOVER_ROUNDS = 4
 # Flat timing counts the scan_out budgets from the hierarchy's mean scan_clk
 # arrival. On top-route-15's final database the shift SDC's hold check at
 # scan_out[0] took its reference clock at 470.1 ps with the uncertainty, and

@@ -82,6 +82,53 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_worst_slack -max
 
 eco_hold { estimate_parasitics -global_routing }
+
+# LEFTOVER HOLD
+# At global route the resizer stops a few ps short of its margin (RSZ-0064)
+# and a second call inserts nothing: top-route-16 left hwdata[6] to
+# u_ahb.request_wdata[6] at +1.04 ps in shift, and routing took it to
+# -0.94 ps at sign-off. The same repair on the routed database met the
+# margin. Each endpoint still under the margin, in each mode, gets a delay
+# buffer beside its pin, for up to ECO_HOLD_LEFTOVER_ROUNDS rounds. Output
+# ports are only reported.
+proc eco_hold_leftover { parasitics } {
+  set inserted 0
+  foreach mode $::env(ECO_MODES) {
+    eco_read_mode $mode $parasitics
+    set_false_path -hold -from [get_ports $::env(ECO_HOLD_EXCLUDE)]
+    if { $mode == "shift" } {
+      set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+    }
+    for { set round 1 } { $round <= $::env(ECO_HOLD_LEFTOVER_ROUNDS) } { incr round } {
+      set paths [find_timing_paths -path_delay min -slack_max [expr { $::env(HOLD_SLACK_MARGIN) - 0.001 }] \
+        -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      if { [llength $paths] == 0 } { break }
+      global_route -start_incremental
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if { [string first / $name] < 0 } {
+          puts [format "ECO leftover hold %s: output port %s at %.2f ps, left" $mode $name $slack]
+          continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_HOLD_LEFTOVER_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+          -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name hold_leftover_$inserted -net_name hold_leftover
+        puts [format "ECO leftover hold %s round %d: %s at %.2f ps" $mode $round $name $slack]
+        incr inserted
+      }
+      global_route -end_incremental
+      eval $parasitics
+    }
+    puts "ECO leftover hold in mode $mode"
+    report_worst_slack -min
+  }
+  utl::info FLW 990 "Inserted $inserted delay buffers at hold endpoints under the margin after the repair."
+}
+eco_hold_leftover { estimate_parasitics -global_routing }
+
 global_route -start_incremental
 eco_legalize $before
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_eco.rpt
