@@ -171,10 +171,14 @@ export CLOCK_LATE_STAGES = 2
 export CLOCK_SINK_SLEW_GRT = 35
 export CLOCK_SINK_DISTANCE_GRT = 40
 export CLOCK_SINK_BUFFER = BUFx4f_ASAP7_75t_SL
-# The router stops after 20 passes. Before the source pins were moved clear
+# The router stops after 30 passes. Before the source pins were moved clear
 # of the supply stacks (pin_access.tcl), it reached about 200 violations by
-# its tenth pass and then mended about two a pass at three minutes each.
-export DETAILED_ROUTE_END_ITERATION = 20
+# its tenth pass and then mended about two a pass at three minutes each. With
+# the hold delay buffers at global route it left one M3 spacing violation
+# between a scan enable wire and a VSS stack after its 20th pass (6 before
+# it), and a reroute of that net on the routed top ran its first pass over
+# the whole design, slower than the first route.
+export DETAILED_ROUTE_END_ITERATION = 30
 export ECO_STEPS_TCL = $(COMMON_DIR)/eco_steps.tcl
 export ECO_MODES = func shift
 export ECO_SDC_FILES = $(PROJECT_DIR)/constraints/cocoa_trb.func.sdc $(PROJECT_DIR)/constraints/cocoa_trb.shift.sdc
