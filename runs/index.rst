@@ -53,6 +53,7 @@ Records
 * 39 DR-23 in both levels: partition port-eco-7 and top top-route-14
 * 40 Top top-route-15: the repair sessions read sign-off's port budgets, centre straps over the partitions, far clock sinks
 * 41 Top top-route-16: scan_out hold held for flat timing in the shift repairs
+* 42 Mutant proofs run whole, and 95 from an arbitrary start
 
 Runs
 ----

@@ -1,8 +1,8 @@
 # MUTANT PROOF
 # Equivalence proofs of the surviving mutants of the partition and the top,
 # and the refuted cases around them. Each proof runs with its own time-out,
-# two at a time unless MUTANT_PROOF_JOBS says otherwise, and one at a time
-# the set takes about two hours.
+# two at a time unless MUTANT_PROOF_JOBS says otherwise. Two at a time, 32
+# of them took 41 minutes and the six later ones of mutant 95 took 28.
 MUTANT_PROOF_OUT ?= $(CURDIR)/build/mutant_proof
 MUTANT_PROOF_JOBS ?= 2
 PYTHON ?= python3

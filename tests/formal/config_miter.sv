@@ -107,6 +107,50 @@ module config_miter
     .mask           (mutant_mask)
   );
 
+`ifdef FROM_RESTART
+  // RESTART IN THE POWER-ON
+  // The restart state has both synchronizers in reset, as START_IN_RESET
+  // assumes, and each side has since taken an edge in reset, so both
+  // restart flags are up and neither side runs. From a fully arbitrary start
+  // the acknowledge toggles can already differ when the synchronizers hold
+  // reset, and the trc side may still run on its undefined flag for one
+  // edge. FROM_RESTART therefore checks the strobes only from the restart
+  // state on, and RESET_HELD from the synchronizer state alone.
+  logic reset_held;
+  logic restart_state;
+  logic restart_seen;   // from the step after the first restart state
+  logic restarted;
+
+  assign reset_held = !u_original.u_restart.u_trc_reset_sync.stage1
+    && !u_original.u_restart.u_trc_reset_sync.rst_async_n && !u_original.u_restart.u_trc_reset_sync.retime
+    && !u_original.u_restart.u_trc_reset_sync.rst_n
+    && !u_original.u_restart.u_src_reset_sync.stage1 && !u_original.u_restart.u_src_reset_sync.rst_async_n
+    && !u_original.u_restart.u_src_reset_sync.retime && !u_original.u_restart.u_src_reset_sync.rst_n;
+
+`ifdef RESET_HELD
+  assign restart_state = reset_held;
+`else
+  assign restart_state = reset_held
+    && u_original.u_restart.u_trc_restart.flag && !u_original.u_restart.u_trc_restart.release_wait
+    && u_original.u_restart.u_src_restart.flag && !u_original.u_restart.u_src_restart.release_wait;
+`endif
+
+  held_flag u_restart_seen (
+    .set  (restart_state),
+    .seen (restart_seen)
+  );
+
+  assign restarted = restart_state || restart_seen;
+
+`ifdef POWER_ON_REACH
+  // The restart state comes while the power-on still holds both pins low.
+  // The registers that must agree up to it are listed in lemma.svh.
+  always_comb begin
+    assert (starting || restarted);
+  end
+`endif
+`endif
+
   // READ WINDOWS AT THE PINS
   // A read is open from the trc_clk edge that samples its cfg_req toggle
   // until cfg_ack toggles. Its data is defined from that toggle until the
@@ -190,7 +234,8 @@ module config_miter
   // READ_BACK checks cfg_rdata alone, in the windows where the interface
   // defines it or outside an open read, with the other registers taken as
   // equal from a run with READ_DATA_APART. READ_CONTROL checks only the read
-  // handshake relations below.
+  // handshake relations below. POWER_ON_REACH compares no output, because
+  // its lemmas hold every output register equal up to the restart state.
   logic original_ack_step;
   logic mutant_ack_step;
 
@@ -200,6 +245,9 @@ module config_miter
     && u_mutant.g_config.u_config.ack_sync != u_mutant.g_config.u_config.ack_seen;
 
   always_comb begin
+`ifdef FROM_RESTART
+    if (restarted) begin
+`endif
 `ifdef CONTROL
     assert (u_original.g_config.u_config.forward == u_mutant.g_config.u_config.forward);
     assert (u_original.g_config.u_config.access == u_mutant.g_config.u_config.access);
@@ -209,8 +257,12 @@ module config_miter
     assume (u_original.g_config.u_config.access == u_mutant.g_config.u_config.access);
     assume (original_ack_step == mutant_ack_step);
 `endif
+`ifdef FROM_RESTART
+    end
+`endif
 `ifndef CONTROL
 `ifndef READ_CONTROL
+`ifndef POWER_ON_REACH
     if (!starting) begin
 `ifdef READ_BACK
 `ifdef RDATA_OUTSTANDING
@@ -236,6 +288,7 @@ module config_miter
       end
 `endif
     end
+`endif
 `endif
 `endif
   end

@@ -112,12 +112,13 @@ MUTANTS = {
 # differing, plus the relations given. A proof that takes others' results
 # names them in needs, and stays undecided unless each one is proved. An open
 # proof has not been decided within its time-out, so it runs only when named
-# with --only.
+# with --only. Early lemmas do the same for the registers outside
+# early_differ, but only up to the first restart state of FROM_RESTART.
 def proof(name, mutant, miter, expected, defines="", task="pdr", lemmas=None, differ=(), relations=(),
-          minutes=20, needs=None, open_proof=False):
+          minutes=20, needs=None, open_proof=False, early=None, early_differ=()):
     return {"name": name, "mutant": mutant, "miter": miter, "expected": expected, "defines": defines,
             "task": task, "lemmas": lemmas, "differ": differ, "relations": relations, "minutes": minutes,
-            "needs": needs, "open": open_proof}
+            "needs": needs, "open": open_proof, "early": early, "early_differ": early_differ}
 
 
 REQUEST_PIN = ("request_pin", "request_last")
@@ -132,6 +133,7 @@ READ_DATA = ("u_config.cfg_rdata",)
 TOGGLES = ("u_config.request_toggle", "u_config.u_request_sync.stage1", "u_config.u_request_sync.q",
            "u_config.ack_toggle", "u_config.u_ack_sync.stage1", "u_config.u_ack_sync.q", "u_config.ack_seen")
 SPEC = "-DCLOCK_RATES=1 -DMINIMUM_ROUNDS=4"
+ACK_CHAIN = TOGGLES[3:]
 READ_RULES = f"-DHOST_RULE {SPEC}"
 
 PROOFS = [
@@ -142,6 +144,16 @@ PROOFS = [
     proof("95_control", "95", "config_slice", "proved", f"-DCONTROL -DSTART_IN_RESET {SPEC}", minutes=60),
     proof("95_registers", "95", "config_slice", "proved", f"-DCONTROL_PROVED -DSTART_IN_RESET {SPEC}", "yices",
           "assert", TOGGLES, needs="95_control"),
+    proof("95_start", "95", "config_slice", "proved", f"-DFROM_RESTART -DPOWER_ON_REACH {SPEC}", minutes=30,
+          early="assert", early_differ=ACK_CHAIN),
+    proof("95_start_equal", "95", "config_slice", "refuted", f"-DFROM_RESTART -DPOWER_ON_REACH {SPEC}",
+          early="assert"),
+    proof("95_start_short", "95", "config_slice", "refuted",
+          f"-DFROM_RESTART -DPOWER_ON_REACH -DPOWER_ON_ROUNDS=2 {SPEC}", early="assert", early_differ=ACK_CHAIN),
+    proof("95_start_held", "95", "config_slice", "refuted", f"-DCONTROL -DFROM_RESTART -DRESET_HELD {SPEC}"),
+    proof("95_start_control", "95", "config_slice", "proved", f"-DCONTROL -DFROM_RESTART {SPEC}", minutes=60),
+    proof("95_start_registers", "95", "config_slice", "proved", f"-DCONTROL_PROVED -DFROM_RESTART {SPEC}", "yices",
+          "assert", TOGGLES, early="assume", early_differ=ACK_CHAIN, needs=("95_start", "95_start_control")),
     proof("96_module", "96", "config_module", "proved", task="induction", lemmas="assert",
           differ=REQUEST_PIN, relations=REQUEST_PIN_RELATIONS),
     proof("96_readers", "96q", "config_module", "proved", task="induction", lemmas="assert",
@@ -269,14 +281,22 @@ def write_start(miter, files, folder):
 
 def write_lemmas(entry, start_lines, folder):
     lines = []
-    if entry["lemmas"]:
+    if entry["lemmas"] or entry["early"]:
         names = [re.search(r"u_original\.(\S+) ==", line)[1] for line in start_lines]
-        for missing in [d for d in entry["differ"] if not any(n == d or n.endswith("." + d) for n in names)]:
-            raise SystemExit(f"{entry['name']}: no register {missing}")
+        for differ in (entry["differ"], entry["early_differ"]):
+            for missing in [d for d in differ if not any(n == d or n.endswith("." + d) for n in names)]:
+                raise SystemExit(f"{entry['name']}: no register {missing}")
+    if entry["lemmas"]:
         for name, line in zip(names, start_lines):
             if not any(name == d or name.endswith("." + d) for d in entry["differ"]):
                 lines.append(line.replace("assume", entry["lemmas"]))
         lines += [f"      {relation}" for relation in entry["relations"]]
+    if entry["early"]:
+        lines.append("      if (!restart_seen) begin")
+        for name, line in zip(names, start_lines):
+            if not any(name == d or name.endswith("." + d) for d in entry["early_differ"]):
+                lines.append("  " + line.replace("assume", entry["early"]))
+        lines.append("      end")
     with open(os.path.join(folder, "lemma.svh"), "w") as lemma_file:
         lemma_file.write("\n".join(lines) + "\n")
 

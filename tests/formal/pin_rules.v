@@ -5,9 +5,12 @@
 `ifndef CLOCK_RATES
 `define CLOCK_RATES 0
 `endif
+`ifndef POWER_ON_ROUNDS
+`define POWER_ON_ROUNDS 8
+`endif
 
 module pin_rules #(
-  parameter POWER_ON = 8,                // rounds with both pins low from the first step
+  parameter POWER_ON = `POWER_ON_ROUNDS, // rounds with both pins low from the first step
   parameter MINIMUM = `MINIMUM_ROUNDS,   // rounds that every later reset lasts at least, 0 for no limit
   parameter RATES = `CLOCK_RATES         // 1 to hold the clocks to their frequency ratio
 ) (
@@ -195,3 +198,24 @@ module reset_rounds #(
   assign done = count == ROUNDS;
 
 endmodule
+
+// High from the step after set is first high, and held there. Only the
+// proofs that use it read it, so that the others elaborate as before.
+`ifdef FROM_RESTART
+module held_flag (
+  input  set,
+  output seen
+);
+
+  reg held = 1'b0;
+
+  always @($global_clock) begin
+    if (set) begin
+      held <= 1'b1;
+    end
+  end
+
+  assign seen = held;
+
+endmodule
+`endif

@@ -229,14 +229,17 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   the fall at a partition's pins carry a transfer, as the interface
   document states, and those events are dropped with the pipeline.
 - Partition mutant survivors: 96 and 101 are proved equivalent, 101 under
-  the specified reset lengths and clock rates, and 95 under those and a
-  start in reset that is argued (record 31). 93 gives the design's
+  the specified reset lengths and clock rates, and 95 under those from a
+  fully arbitrary start, with both copies starting from one common state
+  (records 31 and 42). 93 gives the design's
   `cfg_rdata` in every window that the interface document defines under
   its host rule and the specification's clock rates and reset lengths
   (93_handshake and 93_rules), and differs inside a window with resets of
   one cycle (93_free, a trace at step 49), so no test within the documents
-  can catch it (record 40). `make mutant-proof` now runs 32 proofs; with
-  26 it took 92 min (record 36), and it has not been run whole since. Top
+  can catch it (record 40). `make mutant-proof` ran its 32 proofs whole in
+  41 min, two at a time, all with their expected outcome; the six proofs of
+  95 from power-on were added after it and ran on their own in 28 min
+  (record 42). Top
   survivor 2 is proved equivalent and 17 equivalent under sign-off's fixed
   Verilator seed, with the read's other value refuted. 93 and 97 differ
   from the design only where the specification and the interface
