@@ -54,6 +54,7 @@ Records
 * 40 Top top-route-15: the repair sessions read sign-off's port budgets, centre straps over the partitions, far clock sinks
 * 41 Top top-route-16: scan_out hold held for flat timing in the shift repairs
 * 42 Mutant proofs run whole, and 95 from an arbitrary start
+* 43 Top top-route-17: delay buffers at the hold endpoints left by the repair
 
 Runs
 ----
@@ -662,6 +663,18 @@ Runs
      - see record
      - 41
      - sign-off fails on one shift hold endpoint by 0.9 ps beside the tool rows; flat timing passes at every endpoint; trc_clk 537.2 ps, 86.2 ps of skew
+   * - top-route-17
+     - top
+     - 2026-12-28
+     - route stage to GDS with delay buffers at the hold endpoints left under the margin at global route and 30 router passes (make final-cocoa_trb THREADS=12); signoff run --record
+     - +19.4 (register), src_ready budget -50.1
+     - n/a
+     - +9.2 (shift, SS), +11.8 (shift, FF), source ports -130.9
+     - 0
+     - 0 router violations
+     - see record
+     - 43
+     - SIGNOFF OPEN on the source ports' tool rows only; flat timing passes at every endpoint; trc_clk 537.2 ps, 85.6 ps of skew
 
 Notes on the table:
 

@@ -8,40 +8,39 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-16.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-17.png)
 
 ## Status
 
 The RTL carries DR-23 (design review table): each partition gates
 `src_ready` and its input pair's acceptance with a src_clk copy of
 `trc_rst_n`. The partition is port-eco-7 (record 39), built again from
-synthesis on commit ea2c217's RTL with the same results. The top was built
-twice on its views: top-route-15 (record 40) and, with the flow's scan_out
-hold held for flat timing, top-route-16 (record 41), which is what the
-committed flow builds.
+synthesis on commit ea2c217's RTL with the same results. The top on its
+views is top-route-17 (record 43), which is what the committed flow builds:
+top-route-16 (record 41) from the route stage on, with delay buffers at the
+hold endpoints that the repair at global route leaves under its margin and
+a router pass limit of 30.
 
 * Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
   signoff/trb_port.toml --record -j 3` on the RTL of commit ea2c217,
   `runs/excerpts/port-eco-7-ea2c217-signoff.txt`). It is signed off.
   Setup +17.7 ps at SS, hold +6.3 ps functional and +5.3 ps shift at FF,
   slew 0.303 ns, drop 0.50%, 14.945 mW.
+* Top, top-route-17: SIGNOFF OPEN, 28 checks pass
+  (`runs/excerpts/top-route-17-signoff.txt`). It is not signed off: the
+  slack items of the two `tool:` rows of the source ports fail (see Open),
+  and nothing else. Setup +19.4 ps at SS at register endpoints, shift hold
+  +9.2 ps at SS, +19.2 ps at TT and +11.8 ps at FF, clock pin slew 40.9 ps
+  at TT, drop 1.39% (VDD) and 1.46% (VSS) at 223.8 mW, 0 router
+  violations; DRC, LVS, equivalence, the electrical limits, bench,
+  coverage, mutants, gate-level runs and levels pass. Flat timing passes
+  at every endpoint in both modes at SS and FF (+7.0 ps worst hold, func
+  FF). The trc_clk tree, Gray skew, the hold report, utilization, the
+  scan shift and the netlist X check pass.
 * Top, top-route-16: SIGNOFF FAIL, 28 checks pass
-  (`runs/excerpts/top-route-16-signoff.txt`). It is not signed off. Beside
-  the two `tool:` rows of the source ports (see Open), it misses shift
-  hold at SS by 0.9 ps at one endpoint (`hwdata[6]`), a row of
-  `signoff/pending`. Setup +13.1 ps at SS, clock pin slew 44.3 ps at TT,
-  drop 1.39% (VDD) and 1.45% (VSS) at 223.8 mW, 0 router violations; DRC,
-  LVS, equivalence, the electrical limits, bench, coverage, mutants,
-  gate-level runs and levels pass. Flat timing passes at every endpoint in
-  both modes at SS and FF (+13.9 ps shift hold at SS). The trc_clk tree,
-  Gray skew, the hold report, utilization, the scan shift and the netlist
-  X check pass.
-* Top, top-route-15: SIGNOFF OPEN, 28 checks pass
-  (`runs/excerpts/top-route-15-signoff.txt`): only the slack items of the
-  two `tool:` rows fail. Setup +36.4 ps, shift hold +5.1 ps at SS and
-  +10.4 ps at FF, clock pin slew 27.9 ps. Its own checks all pass but flat
-  timing, which misses shift hold at SS by 14.9 ps at `scan_out[0]`, the
-  miss that top-route-16 mends.
+  (`runs/excerpts/top-route-16-signoff.txt`): shift hold at SS missed by
+  0.9 ps at `hwdata[6]` beside the tool rows, the miss that top-route-17
+  mends.
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -74,19 +73,19 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | +13.1 ps at register endpoints (+36.4 ps in top-route-15); src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +13.1 ps | top-route-16 |
-| top hold | 0 ps | missed in shift at SS by 0.9 ps at `hwdata[6]` (top-route-15: +5.1 ps), +18.9 ps at TT, +11.4 ps at FF; met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint in both modes at SS and FF (+13.9 ps shift hold at SS; top-route-15 missed by 14.9 ps at `scan_out[0]`) | top-route-16 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-15, top-route-16 |
-| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.45%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-15, top-route-16, records 27 and 40 |
+| top setup, trc_clk 889 ps | 0 ps | +19.4 ps at register endpoints (+13.1 ps in top-route-16); src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +19.1 ps | top-route-17 |
+| top hold | 0 ps | shift +9.2 ps at SS, +19.2 ps at TT, +11.8 ps at FF (top-route-16 missed at SS by 0.9 ps at `hwdata[6]`); met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint in both modes at SS and FF (+13.3 ps shift hold at SS) | top-route-17 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-17 |
+| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.46%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-17, records 27 and 40 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 44.3 ps (27.9 ps in top-route-15), 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-16 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 537.2 ps and 86.2 ps at SS routed (own flat check), met; 536.6 ps and 87.6 ps in top-route-15 | top-route-16 |
-| src_clk insertion and skew | 350 ps, 80 ps | 271.7 ps and 27.6 ps at SS (own flat check, routed) | top-route-15 with port-eco-7 |
+| clock pin slew at TT | 60 ps | 40.9 ps (44.3 ps in top-route-16), 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-17 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 537.2 ps and 85.6 ps at SS routed (own flat check), met; 537.2 ps and 86.2 ps in top-route-16 | top-route-17 |
+| src_clk insertion and skew | 350 ps, 80 ps | 271.7 ps and 27.6 ps at SS (own flat check, routed) | top-route-17 with port-eco-7 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
-| SLVT share | 32% | partition 4.48%, top 4.62% (own check, final databases; 4.59% in top-route-15) | port-eco-7, top-route-16 |
-| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.4 ps (top, FF); the `scan_in` entries into the partitions +10.1 ps at SS and +23.0 ps at FF; SRAM input hold +12.5 ps at FF (own hold report) | port-eco-7, top-route-16 |
+| SLVT share | 32% | partition 4.48%, top 4.62% (own check, final databases) | port-eco-7, top-route-17 |
+| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.4 ps (top, FF); the `scan_in` entries into the partitions +10.2 ps at SS and +22.2 ps at FF; SRAM input hold +12.0 ps at FF (own hold report) | port-eco-7, top-route-17 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
@@ -176,17 +175,15 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
-- Shift hold at SS, top-route-16: 0.9 ps short at `hwdata[6]` into
-  `u_ahb.request_wdata[6]`. The repair sessions read the port budgets as
-  sign-off does since record 40 (parasitics before the SDC, gated
-  registers in the mean), but the shift repair at global route stops short
-  of its 15 ps margin (RSZ-0064: +0.4 ps in top-route-15, +1.0 ps in
-  top-route-16). Routing then took up to 9 ps, and the final stage's VT
-  swaps mend what they can (20 and 37 cells). On this path only the input
-  buffer was left to slow. Why the resizer stops there is not yet known,
-  and it is the next thing to find (record 41). The partition's ECO still
-  reads its SDC the older way, with 28 ps of shift hold uncertainty at the
-  configuration crossing in its place, until the partition is built again.
+- Hold repair at global route: the resizer stops a few ps short of its
+  15 ps margin (RSZ-0064), and a second call inserts nothing, while the
+  same repair on the routed database meets it. Its cause is not known. The
+  flow now gives each endpoint still under the margin a delay buffer
+  beside its pin (4 in top-route-17, which met the margin in both modes),
+  and this mended top-route-16's 0.9 ps shift hold miss (record 43). The
+  partition's ECO still reads its SDC the older way, with 28 ps of shift
+  hold uncertainty at the configuration crossing in its place, until the
+  partition is built again.
 - Top timing by sign-off: the source ports' budgets count from the port's
   edge, since sign-off's mean arrival counts no register inside a hardened
   partition. 1,032 hold endpoints and 8 `src_ready` output endpoints are
@@ -203,8 +200,8 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   repairs at global route and on the routed database hold the scan_out
   ports to 150 ps after the shift SDC's reference
   (`ECO_SHIFT_OUTPUT_HOLD`), since the tree stage's estimate puts these
-  paths 440 ps slower than routed. top-route-16, built so, passes flat
-  timing at every endpoint (records 40 and 41).
+  paths 440 ps slower than routed. top-route-16 and 17, built so, pass flat
+  timing at every endpoint (records 40, 41 and 43).
 - Top supply drop: the bumps are fed under 16 um pads at a 50 um pitch.
   The pad and the pitch are our assumption, which chip integration must
   confirm. The analysis feeds each partition's pin strips at one node on
@@ -213,7 +210,7 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
 - An ECO on the routed database that routes only the changed nets did not
   converge at either level (record 28). The top's final stage makes only
   the ECO that needs no routing: VT swaps for setup, a later capture clock
-  and hold (none, none and 37 cells in top-route-16). Misses that need new
+  and hold (none, none and 35 cells in top-route-17). Misses that need new
   cells or wires go back to the repair at global route and a new detailed
   route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
