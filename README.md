@@ -208,7 +208,8 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   the partition's centre line, which the M7 straps there now reach
   (record 40).
 - An ECO on the routed database that routes only the changed nets did not
-  converge at either level (record 28). The top's final stage makes only
+  converge at either level (record 28), and the reroute of one net on the
+  routed top ran its first pass over the whole design (record 43). The top's final stage makes only
   the ECO that needs no routing: VT swaps for setup, a later capture clock
   and hold (none, none and 35 cells in top-route-17). Misses that need new
   cells or wires go back to the repair at global route and a new detailed
