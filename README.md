@@ -114,8 +114,8 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME on 3 threads at commit 8efcc5f in 15 min 21 s (exit
-status 0), at e30b12b in 14 min 2 s, at cb92b2c in 14 min 46 s, at 6a207d9 in 14 min 13 s, at ea2c217 in 15 min 21 s, on 4 threads at a6fb309 in 20 min 42 s, at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
+with an empty HOME on 3 threads at commit 2d2f3c8 in 14 min 50 s (exit
+status 0), at 8efcc5f in 15 min 21 s, at e30b12b in 14 min 2 s, at cb92b2c in 14 min 46 s, at 6a207d9 in 14 min 13 s, at ea2c217 in 15 min 21 s, on 4 threads at a6fb309 in 20 min 42 s, at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
 29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2,
 eb93d24 and 4eae58d before. The later commits change only records,
 documents, `signoff/pending`, `runs/signoff.csv` and the integration
