@@ -93,10 +93,21 @@ proc is_standard_cell { master } {
     && ![regexp {^(DECAP|FILL|TAPCELL)} [$master getName]] }]
 }
 
-# Hold repair names its buffers holdN. HB cells serve hold alone, so they
-# count under any name.
-proc is_hold_name { inst } {
-  return [regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]
+# Hold repair names its buffers holdN at both levels, and the top's leftover
+# step at global route hold_leftover_N (grt_eco.tcl), whatever the master.
+# HB cells serve hold alone, so they count under any name.
+proc hold_kind { inst } {
+  set name [lindex [split [$inst getName] /] end]
+  if { [regexp {^hold\d+$} $name] } {
+    return repair
+  }
+  if { [regexp {^hold_leftover_\d+$} $name] } {
+    return leftover
+  }
+  if { [string match HB* [[$inst getMaster] getName]] } {
+    return other
+  }
+  return ""
 }
 
 proc area_um2 { master } {
@@ -246,7 +257,7 @@ if { $mode == "shift" } {
   set cell_area 0.0
   set hold_area 0.0
   set hold_masters {}
-  set hold_unnamed 0
+  set hold_kinds {repair 0 leftover 0 other 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { ![is_standard_cell $master] } {
@@ -254,17 +265,17 @@ if { $mode == "shift" } {
     }
     set area [area_um2 $master]
     set cell_area [expr { $cell_area + $area }]
-    if { [is_hold_name $inst] || [string match HB* [$master getName]] } {
+    set kind [hold_kind $inst]
+    if { $kind != "" } {
       set hold_area [expr { $hold_area + $area }]
       dict incr hold_masters [$master getName]
-      if { ![is_hold_name $inst] } {
-        incr hold_unnamed
-      }
+      dict incr hold_kinds $kind
     }
   }
   set hold_count [tcl::mathop::+ 0 {*}[dict values $hold_masters]]
   set mix [join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] { list $name $count }] ", "]
-  set mix [expr { $hold_count ? "$mix ($hold_unnamed HB cells not named holdN)" : "none" }]
+  set names [format "%d holdN, %d hold_leftover_N, %d HB cells under other names" {*}[dict values $hold_kinds]]
+  set mix [expr { $hold_count ? "$mix ($names)" : "none" }]
   row area $cell_area $hold_area $hold_count $mix
 
   # Chains and partitions

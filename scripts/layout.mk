@@ -75,8 +75,9 @@ hold-report-cocoa_trb:
 	@$(call hold_report,cocoa_trb,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
 		constraints/cocoa_trb.shift.sdc,constraints/cocoa_trb.func.sdc,$(TOP_LIBS_SS),$(TOP_LIBS_FF),10,cocoa_trb)
 
-# Two flops on different trees joined by three hold buffers (23% of the
-# cell area), with a clock skew that still leaves the hold negative. Then a
+# Two flops on different trees joined by a hold repair buffer and two of
+# the leftover step (23% of the cell area, 7.7% without the leftover ones),
+# with a clock skew that still leaves the hold negative. Then a
 # chain through a lockup latch whose capturing tree is later than the latch
 # covers, and an SRAM whose clock is late in functional mode. The summary
 # must also reject the second case's tables without their functional part,
@@ -92,6 +93,7 @@ hold-report-case:
 		$(HOLD_LIBS_SS),$(HOLD_LIBS_FF),8,case)) >$(HOLD_OUT)/case_summary.log 2>&1
 	@grep "^FAIL hold report case:" $(HOLD_OUT)/case_summary.log
 	@grep -q "^FAIL hold report case: hold buffers .*% over 8%" $(HOLD_OUT)/case_summary.log
+	@grep "^Hold buffers 3 cells, .* (1 holdN, 2 hold_leftover_N, 0 HB cells under other names)" $(HOLD_OUT)/case.rpt
 	@grep -q "capture/SI hold -[0-9.]* ps at FF" $(HOLD_OUT)/case_summary.log
 	@grep -q "| none, and hold is not met |" $(HOLD_OUT)/case.rpt
 	@echo "hold_report.tcl rejects tests/cases/hold_report_buffers.def"

@@ -89,9 +89,12 @@ scheme = "synchroniser"
 from = ["ts_gray"]
 reason = "Gray timestamp from ts_clk in the top, taken only after two equal samples"
 
+# Synthesis keeps one flop for each Gray top bit and its lap bit, and names
+# two of the four after the binary pointer. A resynthesis can swap those
+# names, and the check then fails on the stale one.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.write_pointer*", "u_fifo.read_pointer*"]
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.write_pointer[0][7]", "u_fifo.read_pointer[0][3]"]
 reason = "Gray pointers of the two FIFO halves, one bit changes per step. Their top bit equals the lap bit of the binary pointer, and synthesis keeps one flop for both"
 
 [[crossing]]

@@ -9,8 +9,8 @@ ROW ROW_1 asap7sc7p5t 0 540 FS DO 100 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - launch SDFHx1_ASAP7_75t_R + PLACED ( 0 270 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 1350 270 ) N ;
-    - hold2 BUFx2_ASAP7_75t_R + PLACED ( 1620 270 ) N ;
-    - hold3 BUFx2_ASAP7_75t_R + PLACED ( 1890 270 ) N ;
+    - hold_leftover_0 BUFx2_ASAP7_75t_R + PLACED ( 1620 270 ) N ;
+    - hold_leftover_1 BUFx2_ASAP7_75t_R + PLACED ( 1890 270 ) N ;
     - capture SDFHx1_ASAP7_75t_R + PLACED ( 0 540 ) FS ;
 END COMPONENTS
 PINS 6 ;
@@ -46,9 +46,9 @@ NETS 10 ;
     - scan_in ( PIN scan_in ) ( launch SI ) + USE SIGNAL ;
     - data ( PIN data ) ( launch D ) ( capture D ) + USE SIGNAL ;
     - launch_qn ( launch QN ) ( hold1 A ) + USE SIGNAL ;
-    - hold1_y ( hold1 Y ) ( hold2 A ) + USE SIGNAL ;
-    - hold2_y ( hold2 Y ) ( hold3 A ) + USE SIGNAL ;
-    - hold3_y ( hold3 Y ) ( capture SI ) + USE SIGNAL ;
+    - hold1_y ( hold1 Y ) ( hold_leftover_0 A ) + USE SIGNAL ;
+    - hold_leftover_0_y ( hold_leftover_0 Y ) ( hold_leftover_1 A ) + USE SIGNAL ;
+    - hold_leftover_1_y ( hold_leftover_1 Y ) ( capture SI ) + USE SIGNAL ;
     - scan_out ( PIN scan_out ) ( capture QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
