@@ -91,12 +91,15 @@ Clocks
      - west
      - the tester's shift clock, held low in functional mode
 
-All clocks are treated as asynchronous to each other, and each crossing is
-synchronized inside the block. The trc_clk insertion delay from the corner
-pin must stay within 595 ps, with a skew of 100 ps across the hierarchy,
-and src_clk within 350 ps and 80 ps in each partition (the specification,
-section Clock trees). The measured insertion of every clock pin at SS and FF
-is in the integration tables, section Clock insertion.
+The functional clocks must run at the frequencies in the table. The minimum
+reset lengths, the FIFO depth and the timestamp sampling are derived from
+these periods, so the block supports no other frequency or ratio between
+them. All clocks are treated as asynchronous to each other, and each
+crossing is synchronized inside the block. The trc_clk insertion delay from
+the corner pin must stay within 595 ps, with a skew of 100 ps across the
+hierarchy, and src_clk within 350 ps and 80 ps in each partition (the
+specification, section Clock trees). The measured insertion of every clock
+pin at SS and FF is in the integration tables, section Clock insertion.
 
 Balance with the NoC bridge
 ---------------------------
@@ -138,10 +141,11 @@ requirements.
 * Each reset is held low for at least its minimum length below with all
   clocks running.
 * At power-on all reset pins are held low together for at least 50 ns.
-* The AHB-Lite master starts no transfer in the first two hclk cycles after
-  ``hresetn`` rises, because ``hreadyout`` is still held high by the reset
-  then and such a transfer is lost. A master that drives IDLE for two hclk
-  cycles after reset meets this.
+* The AHB-Lite master drives IDLE, with ``hsel`` high or low, in the first
+  hclk cycle after ``hresetn`` rises. ``hreadyout`` is still forced high by
+  the reset then, so a transfer started in that cycle ends at once and is
+  not performed. A transfer started later waits until the slave runs, so a
+  master that drives IDLE for two hclk cycles after reset also meets this.
 
 .. list-table::
    :header-rows: 1

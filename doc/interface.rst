@@ -540,13 +540,18 @@ The slave takes 32-bit transfers. A transfer is started by an address phase
 with ``hsel`` high, ``htrans`` NONSEQ or SEQ and ``hready`` high. SEQ is
 treated as NONSEQ, and a burst is a series of single transfers. ``hwdata`` is
 taken in the first cycle of the data phase. ``hresp`` and ``hrdata`` come
-from flops, and ``hreadyout`` is a flop ORed with the reset state of the hclk
-reset synchronizer.
+from flops. ``hreadyout`` comes from flops and is forced high by the
+asynchronous output of the hclk reset synchronizer while ``hresetn`` is low
+and up to the second hclk edge after it rises. Otherwise it is low only in
+the data phase of a transfer that the slave has taken, so IDLE and BUSY
+always get a zero-wait OKAY.
 
 Every access to a top or partition register waits in its own data phase,
 with ``hreadyout`` low, until its final destination has acknowledged it.
 Back-to-back writes therefore never overwrite held data, and a transfer that
-follows a write sees its result.
+follows a write sees its result. The table gives the transfers taken from
+the fifth hclk edge after ``hresetn`` rises on, and section Resets at the
+ports those taken earlier.
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +587,10 @@ follows a write sees its result.
 The ERROR response is the usual two cycles, ``hresp`` high with
 ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high. An access
 that meets a reset after it has been forwarded also ends with ERROR, whether
-or not it took effect. An access to a port whose source side is already in
-reset is answered by the top without forwarding, so its ERROR takes the
-round trip of a top register access and the second ERROR cycle. This case
-was not measured.
+or not it took effect, and within the limits of the table. An access to a
+port whose source side is already in reset is answered by the top without
+forwarding, so its ERROR takes the round trip of a top register access and
+the second ERROR cycle. This case was not measured.
 
 A top register access takes one hclk edge to send, two trc_clk edges to
 synchronize the request and one to answer, two hclk edges to synchronize the
@@ -621,7 +626,8 @@ read 0 after ``hresetn`` and follow the time base from then on.
      - ``trc_clk``
      - 0x0
      - [0] capture, the arbiter grants only while 1. [1] wrap, 0 for stop
-       mode and 1 for wrap mode. [2] drain, the drain reads lines only while 1.
+       mode and 1 for wrap mode. [2] drain, the drain reads lines only while
+       1. Other bits 0.
    * - 0x004
      - FLUSH
      - WO
@@ -723,8 +729,10 @@ emptied the pipeline and its open word.
      - STATUS
      - RO
      - 0x0
-     - [0] enabled. [1] the packer holds an open word. [2] FIFO full seen,
-       sticky, cleared by a read of STATUS.
+     - [0] enabled, reads CTRL bit 0. [1] the packer holds an open word.
+       [2] FIFO full seen, set in every src_clk cycle in which the pipeline
+       stalls for FIFO room and cleared by a read of STATUS. While the FIFO
+       stays full, the flag is set again after the read.
    * - 0x02
      - EVENTS
      - RO
@@ -735,8 +743,8 @@ emptied the pipeline and its open word.
      - KEPT
      - RO
      - 0x0
-     - events kept by the filter, 32-bit wrapping, one src_clk cycle behind
-       the events
+     - events kept by the filter while the port is enabled, 32-bit
+       wrapping, one src_clk cycle behind the events
    * - 0x10 + 8 x k + w
      - MATCHk word w
      - RW
@@ -782,11 +790,18 @@ long and the other clocks run.
    * - ``hresetn``
      - ``hreadyout`` is high as soon as the pin falls, and ``hresp`` is OKAY
        from the third hclk edge. Capture, drain and the ports carry on.
-     - ``hreadyout`` stays high until the second hclk edge after the pin
-       rises and is low from that edge until the slave runs at the fifth. A
-       transfer started in the first two hclk cycles after release is lost,
-       and the integration must avoid it. A transfer started later waits and
-       is served as usual.
+     - ``hreadyout`` is forced high up to the second hclk edge after the
+       pin rises and is then low only in the data phase of a transfer that
+       the slave has taken. A transfer taken while the pin is low or at the
+       first edge is lost. It ends at the next edge with OKAY and ``hrdata``
+       0 and is not performed, and the integration must avoid it. A
+       transfer taken at the second, third or fourth edge waits until the
+       slave runs at the fifth and is served as if taken there. ID, TIME_LO,
+       TIME_HI (which read 0 then) and unmapped addresses end at the sixth
+       edge (3, 2 or 1 wait states), an ERROR at the seventh, and a top or
+       partition register access waits as in the wait-state table, counted
+       from the fifth edge. Transfers taken from the fifth edge on are
+       served as usual.
    * - ``ts_rst_n``
      - The timestamp holds 0 from the third ts_clk edge after the pin falls.
      - The count restarts from 0. Each port sends a sync before its next
@@ -839,7 +854,8 @@ AHB-Lite and top registers
      - Not taken. ``hreadyout`` is low, so ``hready`` is low and the slave
        starts nothing. One access at a time is in flight between hclk and
        trc_clk.
-     - ``trb_top_ahb.sv``: ``state``, ``ready_register``, ``start``
+     - ``trb_top_ahb.sv``: ``state``, ``ready_register``, ``held``,
+       ``start``
    * - back-to-back accesses to one register or one port, and a read of a
        register that is being written
      - The slave finishes a write at its destination before it takes the
@@ -918,7 +934,8 @@ AHB-Lite and top registers
      - The access takes effect if the control unit decided it before it saw
        the hclk reset, and is dropped without effect otherwise (free). A
        transfer after the reset waits until the trc_clk side has answered
-       or dropped that request.
+       or dropped that request, and still ends within the limits of the
+       wait-state table (section AHB-Lite slave).
      - ``trb_top_control.sv``: ``ahb_ready``, ``acknowledge_toggle``.
        ``trb_top_ahb.sv``: ``aligned``
    * - a wrong size or alignment at any address
@@ -960,8 +977,12 @@ Flush
        set again.
      - ``trb_top_arbiter.sv``: ``grant_allowed``, ``pad_go``
    * - a flush in stop mode with the buffer full and CTRL.drain 0
-     - The flush waits until the drain is enabled and frees space for the
-       padding.
+     - The padding always fits, because the free space, 2048 - (write
+       pointer - 4 x drain line), is congruent to the padding count modulo
+       4. The flush waits for the drain only while a port still has words to
+       write (words in its FIFO or an open word to close). With no such port,
+       the flush finishes without the drain, and STATUS reads 0x0A (done and
+       full).
      - ``trb_top_arbiter.sv``: ``space_fit``, ``pad_go``
    * - a port reset during a flush, or a port in reset when it starts
      - The port counts as acknowledged with nothing outstanding, and the
@@ -1019,9 +1040,10 @@ Write path and buffer
        ``trb_top_drain.sv``: ``take_gap``, ``take_read``
    * - a source reset with pops in flight
      - Each pop that returns no word writes a padding word tagged with the
-       source and its current sequence, which does not advance. Unpopped
-       words are lost. The next word of that source is a marked word, at
-       which the decoder drops the unfinished packet.
+       source and the sequence that the next real word of that source will
+       carry, and the sequence does not advance. Unpopped words are lost.
+       The next word of that source is a marked word, at which the decoder
+       drops the unfinished packet.
      - ``trb_top_lanes.sv``: ``lane_data``, ``real_word``,
        ``sequence_number``
    * - ``trc_rst_n`` with pops in flight

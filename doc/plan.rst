@@ -143,14 +143,21 @@ it. The ``ts_delta`` of a packet is that time minus the time of the previous
 packet, in 8 bits. A sync packet carrying the event's time is sent
 immediately before an event packet when any of these holds:
 
-* it is the first kept event after enable or after a reset of either side
-  of the partition,
+* it is the first kept event to pass the sync decision (edge 3 in section
+  Port partition) after a src_clk cycle in which the port's enable was 0, or
+  after a reset of either side of the partition,
 * 255 event packets have been sent since the last sync (every 256th packet
   is a sync),
 * the delta would not fit in 8 bits,
 * the timestamp has restarted.
 
 The event that follows a sync has ``ts_delta`` 0.
+
+The first rule follows pipeline order, not the time at which an event was
+accepted. An event that was inside the pipeline at a disable and is kept
+gets a sync. Events accepted before a disable that stay stalled across the
+disable and a new enable pass the decision in order, and the first kept one
+of them takes the sync, not the first event accepted after the enable.
 
 Words and packing
 -----------------
@@ -243,8 +250,10 @@ Resets). Every other register uses a retimed reset. The latency from an
 event to its word is not specified, and no test may depend on it.
 
 While the port is disabled (its CTRL enable is 0), events are accepted and
-dropped, and ``src_ready`` stays high. A cluster is never stalled by
-tracing that is off.
+dropped, and ``src_ready`` stays high while the pipeline advances. The
+pipeline still waits for FIFO room, so a port disabled while its FIFO is full
+and capture is off holds ``src_ready`` low once its input pair is full, until
+the top pops its words again.
 
 FIFO
 ----
@@ -320,9 +329,9 @@ Buffer word and tag
 
 A buffer word has 128 bits, ``{tag[7:0], word[119:0]}``. The tag is
 ``{source[2:0], sequence[4:0]}``, with one sequence counter per source that
-advances with each real word. Padding words for an empty pop carry the source
-and its current sequence without advancing it. Flush padding and gap words
-carry tag 8'h00.
+advances with each real word. A padding word for an empty pop carries the
+source and the sequence that the next real word of that source will carry,
+and does not advance it. Flush padding and gap words carry tag 8'h00.
 
 Buffer addressing
 -----------------
@@ -784,6 +793,11 @@ All clocks are asynchronous to each other. Each mux is a ``trb_clock_mux``
 top's trc_clk mux, and scan_clk thus reaches the partition's trc_clk tree
 without a second mux in the insertion path.
 
+Only these periods are supported. The minimum reset lengths, the FIFO count
+loop and the two-sample timestamp check are derived from them (sections
+Minimum reset lengths, FIFO and Timestamp and sync), so no other frequency or
+ratio between the clocks is specified or verified.
+
 Crossings
 ---------
 
@@ -841,11 +855,11 @@ pin and releases at the second clock edge after the pin rises. Two of these
 outputs drive logic. That of ``src_rst_n`` gates ``src_ready`` in each
 partition, and that of ``hresetn`` gates ``hreadyout`` in the top. Every
 other one loads only its own retiming flop. The retimed output ``rst_n``
-follows two plain flops later and drives all synchronous
-resets and crossing freezes, so all bits of a multi-bit register see the
-reset at the same edge. Registers therefore clear at the third edge after the
-pin falls and run from the fifth edge after it rises. No other flop has an
-asynchronous reset, because no ASAP7 scan flop has one.
+follows two plain flops later and drives all synchronous resets and crossing
+freezes, so all bits of a multi-bit register see the reset at the same edge.
+Registers therefore clear at the third edge after the pin falls and run from
+the fifth edge after it rises. No other flop has an asynchronous reset,
+because no ASAP7 scan flop has one.
 
 A reset of one domain alone never changes a crossing's Gray pointer or held
 data. Those registers freeze and are cleared only while both domains of the
@@ -1001,7 +1015,9 @@ compare a request with its acknowledge.
 The edges below are counted from the pin event in the clock given in
 brackets, at the partition's pins for partition logic, with all clocks
 running and no synchronizer resolving late. A signal named at edge n takes
-its new value at that edge.
+its new value at that edge. Where a count passes from one clock to another,
+it depends on the phase between the clocks, and the table gives its range
+over all phases.
 
 .. list-table::
    :header-rows: 1
@@ -1013,10 +1029,10 @@ its new value at that edge.
      - ``src_ready`` low at once. src registers clear at edge 3 [src], where
        the src side of each crossing freezes. ``word_reset`` high, unread
        words and pending requests dropped at edges 4 to 6 [trc].
-     - ``word_reset`` low at edge 8 [trc], ``src_ready`` high at edge 11
-       [src]. Partition accesses decided from trc edge 9 on are forwarded,
-       and those decided up to the edge at which ``word_reset`` falls get
-       ERROR without effect.
+     - ``word_reset`` low at edges 6 to 8 [trc], ``src_ready`` high at edge
+       11 or 12 [src]. Partition accesses decided after the edge at which
+       ``word_reset`` falls are forwarded, and those decided up to that edge
+       get ERROR without effect.
    * - ``trc_rst_n`` alone
      - The src_clk copy of the reset and ``src_ready`` fall at edge 2 [src],
        so edges 1 and 2 are the last that can carry a transfer. Top and
@@ -1028,27 +1044,35 @@ its new value at that edge.
        and opens the ``src_ready`` gate. ``src_ready`` high at edges 7 to 9
        [src], ``word_reset`` low at edges 10 to 11 [trc]. Accesses are
        accepted 2 to 3 hclk edges after trc edge 5 and get ERROR until then.
-       An accepted partition access is forwarded if it is decided from trc
-       edge 12 on, and gets ERROR without effect if it is decided up to the
-       edge at which ``word_reset`` falls.
+       An accepted partition access is forwarded if it is decided after the
+       edge at which ``word_reset`` falls, and gets ERROR without effect if
+       it is decided up to that edge.
    * - ``src_rst_nN`` and ``trc_rst_n`` together
      - Crossing registers clear when the overlap lasts at least 2 trc_clk
        cycles.
-     - After a common reset of 40 cycles, ``word_reset`` low at edge 13
-       [trc] and ``src_ready`` high at edge 14 [src].
+     - After a common reset of 40 cycles, ``word_reset`` low at edges 12 to
+       14 [trc] and ``src_ready`` high at edges 13 to 15 [src].
    * - ``hresetn``
      - ``hreadyout`` high at once, hclk registers clear and ``hresp`` is
        OKAY from edge 3 [hclk].
-     - ``hreadyout`` high through edge 1 and low from edge 2 [hclk]. The
-       slave runs from edge 5 [hclk], and a remote access then also waits
-       until its request and acknowledge toggles agree.
+     - ``hreadyout`` forced high until edge 2 [hclk], and from then on low
+       only in the data phase of a transfer that the slave has taken. A
+       transfer taken while the pin is low or at edge 1 ends at the next
+       edge with OKAY and ``hrdata`` 0, and is not performed. One taken at
+       edge 2, 3 or 4 waits and is served from edge 5 as if taken there. The
+       slave runs from edge 5, and a remote access then also waits until its
+       request and acknowledge toggles agree.
    * - ``ts_rst_n``
      - The counter and the Gray register clear at edge 3 [ts].
      - The count runs from edge 5 [ts].
 
-A transfer that a master starts in the first two hclk cycles after
-``hresetn`` rises is lost, because ``hreadyout`` is still forced high. The
-integration notes, section Resets, require that no master does this.
+While the retimed reset holds the state machine, the slave keeps an address
+phase taken at any edge in a register until its data phase ends (``hready``
+high) or the state machine takes it at edge 5. The kept address phase holds
+``hreadyout`` low once the reset stops forcing it high at edge 2. The first
+hclk cycle after ``hresetn`` rises is therefore the only cycle after release
+that loses a transfer, and the integration notes, section Resets, forbid a
+transfer in it.
 
 The top and the partitions synchronize ``trc_rst_n`` separately and may
 leave reset one trc_clk cycle apart. This is harmless, because no grant is

@@ -45,6 +45,14 @@ module trb_top_ahb
   logic [31:0]             local_rdata;
   logic                    access_write;
   logic [REG_INDEX_W-1:0]  access_index;
+  logic                    held;            // address phase taken before the slave runs
+  logic [11:0]             held_addr;
+  logic                    held_write;
+  logic [2:0]              held_size;
+  logic                    take;
+  logic [11:0]             take_addr;
+  logic                    take_write;
+  logic [2:0]              take_size;
 
   // TRACE SIDE STATUS
   trb_sync #(
@@ -66,14 +74,40 @@ module trb_top_ahb
   assign aligned = acknowledge_seen == request_toggle;
   assign clear_crossing = !rst_n && !trace_ready;
 
-  // ADDRESS DECODE
+  // ADDRESS PHASE DURING RESET
+  // While the retimed reset holds the state machine, an address phase is
+  // kept until its data phase ends or the state machine runs. The reset
+  // forces hreadyout high until the second hclk edge after hresetn rises,
+  // so a transfer taken before that edge is dropped. Later ones wait and are
+  // served, and their wait states keep hready low, so at most one is held.
   assign start = hsel && hready && (htrans == 2'b10 || htrans == 2'b11);
-  assign size_error = hsize != 3'b010 || haddr[1:0] != 2'b00;
-  assign remote = (haddr[11:8] == 4'h0 && haddr[7:5] == 3'b000) || (haddr[11:8] != 4'h0 && haddr[11:8] <= 4'h8);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      held <= 1'b0;
+    end else if (start) begin
+      held <= 1'b1;
+      held_addr <= haddr;
+      held_write <= hwrite;
+      held_size <= hsize;
+    end else if (hready) begin
+      held <= 1'b0;
+    end
+  end
+
+  assign take = start || held;
+  assign take_addr = held ? held_addr : haddr;
+  assign take_write = held ? held_write : hwrite;
+  assign take_size = held ? held_size : hsize;
+
+  // ADDRESS DECODE
+  assign size_error = take_size != 3'b010 || take_addr[1:0] != 2'b00;
+  assign remote = (take_addr[11:8] == 4'h0 && take_addr[7:5] == 3'b000)
+               || (take_addr[11:8] != 4'h0 && take_addr[11:8] <= 4'h8);
 
   // registers answered on hclk
   always_comb begin
-    case (haddr)
+    case (take_addr)
       ADDR_TIME_LO: local_rdata = time_value[31:0];
       ADDR_TIME_HI: local_rdata = {8'd0, time_value[TS_W-1:32]};
       ADDR_ID:      local_rdata = TRB_ID;
@@ -87,7 +121,7 @@ module trb_top_ahb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= READY;
-      ready_register <= 1'b0;
+      ready_register <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       access_write <= 1'b0;
@@ -97,9 +131,9 @@ module trb_top_ahb
         READY: begin
           ready_register <= 1'b1;
           hresp <= 1'b0;
-          if (start) begin
-            access_write <= hwrite;
-            access_index <= haddr[11:2];
+          if (take) begin
+            access_write <= take_write;
+            access_index <= take_addr[11:2];
             if (size_error || (remote && !trace_ready)) begin
               state <= ERROR_FIRST;
               ready_register <= 1'b0;
@@ -107,7 +141,7 @@ module trb_top_ahb
             end else if (remote) begin
               state <= SEND;
               ready_register <= 1'b0;
-            end else if (!hwrite) begin
+            end else if (!take_write) begin
               hrdata <= local_rdata;
             end
           end
@@ -149,10 +183,8 @@ module trb_top_ahb
 
   // READY DURING RESET
   // The asynchronous reset output forces hreadyout high while hresetn is low,
-  // as AHB-Lite requires. It releases at the second hclk edge after the pin,
-  // and the register then holds hreadyout low until the slave runs, so a
-  // transfer presented in that time waits instead of being lost.
-  assign hreadyout = ready_register || !rst_async_n;
+  // as AHB-Lite requires, and until the second hclk edge after release.
+  assign hreadyout = (ready_register && !held) || !rst_async_n;
 
   // REQUEST CROSSING
   // The request and its held data change only when the trace side has

@@ -174,7 +174,20 @@ module cocoa_trb_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  assign hready = hreadyout;
+  // With shared_bus set, hready comes from an AHB-Lite interconnect whose
+  // default slave ends every data phase that this slave does not own.
+  bit shared_bus = 0;
+  logic data_phase_selected = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase_selected <= 1'b0;
+    end else if (hready) begin
+      data_phase_selected <= hsel;
+    end
+  end
+
+  assign hready = hreadyout || (shared_bus && !data_phase_selected);
 
   cocoa_trb dut (
     .trc_clk     (trc_clk),
@@ -3625,6 +3638,226 @@ module cocoa_trb_tb;
     final_checks();
   endtask
 
+  // AHB RESET EXIT
+  // A minimum hresetn pulse with the bus idle, then IDLE cycles and one
+  // transfer presented for hclk edge take_edge after the release (edge 1 is
+  // the first rising edge after it), or IDLE through edge 7 for take_edge 0.
+  task automatic reset_exit_access(input ahb_op_t op, input int take_edge, input bit idle_selected,
+                                   input real assert_phase_ns, output ahb_op_t result);
+    int edge_number;
+    int last_edge;
+    int taken_at;
+    bit presented;
+    bit idle_phase;
+    bit transfer_phase;
+    bit served;
+    bit bus_ready;
+    bit ready;
+    bit response;
+    logic [31:0] read_data;
+    bit low_reported;
+
+    while (ahb_busy) begin
+      @(posedge hclk);
+    end
+
+    ahb_busy = 1'b1;
+    result = op;
+    shared_bus = 1'b1;
+    hsel = idle_selected;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+
+    // hresetn at its minimum length
+    @(posedge hclk);
+    #(assert_phase_ns * 1ns);
+    ahb_reset_assert();
+    low_reported = 1'b0;
+
+    repeat (2 * int'(AHB_RESET_MIN_NS)) begin
+      #(0.25ns);
+
+      if (hreadyout !== 1'b1 && !low_reported) begin
+        fail($sformatf("hreadyout is %b while hresetn is low", hreadyout));
+        low_reported = 1'b1;
+      end
+
+      #(0.25ns);
+    end
+
+    ahb_reset_release();
+
+    // IDLE cycles, the transfer and its data phase
+    edge_number = 0;
+    last_edge = (take_edge > 0) ? take_edge + AHB_WAIT_LIMIT : 8;
+    taken_at = 0;
+    presented = 1'b0;
+    idle_phase = idle_selected;
+    transfer_phase = 1'b0;
+    served = 1'b0;
+
+    while (edge_number < last_edge) begin
+      @(posedge hclk);
+      edge_number++;
+      bus_ready = hready;
+      ready = hreadyout;
+      response = hresp;
+      read_data = hrdata;
+      #(0.2ns);
+
+      if (transfer_phase) begin
+        if (!bus_ready) begin
+          result.waits++;
+          continue;
+        end
+
+        result.error = response;
+        result.rdata = read_data;
+        served = 1'b1;
+        break;
+      end
+
+      if (idle_phase && (!ready || response)) begin
+        fail($sformatf("IDLE data phase ending at hclk edge %0d after hresetn has hreadyout %b hresp %b",
+                       edge_number, ready, response));
+      end
+
+      if (bus_ready && presented) begin
+        taken_at = edge_number;
+        transfer_phase = 1'b1;
+        hwdata = op.wdata;
+        hsel = idle_selected;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        continue;
+      end
+
+      if (bus_ready) begin
+        idle_phase = idle_selected;
+      end
+
+      // AHB-Lite lets an IDLE held in a wait state change to NONSEQ.
+      if (edge_number + 1 == take_edge) begin
+        ahb_drive_address(op);
+        presented = 1'b1;
+      end
+    end
+
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    shared_bus = 1'b0;
+    ahb_busy = 1'b0;
+
+    if (take_edge == 0) begin
+      return;
+    end
+
+    if (taken_at == 0) begin
+      fail($sformatf("transfer to %h presented for hclk edge %0d after hresetn was never taken", op.addr, take_edge));
+      result.error = 1'b1;
+    end else if (!served) begin
+      fail($sformatf("transfer to %h taken at hclk edge %0d after hresetn never completed", op.addr, taken_at));
+      result.error = 1'b1;
+    end else if (taken_at != take_edge) begin
+      fail($sformatf("transfer to %h presented for hclk edge %0d after hresetn was taken at edge %0d", op.addr,
+                     take_edge, taken_at));
+    end
+  endtask
+
+  // Each transfer is taken at hclk edge 3 or 4 after a minimum hresetn,
+  // with the IDLE cycles before it on another slave or on this one.
+  task automatic reset_exit_cases();
+    ahb_op_t op;
+    ahb_op_t result;
+    int take_edge;
+    bit idle_selected;
+    int p;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    real phase;
+    string where;
+
+    reset_exit_access(make_op(TOP_ID, 1'b0, 32'd0), 0, 1'b1, 0.5, result);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      take_edge = 3 + (k / 4) % 2;
+      idle_selected = k >= 8;
+      phase = (k % 2 == 0) ? 1.7 : 0.5;
+      where = $sformatf("at hclk edge %0d after hresetn with hsel %b in the IDLE cycles", take_edge, idle_selected);
+
+      case (k % 4)
+        0: op = make_op(TOP_ID, 1'b0, 32'd0);
+        1: op = make_op(TOP_STATUS, 1'b0, 32'd0);
+
+        2: begin
+          reg_write(TOP_CTRL, 32'h0);
+          op = make_op(TOP_CTRL, 1'b1, 32'h7);
+        end
+
+        default: begin
+          p = 2 * (k / 4) + 1;
+          value = 32'h5A00_0000 + 32'(k) * 32'h0101_0101;
+
+          if (value == config_read_value(port_cfg[p], PORT_MATCH + 9)) begin
+            value = ~value;
+          end
+
+          op = make_op(port_address(p, PORT_MATCH + 9), 1'b1, value);
+        end
+      endcase
+
+      reset_exit_access(op, take_edge, idle_selected, phase, result);
+
+      case (k % 4)
+        0: begin
+          if (result.error) begin
+            fail($sformatf("ID read %s got ERROR", where));
+          end else if (result.rdata != ID_VALUE) begin
+            fail($sformatf("ID read %s gives %h, expected %h", where, result.rdata, ID_VALUE));
+          end
+        end
+
+        1: begin
+          if (result.error) begin
+            fail($sformatf("STATUS read %s got ERROR", where));
+          end else if (result.rdata != 32'h10) begin
+            fail($sformatf("STATUS read %s gives %h, expected 00000010", where, result.rdata));
+          end
+        end
+
+        2: begin
+          if (result.error) begin
+            fail($sformatf("CTRL write %s got ERROR", where));
+          end
+
+          reg_read(TOP_CTRL, rdata);
+          top_ctrl = rdata & 32'h7;
+
+          if (rdata != 32'h7) begin
+            fail($sformatf("CTRL written with 7 %s reads %h", where, rdata));
+          end
+        end
+
+        default: begin
+          if (result.error) begin
+            fail($sformatf("write to %h %s got ERROR", op.addr, where));
+          end
+
+          reg_read(op.addr, rdata);
+          port_cfg[p] = config_after_write(port_cfg[p], PORT_MATCH + 9, rdata);
+
+          if (rdata != value) begin
+            fail($sformatf("match register %h written with %h %s reads %h", op.addr, value, where, rdata));
+          end
+        end
+      endcase
+    end
+
+    reg_write(TOP_CTRL, 32'h0);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] ts_low;
@@ -3676,6 +3909,9 @@ module cocoa_trb_tb;
     expect_error(12'h002, 1'b1, SIZE_WORD, "misaligned write");
     expect_error(port_address(1, PORT_CTRL), 1'b1, 3'b001, "halfword write to a port");
     expect_read(TOP_CTRL, 32'd0, "CTRL after refused writes");
+
+    // Transfers right after hresetn
+    reset_exit_cases();
 
     src_reset_assert(2);
     #(50ns);
