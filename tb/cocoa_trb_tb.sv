@@ -3642,6 +3642,7 @@ module cocoa_trb_tb;
   // A minimum hresetn pulse with the bus idle, then IDLE cycles and one
   // transfer presented for hclk edge take_edge after the release (edge 1 is
   // the first rising edge after it), or IDLE through edge 7 for take_edge 0.
+  // The data phase ends at edge take_edge + result.waits + 1.
   task automatic reset_exit_access(input ahb_op_t op, input int take_edge, input bit idle_selected,
                                    input real assert_phase_ns, output ahb_op_t result);
     int edge_number;
@@ -3656,6 +3657,7 @@ module cocoa_trb_tb;
     bit response;
     logic [31:0] read_data;
     bit low_reported;
+    bit error_seen;
 
     while (ahb_busy) begin
       @(posedge hclk);
@@ -3695,6 +3697,12 @@ module cocoa_trb_tb;
     idle_phase = idle_selected;
     transfer_phase = 1'b0;
     served = 1'b0;
+    error_seen = 1'b0;
+
+    if (take_edge == 1) begin
+      ahb_drive_address(op);
+      presented = 1'b1;
+    end
 
     while (edge_number < last_edge) begin
       @(posedge hclk);
@@ -3707,8 +3715,19 @@ module cocoa_trb_tb;
 
       if (transfer_phase) begin
         if (!bus_ready) begin
+          if (response && error_seen) begin
+            fail($sformatf("ERROR response to %h after hresetn with more than one wait cycle", op.addr));
+          end else if (!response && error_seen) begin
+            fail($sformatf("ERROR response to %h after hresetn dropped after its first cycle", op.addr));
+          end
+
+          error_seen = response;
           result.waits++;
           continue;
+        end
+
+        if (response && !error_seen) begin
+          fail($sformatf("ERROR response to %h after hresetn without its first cycle", op.addr));
         end
 
         result.error = response;
@@ -3722,13 +3741,17 @@ module cocoa_trb_tb;
                        edge_number, ready, response));
       end
 
+      // Address and control of an IDLE are free, so they are moved away
+      // from the taken transfer, which the slave must keep.
       if (bus_ready && presented) begin
         taken_at = edge_number;
         transfer_phase = 1'b1;
         hwdata = op.wdata;
         hsel = idle_selected;
         htrans = 2'b00;
-        hwrite = 1'b0;
+        haddr = op.addr ^ 12'hFFC;
+        hwrite = !op.write;
+        hsize = (op.size == SIZE_WORD) ? 3'b000 : SIZE_WORD;
         continue;
       end
 
@@ -3765,8 +3788,11 @@ module cocoa_trb_tb;
     end
   endtask
 
-  // Each transfer is taken at hclk edge 3 or 4 after a minimum hresetn,
-  // with the IDLE cycles before it on another slave or on this one.
+  // Each transfer is taken at hclk edge 2, 3 or 4 after a minimum hresetn,
+  // with the IDLE cycles before it on another slave or on this one. The
+  // slave runs from edge 5, so transfers served on hclk end at edge 6, an
+  // ERROR at edge 7 and register accesses within their limit counted from
+  // edge 5.
   task automatic reset_exit_cases();
     ahb_op_t op;
     ahb_op_t result;
@@ -3781,9 +3807,9 @@ module cocoa_trb_tb;
     reset_exit_access(make_op(TOP_ID, 1'b0, 32'd0), 0, 1'b1, 0.5, result);
 
     /*verilator unroll_disable*/
-    for (int k = 0; k < 16; k++) begin
-      take_edge = 3 + (k / 4) % 2;
-      idle_selected = k >= 8;
+    for (int k = 0; k < 24; k++) begin
+      take_edge = 2 + (k / 4) % 3;
+      idle_selected = k >= 12;
       phase = (k % 2 == 0) ? 1.7 : 0.5;
       where = $sformatf("at hclk edge %0d after hresetn with hsel %b in the IDLE cycles", take_edge, idle_selected);
 
@@ -3797,7 +3823,7 @@ module cocoa_trb_tb;
         end
 
         default: begin
-          p = 2 * (k / 4) + 1;
+          p = (2 * (k / 4) + 1) % NUM_PORTS;
           value = 32'h5A00_0000 + 32'(k) * 32'h0101_0101;
 
           if (value == config_read_value(port_cfg[p], PORT_MATCH + 9)) begin
@@ -3817,6 +3843,10 @@ module cocoa_trb_tb;
           end else if (result.rdata != ID_VALUE) begin
             fail($sformatf("ID read %s gives %h, expected %h", where, result.rdata, ID_VALUE));
           end
+
+          if (result.waits != 5 - take_edge) begin
+            fail($sformatf("ID read %s took %0d wait states, expected %0d", where, result.waits, 5 - take_edge));
+          end
         end
 
         1: begin
@@ -3825,11 +3855,19 @@ module cocoa_trb_tb;
           end else if (result.rdata != 32'h10) begin
             fail($sformatf("STATUS read %s gives %h, expected 00000010", where, result.rdata));
           end
+
+          if (result.waits > 5 - take_edge + WAITS_TOP) begin
+            fail($sformatf("STATUS read %s took %0d wait states", where, result.waits));
+          end
         end
 
         2: begin
           if (result.error) begin
             fail($sformatf("CTRL write %s got ERROR", where));
+          end
+
+          if (result.waits > 5 - take_edge + WAITS_TOP) begin
+            fail($sformatf("CTRL write %s took %0d wait states", where, result.waits));
           end
 
           reg_read(TOP_CTRL, rdata);
@@ -3845,6 +3883,10 @@ module cocoa_trb_tb;
             fail($sformatf("write to %h %s got ERROR", op.addr, where));
           end
 
+          if (result.waits > 5 - take_edge + WAITS_PORT) begin
+            fail($sformatf("write to %h %s took %0d wait states", op.addr, where, result.waits));
+          end
+
           reg_read(op.addr, rdata);
           port_cfg[p] = config_after_write(port_cfg[p], PORT_MATCH + 9, rdata);
 
@@ -3855,6 +3897,39 @@ module cocoa_trb_tb;
       endcase
     end
 
+    // TIME_LO and an unmapped address
+    reset_exit_access(make_op(TOP_TIME_LO, 1'b0, 32'd0), 3, 1'b0, 1.7, result);
+
+    if (result.error || result.rdata != 32'd0 || result.waits != 2) begin
+      fail($sformatf("TIME_LO read at hclk edge 3 after hresetn gives %h, ERROR %b and %0d wait states", result.rdata,
+                     result.error, result.waits));
+    end
+
+    reset_exit_access(make_op(12'hA40, 1'b0, 32'd0), 4, 1'b1, 0.5, result);
+
+    if (result.error || result.rdata != 32'd0 || result.waits != 1) begin
+      fail($sformatf("unmapped read at hclk edge 4 after hresetn gives %h, ERROR %b and %0d wait states", result.rdata,
+                     result.error, result.waits));
+    end
+
+    // ERROR response
+    reset_exit_access(make_op(TOP_ID, 1'b0, 32'd0, 3'b001), 2, 1'b1, 1.7, result);
+
+    if (!result.error || result.waits != 4) begin
+      fail($sformatf("halfword read at hclk edge 2 after hresetn gives ERROR %b and %0d wait states", result.error,
+                     result.waits));
+    end
+
+    // Transfer at edge 1 is lost
+    reg_write(TOP_CTRL, 32'h0);
+    reset_exit_access(make_op(TOP_CTRL, 1'b1, 32'h7), 1, 1'b1, 0.5, result);
+
+    if (result.error || result.rdata != 32'd0 || result.waits != 0) begin
+      fail($sformatf("CTRL write at hclk edge 1 after hresetn gives %h, ERROR %b and %0d wait states", result.rdata,
+                     result.error, result.waits));
+    end
+
+    expect_read(TOP_CTRL, 32'h0, "CTRL after a write at hclk edge 1 after hresetn");
     reg_write(TOP_CTRL, 32'h0);
   endtask
 
