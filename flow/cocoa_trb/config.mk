@@ -229,6 +229,10 @@ export ECO_VT_MAX_SWAPS = 40
 # that clock only that partition's pin (eco_vt.tcl), to 10 ps over zero,
 # since one corner a session at sign-off reads a few ps off this session's.
 export ECO_VT_HOLD_MARGIN = 10
+# The beat credit's late delay cells take SLVT on the routed database
+# (eco_vt.tcl), which keeps them within sign-off's port-register skew.
+export ECO_VT_CLOCK_CELLS = late_delay_*
+
 # The partitions' layout goes into the GDS. The SRAMs have none.
 PARTITION_LAYOUT ?= $(WORK_HOME)/results/asap7/trb_port/base
 export ADDITIONAL_GDS = $(PARTITION_LAYOUT)/6_final.gds

@@ -383,6 +383,27 @@ if { [env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN] } {
     set late_swaps {}
   }
 }
+# CLOCK CELLS BY NAME
+# Cells of ECO_VT_CLOCK_CELLS take their SLVT flavour outright. The top's
+# late delay cells of the drain's beat credit (grt_clock.tcl) put its upper
+# bits 44.9 ps after the port registers' mean trc_clk arrival at SS in
+# top-route-18, over sign-off's port-register skew of 44.45 ps. SLVT takes
+# about 6 ps off them, and the credit keeps over 40 ps of setup.
+set clock_swaps {}
+if { [env_var_exists_and_non_empty ECO_VT_CLOCK_CELLS] } {
+  foreach inst [$block getInsts] {
+    if { ![string match $::env(ECO_VT_CLOCK_CELLS) [$inst getName]] } { continue }
+    set faster [slvt_master [$inst getMaster]]
+    if { $faster == "NULL" } { continue }
+    lappend clock_swaps [list $inst [[$inst getMaster] getName]]
+    puts "ECO VT clock: [$inst getName] [[$inst getMaster] getName] to [$faster getName]"
+    $inst swapMaster $faster
+  }
+  if { [llength $clock_swaps] == 0 } {
+    utl::error FLW 991 "ECO_VT_CLOCK_CELLS ($::env(ECO_VT_CLOCK_CELLS)) matches no cell with an SLVT flavour."
+  }
+}
+
 # HOLD
 set hold_after [hold_by_mode]
 puts "ECO VT: worst hold after, by mode: $hold_after"
@@ -391,11 +412,11 @@ dict for {mode value} $hold_after {
   if { $value < 0 && $value < [dict get $hold_before $mode] } { set worse 1 }
 }
 if { $worse } {
-  foreach swap [lreverse [concat $swapped $hold_swaps $late_swaps]] {
+  foreach swap [lreverse [concat $swapped $hold_swaps $late_swaps $clock_swaps]] {
     lassign $swap inst old
     $inst swapMaster [$db findMaster $old]
   }
   utl::error FLW 977 "VT swaps made hold worse below zero ($hold_after against $hold_before); undone."
 }
-utl::info FLW 982 "Swapped [llength $swapped] cells to SLVT for setup, [llength $late_swaps] on capture branches for setup and [llength $hold_swaps] for hold on the routed database."
+utl::info FLW 982 "Swapped [llength $swapped] cells to SLVT for setup, [llength $late_swaps] on capture branches for setup, [llength $hold_swaps] for hold and [llength $clock_swaps] clock cells by name on the routed database."
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
