@@ -55,6 +55,7 @@ Records
 * 41 Top top-route-16: scan_out hold held for flat timing in the shift repairs
 * 42 Mutant proofs run whole, and 95 from an arbitrary start
 * 43 Top top-route-17: delay buffers at the hold endpoints left by the repair
+* 44 AHB reset exit in layout: make signoff from an empty cache, top-route-18
 
 Runs
 ----
@@ -675,6 +676,30 @@ Runs
      - see record
      - 43
      - SIGNOFF OPEN on the source ports' tool rows only; flat timing passes at every endpoint; trc_clk 537.2 ps, 85.6 ps of skew
+   * - port-eco-7 (empty cache)
+     - trb_port
+     - 2026-12-28
+     - synthesis to GDS from an empty build cache (make abstract-trb_port THREADS=12, 1 h 57 min); sign-off in make signoff
+     - +17.7
+     - 0
+     - +5.3 (shift, FF)
+     - n/a
+     - 0
+     - 4,395.3
+     - 44
+     - SIGNOFF PASS, 28 checks; the figures of port-eco-7 repeated
+   * - top-route-18
+     - top
+     - 2026-12-28
+     - synthesis to GDS on the AHB reset-exit RTL in make signoff from an empty cache (3 h 2 min), final stage again with the beat credit's late delay cells in SLVT (make final-cocoa_trb THREADS=12); signoff run --record
+     - +13.1 (register), src_ready budget -50.1
+     - n/a
+     - +11.7 (shift, SS), +1.9 (shift, FF), source ports -131.0
+     - 0
+     - 0 router violations
+     - 4,953.2 um2 cell area
+     - 44
+     - make signoff failed on trc_clk port-register skew (44.9 ps against 44.45); after the ECO 38.9 ps and SIGNOFF OPEN on the source ports' tool rows only; flat timing passes; trc_clk 549.8 ps, 72.2 ps of skew
 
 Notes on the table:
 

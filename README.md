@@ -8,39 +8,45 @@ writes up to four per cycle into a 32 KB buffer of 16 `fakeram_256x64`
 macros and drains it in order onto a 256-bit valid/ready port. Software
 controls it over AHB-Lite.
 
-![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-17.png)
+![Top after routing: eight partitions in two rows, 16 SRAMs in the spine](runs/images/top-route-18.png)
 
 ## Status
 
-The RTL carries DR-23 (design review table): each partition gates
-`src_ready` and its input pair's acceptance with a src_clk copy of
-`trc_rst_n`. The partition is port-eco-7 (record 39), built again from
-synthesis on commit ea2c217's RTL with the same results. The top on its
-views is top-route-17 (record 43), which is what the committed flow builds:
-top-route-16 (record 41) from the route stage on, with delay buffers at the
-hold endpoints that the repair at global route leaves under its margin and
-a router pass limit of 30.
+The RTL carries DR-23 (design review table) and the AHB slave's reset exit
+of commit e819465: a transfer taken at the second hclk edge after
+`hresetn` rises or later waits and is served, and every IDLE gets a
+zero-wait OKAY. The partition is port-eco-7 (record 39). The top on its
+views is top-route-18 (record 44), which is what the committed flow builds.
+Both were built from an empty build cache: the partition by `make
+abstract-trb_port THREADS=12`, then the top, both sign-offs, the own
+checks and the hand-off by one `make signoff THREADS=12 SIGNOFF_JOBS=5` at
+commit 5666df2 (3 h 2 min). That run's top missed sign-off's trc_clk
+port-register skew by 0.43 ps, and the final stage was run again with the
+ECO that mends it (commit cf9d6f0).
 
-* Partition, port-eco-7: SIGNOFF PASS, 27 checks (`signoff run
-  signoff/trb_port.toml --record -j 3` on the RTL of commit ea2c217,
-  `runs/excerpts/port-eco-7-ea2c217-signoff.txt`). It is signed off.
-  Setup +17.7 ps at SS, hold +6.3 ps functional and +5.3 ps shift at FF,
-  slew 0.303 ns, drop 0.50%, 14.945 mW.
-* Top, top-route-17: SIGNOFF OPEN, 28 checks pass
-  (`runs/excerpts/top-route-17-signoff.txt`). It is not signed off: the
+* Partition, port-eco-7: SIGNOFF PASS, 28 checks, in that make signoff
+  (`runs/excerpts/port-eco-7-empty-cache-signoff.txt`), with the figures of
+  its first build. It is signed off. Setup +17.7 ps at SS, hold +6.3 ps
+  functional and +5.3 ps shift at FF, slew 0.303 ns, drop 0.50%,
+  14.945 mW.
+* Top, top-route-18: SIGNOFF OPEN, 28 checks pass (`signoff run
+  signoff/cocoa_trb.toml --record -j 10`,
+  `runs/excerpts/top-route-18-signoff.txt`). It is not signed off: the
   slack items of the two `tool:` rows of the source ports fail (see Open),
-  and nothing else. Setup +19.4 ps at SS at register endpoints, shift hold
-  +9.2 ps at SS, +19.2 ps at TT and +11.8 ps at FF, clock pin slew 40.9 ps
-  at TT, drop 1.39% (VDD) and 1.46% (VSS) at 223.8 mW, 0 router
-  violations; DRC, LVS, equivalence, the electrical limits, bench,
-  coverage, mutants, gate-level runs and levels pass. Flat timing passes
-  at every endpoint in both modes at SS and FF (+7.0 ps worst hold, func
-  FF). The trc_clk tree, Gray skew, the hold report, utilization, the
-  scan shift and the netlist X check pass.
-* Top, top-route-16: SIGNOFF FAIL, 28 checks pass
-  (`runs/excerpts/top-route-16-signoff.txt`): shift hold at SS missed by
-  0.9 ps at `hwdata[6]` beside the tool rows, the miss that top-route-17
-  mends.
+  and nothing else. Setup +13.1 ps at SS at register endpoints, shift hold
+  +11.7 ps at SS, +13.0 ps at TT and +1.9 ps at FF, trc_clk port-register
+  skew 38.9 ps at SS, clock pin slew 25.3 ps at TT, drop 1.39% (VDD) and
+  1.49% (VSS) at 224.8 mW, 0 router violations; DRC, LVS, equivalence,
+  the electrical limits, bench, coverage, mutants, gate-level runs and
+  levels pass. Flat timing passes at every endpoint in both modes at SS
+  and FF (+1.9 ps worst hold, func FF). The trc_clk tree, Gray skew, the
+  hold report and SLVT share pass on the final database; the scan shift,
+  the netlist X check and the exception proofs passed in make signoff on
+  the database before the ECO, which changed two masters only.
+* Top, make signoff's database before the ECO: SIGNOFF FAIL on the
+  port-register skew (44.9 ps against 44.45 ps at `u_drain.credit[2]`)
+  and on the record item, which the new RTL's figures fail until a
+  `--record` run (`runs/excerpts/top-route-18-make-signoff.txt`).
 
 Release 1.1 (commit 1c5f8ff, port-eco-6 and top-route-10, one `make
 signoff THREADS=12 SIGNOFF_JOBS=5` in a clean clone, record 34) is the
@@ -73,19 +79,19 @@ row says otherwise.
 | partition power and drop | drop 1% | 14.945 mW, 0.50% | port-eco-7 |
 | partition outline | 7,590 to 8,060 um2 | 7,823.1 um2 (123.82 x 63.18 um) | port-eco-5 |
 | partition utilization and aspect | 58%, about 2:1 | 58.4%, 1.99:1 core (own check on port-route-58; 58.38% in the sign-off of port-eco-5) | port-route-58, port-eco-5 |
-| top setup, trc_clk 889 ps | 0 ps | +19.4 ps at register endpoints (+13.1 ps in top-route-16); src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +19.1 ps | top-route-17 |
-| top hold | 0 ps | shift +9.2 ps at SS, +19.2 ps at TT, +11.8 ps at FF (top-route-16 missed at SS by 0.9 ps at `hwdata[6]`); met in the functional mode except the 1,032 partition `src_` pins (-130.9 ps at SS, see Open); flat timing met at every endpoint in both modes at SS and FF (+13.3 ps shift hold at SS) | top-route-17 |
-| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-17 |
-| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.46%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-17, records 27 and 40 |
+| top setup, trc_clk 889 ps | 0 ps | +13.1 ps at register endpoints (+19.4 ps in top-route-17); src_ready output budgets -50.1 ps at the partitions' pins (see Open); flat timing +13.1 ps | top-route-18 |
+| top hold | 0 ps | shift +11.7 ps at SS, +13.0 ps at TT, +1.9 ps at FF (at an SRAM data pin); met in the functional mode except the 1,032 partition `src_` pins (-131.0 ps at SS, see Open); flat timing met at every endpoint in both modes at SS and FF (+1.9 ps worst, func FF; +37.6 ps shift hold at SS) | top-route-18 |
+| top routing, DRC, LVS, equivalence, gate-level bench | clean | 0 router violations, 0 DRC markers judged, LVS, equivalence, RTL match and all 24 gate-level runs pass | top-route-18 |
+| top supply drop | 2% | VDD 1.39% (9.76 mV, in the spine) and VSS 1.49%, with bumps fed under 16 um pads and an M7 strap of each rail at every partition's centre line; top-route-14 read 2.0023% at `u_port1` | top-route-18, records 27 and 40 |
 | top outline | at most 120,120 um2, about 2.5:1, channels 12 um | 116,621 um2 (541.94 x 215.19 um), 2.52:1, channels 9.67 to 10.10 um | top-route-8 |
-| clock pin slew at TT | 60 ps | 40.9 ps (44.3 ps in top-route-16), 0 of 5,798 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-17 |
-| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 537.2 ps and 85.6 ps at SS routed (own flat check), met; 537.2 ps and 86.2 ps in top-route-16 | top-route-17 |
-| src_clk insertion and skew | 350 ps, 80 ps | 271.7 ps and 27.6 ps at SS (own flat check, routed) | top-route-17 with port-eco-7 |
+| clock pin slew at TT | 60 ps | 25.3 ps (40.9 ps in top-route-17), 0 of 5,816 pins over; top-route-14 read 63.8 ps at a sink 44 um from its leaf buffer | top-route-18 |
+| trc_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 549.8 ps and 72.2 ps at SS routed (own flat check), met; sign-off's port-register skew 38.9 ps against 44.45 ps after the final stage's clock cell swap (44.9 ps before it) | top-route-18 |
+| src_clk insertion and skew | 350 ps, 80 ps | 271.8 ps and 27.6 ps at SS (own flat check, routed) | top-route-18 with port-eco-7 |
 | partition cells | about 24,000 (estimate) | 20,942 after synthesis, 24,955 placed | port-eco-6 |
 | top cells of its own | about 17,000 (estimate) | 22,454 after synthesis, 31,766 placed (fill, taps, decaps and macros aside) | top-route-13 |
 | placed cells in all | about 209,000 | 231,406 (8 x 24,955 + 31,766) | port-eco-6, top-route-13 |
-| SLVT share | 32% | partition 4.48%, top 4.62% (own check, final databases) | port-eco-7, top-route-17 |
-| hold buffers | 8% partition, 10% top | 6.0% and 7.2%; every scan crossing between trees latched, worst +22.1 ps (partition, FF) and +24.4 ps (top, FF); the `scan_in` entries into the partitions +10.2 ps at SS and +22.2 ps at FF; SRAM input hold +12.0 ps at FF (own hold report) | port-eco-7, top-route-17 |
+| SLVT share | 32% | partition 4.48%, top 4.92% (own check, final databases) | port-eco-7, top-route-18 |
+| hold buffers | 8% partition, 10% top | 6.0% and 7.14% (every holdN, hold_leftover_N and HB cell counted); the `scan_in` entries into the partitions +11.7 ps at SS and +18.3 ps at FF; SRAM input hold +1.9 ps at FF (own hold report) | port-eco-7, top-route-18 |
 | Gray bit-to-bit skew | 700 ps | 41 buses within the limit (own flat check) | top-route-13 |
 | scan chains | 16 top, 4 per partition, balanced | 16 chains over 53,788 scan flops and 4 of 1,500 or 1,501; every flop shifts (own simulation) | top-route-13, port-eco-6 |
 | RTL line and branch coverage | 90% | partition 100%, 100%; top 99.4%, 98.4% | release 1.1 sign-off |
@@ -114,8 +120,8 @@ sign-off of the top's synthesized netlist, the four-state reset check and
 the reset synchronizer structure, and every own check of the final results
 on its bad input under `tests/cases/`, which it must reject. `.ci/run`
 checks the tools, installs pytest and calls it. It passed in a clean clone
-with an empty HOME on 3 threads at commit 2d2f3c8 in 14 min 50 s (exit
-status 0), at 8efcc5f in 15 min 21 s, at e30b12b in 14 min 2 s, at cb92b2c in 14 min 46 s, at 6a207d9 in 14 min 13 s, at ea2c217 in 15 min 21 s, on 4 threads at a6fb309 in 20 min 42 s, at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
+with an empty HOME on 3 threads at commit 5f34806 in 18 min 45 s, beside a
+partition flow build, at 2d2f3c8 in 14 min 50 s (exit status 0), at 8efcc5f in 15 min 21 s, at e30b12b in 14 min 2 s, at cb92b2c in 14 min 46 s, at 6a207d9 in 14 min 13 s, at ea2c217 in 15 min 21 s, on 4 threads at a6fb309 in 20 min 42 s, at 9eb93d7 in 20 min 44 s, at b99b27e in 19 min 26 s, at
 29e0bfc in 20 min 55 s, and at a271fd9, 268e95b, e8b2697, 758bdef, fcc0bd2,
 eb93d24 and 4eae58d before. The later commits change only records,
 documents, `signoff/pending`, `runs/signoff.csv` and the integration
@@ -175,6 +181,15 @@ check of our own is run; sign-off's clock slew item covers the clock pins.
 
 Each item that fails a check is also a row of `signoff/pending` with its figure and run.
 
+- Make signoff: one run at commit 5666df2 rebuilt both levels from an
+  empty build cache (record 44). Its top missed the trc_clk port-register
+  skew by 0.43 ps behind the useful-skew cells that `grt_clock.tcl`
+  inserts in LVT, and the final stage then ran again with those cells
+  swapped to SLVT. No single make signoff has yet given the result above,
+  the hand-off in `build/handoff` holds the database before the swap, and
+  the integration tables were not regenerated. `grt_clock.tcl` still
+  inserts the cells in LVT, so only the routed database is mended.
+
 - Hold repair at global route: the resizer stops a few ps short of its
   15 ps margin (RSZ-0064), and a second call inserts nothing, while the
   same repair on the routed database meets it. Its cause is not known. The
@@ -211,7 +226,8 @@ Each item that fails a check is also a row of `signoff/pending` with its figure 
   converge at either level (record 28), and the reroute of one net on the
   routed top ran its first pass over the whole design (record 43). The top's final stage makes only
   the ECO that needs no routing: VT swaps for setup, a later capture clock
-  and hold (none, none and 35 cells in top-route-17). Misses that need new
+  and hold (2, none and 18 cells in top-route-18), and the cells that
+  `ECO_VT_CLOCK_CELLS` names (the beat credit's 2 late delay cells). Misses that need new
   cells or wires go back to the repair at global route and a new detailed
   route.
 - DR-20 is fixed in the RTL (commit 7ce11df), reviewed before its RTL, with
